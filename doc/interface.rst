@@ -1,0 +1,332 @@
+Hawfinch-DPD interface
+======================
+
+This document gives what is seen at the ports and registers of ``hawfinch``
+and of its lane partition ``hawfinch_lane``, fully enough to verify from.
+Behaviour is described in the Hawfinch-DPD specification.
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Timed on
+     - Edge
+   * - ``cfr0_data`` to ``cfr3_data``
+     - in
+     - 32
+     - lane clock
+     - north, above lanes 0 to 3
+   * - ``cfr0_valid`` to ``cfr3_valid``
+     - in
+     - 1
+     - lane clock
+     - north, with its data
+   * - ``cfr0_cfg``
+     - in
+     - 1
+     - lane clock
+     - north, with path 0
+   * - ``dac0_data`` to ``dac3_data``
+     - out
+     - 32
+     - lane clock
+     - south, below lanes 0 to 3
+   * - ``dac0_valid`` to ``dac3_valid``
+     - out
+     - 1
+     - lane clock
+     - south, with its data
+   * - ``obs_data``, ``obs_valid``
+     - in
+     - 32, 1
+     - lane clock
+     - east
+   * - ``sts_data``, ``sts_valid``
+     - out
+     - 32, 1
+     - ``clk_adp``
+     - west
+   * - ``sts_ready``
+     - in
+     - 1
+     - ``clk_adp``
+     - west
+   * - ``rate_ack``
+     - out
+     - 1
+     - ``clk_adp``
+     - west, with the status pins
+   * - ``clk_a``, ``clk_b``, ``clk_adp``, ``scan_clk``
+     - in
+     - 1
+     -
+     - south, centre
+   * - ``rst_n``, ``adp_rst_n``, ``rate_sel``, ``mute``
+     - in
+     - 1
+     - asynchronous
+     - south, centre
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - static, ``scan_clk``
+     - south
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 20, 20
+     - ``scan_clk``
+     - south
+
+Samples are 16-bit I in bits 31:16 and Q in 15:0, two's complement.
+``rate_sel`` is 0 for mode A (``clk_a``) and 1 for mode B (``clk_b``).
+``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` are lane i's chains, and bits
+19:16 are the top's own; bit 19 is the chain on ``clk_adp``.
+``obs_valid`` low marks an observation sample as absent; it is captured as
+zero.
+
+Lane partition ports
+--------------------
+
+All four instances are unmirrored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Bits
+     - Edge
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+   * - ``rst_n`` (synchronous, from the top)
+     - in
+     - 1
+     - south, centre
+   * - ``in_data``, ``in_valid``
+     - in
+     - 32, 1
+     - north
+   * - ``out_data``, ``out_valid``
+     - out
+     - 32, 1
+     - south
+   * - ``nbr_data``, ``nbr_valid``
+     - out
+     - 32, 1
+     - south, centre
+   * - ``left_data``, ``left_valid``
+     - in
+     - 32, 1
+     - south, west third
+   * - ``right_data``, ``right_valid``
+     - in
+     - 32, 1
+     - south, east third
+   * - ``cfg_write``, ``cfg_addr``, ``cfg_data``
+     - in
+     - 1, 8, 32
+     - south
+   * - ``cfg_apply_tables``, ``cfg_apply_coupling``
+     - in
+     - 1, 1
+     - south
+   * - ``mute``
+     - in
+     - 1
+     - south
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - south
+
+``left_valid`` and ``right_valid`` low make the neighbour term zero for that
+sample.
+Each lane has its own configuration bus from the top.
+
+Lane configuration map
+~~~~~~~~~~~~~~~~~~~~~~
+
+Writes only; there is no read-back.
+A write in a cycle with ``cfg_write`` high goes to the shadow copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Register
+     - ``cfg_data``
+   * - ``0x00`` to ``0x0F``
+     - tap 0 shadow table, entries 0 to 15
+     - I in 23:12, Q in 11:0
+   * - ``0x10`` to ``0x1F``
+     - tap 1 shadow table
+     - as above
+   * - ``0x20`` to ``0x2F``
+     - tap 2 shadow table
+     - as above
+   * - ``0x40``
+     - shadow left coefficient
+     - I in 31:16, Q in 15:0
+   * - ``0x41``
+     - shadow right coefficient
+     - I in 31:16, Q in 15:0
+
+Writes to a tap at or above ``MEM_TAPS`` and to any other address are ignored.
+
+Packets
+-------
+
+Configuration words arrive on ``cfr0_data`` in cycles with ``cfr0_valid`` and
+``cfr0_cfg`` high.
+
+Header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - opcode
+   * - 27:24
+     - payload length in words
+   * - 23:0
+     - arguments
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - Length
+     - Arguments and payload
+   * - ``0x1``
+     - ``WRITE_SET``
+     - 8
+     - 6:0 set s. Payload: L0, R0, L1, R1, L2, R2, L3, R3 (Q1.15 complex)
+   * - ``0x2``
+     - ``SELECT_SET``
+     - 0
+     - 6:0 set s
+   * - ``0x3``
+     - ``CAPTURE``
+     - 0
+     - 7:0 loop delay D, 9:8 path p
+   * - ``0x4``
+     - ``ADAPT``
+     - 0
+     - 1:0 path p, 8:2 coupling set s that receives the fit, 9 start from the
+       initial state
+   * - ``0x5``
+     - ``SET_PARAM``
+     - 0
+     - 3:0 forgetting shift L (lambda = 1 - 2^-L, 0 for lambda = 1),
+       11:8 initial covariance exponent
+   * - ``0x6``
+     - ``WRITE_TABLE``
+     - 8
+     - 1:0 lane, 3:2 tap, 4 half (entries 0 to 7 or 8 to 15). Payload: the
+       eight entries in order (Q2.10 complex, I in 23:12, Q in 11:0)
+   * - ``0x7``
+     - ``APPLY_TABLES``
+     - 0
+     - none
+   * - other
+     - none
+     -
+     - malformed
+
+Status words
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 31:28
+     - Event
+     - 27:0
+   * - ``0x1``
+     - packet accepted
+     - 27:24 opcode, 23:0 its arguments
+   * - ``0x2``
+     - packet error
+     - 27:24 kind (1 unknown opcode, 2 wrong length, 3 truncated, 4 set change
+       busy), 23:20 opcode
+   * - ``0x3``
+     - capture aborted
+     - 27:24 reason (1 mute, 2 rate switch, 3 reset), 1:0 path, 4 rate
+   * - ``0x4``
+     - capture complete
+     - 1:0 path, 4 rate, 15:8 loop delay
+   * - ``0x5``
+     - fit done
+     - 1:0 path, 8:2 set, 27:12 cycles of the last covariance update
+   * - ``0x6``
+     - fit skipped
+     - 1:0 path, 27:24 reason (1 capture aborted, 2 buffers lost)
+   * - ``0x7``
+     - frame discarded
+     - 0 frame rate, 1 rate in use, 8:2 set
+   * - ``0x8``
+     - frame applied
+     - 8:2 set, 0 rate
+   * - ``0x9``
+     - rate in use changed
+     - 0 rate
+   * - ``0xA``
+     - words dropped
+     - 27:24 source (1 command FIFO, 2 status queue), 15:0 count
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - ``WRITE_TABLE`` against a ``SELECT_SET`` on a lane's configuration bus
+     - Coupling control writes first; the decoder holds up to four table words
+       and writes them in order. ``APPLY_TABLES`` keeps its fixed count.
+   * - ``WRITE_TABLE`` against a fitted frame's table words
+     - Each shadow entry keeps the last word written; the order is free.
+   * - ``SELECT_SET`` against a table load on a lane's configuration bus
+     - Coupling control writes first; the receiver waits with its word. The
+       apply count stays 7.
+   * - ``SELECT_SET`` against a pair write into the coupling memory
+     - A begun pair ends first; the read follows within the fixed count.
+   * - ``WRITE_SET`` or a fitted set to the set that a ``SELECT_SET`` reads
+     - The read sees the whole old or the whole new set.
+   * - ``SELECT_SET`` less than 8 cycles after another
+     - Rejected and reported (error kind 4); the earlier one applies.
+   * - ``CAPTURE`` while the engine owns the buffers
+     - Waits until the engine releases them; a newer ``CAPTURE`` replaces it.
+   * - ``CAPTURE`` while muted or within 64 lane clocks of a switch
+     - Waits until the condition clears.
+   * - Mute or a source change during a capture
+     - Aborted, reported; the engine skips the fit for it.
+   * - ``ADAPT`` with no capture
+     - The engine waits for the next capture hand-over.
+   * - Fitted frame whose rate differs from the rate in use
+     - Discarded and reported; neither tables nor coefficients change.
+   * - ``sts_ready`` low
+     - Words queue (4 plus the skid buffer); then new words are dropped and
+       counted.
+   * - Command FIFO full
+     - The new entry is dropped and counted.
+   * - ``rst_n`` alone during a frame transfer
+     - The loader restarts the frame; the receiver drops what it had.
+   * - ``adp_rst_n`` alone during a frame transfer
+     - The receiver drops the partial frame; no apply.
+   * - Either reset during a capture or its read
+     - The buffers return to free; a started capture is aborted; the engine
+       skips the fit.
+   * - ``rst_n`` alone during a rate switch
+     - The switch completes; the sample domain leaves reset on the new source.

@@ -1,0 +1,505 @@
+Hawfinch-DPD specification
+==========================
+
+Hawfinch-DPD predistorts the four transmit paths of a 2x2 patch subarray.
+Each path runs a memory polynomial held in gain tables and adds the waves
+reflected from its two ring neighbours, each taken as that neighbour's own
+tap-0 term and weighted by a complex coupling coefficient.
+The block also captures its outputs and the observation receiver, and fits new
+tables and coupling coefficients with a recursive least-squares (RLS) engine.
+
+The design is built in ASAP7 as a top level ``hawfinch`` that holds four copies
+of the hardened lane partition ``hawfinch_lane`` (``u_lane0`` to ``u_lane3``) and
+eleven SRAM macros.
+Ports, registers, packet and status formats are given in the interface
+document (Hawfinch-DPD interface).
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Format
+     - Packing
+   * - Sample x, y, z
+     - 2 x 16
+     - signed Q1.15 (1.0 = 32768)
+     - I in 31:16, Q in 15:0
+   * - Table entry T
+     - 2 x 12
+     - signed Q2.10 (1.0 = 1024)
+     - I in 23:12, Q in 11:0 (31:24 ignored on write)
+   * - Coupling coefficient c
+     - 2 x 16
+     - signed Q1.15
+     - I in 31:16, Q in 15:0
+   * - Tap term T x
+     - 2 x 29
+     - signed Q3.25, exact product
+     -
+   * - Coupling term c z
+     - 2 x 33
+     - signed Q2.30, exact product
+     -
+
+Complex products are exact:
+(a + jb)(c + jd) = (ac - bd) + j(ad + bc).
+No intermediate result is rounded except where this document says so.
+
+Lane datapath
+-------------
+
+For path i and sample n, with q(x) the table index,
+
+.. code-block:: text
+
+   z_i(n) = sat16(round(T_i,0[q(x_i(n))] * x_i(n), 10))
+   s_i(n) = sum over m < MEM_TAPS of (T_i,m[q(x_i(n-m))] * x_i(n-m)) << 5
+            + c_i,left * z_(i-1)(n) + c_i,right * z_(i+1)(n)
+   y_i(n) = sat16(round(s_i(n), 15))
+
+with the ring neighbours i-1 and i+1 taken modulo 4.
+round(v, k) is (v + 2^(k-1)) >> k with an arithmetic shift, so ties go
+towards plus infinity, and sat16 clamps each part to -32768..32767.
+s is held in 36 bits per part (Q5.30), which cannot overflow.
+
+Table index
+~~~~~~~~~~~
+
+.. code-block:: text
+
+   p(x) = I*I + Q*Q          (unsigned, 32 bits, at most 2^31)
+   q(x) = 15                 if p >= 2^31
+          p[30:27]           otherwise
+
+The 16 bins split |x|^2 from 0 to 1.0 into equal steps of 1/16.
+The bin centre used by the engine is r_k = (2k + 1) / 32.
+
+Invalid samples
+~~~~~~~~~~~~~~~
+
+A cycle with ``in_valid`` low enters the pipeline as a zero sample.
+It takes its place in the memory taps (x(n-1) = 0 for the next sample), gives
+z = 0 to both neighbours and leaves as ``out_valid`` low with ``out_data`` zero.
+``out_data`` is zero whenever ``out_valid`` is low.
+
+Stage table
+~~~~~~~~~~~
+
+A sample presented on ``in_data`` in lane clock cycle n is registered at the
+end of cycle n into stage 1, and is in stage k during cycle n + k.
+It is on ``out_data`` during cycle n + 14, so input to output is 14 lane
+clocks on every path, against the limit of 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Level
+     - Register content
+   * - 1
+     - lane
+     - input sample and valid (zero when ``in_valid`` is low or in reset)
+   * - 2
+     - lane
+     - I^2 and Q^2
+   * - 3
+     - lane
+     - p(x) and q(x)
+   * - 4
+     - lane
+     - table reads of the active bank, one per tap, with the delayed samples
+   * - 5
+     - lane
+     - the four real products of each tap term
+   * - 6
+     - lane
+     - tap terms T x (tap 0 is the unrounded z)
+   * - 7
+     - lane
+     - ``nbr_data``: z rounded and saturated to 16 bits; sum of the tap terms
+   * - 8
+     - top
+     - one link register in each of the eight links
+   * - 9
+     - lane
+     - ``left_data`` and ``right_data`` input registers
+   * - 10
+     - lane
+     - the four real products of each coupling term
+   * - 11
+     - lane
+     - coupling terms c z
+   * - 12
+     - lane
+     - s, the sum of the delayed tap terms and both coupling terms
+   * - 13
+     - lane
+     - y, rounded and saturated
+   * - 14
+     - lane
+     - ``out_data`` and ``out_valid``
+
+Every link between lanes, adjacent or across the strip, has exactly one top
+register, so the neighbour terms of sample n reach stage 9 of every lane in the
+same cycle as that lane's own sample n.
+
+Tables and coupling coefficients
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane holds ``MEM_TAPS`` tables of 16 complex entries and two coupling
+coefficients (left and right), in flip-flops, each with an active and a shadow
+copy.
+Configuration writes go to the shadow copy only.
+``cfg_apply_tables`` copies every table's shadow into its active copy at the
+end of the cycle in which it is high, and ``cfg_apply_coupling`` does the same
+for the two coefficients.
+A group that was not written keeps its content.
+
+Tables are read from stage 3 into stage 4 and coefficients from stage 9 into
+stage 10, so an apply strobe in lane cycle a takes effect as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strobe
+     - First sample to use the new copy
+   * - ``cfg_apply_tables`` in cycle a
+     - the sample presented on ``in_data`` in cycle a - 2
+   * - ``cfg_apply_coupling`` in cycle a
+     - the sample presented on ``in_data`` in cycle a - 8
+
+All taps of one output sample are read in the same cycle, so y(n) always uses
+one whole table set.
+The top drives each strobe into all four lanes in the same cycle, so one sample
+index sees one whole set on every path.
+A write to a shadow entry in the same cycle as the strobe is written to the
+shadow after the copy (the active copy gets the old shadow content).
+
+The lane ``rst_n`` (synchronous) sets tap 0 of both copies to 1.0
+(``0x400`` in I, 0 in Q), every other tap to zero and both coefficients to zero,
+so a lane passes samples through unchanged after reset.
+While ``rst_n`` is low the input register loads zero samples and
+``out_valid`` is low, so 14 cycles of reset flush the pipeline.
+
+Mute at the lane
+~~~~~~~~~~~~~~~~
+
+The lane's ``mute`` input is synchronous to the lane clock (the top
+synchronizes the port).
+A sample that reaches stage 14 while ``mute`` was high in the previous cycle
+leaves with ``out_valid`` low and ``out_data`` zero.
+
+Top level
+---------
+
+Ingress and the path-0 tap
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfrN_data`` and ``cfrN_valid`` go straight to lane N's ``in_data`` and
+``in_valid`` with no top register, so the top-level latency is also 14 lane
+clocks.
+A cycle with ``cfr0_valid`` and ``cfr0_cfg`` both high carries a configuration
+word.
+Lane 0 then sees ``in_valid`` low, so path 0 gives a bubble at the fixed latency
+and its neighbours see z = 0 for that slot.
+The word is registered and passed to the packet decoder.
+``cfr0_cfg`` is ignored when ``cfr0_valid`` is low.
+
+Packet decoder
+~~~~~~~~~~~~~~
+
+A packet is a header word followed by the number of payload words that the
+header gives.
+The formats and opcodes are in the interface document.
+Payload words must follow within 16 lane clocks of the word before, or the
+packet is truncated: it is discarded and reported, and the next configuration
+word is taken as a new header.
+A header with an unknown opcode or a length that does not match its opcode is
+malformed: it and the words its length gives are discarded, and it is reported.
+The decoder acts on a packet in the cycle after its last word, which is called
+the packet's end cycle e below (for a packet of one word, the cycle after the
+header).
+
+``WRITE_TABLE`` writes eight entries of one lane's shadow table, and
+``APPLY_TABLES`` issues ``cfg_apply_tables`` to all lanes in cycle e + 3, so
+the first sample to use the new tables is the one presented two cycles after
+the packet's last word.
+Table words wait in a buffer of four words while coupling control holds a
+lane's configuration bus, and the buffer is empty by cycle e + 3.
+``ADAPT`` and ``SET_PARAM`` are passed to the engine, and every packet is
+reported on the status stream as accepted or as an error.
+
+Coupling control
+~~~~~~~~~~~~~~~~
+
+A coupling set is eight coefficients, two per lane, held in two words of the
+coupling memory (word 2s for lanes 0 and 1, word 2s + 1 for lanes 2 and 3).
+``SELECT_SET`` reads both words of set s, writes each lane's shadow left and
+right coefficients over its configuration bus, and issues
+``cfg_apply_coupling`` to all lanes in cycle e + 7, where e is the packet's end
+cycle.
+The last word of the packet was presented in cycle e - 1, so with the lane's
+delay of 8 the first sample to use the new set is the one presented in cycle
+e - 1, the slot of the packet's last word, on every path.
+
+The count of 7 holds in every case:
+
+- Coupling control has priority on the lanes' configuration buses, so the
+  loader waits while it writes.
+- A pair of writes to the coupling memory (from ``WRITE_SET`` or from a fitted
+  set) is never split by a set read.
+  A pair that has begun ends within one cycle, and the set read then follows.
+  The schedule allows two cycles for this.
+- A ``SELECT_SET`` whose end cycle is less than 8 cycles after the previous
+  one's is rejected and reported as busy, so the earlier one's shadow is never
+  overwritten before its apply.
+
+A ``WRITE_SET`` to the set that a ``SELECT_SET`` is reading either completes
+before the read (the read then sees the new set) or starts after it (the read
+sees the old set); a set is never applied half old and half new.
+
+Neighbour exchange
+~~~~~~~~~~~~~~~~~~
+
+Eight link registers carry each lane's ``nbr_data`` and ``nbr_valid`` to the
+``right_data`` input of lane i - 1 and the ``left_data`` input of lane i + 1
+(modulo 4).
+Each is placed between the two lanes that it joins; the two links between
+lanes 0 and 3 sit at the centre of the strip.
+The link registers are not reset; they carry zeros within one cycle of the
+lanes' reset.
+
+Capture
+~~~~~~~
+
+A ``CAPTURE`` packet names the path p to be fitted and the loop delay D in
+lane clocks (0 to 255) from the DAC output to the observation receiver.
+The capture writes 256 samples into five two-clock memories, two samples a word
+(even sample in bits 31:0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Content at address k (samples 2k and 2k + 1)
+   * - capture 0 to 3, memory p
+     - y_p(n0 + j), the output of path p
+   * - memory p - 1 and p + 1 (modulo 4)
+     - z_(p-1)(n0 + j) and z_(p+1)(n0 + j), taken from the link registers and
+       aligned with y_p
+   * - memory p + 2 (modulo 4)
+     - y_(p+2)(n0 + j)
+   * - capture 4
+     - the observation sample received D lane clocks after y_p(n0 + j) left
+       the DAC port
+
+Each address so holds an output, the neighbour terms that went into it, and the
+response to that same output.
+n0 is the first output sample after the capture starts.
+
+A capture starts only when the buffers are free, ``mute`` is low and at least
+64 lane clocks have passed since the lane clock last changed source.
+A request that cannot start waits; a second request while one waits replaces it.
+A mute or a change of source while the capture writes aborts it.
+The engine fits a capture only when an ``ADAPT`` waits for it, so a host sends
+``ADAPT`` before ``CAPTURE``; a capture handed over with no ``ADAPT`` waiting is
+reported and released at once.
+Completed or aborted, the capture hands the buffers to the engine with a status
+(complete or aborted, reason, path, loop delay and the rate in use, A or B).
+The buffers stay owned by the engine until it releases them.
+Ownership is a level that either reset returns to free.
+
+RLS engine
+~~~~~~~~~~
+
+The engine runs on ``clk_adp``.
+It fits, for one path at a time, P = 3 ``MEM_TAPS`` + 2 complex coefficients
+by indirect learning: orders 1, 3 and 5 for each tap of the observation, and
+the two coupling coefficients on the neighbour terms.
+Its arithmetic, its update schedule cycle by cycle and the table images are
+given in the section "RLS engine arithmetic and schedule" below.
+
+Loader and update FIFO
+~~~~~~~~~~~~~~~~~~~~~~
+
+When a fit ends, the loader reads the table memory and sends one frame through
+the update FIFO: a header word (coupling set, rate tag, word count), the table
+words of all four lanes (lane, tap, entry order) and the eight coefficients of
+the set.
+On the lane clock side the receiver:
+
+- writes each table word into its lane's shadow table when coupling control
+  leaves the lane's configuration bus free;
+- holds the eight coefficients in registers until the frame is complete;
+- on a complete frame that began after the receiver's last clear, and whose
+  rate tag equals the rate in use, writes the set into the coupling memory as
+  one pair and issues ``cfg_apply_tables`` to all lanes;
+- on a rate mismatch discards the frame (no pair, no apply) and reports it.
+
+A fitted coupling set goes live only with the next ``SELECT_SET`` of that set.
+
+Command FIFO
+~~~~~~~~~~~~
+
+Engine commands (``ADAPT``, ``SET_PARAM``) and lane-side reports (packet
+errors, frame results) cross into ``clk_adp`` through an asynchronous FIFO of
+8 entries.
+When it is full a new entry is dropped and counted, and the count is reported
+on the status stream once space frees.
+
+Status
+~~~~~~
+
+A valid/ready stream on ``clk_adp`` out of the west edge, with a queue of four
+words behind a two-word skid buffer.
+While ``sts_ready`` is low words queue; when the queue is full a new word is
+dropped and counted, and the count is sent as an overflow word once the queue
+has space.
+``sts_valid`` never falls and ``sts_data`` never changes while ``sts_ready`` is
+low.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk_a``
+     - 0.9042 ns
+     - the lane clock in mode A
+   * - ``clk_b``
+     - 1.3563 ns
+     - the lane clock in mode B
+   * - ``clk_adp``
+     - 1.25 ns
+     - the adaptation domain
+   * - ``scan_clk``
+     - 10 ns
+     - every register in scan mode
+
+The four clocks are asynchronous to each other.
+
+Glitch-free clock mux
+~~~~~~~~~~~~~~~~~~~~~
+
+The lane clock is the OR of two clock gates, one on ``clk_a`` and one on
+``clk_b``, and drives the four lanes, the top's sample logic and the write ports
+of the capture memories.
+A test mux after the OR selects ``scan_clk`` when ``test_mode`` is high, and a
+second one does the same at the root of the ``clk_adp`` tree.
+
+The switch is break before make:
+
+1. The target source is a register on ``clk_adp``.
+   It takes the synchronized ``rate_sel`` only while the synchronized ``mute``
+   is high and the mux is settled (exactly one gate open, the target's).
+2. Each gate's enable is a register on its own source clock.
+   It opens when the synchronized target names its source and the other
+   gate's synchronized enable is low; it closes when the target names the
+   other source.
+3. Each enable is synchronized into the other source's domain and into
+   ``clk_adp``.
+
+A switch that has started finishes whatever ``mute`` or ``rst_n`` do.
+``rate_ack`` (on ``clk_adp``) gives the source in use (0 for A, 1 for B) and
+changes once the new gate is open.
+Every lane-clock pulse is a whole pulse of one source, so no pulse is shorter
+than half a ``clk_a`` period (452 ps).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Minimum length
+   * - ``rst_n`` alone
+     - the sample domain (lanes, decoder, coupling control, links, capture
+       write side, update receiver, lane-side FIFO pointers)
+     - 16 ``clk_b`` periods (21.7 ns)
+   * - ``adp_rst_n`` alone
+     - the adaptation domain (engine, loader, status, adaptation-side FIFO
+       pointers, capture read side)
+     - 16 ``clk_b`` periods (21.7 ns)
+   * - both together
+     - all of the above and the clock mux (target A, both gates closed, then
+       the A gate opens)
+     - 16 ``clk_b`` periods (21.7 ns)
+
+Both resets are asynchronous inputs, active low, each with its own
+synchronizers in every domain that it resets.
+``rst_n`` alone leaves the running gate open, so the lane clock runs through
+the reset and the sample domain's synchronous resets act.
+The sample domain is held in reset until 32 lane clocks have run after the
+synchronized ``rst_n`` rises, and ``dacN_valid`` is low throughout.
+
+The minimum length covers the longest break of a rate switch (the lane clock
+may stop for up to 8 ``clk_b`` periods), the other side's two-stage
+synchronizer and the flush of each transfer between the domains:
+
+- Each side of a FIFO or handshake clears its pointers or levels on its own
+  reset and on the synchronized reset of the other side, so a one-sided reset
+  aborts a transfer on both sides.
+- The loader sees the synchronized flush and restarts its frame from the
+  header; the receiver drops a partial frame.
+- The capture buffers return to free on either reset.
+  An engine that sees the capture's hand-over fall while it reads abandons the
+  fit and reports it.
+
+RLS engine arithmetic and schedule
+----------------------------------
+
+This section is completed with the engine.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Write clock
+     - Read clock
+     - Map
+   * - Coupling sets
+     - ``fakeram_256x128``
+     - 1
+     - lane
+     - lane
+     - word 2s: L0 in 31:0, R0 in 63:32, L1 in 95:64, R1 in 127:96;
+       word 2s + 1: lanes 2 and 3 alike
+   * - Covariance and weights, one per path
+     - ``fakeram7_128x64``
+     - 4
+     - ``clk_adp``
+     - ``clk_adp``
+     - see the engine section
+   * - Table images and fitted coefficients
+     - ``fakeram7_256x32``
+     - 1
+     - ``clk_adp``
+     - ``clk_adp``
+     - address {lane, tap, entry}; tap 3 entries 0 and 1 hold the lane's
+       fitted left and right coefficients
+   * - Capture
+     - ``fakeregfile_128x64``
+     - 5
+     - lane
+     - ``clk_adp``
+     - address k holds samples 2k (31:0) and 2k + 1 (63:32)
+
+Every macro sits behind a wrapper with its own behavioural model.
+The coupling and table memories hold random data after power-up.
+The engine fills the table memory with the reset image (tap 0 at 1.0, the rest
+zero) after ``adp_rst_n``; coupling sets are undefined until written.
