@@ -1,0 +1,2 @@
+MEM_TAPS = 2
+LATENCY = 14
