@@ -194,6 +194,11 @@ def coupling(rng):
     stimulus.samples(30)
     stimulus.packet([header(SELECT_SET, 5)])
     stimulus.packet([header(APPLY_TABLES)])
+
+    # table words that follow APPLY_TABLES at once wait for the next apply
+    stimulus.packet(write_table(2, 0, 0, second_tables[2][0]))
+    stimulus.samples(30)
+    stimulus.packet([header(APPLY_TABLES)])
     stimulus.samples(30)
 
     # a SELECT_SET too soon after another is rejected

@@ -343,6 +343,17 @@ def test_apply_tables_count():
         assert driver.output(last + 2 + LATENCY, path) == (doubled, True)
 
 
+def test_apply_takes_only_earlier_packets():
+    driver = Driver()
+    driver.idle(5, [pack_sample((1000, 0))] * 4)
+    driver.packet([header(APPLY_TABLES)], [pack_sample((1000, 0))] * 4)
+    driver.packet([header(WRITE_TABLE, 1)] + [pack_entry((2 * UNITY - 1, 0))] * 8,
+                  [pack_sample((1000, 0))] * 4)
+    driver.idle(10, [pack_sample((1000, 0))] * 4)
+    assert driver.cluster.lanes[1].active_tables[0][0] == (UNITY, 0)
+    assert driver.cluster.lanes[1].shadow_tables[0][0] == (2 * UNITY - 1, 0)
+
+
 def test_select_set_busy():
     driver = Driver()
     driver.packet([header(WRITE_SET, 1)] + coefficient_words([((16384, 0), (0, 0))] * 4))
