@@ -71,11 +71,12 @@ Table index
 
 .. code-block:: text
 
-   p(x) = I*I + Q*Q          (unsigned, 32 bits, at most 2^31)
-   q(x) = 15                 if p >= 2^31
-          p[30:27]           otherwise
+   p(x) = I*I + Q*Q          (unsigned, 32 bits, at most 2^31; 1.0 = 2^30)
+   q(x) = 15                 if p >= 2^30
+          p[29:26]           otherwise
 
-The 16 bins split |x|^2 from 0 to 1.0 into equal steps of 1/16.
+The 16 bins split |x|^2 from 0 to 1.0 into equal steps of 1/16, and every
+sample at or above full-scale power falls in bin 15.
 The bin centre used by the engine is r_k = (2k + 1) / 32.
 
 Invalid samples
@@ -216,8 +217,11 @@ A packet is a header word followed by the number of payload words that the
 header gives.
 The formats and opcodes are in the interface document.
 Payload words must follow within 16 lane clocks of the word before, or the
-packet is truncated: it is discarded and reported, and the next configuration
-word is taken as a new header.
+packet is truncated: it is reported, and the next configuration word is taken
+as a new header.
+A truncated packet has no effect, except that the words of a truncated
+``WRITE_TABLE`` that had already arrived stay in the shadow table (the active
+tables change only with an apply).
 A header with an unknown opcode or a length that does not match its opcode is
 malformed: it and the words its length gives are discarded, and it is reported.
 The decoder acts on a packet in the cycle after its last word, which is called
@@ -228,6 +232,8 @@ header).
 ``APPLY_TABLES`` issues ``cfg_apply_tables`` to all lanes in cycle e + 3, so
 the first sample to use the new tables is the one presented two cycles after
 the packet's last word.
+An ``APPLY_TABLES`` takes every ``WRITE_TABLE`` whose last word came before its
+own header.
 Table words wait in a buffer of four words while coupling control holds a
 lane's configuration bus, and the buffer is empty by cycle e + 3.
 ``ADAPT`` and ``SET_PARAM`` are passed to the engine, and every packet is

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL, on the requirements and the plan
+alone, each time by working concrete cases through it.
+Each row gives the failing case, its severity, the fix now in the
+specification and the bench run or flow run that covers it.
+Bench runs are named by their plusargs (``test=...``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - One apply strobe for every bank reverts tables written by the loader
+       and splits a set change across a table load.
+     - high
+     - Separate shadows and strobes for tables and coefficients; each apply
+       copies shadow to active; coupling control has priority on the lane
+       buses; a table apply only after a complete frame.
+     - ``test=coupling`` (set change during a table load and right after a
+       table apply, sample by sample)
+   * - R2
+     - The reflection table had no source, so its words were arbitrary.
+     - high
+     - The reflected term is the neighbour's own tap-0 term z.
+     - ``test=workload`` (distinct tables and coefficients in every lane)
+   * - R3
+     - ``rst_n`` reset the clock mux that clocks its own synchronous resets.
+     - high
+     - The mux is reset only by both resets together; the sample domain is
+       held in reset for 32 lane clocks while its clock runs.
+     - ``test=reset_sample``; the rate-switch acceptance test
+   * - R4
+     - The middle block could not hold its macros and logic.
+     - high
+     - Full-height middle block of 114 um with the macros in columns.
+     - top floorplan run; floorplan check in CI
+   * - R5
+     - The planned feed points could not hold 3% of IR drop over the macro
+       columns.
+     - high
+     - Feed points every 25 um over the middle block, wider straps, macro
+       grid, limit shared as 2.3% top and 0.6% lane.
+     - sign-off ``ir`` at both levels (first full pass)
+   * - R6
+     - A one-sided reset leaves a transfer between clocks half done.
+     - medium
+     - Framed transfers, clears on the other side's synchronized reset,
+       capture ownership returned to free by either reset.
+     - ``test=reset_sample``, ``test=reset_adapt``
+   * - R7
+     - Case analysis on the selected clock gate's enable leaves the lane
+       clock untimed in the flow.
+     - medium
+     - Each mode holds only the deselected gate's enable at 0.
+     - clocked-register check in CI
+   * - R8
+     - A deferred capture could record a muted transmitter or two rates.
+     - medium
+     - Capture waits for unmute and a settle count, aborts on mute or a
+       switch, is tagged with its rate; the engine skips an aborted fit.
+     - ``test=adapt`` (mute and switch during a capture)
+   * - R9
+     - Lanes sized before scan and repair cannot end at 58%.
+     - medium
+     - Lanes sized from the scan netlist plus 20%.
+     - lane placement run; utilization in the floorplan check
+   * - R10
+     - Top registers on the lanes' trunk break the 100 ps skew limit.
+     - medium
+     - The top's lane-clock registers and the memories' clock pins get a
+       branch of their own, built to the lanes' insertion.
+     - own skew and insertion script (first full pass)
+   * - R11
+     - The status port registers stood 200 um from the ``clk_adp`` tree.
+     - medium
+     - Status registers at the west side of the middle block with buffers
+       only out to the pins.
+     - sign-off ``clocks`` and port budgets (first full pass)
+   * - R12
+     - The covariance update did not fit 150 cycles on one memory port as a
+       plain sequence.
+     - medium
+     - Upper triangle, one pass per sample, schedule given cycle by cycle.
+     - ``test=adapt`` prints ``FIGURE update_cycles``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Outputs and observation were captured from the same sample index,
+       so with a loop delay of 100 lane clocks each address paired an output
+       with the response to another output.
+     - high
+     - ``CAPTURE`` carries the loop delay D; the observation is written D
+       lane clocks after the outputs.
+     - ``test=adapt`` with a non-zero loop delay
+   * - S2
+     - Port budgets referred to the clock ports leave about 12 ps for the
+       DAC outputs in mode A once the tree's 500 ps are counted.
+     - high
+     - Ports are timed from the mean clock arrival at the port registers,
+       and the integration notes state the latency that the neighbouring
+       blocks must match.
+     - sign-off ``sdc`` and ``clocks`` (first full pass)
+   * - S3
+     - Coupling coefficients were fitted to the neighbours' outputs but
+       applied to their tap-0 terms, leaving an error the fit never removes.
+     - high
+     - A capture for path p stores the neighbours' z, aligned with y_p, and
+       the engine fits the coefficients to those.
+     - ``test=adapt``; engine vectors
+   * - S4
+     - Tables fitted at one rate could go live after a switch to the other.
+     - medium
+     - The frame carries the capture's rate tag; the receiver discards and
+       reports a frame whose rate differs from the rate in use.
+     - ``test=adapt`` (switch during a fit)
+   * - S5
+     - An aborted frame or a set read between two writes could leave or
+       apply half of a coupling set.
+     - medium
+     - Coefficients are held until the frame is complete and written as a
+       pair that no set read splits; the wait is inside the fixed count.
+     - ``test=coupling``, ``test=reset_adapt``
+   * - S6
+     - ``rst_n`` during the break of a switch could stop the lane clock for
+       good.
+     - high
+     - A started switch always completes; only both resets reset the gate
+       enables and their handshake.
+     - ``test=rate``; the rate-switch acceptance test
