@@ -120,6 +120,8 @@ class Cluster:
                 self.report(error_word(packet["error"], packet["opcode"]))
             else:
                 self.report(error_word(ERROR_TRUNCATED, packet["opcode"]))
+                if packet["opcode"] == WRITE_TABLE:
+                    self.write_table(packet, self.cycle)
             self.packet = packet = None
 
         if word is None:
@@ -164,11 +166,9 @@ class Cluster:
         elif opcode == WRITE_SET:
             self.write_set(arguments & 0x7F, packet["payload"])
         elif opcode == WRITE_TABLE:
-            # The eight entries are written in the end cycle, so an APPLY_TABLES takes exactly the
-            # tables of packets that ended before it, and a truncated WRITE_TABLE writes nothing.
-            lane, tap, half = arguments & 3, (arguments >> 2) & 3, (arguments >> 4) & 1
-            writes = [((tap << 4) | (half << 3) | k, data) for k, data in enumerate(packet["payload"])]
-            self.schedule(end, "write", (lane, writes))
+            # The entries are written in the end cycle, so an APPLY_TABLES takes exactly the tables
+            # of packets that ended before it. A truncated one writes the entries that arrived.
+            self.write_table(packet, end)
         elif opcode == APPLY_TABLES:
             self.schedule(end + APPLY_TABLES_DELAY, "apply_tables")
         elif opcode == CAPTURE:
@@ -176,6 +176,12 @@ class Cluster:
         elif opcode in (ADAPT, SET_PARAM):
             self.engine_commands.append((end, word))
         self.report(accepted_word(word))
+
+    def write_table(self, packet, cycle):
+        arguments = packet["header"] & 0xFFFFFF
+        lane, tap, half = arguments & 3, (arguments >> 2) & 3, (arguments >> 4) & 1
+        writes = [((tap << 4) | (half << 3) | k, data) for k, data in enumerate(packet["payload"])]
+        self.schedule(cycle, "write", (lane, writes))
 
     # COUPLING CONTROL
 

@@ -50,9 +50,9 @@ def round_saturate(value, shift):
 
 def table_index(sample):
     power = sample[0] * sample[0] + sample[1] * sample[1]
-    if power >= 1 << 31:
+    if power >= 1 << 30:
         return 15
-    return (power >> 27) & 15
+    return (power >> 26) & 15
 
 
 # LANE

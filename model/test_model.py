@@ -76,13 +76,13 @@ def test_saturation_limits():
 
 def test_table_index_bins():
     assert table_index((0, 0)) == 0
-    assert table_index((11585, 0)) == 0           # 134212225, just under 2^27
-    assert table_index((11586, 0)) == 1
-    assert table_index((32767, 32767)) == 15      # 2147352578
-    assert table_index((-32768, -32768)) == 15    # exactly 2^31
-    assert table_index((-32768, 0)) == 8          # 2^30
-    assert table_index((23170, 23170)) == 7       # 1073697800, just under 2^30
-    assert table_index((23171, 23171)) == 8
+    assert table_index((8191, 0)) == 0            # 67092481, just under 2^26
+    assert table_index((8192, 0)) == 1            # 2^26, one sixteenth of full scale
+    assert table_index((16383, 16384)) == 7       # 536838145, just under 2^29
+    assert table_index((16384, 16384)) == 8       # 2^29
+    assert table_index((23170, 23170)) == 15      # 1073697800, just under 2^30
+    assert table_index((-32768, 0)) == 15         # 2^30, full scale
+    assert table_index((-32768, -32768)) == 15    # 2^31
 
 
 def test_packing():
@@ -108,10 +108,10 @@ def test_hand_computed_memory_tap():
     lane.step(writes=[(0x00, pack_entry((0x200, 0))), (0x10, pack_entry((0, 0x100)))],
               apply_tables=False)
     lane.step(apply_tables=True)
-    outputs = run_lane(lane, [(8192, -4096), (0, 0), None] + [None] * 16)
+    outputs = run_lane(lane, [(4096, -2048), (0, 0), None] + [None] * 16)
     # 0.5 x(n) then 0.25j x(n-1)
-    assert outputs[LATENCY] == ((4096, -2048), True)
-    assert outputs[LATENCY + 1] == ((1024, 2048), True)
+    assert outputs[LATENCY] == ((2048, -1024), True)
+    assert outputs[LATENCY + 1] == ((512, 1024), True)
     assert outputs[LATENCY + 2] == ((0, 0), False)
 
 
