@@ -21,10 +21,10 @@ module hawfinch_lane_index (
   assign power = square_i + square_q;
 
   always_ff @(posedge clk) begin
-    if (power >= 32'h8000_0000)
+    if (power >= 32'h4000_0000)
       index <= 4'd15;
     else
-      index <= power[30:27];
+      index <= power[29:26];
   end
 
 endmodule
