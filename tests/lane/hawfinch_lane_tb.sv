@@ -100,9 +100,9 @@ module hawfinch_lane_tb;
     longint i = signed_part(sample, 16, 16);
     longint q = signed_part(sample, 0, 16);
     longint power = i * i + q * q;
-    if (power >= 64'sd1 << 31)
+    if (power >= 64'sd1 << 30)
       return 15;
-    return int'((power >> 27) & 15);
+    return int'((power >> 26) & 15);
   endfunction
 
   function automatic logic accepted(int n);
