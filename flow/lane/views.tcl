@@ -1,0 +1,22 @@
+# One session writes one corner's view. With several corners loaded, every view would take the
+# slow corner's clock to output, which hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEFS) { read_lef $lef }
+foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
+read_db $::env(VIEW_DB)
+
+# The views leave out the drivers and loads, since write_timing_model would count the clock port's
+# driving cell into every arc, and the derates, which the top applies to the arcs itself.
+foreach name [list $::env(VIEW_MODE) ports] {
+  read_sdc $::env(HAWFINCH_ROOT)/constraints/hawfinch_lane/$name.sdc
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name hawfinch_lane_$corner $::env(VIEW_OUT)/hawfinch_lane_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUT)/hawfinch_lane.lef
+}
