@@ -1,2 +1,2 @@
-MEM_TAPS = 2
+MEM_TAPS = 3
 LATENCY = 14

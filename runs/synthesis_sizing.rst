@@ -1,0 +1,43 @@
+Lane sizing at the first synthesis
+==================================
+
+The lane was synthesized at each accepted tap count before the outline was set
+(slow corner, LVT and RVT, 904.2 ps with 30 ps of uncertainty, flops without a
+scan twin excluded, registers kept with their polarity).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MEM_TAPS``
+     - Cells
+     - Registers
+     - Cell area (um2)
+     - Worst slack before repair
+   * - 1
+     - 13,002
+     - 2,174
+     - 1,837
+     - -15 ps
+   * - 2
+     - 17,714
+     - 3,184
+     - 2,530
+     - -26 ps
+   * - 3
+     - 22,575
+     - 4,192
+     - 3,226
+     - -23 ps
+
+The plan estimates 27,000 cells a lane, and three taps come nearest, so we set
+``MEM_TAPS`` to 3.
+The fit then has P = 11 coefficients a path, and the covariance memory holds 77
+words (66 in the upper triangle and 11 weights).
+The plan's figure of about 150 cycles for one covariance update was given at
+P = 8; the count at P = 11 is printed by the adaptation run.
+
+The limiting paths at the synthesis estimate are the 16 x 16 coupling products at
+stage 10 and, at three taps, the table read into the tap products.
+All three sizes met 904.2 ps after the synthesis's own repair, and two taps met
+700 ps, so the lane clock has room at the slow corner before placement.
+The top's estimate of 18,000 cells is counted with the top's first synthesis.
