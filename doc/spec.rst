@@ -276,8 +276,9 @@ Eight link registers carry each lane's ``nbr_data`` and ``nbr_valid`` to the
 (modulo 4).
 Each is placed between the two lanes that it joins; the two links between
 lanes 0 and 3 sit at the centre of the strip.
-The link registers are not reset; they carry zeros within one cycle of the
-lanes' reset.
+The link registers are not reset.
+A lane in reset loads zero samples, so the links carry zeros from about eight
+lane clocks after the reset starts, well inside the 32-clock reset hold.
 
 Capture
 ~~~~~~~
