@@ -18,79 +18,73 @@ module hawfinch_report_mux (
   localparam logic [3:0] KIND_COMMAND = 4'd0;
   localparam logic [3:0] KIND_STATUS  = 4'd1;
 
-  logic        command_held;
-  logic [31:0] command_word;
-  logic        decoder_held;
-  logic [31:0] decoder_word;
-  logic        receiver_held;
-  logic [31:0] receiver_word;
+  // An ADAPT or SET_PARAM gives two entries in one cycle, so the entries wait in a
+  // short queue that takes up to three a cycle.
+  logic [35:0] queue [4];
+  logic [1:0]  head;
+  logic [2:0]  count;
   logic [15:0] drop_count;
 
-  // SELECTION
+  // OUTPUT
   logic send_drops;
-  logic send_command;
-  logic send_decoder;
-  logic send_receiver;
+  logic pop;
 
   assign send_drops = fifo_ready && (drop_count != 16'd0);
-  assign send_command = fifo_ready && !send_drops && command_held;
-  assign send_decoder = fifo_ready && !send_drops && !command_held && decoder_held;
-  assign send_receiver = fifo_ready && !send_drops && !command_held && !decoder_held && receiver_held;
+  assign pop = fifo_ready && (drop_count == 16'd0) && (count != 3'd0);
+  assign fifo_valid = (drop_count != 16'd0) || (count != 3'd0);
+  assign fifo_data = (drop_count != 16'd0) ? {KIND_STATUS, 4'hA, 4'd1, 8'h00, drop_count} : queue[head];
 
-  assign fifo_valid = (drop_count != 16'd0) || command_held || decoder_held || receiver_held;
+  // INPUT
+  logic [2:0]       arriving;
+  logic [2:0][35:0] arriving_entry;
+  logic [2:0]       accepted;
+  logic [2:0]       free;
+  logic [2:0]       taken;
+  logic [2:0][1:0]  slot;
+  logic [1:0]       dropped;
+
+  assign arriving = {receiver_report_valid, decoder_report_valid, command_valid};
+  assign arriving_entry[0] = {KIND_COMMAND, command};
+  assign arriving_entry[1] = {KIND_STATUS, decoder_report};
+  assign arriving_entry[2] = {KIND_STATUS, receiver_report};
+  assign free = 3'd4 - count + {2'b00, pop};
 
   always_comb begin
-    if (drop_count != 16'd0) begin
-      fifo_data = {KIND_STATUS, 4'hA, 4'd1, 8'h00, drop_count};
-    end else if (command_held) begin
-      fifo_data = {KIND_COMMAND, command_word};
-    end else if (decoder_held) begin
-      fifo_data = {KIND_STATUS, decoder_word};
-    end else begin
-      fifo_data = {KIND_STATUS, receiver_word};
+    taken = 3'd0;
+    dropped = 2'd0;
+    for (int source = 0; source < 3; source++) begin
+      slot[source] = head + count[1:0] + taken[1:0];
+      accepted[source] = arriving[source] && (taken < free);
+      if (accepted[source]) begin
+        taken = taken + 3'd1;
+      end else if (arriving[source]) begin
+        dropped = dropped + 2'd1;
+      end
     end
   end
 
-  // HOLDING REGISTERS
-  logic take_command;
-  logic take_decoder;
-  logic take_receiver;
-
-  assign take_command = command_valid && (!command_held || send_command);
-  assign take_decoder = decoder_report_valid && (!decoder_held || send_decoder);
-  assign take_receiver = receiver_report_valid && (!receiver_held || send_receiver);
+  // QUEUE
+  always_ff @(posedge clk) begin
+    for (int source = 0; source < 3; source++) begin
+      if (accepted[source]) begin
+        queue[slot[source]] <= arriving_entry[source];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (clear) begin
-      command_held <= 1'b0;
-      decoder_held <= 1'b0;
-      receiver_held <= 1'b0;
+      head <= 2'd0;
+      count <= 3'd0;
     end else begin
-      command_held <= take_command || (command_held && !send_command);
-      decoder_held <= take_decoder || (decoder_held && !send_decoder);
-      receiver_held <= take_receiver || (receiver_held && !send_receiver);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_command) begin
-      command_word <= command;
-    end
-    if (take_decoder) begin
-      decoder_word <= decoder_report;
-    end
-    if (take_receiver) begin
-      receiver_word <= receiver_report;
+      head <= head + {1'b0, pop};
+      count <= count + taken - {2'b00, pop};
     end
   end
 
   // DROP COUNT
-  logic [1:0]  dropped;
   logic [16:0] drop_total;
 
-  assign dropped = 2'(command_valid && !take_command)
-                 + 2'(decoder_report_valid && !take_decoder)
-                 + 2'(receiver_report_valid && !take_receiver);
   assign drop_total = (send_drops ? 17'd0 : {1'b0, drop_count}) + {15'd0, dropped};
 
   always_ff @(posedge clk) begin
