@@ -1,0 +1,34 @@
+TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+include $(TOP_FLOW_DIR)/../common/platform.mk
+
+export DESIGN_NAME = hawfinch
+export DESIGN_NICKNAME = hawfinch
+
+# INPUTS
+# The netlist, the constraints and the lane's abstract and timing views are
+# built by the project's make and passed on its command line.
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+export ADDITIONAL_LEFS = $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_fast.lib
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place.tcl
+export PLACE_DENSITY = 0.55
+
+# ROUTING
+# Over a lane only M7 is left to the top, so its signals stop there.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
