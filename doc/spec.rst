@@ -465,7 +465,364 @@ synchronizer and the flush of each transfer between the domains:
 RLS engine arithmetic and schedule
 ----------------------------------
 
-This section is completed with the engine.
+Fit
+~~~
+
+A fit of path p runs over one capture.
+Sample n of the capture gives the observation o(n) (memory 4), the desired
+signal d(n) = y_p(n) (memory p) and the neighbour terms z_(p-1)(n) and
+z_(p+1)(n) (memories p - 1 and p + 1).
+The regressor u(n) has P = 3 ``MEM_TAPS`` + 2 complex entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Entry
+   * - 3m, 3m + 1, 3m + 2 (m < ``MEM_TAPS``)
+     - o(n-m), o3(n-m), o5(n-m)
+   * - 3 ``MEM_TAPS``
+     - z_(p-1)(n), weighted by the left coefficient
+   * - 3 ``MEM_TAPS`` + 1
+     - z_(p+1)(n), weighted by the right coefficient
+
+The engine estimates d(n) as the sum of w_i u_i(n), with no conjugate on the
+weights.
+With v = conj(u), each sample is one exponentially weighted RLS step:
+
+.. code-block:: text
+
+   g     = P v
+   alpha = Re(sum of u_i g_i)
+   k     = g / (lambda + alpha)
+   e     = d - sum of w_i u_i
+   w     = w + k e
+   P     = (P - k g^H) / lambda
+
+P is Hermitian, so only its upper triangle is held.
+The samples n = ``MEM_TAPS`` - 1 to 255 are fitted, 257 - ``MEM_TAPS`` steps
+in all, so every tap of every step has a real sample.
+
+The observation is used as captured.
+The observation receiver must therefore be scaled to unit small-signal gain
+of the amplifier ahead of the block, or the fitted gains absorb the error.
+
+Operators
+~~~~~~~~~
+
+Every quantity is an integer with the scale given in the format table below.
+The operators are those of the lane datapath, with these additions:
+
+- rnd(v, s) is v for s = 0 and (v + 2^(s-1)) >> s for s > 0.
+- scl(v, s) is v << s for s >= 0 and rnd(v, -s) for s < 0.
+- satN(v) clamps to -2^(N-1) .. 2^(N-1) - 1, except sat18, which clamps
+  symmetrically to -131071 .. 131071 so that a conjugate never overflows.
+- opd(v, s) is sat18(rnd(v, s)), the 18-bit operand of a wider value,
+  applied to each part of a complex value.
+- top(v) is the index of the highest bit set in v (v > 0).
+- The block exponent of a group of values is max(0, top(OR of m(x)) - 16)
+  for values that are turned into 18-bit operands, where m(x) is x for x >= 0
+  and -x - 1 otherwise.
+
+Complex products are exact and are formed on the multiply-accumulator from
+four 18 x 18 products.
+Sums are exact: every accumulator is wide enough for its longest sum, so the
+order of the terms does not change a result.
+
+Formats
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Held as
+     - Value of one LSB
+   * - o, z, d (captured)
+     - 2 x 16 bits
+     - 2^-15
+   * - u entries, 18-bit operands
+     - 2 x 18 bits
+     - 2^-15
+   * - P, stored
+     - 2 x 32 bits
+     - 2^-16
+   * - w, held during a fit and stored
+     - 2 x 32 bits
+     - 2^-24
+   * - P operand Po, weight operand wo
+     - 2 x 18 bits
+     - 2^(sp - 16), 2^-12
+   * - g accumulators
+     - 2 x 40 bits
+     - 2^(sp - 31)
+   * - g operand go, gain operand ko
+     - 2 x 18 bits
+     - 2^(x - 31), 2^(x - 11 - b)
+   * - alpha accumulator
+     - 42 bits
+     - 2^(x - 46)
+   * - lambda + alpha (D)
+     - 48 bits, unsigned
+     - 2^-20
+   * - reciprocal r
+     - 18 bits, unsigned
+     - 2^(3 - b)
+   * - error accumulator, error operand eo
+     - 2 x 42 bits, 2 x 18 bits
+     - 2^-27, 2^-15
+
+sp is the covariance exponent of the path, sg the block exponent of g,
+x = sp + sg with the sp that the g accumulators were formed with, and b =
+top(D).
+
+Observation terms
+~~~~~~~~~~~~~~~~~
+
+For each new observation sample o:
+
+.. code-block:: text
+
+   a  = rnd(oI^2 + oQ^2, 15)          (at most 2^16)
+   o3 = opd(o a, 15)
+   o5 = opd(o3 a, 15)
+
+o enters the regressor exactly, sign-extended to 18 bits, and so do z_(p-1)
+and z_(p+1).
+
+One step
+~~~~~~~~
+
+The step for sample n starts with the g accumulators holding P v(n), formed by
+the previous pass with the covariance exponent sp_old.
+
+1. sg is the block exponent of the 2P parts of g, and go_i = opd(g_i, sg).
+2. The alpha accumulator sums Re(u_i go_i).
+   With x = sp_old + sg, A = max(0, sat48(scl(alpha, x - 26))), and
+   D = lambda_20 + A, where lambda_20 = 2^20 - 2^(20-L) (2^20 for L = 0).
+3. b = top(D), m = D >> (b - 17), so 2^17 <= m < 2^18, and
+   r = floor((2^34 - 1) / m), at most 131071.
+4. The weights take the previous step's gain and error:
+   w_i = sat32(w_i + sat34(scl(ko_i eo, s_w))), with the s_w of the previous
+   step, and wo_i = opd(w_i, 12).
+5. The error accumulator starts at d(n) << 12 and subtracts wo_i u_i(n);
+   eo = opd(error, 12).
+6. The observation terms of o(n+1) are formed, and u, d, z move on to sample
+   n + 1 (for n = 255 the engine reads sample 0, and the result is unused).
+7. ko_i = opd(go_i r, 17), and the step's shifts are s_w = x - 2 - b and
+   s_u = 2x - 26 - b.
+8. The covariance pass takes every element of the triangle in row order,
+   (0,0), (0,1) ... (0,P-1), (1,1) ... (P-1,P-1):
+
+   .. code-block:: text
+
+      c      = ko_i conj(go_j)                (for i = j the real part alone)
+      q      = P_ij - sat34(scl(c, s_u))
+      P_ij   = sat32(q + (q >> L))            (sat32(q) when forgetting is off)
+      Po_ij  = opd(P_ij, sp)
+      g_i   += Po_ij conj(u_j(n+1))
+      g_j   += conj(Po_ij) conj(u_i(n+1))     (for i != j)
+
+   The diagonal's imaginary part is held at zero.
+   The new sp is max(0, top(OR of m(x) over every part written) - 15), and it
+   takes effect at the next pass.
+
+Step 4 applies the gain of the previous step because w, k and e are all ready
+only once the reciprocal has been formed, and the engine uses that latency for
+the weights, the error and the next regressor.
+Scaling by 1 + 2^-L stands for the division by lambda = 1 - 2^-L, and is within
+2^-2L of it.
+
+Forgetting is off for a pass when L = 0 and also whenever sp > E + 1, with the
+E of the fit.
+This stops the covariance from winding up in directions that the signal does
+not excite (the higher orders of a quiet signal), which would otherwise grow
+without bound over many fits and saturate.
+
+Start and end of a fit
+~~~~~~~~~~~~~~~~~~~~~~
+
+- L and E are taken from the last ``SET_PARAM`` when the fit starts.
+  They are 8 and 8 after ``adp_rst_n``.
+- With bit 9 of the ``ADAPT`` set, P of the path is first set to 2^E I
+  (sat32(2^(E+16)) on the diagonal), the weights to 1.0 on tap 0 order 1 and
+  0 elsewhere, and sp to max(0, top(diagonal) - 15), which is E + 1.
+- The weights are loaded into registers, the gain ko and error eo are cleared,
+  and the observation terms of samples 0 to ``MEM_TAPS`` - 1 fill the regressor.
+- A priming pass forms g = P v of the first step.
+  It follows the pass of step 8 with c = 0 and forgetting off, so it leaves P
+  unchanged, and it sets sp.
+- After the last step, one more weight update (step 4) applies the last gain
+  and error, and the weights are written back.
+
+Covariance memory
+~~~~~~~~~~~~~~~~~
+
+Each path has its own 128 x 64 memory.
+Address a < T = P(P+1)/2 holds the a-th triangle element in the row order of
+the pass, and address T + i holds w_i.
+At ``MEM_TAPS`` = 1, 2 and 3 this is 20, 44 and 77 words.
+A word holds the real part in bits 63:32 and the imaginary part in 31:0.
+The covariance exponent sp of each path is a register.
+
+Schedule
+~~~~~~~~
+
+The multiply-accumulator starts one complex product a cycle.
+A product started in cycle t is registered as operands at the end of t, as
+four real products at the end of t + 1 and as a complex sum at the end of
+t + 2.
+In cycle t + 3 it is added into its accumulator, rounded into an operand
+register, or shifted for an update.
+A covariance update reads the memory in cycle t + 3, forms q in t + 4, writes
+the new element in t + 5, and has its operand Po in a register at the end of
+t + 6.
+A weight update writes w_i at the end of t + 4 and wo_i at the end of t + 5.
+
+Cycle 0 of a step is the first cycle in which the g accumulators are final.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Multiply-accumulator
+     - Other work
+   * - 0
+     -
+     - sg; capture read of sample n + 1
+   * - 1 to P
+     -
+     - go_(c-1)
+   * - 2 to P + 1
+     - alpha products, i = c - 2
+     -
+   * - P + 2 to 3P + 4
+     - the regressor, weight and error products (below)
+     - D in P + 6, m in P + 7, r in P + 8 to P + 16
+   * - G to G + P - 1
+     - gain products, i = c - G
+     - u, d and z move on at the end of G; s_w and s_u are taken
+   * - G + P to G + P + 3T + 5
+     - the pass, in frames of three cycles
+     - memory read in slot 0, write in slot 2
+
+G = max(P + 17, 3P + 5).
+The regressor, weight and error products take positions 0 to 2P + 2 of their
+block: the square a in position 0, o3 in 4, o5 in 8, and the P weight updates
+followed by the P error products in the other positions in order.
+The divider forms two quotient bits a cycle.
+
+Frame f of the pass (f = 0 to T + 1) starts in cycle G + P + 3f.
+Slot 0 starts the update of element f (f < T), and slots 1 and 2 start the two
+accumulations of element f - 2 (f >= 2), slot 2 staying idle for a diagonal
+element.
+Element f is read in slot 0 of frame f + 1 and written in slot 2 of frame
+f + 1, so the one port of the memory is never asked for two accesses in a
+cycle.
+The last accumulation ends 4 cycles after the pass, so one step takes
+
+.. code-block:: text
+
+   cycles = G + P + 3T + 9
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``MEM_TAPS``
+     - P
+     - T
+     - G
+     - Cycles a step
+   * - 1
+     - 5
+     - 15
+     - 22
+     - 81
+   * - 2
+     - 8
+     - 36
+     - 29
+     - 154
+   * - 3
+     - 11
+     - 66
+     - 38
+     - 256
+
+At ``MEM_TAPS`` = 2 a fit of 255 steps takes about 39,300 ``clk_adp`` cycles
+(49 us).
+The count in the fit-done status word is the length of the last step, which
+every step shares.
+
+Table images
+~~~~~~~~~~~~
+
+After a fit of path p, each tap m gives a table of 16 entries, with
+r_k = (2k + 1) / 32 the bin centre of entry k:
+
+.. code-block:: text
+
+   T_p,m[k] = sat12(rnd(wo_3m 1024 + wo_(3m+1) (2k+1) 32 + wo_(3m+2) (2k+1)^2, 12))
+
+in Q2.10 for each part, formed on the multiply-accumulator from the final
+weight operands.
+The coupling coefficients are sat16(rnd(w_i, 9)) in Q1.15, left from
+i = 3 ``MEM_TAPS`` and right from i = 3 ``MEM_TAPS`` + 1.
+
+The table memory holds a 32-bit word at address {lane, tap, entry}
+(bits 7:6, 5:4, 3:0): table entries with I in 23:12 and Q in 11:0, and the
+coefficients of lane p at tap 3, entry 0 (left) and entry 1 (right), with I in
+31:16 and Q in 15:0.
+A fit writes only lane p's part, so the image keeps the other lanes' last
+fits.
+
+Commands and hand-over
+~~~~~~~~~~~~~~~~~~~~~~
+
+The engine takes every command.
+``ADAPT`` arms the engine for the next capture of its path p, and a later
+``ADAPT`` replaces one that waits.
+``SET_PARAM`` sets L and E for the fits that start after it.
+
+Every hand-over is reported first, with capture complete (``0x4``) or capture
+aborted (``0x3``), in the engine's first cycle with the buffers.
+Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-over
+     - Engine
+   * - complete, an ``ADAPT`` of the capture's path waits
+     - fits, writes the images, starts the loader, reports fit done (``0x5``)
+   * - complete, no such ``ADAPT``
+     - releases the buffers
+   * - aborted, an ``ADAPT`` of the capture's path waits
+     - reports fit skipped (``0x6``, reason 1), drops the ``ADAPT`` and
+       releases the buffers
+   * - aborted, no such ``ADAPT``
+     - releases the buffers
+
+The buffers are released once the last sample has been read, before the
+images are written.
+``capture_release`` then stays high until ``capture_owned`` falls.
+If ``capture_owned`` falls during a fit, the engine stops before the next
+step, reports fit skipped with reason 2 and writes no image.
+P then keeps the steps that completed and the weights keep their values from
+the start of the fit, so the next fit of that path should restart it.
+
+The loader starts only on a fit's images, and the engine waits for a frame in
+progress to end before it writes the table memory.
+
+After ``adp_rst_n``
+~~~~~~~~~~~~~~~~~~~
+
+The engine writes the reset image into all 256 words of the table memory
+(tap 0 entries at ``0x400000``, every other word zero) and sets P, w and sp of
+every path as for a restart with E = 8.
+This takes 256 cycles, during which commands are taken and a hand-over waits.
+The loader sends nothing after a reset, since the lanes reset to the same
+image.
 
 Memories
 --------
