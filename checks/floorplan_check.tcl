@@ -1,0 +1,402 @@
+# Holds a placed database and its flow settings to the floorplan and scan
+# targets. FLOORPLAN_LEVEL is top or lane, FLOORPLAN_DB the placed odb and
+# FLOORPLAN_CONFIG the level's config.mk.
+
+set level $::env(FLOORPLAN_LEVEL)
+read_db $::env(FLOORPLAN_DB)
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set failures 0
+
+proc result {item ok text} {
+  puts [format "%-5s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc config_value {name} {
+  set text [read [open $::env(FLOORPLAN_CONFIG)]]
+  if {![regexp -line "^\\s*export\\s+$name\\s*\\??=\\s*(\\S+)" $text -> value]} {
+    error "floorplan check: $name is not set in $::env(FLOORPLAN_CONFIG)"
+  }
+  return $value
+}
+
+# TARGETS
+# Utilization and channel width are the specification's targets, and the
+# scan plan is 4 chains a lane and 4 at the top.
+set targets(lane) {utilization 58.0 chains 4 layer M6}
+set targets(top) {channel 12.0 chains 4 layer M7}
+array set target $targets($level)
+
+set die [$block getDieArea]
+set die_width [um [$die xMax]]
+set die_height [um [$die yMax]]
+
+# Macros and partitions; taps, endcaps and fill are left out of cell counts.
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] == "BLOCK"} {
+    lappend macros $inst
+  } elseif {![string match *TAPCELL* [$master getName]] && ![string match FILLER* [$master getName]]} {
+    lappend cells $inst
+  }
+}
+
+# ROUTING LAYERS
+set layer_limit [[ord::get_db_tech] findLayer $target(layer)]
+set config_layer [config_value MAX_ROUTING_LAYER]
+result layers [expr {$config_layer == $target(layer)}] "MAX_ROUTING_LAYER $config_layer, target $target(layer)"
+set high {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$layer_limit getRoutingLevel]} {
+        lappend high [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] == "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != 8} {
+    if {$op == 0 || $op == 1} {
+      if {[[$decoder getLayer] getRoutingLevel] > [$layer_limit getRoutingLevel]} {
+        lappend high [$net getName]
+        break
+      }
+    }
+  }
+}
+result pin_layers [expr {[llength $high] == 0}] "[llength $high] signal pins or wires above $target(layer) [lrange $high 0 4]"
+
+# PIN SIDES
+# Each rule names the edge, and where the interface asks for it, the span
+# of that edge (x0 to x1 in um) that the pin must lie in.
+proc pin_rules {level} {
+  set rules {}
+  if {$level == "lane"} {
+    set width $::die_width
+    set third [expr {$width / 3.0}]
+    lappend rules {in_*} north 0 $width
+    lappend rules {left_*} south 0 $third
+    lappend rules {right_*} south [expr {2 * $third}] $width
+    lappend rules {clk rst_n nbr_*} south $third [expr {2 * $third}]
+    lappend rules {*} south 0 $width
+  } else {
+    set lanes [lsort -dictionary [lmap inst $::macros {expr {[[$inst getMaster] getName] == "hawfinch_lane" ? [$inst getName] : [continue]}}]]
+    foreach lane $lanes index {0 1 2 3} {
+      set box [[$::block findInst $lane] getBBox]
+      lappend rules "cfr${index}_*" north [um [$box xMin]] [um [$box xMax]]
+      lappend rules "dac${index}_*" south [um [$box xMin]] [um [$box xMax]]
+      lappend rules "scan_in\\\[[expr {4 * $index}]\\\] scan_in\\\[[expr {4 * $index + 1}]\\\] scan_in\\\[[expr {4 * $index + 2}]\\\] scan_in\\\[[expr {4 * $index + 3}]\\\]" south [um [$box xMin]] [um [$box xMax]]
+      lappend rules "scan_out\\\[[expr {4 * $index}]\\\] scan_out\\\[[expr {4 * $index + 1}]\\\] scan_out\\\[[expr {4 * $index + 2}]\\\] scan_out\\\[[expr {4 * $index + 3}]\\\]" south [um [$box xMin]] [um [$box xMax]]
+    }
+    set west [um [[[$::block findInst [lindex $lanes 1]] getBBox] xMax]]
+    set east [um [[[$::block findInst [lindex $lanes 2]] getBBox] xMin]]
+    lappend rules {obs_*} east 0 $::die_height
+    lappend rules {sts_* rate_ack} west 0 $::die_height
+    lappend rules {clk_* scan_clk rst_n adp_rst_n rate_sel mute} south $west $east
+    lappend rules {*} south 0 $::die_width
+  }
+  return $rules
+}
+
+proc pin_edge {box} {
+  set die [$::block getDieArea]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+
+set misplaced {}
+set rules [pin_rules $level]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0} {
+    lappend misplaced "$name:unplaced"
+    continue
+  }
+  set box [[lindex $bpins 0] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set edge [pin_edge $box]
+  foreach {patterns side from to} $rules {
+    set hit 0
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        set hit 1
+      }
+    }
+    if {!$hit} {
+      continue
+    }
+    set along [expr {$side in {north south} ? $x : $y}]
+    if {$edge != $side || $along < $from - 0.01 || $along > $to + 0.01} {
+      lappend misplaced "$name:$edge"
+    }
+    break
+  }
+}
+result pin_sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their side [lrange $misplaced 0 5]"
+
+# UTILIZATION
+# Cells, taps and macros over the core, as the sign-off placement figure.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [$block getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set used [expr {$used + [um [$box getDX]] * [um [$box getDY]]}]
+}
+set utilization [expr {100.0 * $used / $core_area}]
+if {[info exists target(utilization)]} {
+  result utilization [expr {$utilization <= $target(utilization)}] [format "%.1f%% of the core, target %.1f%% at most" $utilization $target(utilization)]
+} else {
+  puts [format "info  %-22s %.1f%% of the core" utilization $utilization]
+}
+
+# MACROS AND KEEP-OUTS
+if {$level == "top"} {
+  set wrong {}
+  foreach inst $macros {
+    set orient [$inst getOrient]
+    set allowed [expr {[[$inst getMaster] getName] == "hawfinch_lane" ? {R0} : {R0 MY}}]
+    if {[lsearch -exact $allowed $orient] < 0 || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend wrong "[$inst getName]:$orient:[$inst getPlacementStatus]"
+    }
+  }
+  result orientation [expr {[llength $wrong] == 0}] "[llength $macros] macros and lanes, [llength $wrong] rotated, mirrored or not fixed [lrange $wrong 0 3]"
+
+  # A macro's pin edge (west in R0, east in MY) must face rows, and no cell
+  # may stand inside its keep-out.
+  set halo_x [config_value MACRO_ROWS_HALO_X]
+  set halo_y [config_value MACRO_ROWS_HALO_Y]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  proc row_area {x0 y0 x1 y1} {
+    set area 0.0
+    foreach row $::rows {
+      lassign $row rx0 ry0 rx1 ry1
+      set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
+      set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
+      if {$dx > 0 && $dy > 0} {
+        set area [expr {$area + $dx * $dy}]
+      }
+    }
+    return $area
+  }
+  set blind {}
+  set intruders {}
+  set soft {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [um [$box xMin]]; set y0 [um [$box yMin]]; set x1 [um [$box xMax]]; set y1 [um [$box yMax]]
+    if {[[$inst getMaster] getName] != "hawfinch_lane"} {
+      if {[$inst getOrient] == "R0"} {
+        set face [list [expr {$x0 - $halo_x - 4.0}] $y0 [expr {$x0 - $halo_x}] $y1]
+      } else {
+        set face [list [expr {$x1 + $halo_x}] $y0 [expr {$x1 + $halo_x + 4.0}] $y1]
+      }
+      if {[row_area {*}$face] < 0.8 * 4.0 * ($y1 - $y0)} {
+        lappend blind [$inst getName]
+      }
+      set covered 0
+      foreach blockage [$block getBlockages] {
+        set bbox [$blockage getBBox]
+        if {[$blockage isSoft] && [um [$bbox xMax]] > [lindex $face 0] && [um [$bbox xMin]] < [lindex $face 2] \
+            && [um [$bbox yMin]] <= $y0 + 0.01 && [um [$bbox yMax]] >= $y1 - 0.01} {
+          set covered 1
+        }
+      }
+      if {!$covered} {
+        lappend soft [$inst getName]
+      }
+    }
+    foreach cell $cells {
+      set cbox [$cell getBBox]
+      if {[um [$cbox xMax]] > $x0 - $halo_x + 0.01 && [um [$cbox xMin]] < $x1 + $halo_x - 0.01 \
+          && [um [$cbox yMax]] > $y0 - $halo_y + 0.01 && [um [$cbox yMin]] < $y1 + $halo_y - 0.01} {
+        lappend intruders "[$cell getName]@[$inst getName]"
+      }
+    }
+  }
+  result pins_face_logic [expr {[llength $blind] == 0}] "[llength $blind] memories whose pin edge faces no cell rows [lrange $blind 0 3]"
+  result hold_room [expr {[llength $soft] == 0}] "[llength $soft] memories without a soft blockage in front of their pins [lrange $soft 0 3]"
+  result keepouts [expr {[llength $intruders] == 0}] "[llength $intruders] cells inside a keep-out of $halo_x x $halo_y um [lrange $intruders 0 3]"
+
+  # CHANNELS
+  # From each side of every macro and lane, the gap to the next macro or
+  # the die edge. A gap of the limit or more must hold rows of its own.
+  set boxes [lmap inst $macros {
+    set box [$inst getBBox]
+    list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+  }]
+  set wide {}
+  set narrowest 1e9
+  foreach entry $boxes {
+    lassign $entry name x0 y0 x1 y1
+    foreach side {west east south north} {
+      switch $side {
+        west  { set gap $x0 }
+        east  { set gap [expr {$die_width - $x1}] }
+        south { set gap $y0 }
+        north { set gap [expr {$die_height - $y1}] }
+      }
+      foreach other $boxes {
+        lassign $other oname ox0 oy0 ox1 oy1
+        if {$oname == $name} {
+          continue
+        }
+        set overlap_y [expr {min($y1, $oy1) - max($y0, $oy0) > 0.01}]
+        set overlap_x [expr {min($x1, $ox1) - max($x0, $ox0) > 0.01}]
+        if {$side == "west" && $overlap_y && $ox1 <= $x0 + 0.01} { set gap [expr {min($gap, $x0 - $ox1)}] }
+        if {$side == "east" && $overlap_y && $ox0 >= $x1 - 0.01} { set gap [expr {min($gap, $ox0 - $x1)}] }
+        if {$side == "south" && $overlap_x && $oy1 <= $y0 + 0.01} { set gap [expr {min($gap, $y0 - $oy1)}] }
+        if {$side == "north" && $overlap_x && $oy0 >= $y1 - 0.01} { set gap [expr {min($gap, $oy0 - $y1)}] }
+      }
+      if {$gap < 0.01} {
+        continue
+      }
+      switch $side {
+        west  { set area [row_area [expr {$x0 - $gap}] $y0 $x0 $y1] }
+        east  { set area [row_area $x1 $y0 [expr {$x1 + $gap}] $y1] }
+        south { set area [row_area $x0 [expr {$y0 - $gap}] $x1 $y0] }
+        north { set area [row_area $x0 $y1 $x1 [expr {$y1 + $gap}]] }
+      }
+      if {$area < 1.0} {
+        set narrowest [expr {min($narrowest, $gap)}]
+        if {$gap >= $target(channel)} {
+          lappend wide [format "%s:%s:%.2f" $name $side $gap]
+        }
+      }
+    }
+  }
+  result channels [expr {[llength $wide] == 0}] "[llength $wide] empty gaps of $target(channel) um or more [lrange $wide 0 3]"
+}
+
+# SCAN CHAINS
+# Each chain is followed from its scan_in port, flop to flop through the SI
+# pins (and through a lane where it enters one), to its scan_out port.
+# A net and the nets behind the buffers that it drives.
+proc buffered_nets {net depth} {
+  set nets [list $net]
+  if {$depth == 0} {
+    return $nets
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+          lappend nets {*}[buffered_nets [$out getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc follow_chain {start} {
+  set net [[$::block findBTerm $start] getNet]
+  set flops 0
+  for {set step 0} {$step < 100000} {incr step} {
+    set nets [buffered_nets $net 4]
+    foreach candidate $nets {
+      foreach bterm [$candidate getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          return [list [$bterm getName] $flops]
+        }
+      }
+    }
+    set next ""
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$next == "" && $pin == "SI"} {
+          incr flops
+          set next [[$inst findITerm QN] getNet]
+        }
+        if {$next == "" && [[$inst getMaster] getName] == "hawfinch_lane" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
+          set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
+        }
+      }
+    }
+    if {$next == "" || $next == "NULL"} {
+      return [list "" $flops]
+    }
+    set net $next
+  }
+  return [list "" $flops]
+}
+
+set scan_flops 0
+set flops 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan_flops
+  }
+  if {[regexp {^(DFF|SDF)} $master]} {
+    incr flops
+  }
+}
+set chains 0
+set on_chains 0
+set broken {}
+set own_chains [expr {$level == "lane" ? {0 1 2 3} : {16 17 18 19}}]
+foreach bit $own_chains {
+  if {[$block findBTerm "scan_in\[$bit\]"] == "NULL"} {
+    lappend broken "scan_in\[$bit\]:missing"
+    continue
+  }
+  lassign [follow_chain "scan_in\[$bit\]"] end length
+  if {$end == "scan_out\[$bit\]" && $length > 0} {
+    incr chains
+    incr on_chains $length
+  } else {
+    lappend broken "scan_in\[$bit\]:$length:$end"
+  }
+}
+result scan_chains [expr {$chains == $target(chains)}] "$chains of $target(chains) chains stitched [lrange $broken 0 3]"
+result scan_flops [expr {$flops > 0 && $on_chains == $flops}] "$on_chains of $flops flops on the chains, $scan_flops scan flops"
+if {$level == "top"} {
+  set through {}
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lassign [follow_chain "scan_in\[$bit\]"] end length
+    if {$end != "scan_out\[$bit\]"} {
+      lappend through "scan_in\[$bit\]:$end"
+    }
+  }
+  result lane_chains [expr {[llength $through] == 0}] "[expr {16 - [llength $through]}] of 16 lane chains reach their port [lrange $through 0 3]"
+}
+
+puts "FLOORPLAN CHECK [expr {$failures ? "FAIL" : "PASS"}] ($level, $failures failed)"
+exit [expr {$failures ? 1 : 0}]
