@@ -1,0 +1,282 @@
+// Rate switches through the clock mux with free-running, unrelated clocks.
+module clock_mux_tb;
+
+  localparam realtime HALF_A   = 452.1;
+  localparam realtime HALF_B   = 678.15;
+  localparam realtime HALF_ADP = 625.0;
+  localparam realtime MIN_HIGH = 452.0;
+  localparam realtime RESET_LENGTH = 16 * 2 * HALF_B;
+  localparam int      SWITCHES = 40;
+
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic clk_adp = 1'b0;
+  logic rst_n = 1'b0;
+  logic adp_rst_n = 1'b0;
+  logic rate_sel = 1'b0;
+  logic mute = 1'b0;
+  logic test_mode = 1'b0;
+
+  logic lane_clk;
+  logic adp_clk;
+  logic gated_clk;
+  logic rate_ack;
+  logic rate_lane;
+  logic smp_rst_n;
+  logic smp_clear;
+  logic mute_lane;
+  logic adp_srst_n;
+  logic adp_clear;
+  logic mux_reset_a;
+  logic mux_reset_b;
+  logic mux_reset_adp;
+
+  int errors = 0;
+
+  // CLOCKS
+  // Each low phase gets a few picoseconds of random stretch, so the sources
+  // drift against each other from run to run.
+  initial begin
+    #($urandom_range(900));
+    forever begin
+      clk_a = 1'b1;
+      #(HALF_A);
+      clk_a = 1'b0;
+      #(HALF_A + $urandom_range(5));
+    end
+  end
+
+  initial begin
+    #($urandom_range(1300));
+    forever begin
+      clk_b = 1'b1;
+      #(HALF_B);
+      clk_b = 1'b0;
+      #(HALF_B + $urandom_range(5));
+    end
+  end
+
+  initial begin
+    #($urandom_range(1200));
+    forever begin
+      clk_adp = 1'b1;
+      #(HALF_ADP);
+      clk_adp = 1'b0;
+      #(HALF_ADP + $urandom_range(5));
+    end
+  end
+
+  // DESIGN
+  hawfinch_clock_select u_lane_select (
+    .functional_clk (gated_clk),
+    .test_clk       (1'b0),
+    .select_test    (test_mode),
+    .clk_out        (lane_clk)
+  );
+
+  hawfinch_clock_select u_adp_select (
+    .functional_clk (clk_adp),
+    .test_clk       (1'b0),
+    .select_test    (test_mode),
+    .clk_out        (adp_clk)
+  );
+
+  hawfinch_reset_control u_reset_control (
+    .lane_clk      (lane_clk),
+    .adp_clk       (adp_clk),
+    .clk_a         (clk_a),
+    .clk_b         (clk_b),
+    .rst_n         (rst_n),
+    .adp_rst_n     (adp_rst_n),
+    .mute          (mute),
+    .smp_rst_n     (smp_rst_n),
+    .smp_clear     (smp_clear),
+    .mute_lane     (mute_lane),
+    .adp_srst_n    (adp_srst_n),
+    .adp_clear     (adp_clear),
+    .mux_reset_a   (mux_reset_a),
+    .mux_reset_b   (mux_reset_b),
+    .mux_reset_adp (mux_reset_adp)
+  );
+
+  hawfinch_clock_mux u_clock_mux (
+    .clk_a     (clk_a),
+    .clk_b     (clk_b),
+    .adp_clk   (adp_clk),
+    .lane_clk  (lane_clk),
+    .reset_a   (mux_reset_a),
+    .reset_b   (mux_reset_b),
+    .reset_adp (mux_reset_adp),
+    .rate_sel  (rate_sel),
+    .mute      (mute),
+    .gated_clk (gated_clk),
+    .rate_ack  (rate_ack),
+    .rate_lane (rate_lane)
+  );
+
+  // LANE CLOCK MONITOR
+  realtime last_rise = 0;
+  realtime last_fall = 0;
+  realtime longest_low = 0;
+  realtime shortest_high = 1.0e9;
+  realtime longest_high = 0;
+  bit      monitor_on = 1'b0;
+
+  always @(posedge lane_clk) begin
+    if (monitor_on) begin
+      if ($realtime - last_fall < MIN_HIGH) begin
+        $display("ERROR %0t: lane clock low for %0.1f ps", $realtime, $realtime - last_fall);
+        errors++;
+      end
+      if ($realtime - last_fall > longest_low) begin
+        longest_low = $realtime - last_fall;
+      end
+    end
+    last_rise = $realtime;
+  end
+
+  always @(negedge lane_clk) begin
+    if (monitor_on) begin
+      if ($realtime - last_rise < MIN_HIGH) begin
+        $display("ERROR %0t: lane clock high for %0.1f ps", $realtime, $realtime - last_rise);
+        errors++;
+      end
+      if ($realtime - last_rise < shortest_high) begin
+        shortest_high = $realtime - last_rise;
+      end
+      if ($realtime - last_rise > longest_high) begin
+        longest_high = $realtime - last_rise;
+      end
+    end
+    last_fall = $realtime;
+  end
+
+  // Judged from the first cycle in which the power-up reset holds both gates.
+  always @(posedge clk_adp) begin
+    if (mux_reset_a && mux_reset_b && !u_clock_mux.enable_a && !u_clock_mux.enable_b) begin
+      monitor_on <= 1'b1;
+    end
+  end
+
+  always @(posedge u_clock_mux.enable_a or posedge u_clock_mux.enable_b) begin
+    if (monitor_on && u_clock_mux.enable_a && u_clock_mux.enable_b) begin
+      $display("ERROR %0t: both gate enables high", $realtime);
+      errors++;
+    end
+  end
+
+  // SEQUENCE
+  task automatic wait_rate(input logic rate);
+    realtime start;
+    start = $realtime;
+    while (rate_ack !== rate && $realtime - start < 400000) begin
+      @(posedge adp_clk);
+    end
+    if (rate_ack !== rate) begin
+      $display("ERROR %0t: rate_ack stuck at %b", $realtime, rate_ack);
+      errors++;
+    end
+  endtask
+
+  task automatic expect_running(input string where);
+    realtime start;
+    int edges;
+    start = $realtime;
+    edges = 0;
+    while (edges < 64 && $realtime - start < 200000) begin
+      @(posedge lane_clk or posedge clk_adp);
+      if (lane_clk) begin
+        edges++;
+      end
+    end
+    if (edges < 64) begin
+      $display("ERROR %0t: lane clock stopped (%s)", $realtime, where);
+      errors++;
+    end
+  endtask
+
+  int      switch_count[2];
+  int      mute_drops = 0;
+  int      reset_hits = 0;
+  bit      saw_sample_reset;
+
+  initial begin
+    #(RESET_LENGTH + $urandom_range(20000));
+    rst_n = 1'b1;
+    #($urandom_range(3000));
+    adp_rst_n = 1'b1;
+    wait_rate(1'b0);
+    expect_running("power-up");
+    wait (smp_rst_n === 1'b1);
+    if (!monitor_on) begin
+      $display("ERROR: power-up reset never held both gates");
+      errors++;
+    end
+    longest_low = 0;
+
+    for (int i = 0; i < SWITCHES; i++) begin
+      logic next_rate;
+      int   variant;
+      next_rate = !rate_sel;
+      variant = i % 4;
+      #($urandom_range(40000));
+      mute = 1'b1;
+      #($urandom_range(5000));
+      rate_sel = next_rate;
+      wait (u_clock_mux.target === next_rate);
+      if (variant == 1) begin
+        // mute falls while the switch is under way
+        #($urandom_range(6000));
+        mute = 1'b0;
+        mute_drops++;
+      end else if (variant == 2) begin
+        // rst_n alone at its minimum length during the break
+        #($urandom_range(4000));
+        rst_n = 1'b0;
+        saw_sample_reset = 1'b0;
+        fork
+          begin
+            #(RESET_LENGTH);
+            rst_n = 1'b1;
+          end
+          begin
+            wait (smp_rst_n === 1'b0);
+            saw_sample_reset = 1'b1;
+          end
+        join_any
+        wait (rst_n === 1'b1);
+        reset_hits++;
+      end
+      wait_rate(next_rate);
+      if (variant == 2) begin
+        wait (smp_rst_n === 1'b0 || saw_sample_reset);
+        wait (smp_rst_n === 1'b1);
+      end
+      expect_running("after switch");
+      if (rate_lane !== next_rate) begin
+        $display("ERROR %0t: rate_lane %b after switch to %b", $realtime, rate_lane, next_rate);
+        errors++;
+      end
+      mute = 1'b0;
+      switch_count[next_rate]++;
+    end
+
+    expect_running("end");
+    $display("switches to A %0d, to B %0d, mute drops %0d, resets %0d", switch_count[0], switch_count[1], mute_drops, reset_hits);
+    $display("lane clock high %0.1f to %0.1f ps, longest break in a switch %0.1f ps (%0.2f clk_b periods)",
+             shortest_high, longest_high, longest_low, longest_low / (2 * HALF_B));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(60000000);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
