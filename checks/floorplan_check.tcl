@@ -301,6 +301,29 @@ if {$level == "top"} {
   result channels [expr {[llength $wide] == 0}] "[llength $wide] empty gaps of $target(channel) um or more [lrange $wide 0 3]"
 }
 
+# SUPPLIES AND MACRO LEGALITY
+foreach net {VDD VSS} {
+  set connected [expr {![catch {check_power_grid -net $net} ok] && $ok == 1}]
+  result supply_$net $connected "every shape and supply pin of $net joined to the grid"
+}
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$inst getName]:outside"
+  }
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {min([$box xMax], [$obox xMax]) > max([$box xMin], [$obox xMin]) && min([$box yMax], [$obox yMax]) > max([$box yMin], [$obox yMin])} {
+      lappend illegal "[$inst getName]:[$other getName]"
+    }
+  }
+}
+result macro_legality [expr {[llength $illegal] == 0}] "[llength $macros] macros and lanes, [llength $illegal] outside the die or overlapping [lrange $illegal 0 3]"
+
 # SCAN CHAINS
 # Each chain is followed from its scan_in port, flop to flop through the SI
 # pins (and through a lane where it enters one), to its scan_out port.
