@@ -7,7 +7,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 export HAWFINCH_ROOT := $(CURDIR)
 
-.PHONY: all synth lane top test signoff model bench early checks floorplan-check clocked-check equivalence \
+.PHONY: all synth lane top test signoff model bench bench-lane bench-top early early-lane early-top checks \
+  floorplan-check floorplan-lane floorplan-top clocked-check equivalence \
   lane-synth lane-place lane-views top-synth top-place top-picture clean
 
 all: top
@@ -63,7 +64,7 @@ lane-views: lane-place
 lane: lane-views
 
 # TOP
-TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 TOP_SDC = $(addprefix constraints/hawfinch/,clocks.sdc environment.sdc crossings.sdc func_a.sdc)
 TOP_SYNTH = $(BUILD)/synth/hawfinch
 TOP_WORK = $(BUILD)/top
@@ -105,13 +106,17 @@ top: top-place top-picture
 synth: lane-synth top-synth
 
 # CHECKS
-floorplan-check: lane-place top-place
+floorplan-lane: lane-place
 	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/lane/config.mk \
 	  $(call pnr_script,checks/floorplan_check.tcl,$(LANE_WORK)/floorplan_check.log) || \
 	  { grep -E '^(FAIL|FLOORPLAN)' $(LANE_WORK)/floorplan_check.log; exit 1; }
+
+floorplan-top: top-place
 	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/top/config.mk \
 	  $(call pnr_script,checks/floorplan_check.tcl,$(TOP_WORK)/floorplan_check.log) || \
 	  { grep -E '^(FAIL|FLOORPLAN)' $(TOP_WORK)/floorplan_check.log; exit 1; }
+
+floorplan-check: floorplan-lane floorplan-top
 
 # Every lane-clock register must be clocked by the selected source in each
 # functional mode.
@@ -131,13 +136,21 @@ equivalence: lane-place
 	$(call equivalence,hawfinch_lane,$(LANE_RTL),$(LANE_RESULTS)/3_place.v,$(LANE_WORK)/equivalence)
 
 # SIGN-OFF
-bench:
+bench: bench-lane bench-top
+
+bench-lane:
 	$(SIGNOFF) run signoff/hawfinch_lane.toml --only lock,design,bench
+
+bench-top:
 	$(SIGNOFF) run signoff/hawfinch.toml --only lock,design,bench
 
-early: lane-place top-synth
+early-lane: lane-place
 	$(SIGNOFF) run signoff/hawfinch_lane.toml --early $(LANE_RESULTS)/3_place.def
-	$(SIGNOFF) run signoff/hawfinch.toml --early $(TOP_SYNTH)/hawfinch.v
+
+early-top: top-place
+	$(SIGNOFF) run signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def
+
+early: early-lane early-top
 
 checks: floorplan-check clocked-check
 
