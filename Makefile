@@ -9,7 +9,7 @@ export HAWFINCH_ROOT := $(CURDIR)
 
 .PHONY: all synth lane top test signoff model bench bench-lane bench-top early early-lane early-top checks \
   floorplan-check floorplan-lane floorplan-top clocked-check equivalence \
-  lane-synth lane-place lane-views top-synth top-place top-picture clean
+  lane-synth lane-place lane-views top-synth top-place top-picture signoff-lane signoff-top clean
 
 all: top
 
@@ -160,10 +160,14 @@ test: bench lane-place equivalence early checks
 model:
 	$(PYTHON) -m pytest -q model
 
-# Runs every level as far as its flow reaches and fails for each level
-# that stops short of GDS.
-signoff: lane top
+# Runs every level as far as its flow reaches. Until the flows reach GDS,
+# each run fails on what is not built yet.
+signoff: signoff-lane signoff-top
+
+signoff-lane: lane
 	$(SIGNOFF) run signoff/hawfinch_lane.toml
+
+signoff-top: top
 	$(SIGNOFF) run signoff/hawfinch.toml
 
 clean:
