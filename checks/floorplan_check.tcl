@@ -1,7 +1,3 @@
-# Holds a placed database and its flow settings to the floorplan and scan
-# targets. FLOORPLAN_LEVEL is top or lane, FLOORPLAN_DB the placed odb and
-# FLOORPLAN_CONFIG the level's config.mk.
-
 set level $::env(FLOORPLAN_LEVEL)
 read_db $::env(FLOORPLAN_DB)
 set block [ord::get_db_block]

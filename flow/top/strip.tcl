@@ -1,6 +1,3 @@
-# Every hook of the top reads its coordinates from here, so the floorplan,
-# pins, grid and fences always agree. Sizes come from the LEF masters.
-
 proc strip_master_size {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master == "NULL"} {
@@ -14,6 +11,8 @@ proc strip_snap {value pitch} {
   return [expr {round(ceil($value / $pitch - 1e-6)) * $pitch}]
 }
 
+# Every hook takes its coordinates from here, so the floorplan, pins, grid
+# and fences agree. The sizes come from the LEF masters.
 proc strip_geometry {} {
   if {[info exists ::strip(die_width)]} {
     return
