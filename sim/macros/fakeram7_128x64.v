@@ -1,0 +1,23 @@
+// Behavioural model of the 128x64 single-port SRAM macro.
+module fakeram7_128x64 (
+  input  wire        clk,
+  input  wire        ce_in,
+  input  wire        we_in,
+  input  wire [6:0]  addr_in,
+  input  wire [63:0] wd_in,
+  output reg  [63:0] rd_out
+);
+
+  reg [63:0] array [0:127];
+
+  // A write cycle returns the old word on rd_out.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= array[addr_in];
+      if (we_in) begin
+        array[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
