@@ -749,8 +749,8 @@ The last accumulation ends 4 cycles after the pass, so one step takes
      - 38
      - 256
 
-At ``MEM_TAPS`` = 2 a fit of 255 steps takes about 39,300 ``clk_adp`` cycles
-(49 us).
+At ``MEM_TAPS`` = 3 a fit of 254 steps takes about 65,000 ``clk_adp`` cycles
+(82 us).
 The count in the fit-done status word is the length of the last step, which
 every step shares.
 
@@ -806,8 +806,8 @@ Then:
 The buffers are released once the last sample has been read, before the
 images are written.
 ``capture_release`` then stays high until ``capture_owned`` falls.
-If ``capture_owned`` falls during a fit, the engine stops before the next
-step, reports fit skipped with reason 2 and writes no image.
+If ``capture_owned`` falls during a fit, the engine stops at the end of the
+step in which it fell, reports fit skipped with reason 2 and writes no image.
 P then keeps the steps that completed and the weights keep their values from
 the start of the fit, so the next fit of that path should restart it.
 

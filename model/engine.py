@@ -178,8 +178,12 @@ class Engine:
             self.forgetting = word & 0xF
             self.exponent = (word >> 8) & 0xF
 
-    def handover(self, status, memories):
-        """A capture is handed over; returns the events and, after a fit, the frame."""
+    def handover(self, status, memories, lost=False):
+        """A capture is handed over; returns the events and, after a fit, the frame.
+
+        With lost set, the buffers are taken away during the fit, which leaves the path's state
+        unknown until a restart.
+        """
         aborted = (status >> 13) & 1
         reason = (status >> 11) & 3
         path = (status >> 9) & 3
@@ -199,6 +203,10 @@ class Engine:
             return events, None
         if restart:
             self.paths[path] = PathState(self.mem_taps, self.exponent)
+        if lost:
+            self.paths[path] = None
+            events.append((EVENT_SKIPPED << 28) | (SKIP_LOST << 24) | path)
+            return events, None
         self.fit(path, memories)
         self.write_images(path)
         cycles = self.last_cycles & 0xFFFF
