@@ -12,13 +12,13 @@ export SDC_FILE = $(LANE_DIR)/constraints.sdc
 export LANE_SDC = $(SDC_FILE)
 
 # FLOORPLAN
-# At MEM_TAPS = 2 synthesis gives 2,449 um2 of cells with 3,188 flops. The scan swap adds
-# 0.073 um2 a flop (DFFHQNx1 to SDFHx1), so the scan netlist is 2,682 um2. With 20% for the tree,
-# repair and hold cells that is 3,218 um2, and at 58% the core needs 5,549 um2. The lane is 94.5 um
+# At MEM_TAPS = 3 synthesis gives 3,133 um2 of cells with 4,196 flops. The scan swap adds
+# 0.073 um2 a flop (DFFHQNx1 to SDFHx1), so the scan netlist is 3,439 um2. With 20% for the tree,
+# repair and hold cells that is 4,127 um2, and at 58% the core needs 7,116 um2. The lane is 94.5 um
 # high to fit the strip between the north and south channels, so the core is 346 rows (93.42 um)
-# by 59.40 um, inside a 0.54 um margin that holds the end caps and keeps pins clear of the rows.
-export DIE_AREA = 0 0 60.48 94.50
-export CORE_AREA = 0.54 0.54 59.94 93.96
+# by 76.14 um, inside a 0.54 um margin that holds the end caps and keeps pins clear of the rows.
+export DIE_AREA = 0 0 77.22 94.50
+export CORE_AREA = 0.54 0.54 76.68 93.96
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LANE_DIR)/pins.tcl
 
