@@ -28,3 +28,28 @@ SIM = poppy
 
 # EQUIVALENCE
 EQUIV = eqcheck
+
+# $(call equivalence,TOP,RTL_FILES,NETLIST,OUT_DIR)
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real
+# folder with its inputs one below. Scan outputs are taken off both sides, since the RTL ties them
+# low and the stitched chains drive them, and scan_en is held low.
+EQUIV_CLOCKS_hawfinch_lane = clk
+EQUIV_CLOCKS_hawfinch = clk_a clk_b clk_adp scan_clk
+EQUIV_WALL_S = 1800
+comma = ,
+equivalence = mkdir -p $(4)/in && \
+  $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --remove-port scan_out \
+    --findings $(4)/in/ref.found -o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1 && \
+  perl -0pe 's{^(module\s+\S+\s*\()([^;]*?)\);}{$$1 . join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$2)) . ");"}me; \
+    s/^(\s*)output (\[\d+:0\] )?scan_out;/$$1wire $$2scan_out;/m' $(3) > $(4)/in/net.v && \
+  { echo "input_paths:"; echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+    echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+    echo "verilog_design1_top: $(1)"; echo "verilog_design2_top: $(1)"; \
+    echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]"; \
+    echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
+    echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS_$(1)))]"; \
+    echo "hints: ['$$(realpath build/synth/$(1)/stages)']"; \
+    echo "constants: {scan_en: 0}"; echo "ignored_cells: [TAPCELL*]"; \
+    echo "control_rule: off"; echo "budget_wall_s: $(EQUIV_WALL_S)"; echo "threads: $(THREADS)"; \
+    echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(4)/job.yaml && \
+  cd "$$(realpath $(4))" && $(EQUIV) --config job.yaml > run.log 2>&1
