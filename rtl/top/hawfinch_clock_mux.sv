@@ -55,12 +55,11 @@ module hawfinch_clock_mux (
     .q   ({target_a, enable_b_a})
   );
 
+  // The power-up reset closes the B gate and opens the A gate as soon as B is
+  // seen closed, without waiting for the reset to end, so the sample domain is
+  // clocked through its own reset.
   always_ff @(posedge clk_a) begin
-    if (reset_a) begin
-      enable_a <= 1'b0;
-    end else begin
-      enable_a <= !target_a && (enable_a || !enable_b_a);
-    end
+    enable_a <= (reset_a || !target_a) && (enable_a || !enable_b_a);
   end
 
   // ENABLE ON CLK_B

@@ -151,9 +151,10 @@ module clock_mux_tb;
     last_fall = $realtime;
   end
 
-  // Judged from the first cycle in which the power-up reset holds both gates.
+  // Judged from the first cycle in which the power-up reset holds the B gate
+  // closed and both enables are known.
   always @(posedge clk_adp) begin
-    if (mux_reset_a && mux_reset_b && !u_clock_mux.enable_a && !u_clock_mux.enable_b) begin
+    if (mux_reset_b && u_clock_mux.enable_b === 1'b0 && !$isunknown(u_clock_mux.enable_a)) begin
       monitor_on <= 1'b1;
     end
   end
@@ -209,7 +210,7 @@ module clock_mux_tb;
     expect_running("power-up");
     wait (smp_rst_n === 1'b1);
     if (!monitor_on) begin
-      $display("ERROR: power-up reset never held both gates");
+      $display("ERROR: power-up reset never closed the B gate");
       errors++;
     end
     longest_low = 0;
