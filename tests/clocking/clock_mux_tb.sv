@@ -151,10 +151,19 @@ module clock_mux_tb;
     last_fall = $realtime;
   end
 
-  // Judged from the first cycle in which the power-up reset holds the B gate
-  // closed and both enables are known.
+  // Judged once the power-up reset has held the B gate closed, as seen on
+  // the A side, for four clk_adp cycles. Before that the start state may open
+  // both gates.
+  int reset_hold = 0;
+
   always @(posedge clk_adp) begin
-    if (mux_reset_b && u_clock_mux.enable_b === 1'b0 && !$isunknown(u_clock_mux.enable_a)) begin
+    if (mux_reset_a === 1'b1 && mux_reset_b === 1'b1 && u_clock_mux.enable_b === 1'b0
+        && u_clock_mux.enable_b_a === 1'b0) begin
+      reset_hold <= reset_hold + 1;
+    end else begin
+      reset_hold <= 0;
+    end
+    if (reset_hold >= 4) begin
       monitor_on <= 1'b1;
     end
   end
