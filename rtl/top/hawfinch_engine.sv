@@ -38,8 +38,10 @@ module hawfinch_engine
   localparam int RIGHT       = 3 * MEM_TAPS + 1;
   localparam int TABLE_OPS   = 3 * 16 * MEM_TAPS;
 
-  localparam logic [3:0] DEFAULT_FORGETTING = 4'd8;
+  localparam logic [3:0] DEFAULT_FORGETTING = 4'd6;
+  localparam logic [3:0] FORGETTING_MAX     = 4'd6;
   localparam logic [3:0] DEFAULT_EXPONENT   = 4'd8;
+  localparam logic [3:0] EXPONENT_MAX       = 4'd8;
 
   localparam logic [3:0] OPCODE_ADAPT     = 4'h4;
   localparam logic [3:0] OPCODE_SET_PARAM = 4'h5;
@@ -185,8 +187,10 @@ module hawfinch_engine
       adapt_restart <= engine_cmd[9];
     end else begin
       if (engine_cmd_valid && engine_cmd[31:28] == OPCODE_SET_PARAM) begin
-        forgetting <= engine_cmd[3:0];
-        exponent   <= engine_cmd[11:8];
+        // A longer memory lets P fall to where rounding makes it indefinite.
+        forgetting <= (engine_cmd[3:0] > FORGETTING_MAX) ? FORGETTING_MAX : engine_cmd[3:0];
+        // A larger initial P leaves too few operand bits for the small elements.
+        exponent   <= (engine_cmd[11:8] > EXPONENT_MAX) ? EXPONENT_MAX : engine_cmd[11:8];
       end
       if (adapt_consume) begin
         adapt_waiting <= 1'b0;
@@ -876,6 +880,9 @@ module hawfinch_engine
   logic signed [31:0] element_real_q;
   logic signed [31:0] element_imag_q;
   logic               forgetting_active;
+  logic signed [7:0]  correction_scale;
+
+  assign correction_scale = (post_op == OP_UPDATE) ? update_scale : weight_scale;
 
   assign forgetting_active = fit_forgetting != 4'd0 && !priming && covariance_shift <= fit_exponent + 4'd1;
 
@@ -893,17 +900,12 @@ module hawfinch_engine
 
   always_ff @(posedge adp_clk) begin
     // Stage 3: the correction of an update, or the step of a weight
-    if (post_valid && post_op == OP_UPDATE) begin
-      if (priming) begin
-        correction_real <= 34'sd0;
-        correction_imag <= 34'sd0;
-      end else begin
-        correction_real <= scale_of(product_real, update_scale);
-        correction_imag <= (tag_row[3] == tag_column[3]) ? 34'sd0 : scale_of(product_imag, update_scale);
-      end
+    if (post_valid && post_op == OP_UPDATE && priming) begin
+      correction_real <= 34'sd0;
+      correction_imag <= 34'sd0;
     end else begin
-      correction_real <= scale_of(product_real, weight_scale);
-      correction_imag <= scale_of(product_imag, weight_scale);
+      correction_real <= scale_of(product_real, correction_scale);
+      correction_imag <= (post_op == OP_UPDATE && tag_row[3] == tag_column[3]) ? 34'sd0 : scale_of(product_imag, correction_scale);
     end
 
     // Stage 4: the element less its correction
@@ -1017,44 +1019,73 @@ module hawfinch_engine
   endfunction
 
   // Per-entry registers
+  // One adder, rounder or shifter serves every entry, and its result goes to the entry that the
+  // tag or the cycle names.
+  logic [3:0]         target;
+  logic signed [39:0] target_sum_real;
+  logic signed [39:0] target_sum_imag;
+  logic [3:0]         gain_index;
+  logic signed [17:0] gain_next_real;
+  logic signed [17:0] gain_next_imag;
+  logic signed [17:0] kalman_next_real;
+  logic signed [17:0] kalman_next_imag;
+  logic signed [31:0] weight_next_real;
+  logic signed [31:0] weight_next_imag;
+  logic signed [17:0] weight_operand_next_real;
+  logic signed [17:0] weight_operand_next_imag;
+
+  always_comb begin
+    target                   = (post_op == OP_COLUMN) ? tag_column[3] : tag_row[3];
+    target_sum_real          = accumulator_real[target] + 40'(product_real);
+    target_sum_imag          = accumulator_imag[target] + 40'(product_imag);
+    gain_index               = 4'(cycle - 9'd1);
+    gain_next_real           = operand_of(42'(accumulator_real[gain_index]), gain_shift);
+    gain_next_imag           = operand_of(42'(accumulator_imag[gain_index]), gain_shift);
+    kalman_next_real         = operand_of(42'(product_real), 5'd17);
+    kalman_next_imag         = operand_of(42'(product_imag), 5'd17);
+    weight_next_real         = saturate32(35'(weight_real[tag_row[4]]) + 35'(correction_real));
+    weight_next_imag         = saturate32(35'(weight_imag[tag_row[4]]) + 35'(correction_imag));
+    weight_operand_next_real = operand_of(42'(weight_real[tag_row[5]]), 5'd12);
+    weight_operand_next_imag = operand_of(42'(weight_imag[tag_row[5]]), 5'd12);
+  end
+
   always_ff @(posedge adp_clk) begin
-    for (int index = 0; index < SIZE; index++) begin
-      if (state == STEP && cycle == 9'(PASS_START)) begin
+    if (state == STEP && cycle == 9'(PASS_START)) begin
+      for (int index = 0; index < SIZE; index++) begin
         accumulator_real[index] <= 40'sd0;
         accumulator_imag[index] <= 40'sd0;
-      end else if (post_valid && post_op == OP_ROW && tag_row[3] == 4'(index)) begin
-        accumulator_real[index] <= accumulator_real[index] + 40'(product_real);
-        accumulator_imag[index] <= accumulator_imag[index] + 40'(product_imag);
-      end else if (post_valid && post_op == OP_COLUMN && tag_column[3] == 4'(index)) begin
-        accumulator_real[index] <= accumulator_real[index] + 40'(product_real);
-        accumulator_imag[index] <= accumulator_imag[index] + 40'(product_imag);
       end
+    end else if (post_valid && (post_op == OP_ROW || post_op == OP_COLUMN)) begin
+      accumulator_real[target] <= target_sum_real;
+      accumulator_imag[target] <= target_sum_imag;
+    end
 
-      if (state == STEP && cycle == 9'(index + 1) && !priming) begin
-        gain_real[index] <= operand_of(42'(accumulator_real[index]), gain_shift);
-        gain_imag[index] <= operand_of(42'(accumulator_imag[index]), gain_shift);
-      end
+    if (state == STEP && cycle >= 9'd1 && cycle <= 9'(SIZE) && !priming) begin
+      gain_real[gain_index] <= gain_next_real;
+      gain_imag[gain_index] <= gain_next_imag;
+    end
 
-      if (state == LOAD) begin
+    if (state == LOAD) begin
+      for (int index = 0; index < SIZE; index++) begin
         kalman_real[index] <= 18'sd0;
         kalman_imag[index] <= 18'sd0;
-      end else if (post_valid && post_op == OP_GAIN && tag_row[3] == 4'(index)) begin
-        kalman_real[index] <= operand_of(42'(product_real), 5'd17);
-        kalman_imag[index] <= operand_of(42'(product_imag), 5'd17);
       end
+    end else if (post_valid && post_op == OP_GAIN) begin
+      kalman_real[tag_row[3]] <= kalman_next_real;
+      kalman_imag[tag_row[3]] <= kalman_next_imag;
+    end
 
-      if (state == LOAD && cycle == 9'(index + 1)) begin
-        weight_real[index] <= covariance_word[63:32];
-        weight_imag[index] <= covariance_word[31:0];
-      end else if (tag_valid[4] && tag_op[4] == OP_WEIGHT && tag_row[4] == 4'(index)) begin
-        weight_real[index] <= saturate32(35'(weight_real[index]) + 35'(correction_real));
-        weight_imag[index] <= saturate32(35'(weight_imag[index]) + 35'(correction_imag));
-      end
+    if (state == LOAD && cycle >= 9'd1 && cycle <= 9'(SIZE)) begin
+      weight_real[gain_index] <= covariance_word[63:32];
+      weight_imag[gain_index] <= covariance_word[31:0];
+    end else if (tag_valid[4] && tag_op[4] == OP_WEIGHT) begin
+      weight_real[tag_row[4]] <= weight_next_real;
+      weight_imag[tag_row[4]] <= weight_next_imag;
+    end
 
-      if (tag_valid[5] && tag_op[5] == OP_WEIGHT && tag_row[5] == 4'(index)) begin
-        weight_operand_real[index] <= operand_of(42'(weight_real[index]), 5'd12);
-        weight_operand_imag[index] <= operand_of(42'(weight_imag[index]), 5'd12);
-      end
+    if (tag_valid[5] && tag_op[5] == OP_WEIGHT) begin
+      weight_operand_real[tag_row[5]] <= weight_operand_next_real;
+      weight_operand_imag[tag_row[5]] <= weight_operand_next_imag;
     end
   end
 
