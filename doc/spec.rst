@@ -643,7 +643,13 @@ Start and end of a fit
 ~~~~~~~~~~~~~~~~~~~~~~
 
 - L and E are taken from the last ``SET_PARAM`` when the fit starts.
-  They are 8 and 8 after ``adp_rst_n``.
+  They are 6 and 8 after ``adp_rst_n``.
+  A larger value of either is taken as 6 or 8.
+  With a longer memory the small elements of P fall to a few hundred LSBs,
+  where rounding makes P indefinite, and with a larger initial P they keep too
+  few operand bits.
+  In the model both made the fit diverge within four captures at
+  ``MEM_TAPS`` = 3.
 - With bit 9 of the ``ADAPT`` set, P of the path is first set to 2^E I
   (sat32(2^(E+16)) on the diagonal), the weights to 1.0 on tap 0 order 1 and
   0 elsewhere, and sp to max(0, top(diagonal) - 15), which is E + 1.

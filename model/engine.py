@@ -11,8 +11,10 @@ WEIGHT_OPERAND_SHIFT = 12         # w operand in Q6.12
 DENOMINATOR_FRACTION = 20         # lambda + alpha in Q28.20
 DIVIDEND = (1 << 34) - 1
 DIVIDER_CYCLES = 9                # two quotient bits a cycle
-DEFAULT_FORGETTING = 8
+DEFAULT_FORGETTING = 6
+FORGETTING_MAX = 6                # a longer memory lets P fall to where rounding breaks it
 DEFAULT_EXPONENT = 8
+EXPONENT_MAX = 8                  # a larger initial P leaves too few operand bits for the small elements
 COEFFICIENT_TAP = 3
 
 EVENT_ABORTED = 0x3
@@ -175,8 +177,8 @@ class Engine:
         if opcode == 0x4:
             self.adapt = (word & 3, (word >> 2) & 0x7F, (word >> 9) & 1)
         elif opcode == 0x5:
-            self.forgetting = word & 0xF
-            self.exponent = (word >> 8) & 0xF
+            self.forgetting = min(word & 0xF, FORGETTING_MAX)
+            self.exponent = min((word >> 8) & 0xF, EXPONENT_MAX)
 
     def handover(self, status, memories, lost=False):
         """A capture is handed over; returns the events and, after a fit, the frame.
