@@ -83,6 +83,7 @@ module hawfinch_report_mux (
   end
 
   // DROP COUNT
+  // The count saturates at all ones.
   logic [16:0] drop_total;
 
   assign drop_total = (send_drops ? 17'd0 : {1'b0, drop_count}) + {15'd0, dropped};
@@ -91,7 +92,7 @@ module hawfinch_report_mux (
     if (clear) begin
       drop_count <= 16'd0;
     end else begin
-      drop_count <= drop_total[16] ? 16'hFFFF : drop_total[15:0];
+      drop_count <= drop_total[15:0] | {16{drop_total[16]}};
     end
   end
 
