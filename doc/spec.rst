@@ -306,7 +306,9 @@ The capture writes 256 samples into five two-clock memories, two samples a word
 
 Each address so holds an output, the neighbour terms that went into it, and the
 response to that same output.
-n0 is the first output sample after the capture starts.
+n0 is the sample whose neighbour terms are in the link registers in the first
+cycle of the capture, so y_p(n0) leaves the DAC port six lane clocks later and
+no delay line is needed for the neighbour terms.
 
 A capture starts only when the buffers are free, ``mute`` is low and at least
 64 lane clocks have passed since the lane clock last changed source.
@@ -456,6 +458,16 @@ synchronizer and the flush of each transfer between the domains:
 - Each side of a FIFO or handshake clears its pointers or levels on its own
   reset and on the synchronized reset of the other side, so a one-sided reset
   aborts a transfer on both sides.
+  A side's clear stays raised after its own cause ends until it has seen the
+  other side in clear too (at most 16 of its own clocks), and a FIFO side
+  stops while either clear is raised, so neither side reads an entry that the
+  other has already dropped.
+- While ``adp_rst_n`` alone holds the adaptation side in clear, the lane side
+  of the command FIFO and the capture unit are held as well (for a few tens of
+  nanoseconds).
+  Entries for the command FIFO are then dropped and counted, and a
+  ``CAPTURE`` is dropped; the reset has already discarded any ``ADAPT`` that
+  the capture would have served.
 - The loader sees the synchronized flush and restarts its frame from the
   header; the receiver drops a partial frame.
 - The capture buffers return to free on either reset.
