@@ -261,7 +261,7 @@ Status words
        busy), 23:20 opcode
    * - ``0x3``
      - capture aborted
-     - 27:24 reason (1 mute, 2 rate switch, 3 reset), 1:0 path, 4 rate
+     - 27:24 reason (1 mute, 2 rate switch), 1:0 path, 4 rate
    * - ``0x4``
      - capture complete
      - 1:0 path, 4 rate, 15:8 loop delay

@@ -421,6 +421,8 @@ A switch that has started finishes whatever ``mute`` or ``rst_n`` do.
 changes once the new gate is open.
 Every lane-clock pulse is a whole pulse of one source, so no pulse is shorter
 than half a ``clk_a`` period (452 ps).
+The registers of the mux and of the reset synchronizers that run on ``clk_a``
+and ``clk_b`` stay on those clocks in scan mode and are not scanned.
 
 Resets
 ------
