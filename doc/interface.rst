@@ -228,7 +228,9 @@ Header word:
      - ``SET_PARAM``
      - 0
      - 3:0 forgetting shift L (lambda = 1 - 2^-L, 0 for lambda = 1),
-       11:8 initial covariance exponent
+       11:8 initial covariance exponent E. L above 6 is taken as 6 and E
+       above 8 as 8, since the fixed-point update loses its positive
+       definiteness beyond them. After reset L = 6 and E = 8.
    * - ``0x6``
      - ``WRITE_TABLE``
      - 8
