@@ -88,6 +88,7 @@
   "spec": "doc/spec.rst",
   "model": "model/",
   "macros": [
+    "hawfinch_lane",
     "fakeram_256x128",
     "fakeram7_128x64",
     "fakeram7_256x32",

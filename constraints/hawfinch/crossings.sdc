@@ -1,0 +1,35 @@
+# Every bound below is 900 ps, under the shortest period of the clocks on either side (clk_a,
+# 904.2 ps), so that a Gray pointer's bits land within one source clock of each other and a
+# synchronizer sees at most one step at a time. Hold is not checked across, because the two
+# sides have no fixed phase.
+
+# ASYNCHRONOUS INPUTS
+# rst_n, adp_rst_n, rate_sel and mute change at any time and reach only synchronizer first stages.
+set asynchronous [get_ports {rst_n adp_rst_n rate_sel mute}]
+set_max_delay 900 -from $asynchronous
+set_false_path -hold -from $asynchronous
+
+# SYNCHRONIZERS
+# Every level that crosses between clocks enters the first stage of a hawfinch_sync instance,
+# whose instances all end in _sync: the reset requests and clears, the clock mux's target and
+# enables, the FIFOs' Gray pointers and clears, and the capture's ownership and release levels.
+set first_stages [get_pins {*_sync.stage[0]*/D}]
+set_max_delay 900 -ignore_clock_latency -to $first_stages
+set_false_path -hold -to $first_stages
+
+# FIFO WORDS
+# A FIFO entry is read on the other clock only once the synchronized write pointer has passed it,
+# so its storage is stable whenever the read side takes it.
+set update_words [get_cells {u_update_fifo.storage[*}]
+set_max_delay 900 -ignore_clock_latency -from $update_words
+set_false_path -hold -from $update_words
+set command_words [get_cells {u_command_fifo.storage[*}]
+set_max_delay 900 -ignore_clock_latency -from $command_words
+set_false_path -hold -from $command_words
+
+# CAPTURE HAND-OVER
+# The capture status is written before the buffers are handed over and stays unchanged while the
+# engine owns them, which the synchronized capture_owned level tells the engine.
+set capture_status [get_cells {u_capture.aborted* u_capture.reason* u_capture.active_path* u_capture.active_delay* u_capture.active_rate*}]
+set_max_delay 900 -ignore_clock_latency -from $capture_status -to [get_clocks clk_adp]
+set_false_path -hold -from $capture_status -to [get_clocks clk_adp]

@@ -1,0 +1,51 @@
+# RATE A
+# The clk_b gate's ENA is held at 0, so the lane clock is clk_a through the clk_a gate, whose ENA
+# stays live. Holding that ENA at 1 instead would pass no rising edge in the timer and leave every
+# lane-clock register unclocked.
+set_case_analysis 0 [get_pins u_clock_mux.u_gate_b.u_icg/ENA]
+
+# The test selects pass the functional clocks, and the scan flops take their data pins.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+
+# Chains 0 to 18 run on the lane clock and chain 19 on clk_adp.
+set lane_scan_in {}
+set lane_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend lane_scan_in "scan_in\[$chain\]"
+  lappend lane_scan_out "scan_out\[$chain\]"
+}
+
+# LANE CLOCK PORTS
+# Budgets count from the mean arrival of clk_a at the top's lane-clock registers, which the tree
+# builds to the lanes' own insertion (about 500 ps at SS). The crest-factor block and the DAC
+# interface must clock their port registers with that same latency behind their clk_a pin.
+set lane [at_mean_arrival clk_a]
+set samples_in [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg}]
+set observation [get_ports {obs_data[*] obs_valid}]
+set samples_out [get_ports {dac*_data[*] dac*_valid}]
+set_input_delay {*}$lane -max 406.9 $samples_in
+set_input_delay {*}$lane -min 0 $samples_in
+set_input_delay {*}$lane -max 497.4 $observation
+set_input_delay {*}$lane -min 0 $observation
+set_input_delay {*}$lane -max 406.9 [get_ports $lane_scan_in]
+set_input_delay {*}$lane -min 0 [get_ports $lane_scan_in]
+set_output_delay {*}$lane -max 361.7 $samples_out
+set_output_delay {*}$lane -min 0 $samples_out
+set_output_delay {*}$lane -max 361.7 [get_ports $lane_scan_out]
+set_output_delay {*}$lane -min 0 [get_ports $lane_scan_out]
+
+# ADAPTATION CLOCK PORTS
+set adaptation [at_mean_arrival clk_adp]
+set_input_delay {*}$adaptation -max 625 [get_ports sts_ready]
+set_input_delay {*}$adaptation -min 0 [get_ports sts_ready]
+set_output_delay {*}$adaptation -max 625 [get_ports {sts_data[*] sts_valid}]
+set_output_delay {*}$adaptation -min 0 [get_ports {sts_data[*] sts_valid}]
+set_output_delay {*}$adaptation -max 500 [get_ports rate_ack]
+set_output_delay {*}$adaptation -min 0 [get_ports rate_ack]
+set_input_delay {*}$adaptation -max 562.5 [get_ports {scan_in[19]}]
+set_input_delay {*}$adaptation -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$adaptation -max 500 [get_ports {scan_out[19]}]
+set_output_delay {*}$adaptation -min 0 [get_ports {scan_out[19]}]

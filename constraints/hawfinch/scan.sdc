@@ -1,0 +1,22 @@
+# SCAN CLOCK
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 200 [get_clocks scan_clk]
+set_clock_uncertainty -hold 10 [get_clocks scan_clk]
+
+# SHIFT
+# test_mode puts scan_clk on the roots of the lane-clock and clk_adp trees, and scan_en holds every
+# scan flop on its shift input, so this mode times the chains alone.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+
+# PORTS
+# Every port but the clocks and the asynchronous inputs is timed on scan_clk in this mode.
+set shift [at_mean_arrival scan_clk]
+set inputs [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg obs_data[*] obs_valid sts_ready scan_in[*]}]
+set outputs [get_ports {dac*_data[*] dac*_valid sts_data[*] sts_valid rate_ack scan_out[*]}]
+set_input_delay {*}$shift -max 4000 $inputs
+set_input_delay {*}$shift -min 0 $inputs
+set_output_delay {*}$shift -max 4000 $outputs
+set_output_delay {*}$shift -min 0 $outputs

@@ -1,0 +1,91 @@
+include = "signoff/hawfinch.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hawfinch/hawfinch.v"
+def = "build/top/results/asap7/hawfinch/base/6_final.def"
+gds = "build/top/results/asap7/hawfinch/base/6_final.gds"
+
+[[mode]]
+name = "func_a"
+sdc = ["constraints/hawfinch/clocks.sdc", "constraints/hawfinch/environment.sdc", "constraints/hawfinch/crossings.sdc", "constraints/hawfinch/func_a.sdc"]
+
+[[mode]]
+name = "func_b"
+sdc = ["constraints/hawfinch/clocks.sdc", "constraints/hawfinch/environment.sdc", "constraints/hawfinch/crossings.sdc", "constraints/hawfinch/func_b.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/hawfinch/clocks.sdc", "constraints/hawfinch/environment.sdc", "constraints/hawfinch/crossings.sdc", "constraints/hawfinch/scan.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "hawfinch_lane"
+lef = "build/lane/views/hawfinch_lane.lef"
+gds = "build/lane/results/asap7/hawfinch_lane/base/6_final.gds"
+lib = { slow = "build/lane/views/hawfinch_lane_slow.lib", typical = "build/lane/views/hawfinch_lane_typical.lib", fast = "build/lane/views/hawfinch_lane_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after global placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "adp_rst_n"]
+modes = ["func_a", "func_b"]
+reason = "asynchronous resets, each synchronized into every domain that it resets (reset control and clock mux)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rate_sel", "mute"]
+reason = "asynchronous inputs; rate_sel and mute into the clock mux on clk_adp, mute into the lane clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_mux.target", "u_clock_mux.enable_a", "u_clock_mux.enable_b"]
+reason = "the mux's target on clk_adp and each gate's enable on its own source, synchronized into the other two domains and the lane clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.sample_request", "u_reset_control.adp_request", "u_reset_control.adp_clear", "u_reset_control.sample_seen", "u_reset_control.adp_seen", "u_reset_control.smp_clear"]
+reason = "reset requests, clears and their answers, levels held until the other side has seen them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_update_fifo.wr_gray", "u_update_fifo.rd_gray", "u_command_fifo.wr_gray", "u_command_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_capture.owned", "u_engine.release_level"]
+reason = "capture hand-over levels, four-phase"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_update_fifo.storage", "u_command_fifo.storage"]
+reason = "FIFO words, read only once the synchronized write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_capture.aborted", "u_capture.reason", "u_capture.active_path", "u_capture.active_delay", "u_capture.active_rate"]
+reason = "capture status, written before the buffers are handed over and held while the synchronized capture_owned is high"
