@@ -223,7 +223,9 @@ A truncated packet has no effect, except that the words of a truncated
 ``WRITE_TABLE`` that had already arrived stay in the shadow table (the active
 tables change only with an apply).
 A header with an unknown opcode or a length that does not match its opcode is
-malformed: it and the words its length gives are discarded, and it is reported.
+malformed: it is reported when it arrives, and it and the words its length
+gives are discarded (a gap of more than 16 lane clocks ends the discard
+quietly).
 The decoder acts on a packet in the cycle after its last word, which is called
 the packet's end cycle e below (for a packet of one word, the cycle after the
 header).
@@ -260,9 +262,9 @@ The count of 7 holds in every case:
   set) is never split by a set read.
   A pair that has begun ends within one cycle, and the set read then follows.
   The schedule allows two cycles for this.
-- A ``SELECT_SET`` whose end cycle is less than 8 cycles after the previous
-  one's is rejected and reported as busy, so the earlier one's shadow is never
-  overwritten before its apply.
+- A ``SELECT_SET`` whose end cycle is less than 8 cycles after that of the
+  last accepted one is rejected and reported as busy, so the earlier one's
+  shadow is never overwritten before its apply.
 
 A ``WRITE_SET`` to the set that a ``SELECT_SET`` is reading either completes
 before the read (the read then sees the new set) or starts after it (the read
@@ -347,7 +349,15 @@ On the lane clock side the receiver:
 - on a complete frame that began after the receiver's last clear, and whose
   rate tag equals the rate in use, writes the set into the coupling memory as
   one pair and issues ``cfg_apply_tables`` to all lanes;
-- on a rate mismatch discards the frame (no pair, no apply) and reports it.
+- on a rate mismatch discards the frame (no pair, no apply) and reports it;
+  the tag is checked at the header too, so no table word of such a frame
+  reaches a lane;
+- takes a first mark in the middle of a frame as the start of a new frame,
+  dropping the old one without a report.
+
+A fitted pair waits while a ``WRITE_SET`` is being received, so the packet's
+own pair is never held off; a long run of ``WRITE_SET`` packets therefore
+stalls the update FIFO.
 
 A fitted coupling set goes live only with the next ``SELECT_SET`` of that set.
 
