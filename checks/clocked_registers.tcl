@@ -5,26 +5,23 @@ read_verilog $::env(CHECK_NETLIST)
 link_design $::env(CHECK_TOP)
 foreach sdc $::env(CHECK_SDC) { read_sdc $sdc }
 
-set block [ord::get_db_block]
 set mode $::env(CHECK_MODE)
 set wanted $::env(CHECK_CLOCK)
 
-# CLOCK PINS
-# Keyed by odb's terminal, which the walk below meets.
-set clock_pins {}
-foreach pin [all_registers -clock_pins] { dict set clock_pins [sta::sta_to_db_pin $pin] $pin }
-foreach inst [get_cells -hierarchical *] {
-  if {![get_property $inst is_macro]} continue
-  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-    if {[get_property [get_property $pin lib_pin] is_clock]} { dict set clock_pins [sta::sta_to_db_pin $pin] $pin }
-  }
+# INPUT PINS BY TERMINAL
+# The walk goes over odb's terminals, and the timer needs its own pins back.
+set pins_by_term {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "direction == input"] {
+  dict set pins_by_term [sta::sta_to_db_pin $pin] $pin
 }
 
 # SINKS OF THE LANE CLOCK
-# The walk passes through every cell on the way (buffers, the test select, clock gates) and stops
-# at clock pins.
-set root [$block findNet $::env(CHECK_ROOT)]
-if {$root eq "NULL"} { error "clocked registers: no net $::env(CHECK_ROOT) in $::env(CHECK_TOP)" }
+# The walk passes through every cell on the way (buffers, the OR, the test select, clock gates) and
+# stops at flops and macros.
+# The root is given as the pin that drives the lane clock, since synthesis renames inner nets.
+set root_pin [get_pins -quiet $::env(CHECK_ROOT)]
+if {![llength $root_pin]} { error "clocked registers: no pin $::env(CHECK_ROOT) in $::env(CHECK_TOP)" }
+set root [[sta::sta_to_db_pin $root_pin] getNet]
 set pending [list $root]
 set seen [dict create [$root getName] 1]
 set sinks {}
@@ -34,8 +31,9 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {[dict exists $clock_pins $iterm]} {
-      lappend sinks [dict get $clock_pins $iterm]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+      lappend sinks [dict get $pins_by_term $iterm]
       continue
     }
     foreach out [$inst getITerms] {
@@ -49,12 +47,15 @@ while {[llength $pending]} {
 }
 
 # VERDICT
-# Every sink must see the mode's own source. A clock gate whose enable is held at 1 passes no
-# rising edge in the timer, and the pins behind it would then be left untimed in the flow.
+# Every sink must see a rising edge of the mode's own source. OpenSTA, which sign-off times with,
+# passes no rising edge through a clock gate whose enable is held at 1, and the pins behind it
+# would then be left untimed in the flow. The router's own timer passes it, so this check runs in
+# OpenROAD, with the arrival walk of sign-off's helper, which the constraints have sourced.
+sta::worst_slack_cmd max
 set unclocked {}
 foreach pin $sinks {
-  set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
-  if {$wanted ni $clocks} { lappend unclocked [get_full_name $pin] }
+  set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $rising $wanted]} { lappend unclocked [get_full_name $pin] }
 }
 puts "clocked registers $mode: [llength $sinks] clock pins on $::env(CHECK_ROOT), [llength $unclocked] without $wanted"
 foreach name [lrange $unclocked 0 19] { puts "  not clocked by $wanted: $name" }
