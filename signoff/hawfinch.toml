@@ -56,6 +56,12 @@ modes = ["func_a", "func_b"]
 reason = "asynchronous resets, each synchronized into every domain that it resets (reset control and clock mux)"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n", "adp_rst_n"]
+modes = ["scan"]
+reason = "in shift the same synchronizers run on scan_clk; no reset bypasses them"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rate_sel", "mute"]
 reason = "asynchronous inputs; rate_sel and mute into the clock mux on clk_adp, mute into the lane clock domain"
