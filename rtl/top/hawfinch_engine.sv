@@ -79,33 +79,72 @@ module hawfinch_engine
   } op_t;
 
   // HELPERS
+  // Rounding shifts use rnd(v, s) = ((2v >> s) + 1) >> 1, which needs one shifter and a short
+  // increment instead of a full-width add ahead of the shifter. Saturation is decided on 2v >> s.
   function automatic logic signed [17:0] operand_of(input logic signed [41:0] value, input logic [4:0] shift);
-    logic signed [42:0] rounded;
-    rounded = (43'(value) + ((shift == 5'd0) ? 43'sd0 : (43'sd1 <<< (shift - 5'd1)))) >>> shift;
-    if (rounded > 43'sd131071) begin
+    logic signed [42:0] halved;
+    logic signed [18:0] rounded;
+    halved = (43'(value) <<< 1) >>> shift;
+    if (halved >= 43'sd262143) begin
       return 18'sd131071;
-    end else if (rounded < -43'sd131071) begin
+    end else if (halved < -43'sd262143) begin
       return -18'sd131071;
     end
-    return 18'(rounded);
+    rounded = halved[18:0] + 19'd1;
+    return 18'(rounded >>> 1);
   endfunction
 
-  function automatic logic signed [33:0] scale_of(input logic signed [36:0] value, input logic signed [7:0] shift);
-    logic signed [71:0] wide;
-    logic [5:0]         amount;
-    if (shift >= 0) begin
-      amount = (shift > 8'sd34) ? 6'd34 : 6'(shift);
-      wide   = 72'(value) <<< amount;
-    end else begin
-      amount = (shift < -8'sd38) ? 6'd38 : 6'(-shift);
-      wide   = (72'(value) + (72'sd1 <<< (amount - 6'd1))) >>> amount;
-    end
-    if (wide > 72'sd8589934591) begin
+  // The amount is 34 - s, with s the left shift clamped to -38 .. 34, so one right shifter of
+  // 2^35 v serves both directions.
+  function automatic logic signed [33:0] scale_of(input logic signed [36:0] value, input logic [6:0] amount);
+    logic signed [71:0] halved;
+    logic signed [35:0] rounded;
+    halved = (72'(value) <<< 35) >>> amount;
+    if (halved >= 72'sd17179869183) begin
       return 34'sh1FFFFFFFF;
-    end else if (wide < -72'sd8589934592) begin
+    end else if (halved < -72'sd17179869185) begin
       return -34'sh200000000;
     end
-    return 34'(wide);
+    rounded = halved[35:0] + 36'd1;
+    return 34'(rounded >>> 1);
+  endfunction
+
+  function automatic logic [6:0] scale_amount(input logic signed [7:0] shift);
+    if (shift > 8'sd34) begin
+      return 7'd0;
+    end else if (shift < -8'sd38) begin
+      return 7'd72;
+    end
+    return 7'(8'sd34 - shift);
+  endfunction
+
+  // Leading one of D at bit b >= 17, found by halving steps, and the 18 bits from it.
+  function automatic logic [23:0] normalize(input logic [47:0] value);
+    logic [47:0] shifted;
+    logic [5:0]  zeros;
+    shifted = value;
+    zeros   = 6'd0;
+    if (shifted[47:32] == 16'd0) begin
+      shifted = shifted << 16;
+      zeros   = zeros + 6'd16;
+    end
+    if (shifted[47:40] == 8'd0) begin
+      shifted = shifted << 8;
+      zeros   = zeros + 6'd8;
+    end
+    if (shifted[47:44] == 4'd0) begin
+      shifted = shifted << 4;
+      zeros   = zeros + 6'd4;
+    end
+    if (shifted[47:46] == 2'd0) begin
+      shifted = shifted << 2;
+      zeros   = zeros + 6'd2;
+    end
+    if (!shifted[47]) begin
+      shifted = shifted << 1;
+      zeros   = zeros + 6'd1;
+    end
+    return {6'd47 - zeros, shifted[47:30]};
   endfunction
 
   function automatic logic signed [31:0] saturate32(input logic signed [34:0] value);
@@ -690,18 +729,13 @@ module hawfinch_engine
   logic signed [31:0] table_real;
   logic signed [31:0] table_imag;
 
-  logic [39:0] gain_bits;
+  logic [39:0] gain_bits;          // OR of the magnitudes of the final g parts
   logic [5:0]  gain_top;
-  logic [5:0]  exponent_sum;
+  logic [5:0]  exponent_sum;       // x, from cycle 1 of a step
+  logic [5:0]  alpha_amount;
+  logic [20:0] lambda;             // lambda_20
 
-  always_comb begin
-    gain_bits = 40'd0;
-    for (int index = 0; index < SIZE; index++) begin
-      gain_bits = gain_bits | magnitude40(accumulator_real[index]) | magnitude40(accumulator_imag[index]);
-    end
-    gain_top     = top_bit({8'd0, gain_bits});
-    exponent_sum = 6'(used_shift) + 6'(gain_shift);
-  end
+  assign gain_top = top_bit({8'd0, gain_bits});
 
   // OPERANDS
   logic signed [17:0] a_real;
@@ -718,72 +752,85 @@ module hawfinch_engine
     endcase
   end
 
+  // Each vector has one read port: g on operand a, u and ko on operand b. A conjugate is applied
+  // in the multiplier rather than on the operand.
+  logic [3:0]         gain_read;
+  logic [3:0]         regressor_read;
+  logic signed [17:0] gain_read_real;
+  logic signed [17:0] gain_read_imag;
+  logic signed [17:0] regressor_read_real;
+  logic signed [17:0] regressor_read_imag;
+  logic signed [17:0] kalman_read_real;
+  logic signed [17:0] kalman_read_imag;
+  logic               a_conjugate;
+  logic               b_conjugate;
+
   always_comb begin
-    a_real = 18'sd0;
-    a_imag = 18'sd0;
-    b_real = 18'sd0;
-    b_imag = 18'sd0;
+    gain_read           = (issue_op == OP_UPDATE) ? issue_column : issue_row;
+    regressor_read      = (issue_op == OP_ROW) ? issue_column : issue_row;
+    gain_read_real      = gain_real[gain_read];
+    gain_read_imag      = gain_imag[gain_read];
+    regressor_read_real = regressor_real[regressor_read];
+    regressor_read_imag = regressor_imag[regressor_read];
+    kalman_read_real    = kalman_real[issue_row];
+    kalman_read_imag    = kalman_imag[issue_row];
+  end
+
+  always_comb begin
+    a_real      = 18'sd0;
+    a_imag      = 18'sd0;
+    b_real      = 18'sd0;
+    b_imag      = 18'sd0;
+    a_conjugate = issue_op == OP_UPDATE || issue_op == OP_COLUMN;
+    b_conjugate = issue_op == OP_SQUARE || issue_op == OP_ROW || issue_op == OP_COLUMN;
     case (issue_op)
-      OP_ALPHA: begin
-        a_real = regressor_real[issue_row];
-        a_imag = regressor_imag[issue_row];
-        b_real = gain_real[issue_row];
-        b_imag = gain_imag[issue_row];
+      OP_ALPHA, OP_GAIN, OP_UPDATE: begin
+        a_real = gain_read_real;
+        a_imag = gain_read_imag;
       end
-      OP_SQUARE: begin
+      OP_SQUARE, OP_CUBE: begin
         a_real = 18'(new_observation_real);
         a_imag = 18'(new_observation_imag);
-        b_real = 18'(new_observation_real);
-        b_imag = -18'(new_observation_imag);
-      end
-      OP_CUBE: begin
-        a_real = 18'(new_observation_real);
-        a_imag = 18'(new_observation_imag);
-        b_real = new_square;
       end
       OP_QUINT: begin
         a_real = new_cubic_real;
         a_imag = new_cubic_imag;
-        b_real = new_square;
       end
       OP_WEIGHT: begin
-        a_real = kalman_real[issue_row];
-        a_imag = kalman_imag[issue_row];
-        b_real = error_operand_real;
-        b_imag = error_operand_imag;
+        a_real = error_operand_real;
+        a_imag = error_operand_imag;
       end
-      OP_ERROR: begin
+      OP_ERROR, OP_TABLE: begin
         a_real = weight_operand_real[issue_row];
         a_imag = weight_operand_imag[issue_row];
-        b_real = regressor_real[issue_row];
-        b_imag = regressor_imag[issue_row];
       end
-      OP_GAIN: begin
-        a_real = gain_real[issue_row];
-        a_imag = gain_imag[issue_row];
-        b_real = 18'(reciprocal);
-      end
-      OP_UPDATE: begin
-        a_real = kalman_real[issue_row];
-        a_imag = kalman_imag[issue_row];
-        b_real = gain_real[issue_column];
-        b_imag = -gain_imag[issue_column];
-      end
-      OP_ROW: begin
+      OP_ROW, OP_COLUMN: begin
         a_real = element_operand_real;
         a_imag = element_operand_imag;
-        b_real = regressor_real[issue_column];
-        b_imag = -regressor_imag[issue_column];
       end
-      OP_COLUMN: begin
-        a_real = element_operand_real;
-        a_imag = -element_operand_imag;
-        b_real = regressor_real[issue_row];
-        b_imag = -regressor_imag[issue_row];
+      default: begin
+      end
+    endcase
+    case (issue_op)
+      OP_ALPHA, OP_ERROR, OP_ROW, OP_COLUMN: begin
+        b_real = regressor_read_real;
+        b_imag = regressor_read_imag;
+      end
+      OP_SQUARE: begin
+        b_real = 18'(new_observation_real);
+        b_imag = 18'(new_observation_imag);
+      end
+      OP_CUBE, OP_QUINT: begin
+        b_real = new_square;
+      end
+      OP_WEIGHT, OP_UPDATE: begin
+        b_real = kalman_read_real;
+        b_imag = kalman_read_imag;
+      end
+      OP_GAIN: begin
+        b_real = 18'(reciprocal);
       end
       OP_TABLE: begin
-        a_real = weight_operand_real[issue_row];
-        a_imag = weight_operand_imag[issue_row];
         b_real = table_constant;
       end
       default: begin
@@ -800,6 +847,8 @@ module hawfinch_engine
     .a_imag       (a_imag),
     .b_real       (b_real),
     .b_imag       (b_imag),
+    .a_conjugate  (a_conjugate),
+    .b_conjugate  (b_conjugate),
     .product_real (product_real),
     .product_imag (product_imag)
   );
@@ -880,11 +929,17 @@ module hawfinch_engine
   logic signed [31:0] element_real_q;
   logic signed [31:0] element_imag_q;
   logic               forgetting_active;
-  logic signed [7:0]  correction_scale;
+  logic [6:0]         correction_amount;
+  logic               correction_clear;
+  logic               correction_clear_imag;
 
-  assign correction_scale = (post_op == OP_UPDATE) ? update_scale : weight_scale;
-
-  assign forgetting_active = fit_forgetting != 4'd0 && !priming && covariance_shift <= fit_exponent + 4'd1;
+  // The shift and the cleared parts of a correction are decided one stage ahead.
+  always_ff @(posedge adp_clk) begin
+    correction_amount     <= scale_amount((tag_op[2] == OP_UPDATE) ? update_scale : weight_scale);
+    correction_clear      <= tag_op[2] == OP_UPDATE && priming;
+    correction_clear_imag <= tag_op[2] == OP_UPDATE && (priming || tag_row[2] == tag_column[2]);
+    forgetting_active     <= fit_forgetting != 4'd0 && !priming && covariance_shift <= fit_exponent + 4'd1;
+  end
 
   always_comb begin
     if (forgetting_active) begin
@@ -900,13 +955,8 @@ module hawfinch_engine
 
   always_ff @(posedge adp_clk) begin
     // Stage 3: the correction of an update, or the step of a weight
-    if (post_valid && post_op == OP_UPDATE && priming) begin
-      correction_real <= 34'sd0;
-      correction_imag <= 34'sd0;
-    end else begin
-      correction_real <= scale_of(product_real, correction_scale);
-      correction_imag <= (post_op == OP_UPDATE && tag_row[3] == tag_column[3]) ? 34'sd0 : scale_of(product_imag, correction_scale);
-    end
+    correction_real <= correction_clear ? 34'sd0 : scale_of(product_real, correction_amount);
+    correction_imag <= correction_clear_imag ? 34'sd0 : scale_of(product_imag, correction_amount);
 
     // Stage 4: the element less its correction
     difference_real <= 35'($signed(covariance_word[63:32])) - 35'(correction_real);
@@ -945,14 +995,13 @@ module hawfinch_engine
       alpha <= alpha + 42'(product_real);
     end
     if (state == STEP && cycle == 9'(SIZE + 5)) begin
-      alpha_fixed <= alpha_scaled(alpha, exponent_sum);
+      alpha_fixed <= alpha_scaled(alpha, alpha_amount);
     end
     if (state == STEP && cycle == 9'(SIZE + 6)) begin
-      denominator <= 48'(alpha_fixed) + ((fit_forgetting == 4'd0) ? 48'd1048576 : 48'd1048576 - (48'd1 << (5'd20 - 5'(fit_forgetting))));
+      denominator <= 48'(alpha_fixed) + 48'(lambda);
     end
     if (state == STEP && cycle == 9'(SIZE + 7)) begin
-      denominator_bit <= top_bit(denominator);
-      mantissa        <= 18'(denominator >> (top_bit(denominator) - 6'd17));
+      {denominator_bit, mantissa} <= normalize(denominator);
     end
 
     // Error
@@ -1001,29 +1050,35 @@ module hawfinch_engine
     end
   end
 
-  function automatic logic signed [47:0] alpha_scaled(input logic signed [41:0] value, input logic [5:0] exponent_total);
-    logic signed [7:0]  shift;
-    logic signed [59:0] wide;
-    shift = 8'(exponent_total) - 8'sd26;
-    if (shift >= 0) begin
-      wide = 60'(value) <<< shift;
-    end else begin
-      wide = (60'(value) + (60'sd1 <<< (-shift - 8'sd1))) >>> (-shift);
-    end
-    if (wide < 0) begin
+  // The amount is 12 - (x - 26), from 0 to 38, as in scale_of.
+  function automatic logic signed [47:0] alpha_scaled(input logic signed [41:0] value, input logic [5:0] amount);
+    logic signed [54:0] halved;
+    logic signed [48:0] rounded;
+    halved = (55'(value) <<< 13) >>> amount;
+    if (halved < -55'sd1) begin
       return 48'sd0;
-    end else if (wide > 60'sh7FFFFFFFFFFF) begin
+    end else if (halved >= 55'sh0FFFFFFFFFFFF) begin
       return 48'sh7FFFFFFFFFFF;
     end
-    return 48'(wide);
+    rounded = halved[48:0] + 49'd1;
+    return 48'(rounded >>> 1);
   endfunction
+
+  // Exponents that hold for a whole step are registered ahead of their shifters.
+  always_ff @(posedge adp_clk) begin
+    exponent_sum <= 6'(used_shift) + 6'(gain_shift);
+    alpha_amount <= 6'd38 - exponent_sum;
+    lambda       <= (fit_forgetting == 4'd0) ? 21'd1048576 : 21'd1048576 - (21'd1 << (5'd20 - 5'(fit_forgetting)));
+  end
 
   // Per-entry registers
   // One adder, rounder or shifter serves every entry, and its result goes to the entry that the
   // tag or the cycle names.
-  logic [3:0]         target;
+  logic [3:0]         target;              // accumulation target, or cycle - 1 outside the pass
   logic signed [39:0] target_sum_real;
   logic signed [39:0] target_sum_imag;
+  logic signed [39:0] target_real;
+  logic signed [39:0] target_imag;
   logic [3:0]         gain_index;
   logic signed [17:0] gain_next_real;
   logic signed [17:0] gain_next_imag;
@@ -1035,12 +1090,13 @@ module hawfinch_engine
   logic signed [17:0] weight_operand_next_imag;
 
   always_comb begin
-    target                   = (post_op == OP_COLUMN) ? tag_column[3] : tag_row[3];
-    target_sum_real          = accumulator_real[target] + 40'(product_real);
-    target_sum_imag          = accumulator_imag[target] + 40'(product_imag);
-    gain_index               = 4'(cycle - 9'd1);
-    gain_next_real           = operand_of(42'(accumulator_real[gain_index]), gain_shift);
-    gain_next_imag           = operand_of(42'(accumulator_imag[gain_index]), gain_shift);
+    target_real              = accumulator_real[target];
+    target_imag              = accumulator_imag[target];
+    target_sum_real          = target_real + 40'(product_real);
+    target_sum_imag          = target_imag + 40'(product_imag);
+    gain_index               = target;
+    gain_next_real           = operand_of(42'(target_real), gain_shift);
+    gain_next_imag           = operand_of(42'(target_imag), gain_shift);
     kalman_next_real         = operand_of(42'(product_real), 5'd17);
     kalman_next_imag         = operand_of(42'(product_imag), 5'd17);
     weight_next_real         = saturate32(35'(weight_real[tag_row[4]]) + 35'(correction_real));
@@ -1049,15 +1105,31 @@ module hawfinch_engine
     weight_operand_next_imag = operand_of(42'(weight_imag[tag_row[5]]), 5'd12);
   end
 
+  // The g accumulators share one read port. The block exponent of g is collected as each g_i
+  // takes its last term, which is the row term of element (i, P-1).
+  always_ff @(posedge adp_clk) begin
+    if (tag_valid[2] && tag_op[2] == OP_COLUMN) begin
+      target <= tag_column[2];
+    end else if (tag_valid[2] && tag_op[2] == OP_ROW) begin
+      target <= tag_row[2];
+    end else begin
+      target <= 4'(cycle);
+    end
+  end
+
   always_ff @(posedge adp_clk) begin
     if (state == STEP && cycle == 9'(PASS_START)) begin
       for (int index = 0; index < SIZE; index++) begin
         accumulator_real[index] <= 40'sd0;
         accumulator_imag[index] <= 40'sd0;
       end
+      gain_bits <= 40'd0;
     end else if (post_valid && (post_op == OP_ROW || post_op == OP_COLUMN)) begin
       accumulator_real[target] <= target_sum_real;
       accumulator_imag[target] <= target_sum_imag;
+      if (post_op == OP_ROW && tag_column[3] == 4'(SIZE - 1)) begin
+        gain_bits <= gain_bits | magnitude40(target_sum_real) | magnitude40(target_sum_imag);
+      end
     end
 
     if (state == STEP && cycle >= 9'd1 && cycle <= 9'(SIZE) && !priming) begin
@@ -1103,9 +1175,15 @@ module hawfinch_engine
   end
 
   // RECIPROCAL
+  logic reciprocal_start;
+
+  always_ff @(posedge adp_clk) begin
+    reciprocal_start <= state == STEP && cycle == 9'(SIZE + 7);
+  end
+
   hawfinch_engine_reciprocal u_reciprocal (
     .clk      (adp_clk),
-    .start    (state == STEP && cycle == 9'(SIZE + 8)),
+    .start    (reciprocal_start),
     .divisor  (mantissa),
     .quotient (reciprocal)
   );
