@@ -161,7 +161,7 @@ module hawfinch (
     .mute               (mute_lane),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
-    .scan_out           ()
+    .scan_out           (scan_out[3:0])
   );
 
   hawfinch_lane u_lane1 (
@@ -185,7 +185,7 @@ module hawfinch (
     .mute               (mute_lane),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
-    .scan_out           ()
+    .scan_out           (scan_out[7:4])
   );
 
   hawfinch_lane u_lane2 (
@@ -209,7 +209,7 @@ module hawfinch (
     .mute               (mute_lane),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
-    .scan_out           ()
+    .scan_out           (scan_out[11:8])
   );
 
   hawfinch_lane u_lane3 (
@@ -233,7 +233,7 @@ module hawfinch (
     .mute               (mute_lane),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
-    .scan_out           ()
+    .scan_out           (scan_out[15:12])
   );
 
   assign dac0_data = lane_out_data[0];
@@ -245,8 +245,9 @@ module hawfinch (
   assign dac2_valid = lane_out_valid[2];
   assign dac3_valid = lane_out_valid[3];
 
-  // Scan chains are stitched in the layout, after the flops are swapped.
-  assign scan_out = 20'h00000;
+  // The top's own chains are stitched in the layout, after the flops are
+  // swapped; each lane brings its four chains out on its own bits.
+  assign scan_out[19:16] = 4'h0;
 
   // NEIGHBOUR EXCHANGE
   logic [3:0][31:0] link_z;
