@@ -571,7 +571,7 @@ Formats
    * - P, stored
      - 2 x 32 bits
      - 2^-16
-   * - w, held during a fit and stored
+   * - w, stored
      - 2 x 32 bits
      - 2^-24
    * - P operand Po, weight operand wo
@@ -652,8 +652,10 @@ the previous pass with the covariance exponent sp_old.
    takes effect at the next pass.
 
 Step 4 applies the gain of the previous step because w, k and e are all ready
-only once the reciprocal has been formed, and the engine uses that latency for
-the weights, the error and the next regressor.
+only once the reciprocal has been formed.
+The engine therefore performs step 4 of each step during the covariance pass of
+the step before, where the gain, the error and s_w of that step are final, and
+uses the reciprocal's latency for the error and the next regressor.
 Scaling by 1 + 2^-L stands for the division by lambda = 1 - 2^-L, and is within
 2^-2L of it.
 
@@ -677,13 +679,12 @@ Start and end of a fit
 - With bit 9 of the ``ADAPT`` set, P of the path is first set to 2^E I
   (sat32(2^(E+16)) on the diagonal), the weights to 1.0 on tap 0 order 1 and
   0 elsewhere, and sp to max(0, top(diagonal) - 15), which is E + 1.
-- The weights are loaded into registers, the gain ko and error eo are cleared,
-  and the observation terms of samples 0 to ``MEM_TAPS`` - 1 fill the regressor.
+- The gain ko and error eo are cleared, and the observation terms of samples 0 to ``MEM_TAPS`` - 1 fill the regressor.
 - A priming pass forms g = P v of the first step.
-  It follows the pass of step 8 with c = 0 and forgetting off, so it leaves P
-  unchanged, and it sets sp.
-- After the last step, one more weight update (step 4) applies the last gain
-  and error, and the weights are written back.
+  It follows the pass of step 8 with c = 0, forgetting off and no weight
+  updates, so it leaves P and w unchanged, and it sets sp.
+- The pass of the last step applies the last gain and error to the weights,
+  which is the one more weight update (step 4) that the fit ends with.
 
 Covariance memory
 ~~~~~~~~~~~~~~~~~
@@ -691,6 +692,7 @@ Covariance memory
 Each path has its own 128 x 64 memory.
 Address a < T = P(P+1)/2 holds the a-th triangle element in the row order of
 the pass, and address T + i holds w_i.
+The weights stay in the memory during a fit and are updated there in place.
 At ``MEM_TAPS`` = 1, 2 and 3 this is 20, 44 and 77 words.
 A word holds the real part in bits 63:32 and the imaginary part in 31:0.
 The covariance exponent sp of each path is a register.
@@ -700,14 +702,17 @@ Schedule
 
 The multiply-accumulator starts one complex product a cycle.
 A product started in cycle t is registered as operands at the end of t, as
-four real products at the end of t + 1 and as a complex sum at the end of
-t + 2.
+eight 18 x 9 half products at the end of t + 1 and as a complex sum at the end
+of t + 2.
 In cycle t + 3 it is added into its accumulator, rounded into an operand
 register, or shifted for an update.
 A covariance update reads the memory in cycle t + 3, forms q in t + 4, writes
 the new element in t + 5, and has its operand Po in a register at the end of
 t + 6.
-A weight update writes w_i at the end of t + 4 and wo_i at the end of t + 5.
+A weight update reads w_i in cycle t + 2, forms the new w_i in t + 4 and
+writes it in t + 5.
+An error or table product takes wo_i = opd(w_i, 12) from a read of the memory
+in cycle t - 1.
 
 Cycle 0 of a step is the first cycle in which the g accumulators are final.
 
@@ -726,29 +731,32 @@ Cycle 0 of a step is the first cycle in which the g accumulators are final.
    * - 2 to P + 1
      - alpha products, i = c - 2
      -
-   * - P + 2 to 3P + 4
-     - the regressor, weight and error products (below)
+   * - P + 2 to P + 2 + B
+     - the observation terms and the error products (below)
      - D in P + 6, m in P + 7, r in P + 8 to P + 16
    * - G to G + P - 1
      - gain products, i = c - G
      - u, d and z move on at the end of G; s_w and s_u are taken
    * - G + P to G + P + 3T + 5
      - the pass, in frames of three cycles
-     - memory read in slot 0, write in slot 2
+     - element read in slot 0, written in slot 2; weights in slot 1
 
-G = max(P + 17, 3P + 5).
-The regressor, weight and error products take positions 0 to 2P + 2 of their
-block: the square a in position 0, o3 in 4, o5 in 8, and the P weight updates
-followed by the P error products in the other positions in order.
+B = max(8, P + 2) and G = max(P + 17, 2P + 5).
+The block takes positions 0 to B: the square a in position 0, o3 in 4, o5 in
+8, and the P error products in the other positions in order.
 The divider forms two quotient bits a cycle.
 
 Frame f of the pass (f = 0 to T + 1) starts in cycle G + P + 3f.
 Slot 0 starts the update of element f (f < T), and slots 1 and 2 start the two
-accumulations of element f - 2 (f >= 2), slot 2 staying idle for a diagonal
-element.
+accumulations of element f - 2 (f >= 2).
+When element f - 2 is the diagonal (i, i), slot 2 starts the weight update of
+row i instead (not in the priming pass).
 Element f is read in slot 0 of frame f + 1 and written in slot 2 of frame
-f + 1, so the one port of the memory is never asked for two accesses in a
-cycle.
+f + 1.
+The weight update started in frame f reads w_i in slot 1 of frame f + 1 and
+writes it in slot 1 of frame f + 2.
+Two diagonal elements are at least two frames apart, so the one port of the
+memory is never asked for two accesses in a cycle.
 The last accumulation ends 4 cycles after the pass, so one step takes
 
 .. code-block:: text
@@ -771,18 +779,20 @@ The last accumulation ends 4 cycles after the pass, so one step takes
    * - 2
      - 8
      - 36
-     - 29
-     - 154
+     - 25
+     - 150
    * - 3
      - 11
      - 66
-     - 38
-     - 256
+     - 28
+     - 246
 
-At ``MEM_TAPS`` = 3 a fit of 254 steps takes about 65,000 ``clk_adp`` cycles
-(82 us).
+At ``MEM_TAPS`` = 3 a fit of 254 steps takes about 62,500 ``clk_adp`` cycles
+(78 us).
 The count in the fit-done status word is the length of the last step, which
 every step shares.
+The weight update of the last row is written in cycle 1 of the next step,
+before any read of it.
 
 Table images
 ~~~~~~~~~~~~
@@ -838,8 +848,8 @@ images are written.
 ``capture_release`` then stays high until ``capture_owned`` falls.
 If ``capture_owned`` falls during a fit, the engine stops at the end of the
 step in which it fell, reports fit skipped with reason 2 and writes no image.
-P then keeps the steps that completed and the weights keep their values from
-the start of the fit, so the next fit of that path should restart it.
+P and the weights then keep the steps that completed, so the next fit of that
+path should restart it.
 
 The loader starts only on a fit's images, and the engine waits for a frame in
 progress to end before it writes the table memory.

@@ -104,8 +104,8 @@ def triangle_order(size):
 
 
 def gain_start(size):
-    """First gain product: after the reciprocal and after the weight and error products."""
-    return max(size + 8 + DIVIDER_CYCLES, 3 * size + 5)
+    """First gain product: after the reciprocal and after the error products."""
+    return max(size + 8 + DIVIDER_CYCLES, 2 * size + 5)
 
 
 def update_cycles(mem_taps):

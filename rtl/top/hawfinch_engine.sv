@@ -28,12 +28,14 @@ module hawfinch_engine
   localparam int SIZE        = FIT_SIZE;
   localparam int TRIANGLE    = SIZE * (SIZE + 1) / 2;
   localparam int WORDS       = TRIANGLE + SIZE;
-  localparam int GAIN_START  = (SIZE + 17 > 3 * SIZE + 5) ? SIZE + 17 : 3 * SIZE + 5;
+  localparam int BLOCK_LAST  = (SIZE + 2 > 8) ? SIZE + 2 : 8;   // last position of the error block
+  localparam int GAIN_START  = (SIZE + 17 > 2 * SIZE + 5) ? SIZE + 17 : 2 * SIZE + 5;
   localparam int PASS_START  = GAIN_START + SIZE;
   localparam int STEP_CYCLES = PASS_START + 3 * TRIANGLE + 9;
   localparam int PASS_FRAMES = TRIANGLE + 2;
   localparam int BLOCK_START = SIZE + 2;
-  localparam int BLOCK_END   = 3 * SIZE + 4;
+  localparam int BLOCK_END   = BLOCK_START + BLOCK_LAST;
+  localparam int ERROR_DONE  = BLOCK_END + 4;
   localparam int LEFT        = 3 * MEM_TAPS;
   localparam int RIGHT       = 3 * MEM_TAPS + 1;
   localparam int TABLE_OPS   = 3 * 16 * MEM_TAPS;
@@ -377,7 +379,7 @@ module hawfinch_engine
         end
         FINISH: begin
           cycle <= cycle + 9'd1;
-          if (cycle == 9'(2 * SIZE + 6)) begin
+          if (cycle == 9'd3) begin
             cycle <= 9'd0;
             state <= TABLE_WAIT;
           end
@@ -595,18 +597,35 @@ module hawfinch_engine
   logic       issue_last;
   logic [5:0] block_position;
   logic [5:0] block_index;
+  logic [5:0] block_next_index;
+  logic [8:0] table_step;
   logic [6:0] table_count;
   logic [1:0] table_order;
   logic [3:0] table_entry;
   logic [1:0] table_tap;
+  logic [6:0] table_next_count;
+  logic [1:0] table_next_order;
 
+  // Error products fill the block positions that the observation terms leave free.
+  function automatic logic [5:0] error_index(input logic [5:0] position);
+    if (position == 6'd0 || position == 6'd4 || position == 6'd8) begin
+      return 6'h3F;
+    end
+    return position - 6'd1 - ((position > 6'd4) ? 6'd1 : 6'd0) - ((position > 6'd8) ? 6'd1 : 6'd0);
+  endfunction
+
+  // A table product is started one cycle after its weight is read.
   always_comb begin
-    block_position = 6'(cycle - 9'(BLOCK_START));
-    block_index    = block_position - 6'd1 - ((block_position > 6'd4) ? 6'd1 : 6'd0) - ((block_position > 6'd8) ? 6'd1 : 6'd0);
-    table_count    = 7'(cycle / 9'd3);
-    table_order    = 2'(cycle % 9'd3);
-    table_entry    = table_count[3:0];
-    table_tap      = 2'(table_count[6:4]);
+    block_position   = 6'(cycle - 9'(BLOCK_START));
+    block_index      = error_index(block_position);
+    block_next_index = error_index(block_position + 6'd1);
+    table_step       = cycle - 9'd1;
+    table_count      = 7'(table_step / 9'd3);
+    table_order      = 2'(table_step % 9'd3);
+    table_entry      = table_count[3:0];
+    table_tap        = 2'(table_count[6:4]);
+    table_next_count = 7'(cycle / 9'd3);
+    table_next_order = 2'(cycle % 9'd3);
   end
 
   always_comb begin
@@ -644,11 +663,10 @@ module hawfinch_engine
           end else if (block_position == 6'd8) begin
             issue_op = OP_QUINT;
           end else if (block_index < 6'(SIZE)) begin
-            issue_op  = OP_WEIGHT;
+            issue_op  = OP_ERROR;
             issue_row = 4'(block_index);
           end else begin
-            issue_op  = OP_ERROR;
-            issue_row = 4'(block_index - 6'(SIZE));
+            issue_valid = 1'b0;
           end
         end else if (cycle >= 9'(GAIN_START) && cycle < 9'(PASS_START) && !priming) begin
           issue_valid = 1'b1;
@@ -671,18 +689,18 @@ module hawfinch_engine
             issue_op     = OP_COLUMN;
             issue_row    = history_row[2];
             issue_column = history_column[2];
+          end else if (pass_slot == 2'd2 && pass_frame >= 7'd2 && !priming) begin
+            // The idle slot of a diagonal element carries the weight update of its row, with the
+            // gain and error of this step, ahead of the next step's error products.
+            issue_valid   = 1'b1;
+            issue_op      = OP_WEIGHT;
+            issue_row     = history_row[2];
+            issue_address = 8'(TRIANGLE) + 8'(history_row[2]);
           end
         end
       end
-      FINISH: begin
-        if (cycle >= 9'd1 && cycle <= 9'(SIZE)) begin
-          issue_valid = 1'b1;
-          issue_op    = OP_WEIGHT;
-          issue_row   = 4'(cycle - 9'd1);
-        end
-      end
       TABLE: begin
-        if (cycle < 9'(TABLE_OPS)) begin
+        if (cycle >= 9'd1 && cycle <= 9'(TABLE_OPS)) begin
           issue_valid   = 1'b1;
           issue_op      = OP_TABLE;
           issue_row     = 4'(3 * table_tap + table_order);
@@ -703,10 +721,6 @@ module hawfinch_engine
   logic signed [17:0] gain_imag [SIZE];
   logic signed [17:0] kalman_real [SIZE];    // ko
   logic signed [17:0] kalman_imag [SIZE];
-  logic signed [31:0] weight_real [SIZE];
-  logic signed [31:0] weight_imag [SIZE];
-  logic signed [17:0] weight_operand_real [SIZE];
-  logic signed [17:0] weight_operand_imag [SIZE];
   logic signed [41:0] alpha;
   logic signed [47:0] alpha_fixed;
   logic [47:0]        denominator;
@@ -728,6 +742,8 @@ module hawfinch_engine
   logic signed [17:0] element_operand_imag;
   logic signed [31:0] table_real;
   logic signed [31:0] table_imag;
+  logic signed [17:0] weight_read_real;       // wo of the weight read in the previous cycle
+  logic signed [17:0] weight_read_imag;
 
   logic [39:0] gain_bits;          // OR of the magnitudes of the final g parts
   logic [5:0]  gain_top;
@@ -801,8 +817,8 @@ module hawfinch_engine
         a_imag = error_operand_imag;
       end
       OP_ERROR, OP_TABLE: begin
-        a_real = weight_operand_real[issue_row];
-        a_imag = weight_operand_imag[issue_row];
+        a_real = weight_read_real;
+        a_imag = weight_read_imag;
       end
       OP_ROW, OP_COLUMN: begin
         a_real = element_operand_real;
@@ -904,7 +920,9 @@ module hawfinch_engine
   logic [63:0] covariance_read_data [4];
   logic [63:0] covariance_word;
 
-  assign covariance_word = covariance_read_data[fit_path];
+  assign covariance_word  = covariance_read_data[fit_path];
+  assign weight_read_real = operand_of(42'($signed(covariance_word[63:32])), 5'd12);
+  assign weight_read_imag = operand_of(42'($signed(covariance_word[31:0])), 5'd12);
 
   for (genvar path = 0; path < 4; path++) begin : gen_path
     hawfinch_covariance_memory u_covariance_memory (
@@ -928,7 +946,10 @@ module hawfinch_engine
   logic signed [31:0] element_imag;
   logic signed [31:0] element_real_q;
   logic signed [31:0] element_imag_q;
+  logic               forgetting_on;
   logic               forgetting_active;
+  logic signed [31:0] weight_word_real;
+  logic signed [31:0] weight_word_imag;
   logic [6:0]         correction_amount;
   logic               correction_clear;
   logic               correction_clear_imag;
@@ -938,7 +959,8 @@ module hawfinch_engine
     correction_amount     <= scale_amount((tag_op[2] == OP_UPDATE) ? update_scale : weight_scale);
     correction_clear      <= tag_op[2] == OP_UPDATE && priming;
     correction_clear_imag <= tag_op[2] == OP_UPDATE && (priming || tag_row[2] == tag_column[2]);
-    forgetting_active     <= fit_forgetting != 4'd0 && !priming && covariance_shift <= fit_exponent + 4'd1;
+    forgetting_on         <= fit_forgetting != 4'd0 && !priming && covariance_shift <= fit_exponent + 4'd1;
+    forgetting_active     <= forgetting_on && tag_op[4] == OP_UPDATE;
   end
 
   always_comb begin
@@ -954,13 +976,23 @@ module hawfinch_engine
   end
 
   always_ff @(posedge adp_clk) begin
-    // Stage 3: the correction of an update, or the step of a weight
+    // Stage 3: the correction of an update, or the step of a weight, whose word was read a cycle
+    // earlier because the port writes an element in this slot
     correction_real <= correction_clear ? 34'sd0 : scale_of(product_real, correction_amount);
     correction_imag <= correction_clear_imag ? 34'sd0 : scale_of(product_imag, correction_amount);
+    if (tag_op[3] == OP_WEIGHT) begin
+      weight_word_real <= covariance_word[63:32];
+      weight_word_imag <= covariance_word[31:0];
+    end
 
-    // Stage 4: the element less its correction
-    difference_real <= 35'($signed(covariance_word[63:32])) - 35'(correction_real);
-    difference_imag <= 35'($signed(covariance_word[31:0])) - 35'(correction_imag);
+    // Stage 4: the element less its correction, or the weight plus its step
+    if (tag_op[4] == OP_WEIGHT) begin
+      difference_real <= 35'(weight_word_real) + 35'(correction_real);
+      difference_imag <= 35'(weight_word_imag) + 35'(correction_imag);
+    end else begin
+      difference_real <= 35'($signed(covariance_word[63:32])) - 35'(correction_real);
+      difference_imag <= 35'($signed(covariance_word[31:0])) - 35'(correction_imag);
+    end
 
     // Stage 5: scaled element, written to the memory here
     element_real_q <= element_real;
@@ -1015,7 +1047,7 @@ module hawfinch_engine
     if (state == LOAD) begin
       error_operand_real <= 18'sd0;
       error_operand_imag <= 18'sd0;
-    end else if (state == STEP && cycle == 9'(3 * SIZE + 8) && !priming) begin
+    end else if (state == STEP && cycle == 9'(ERROR_DONE) && !priming) begin
       error_operand_real <= operand_of(error_real, 5'd12);
       error_operand_imag <= operand_of(error_imag, 5'd12);
     end
@@ -1084,10 +1116,6 @@ module hawfinch_engine
   logic signed [17:0] gain_next_imag;
   logic signed [17:0] kalman_next_real;
   logic signed [17:0] kalman_next_imag;
-  logic signed [31:0] weight_next_real;
-  logic signed [31:0] weight_next_imag;
-  logic signed [17:0] weight_operand_next_real;
-  logic signed [17:0] weight_operand_next_imag;
 
   always_comb begin
     target_real              = accumulator_real[target];
@@ -1099,10 +1127,6 @@ module hawfinch_engine
     gain_next_imag           = operand_of(42'(target_imag), gain_shift);
     kalman_next_real         = operand_of(42'(product_real), 5'd17);
     kalman_next_imag         = operand_of(42'(product_imag), 5'd17);
-    weight_next_real         = saturate32(35'(weight_real[tag_row[4]]) + 35'(correction_real));
-    weight_next_imag         = saturate32(35'(weight_imag[tag_row[4]]) + 35'(correction_imag));
-    weight_operand_next_real = operand_of(42'(weight_real[tag_row[5]]), 5'd12);
-    weight_operand_next_imag = operand_of(42'(weight_imag[tag_row[5]]), 5'd12);
   end
 
   // The g accumulators share one read port. The block exponent of g is collected as each g_i
@@ -1146,19 +1170,6 @@ module hawfinch_engine
       kalman_real[tag_row[3]] <= kalman_next_real;
       kalman_imag[tag_row[3]] <= kalman_next_imag;
     end
-
-    if (state == LOAD && cycle >= 9'd1 && cycle <= 9'(SIZE)) begin
-      weight_real[gain_index] <= covariance_word[63:32];
-      weight_imag[gain_index] <= covariance_word[31:0];
-    end else if (tag_valid[4] && tag_op[4] == OP_WEIGHT) begin
-      weight_real[tag_row[4]] <= weight_next_real;
-      weight_imag[tag_row[4]] <= weight_next_imag;
-    end
-
-    if (tag_valid[5] && tag_op[5] == OP_WEIGHT) begin
-      weight_operand_real[tag_row[5]] <= weight_operand_next_real;
-      weight_operand_imag[tag_row[5]] <= weight_operand_next_imag;
-    end
   end
 
   // Covariance exponent of each path
@@ -1189,15 +1200,36 @@ module hawfinch_engine
   );
 
   // COVARIANCE MEMORY PORT
+  // Error and table products take wo from the memory, read one cycle ahead.
+  logic       weight_fetch;
+  logic [6:0] weight_fetch_address;
+
+  always_comb begin
+    weight_fetch         = 1'b0;
+    weight_fetch_address = 7'(TRIANGLE);
+    if (state == STEP && !priming && cycle >= 9'(BLOCK_START - 1) && cycle < 9'(BLOCK_END)
+        && block_next_index < 6'(SIZE)) begin
+      weight_fetch         = 1'b1;
+      weight_fetch_address = 7'(TRIANGLE) + 7'(block_next_index);
+    end else if (state == TABLE && cycle < 9'(TABLE_OPS)) begin
+      weight_fetch         = 1'b1;
+      weight_fetch_address = 7'(TRIANGLE) + 7'(3 * table_next_count[6:4]) + 7'(table_next_order);
+    end else if (state == TABLE && cycle == 9'(TABLE_OPS + 4)) begin
+      weight_fetch         = 1'b1;
+      weight_fetch_address = 7'(TRIANGLE + LEFT);
+    end else if (state == TABLE && cycle == 9'(TABLE_OPS + 5)) begin
+      weight_fetch         = 1'b1;
+      weight_fetch_address = 7'(TRIANGLE + RIGHT);
+    end
+  end
+
   logic [3:0]         init_exponent;
   logic signed [31:0] init_diagonal;
   logic [6:0]         init_address;
   logic [63:0]        init_word;
-  logic [3:0]         store_index;
 
   assign init_exponent = (state == INIT) ? DEFAULT_EXPONENT : fit_exponent;
   assign init_diagonal = initial_diagonal(init_exponent);
-  assign store_index   = 4'(cycle - 9'(SIZE + 6));
 
   always_comb begin
     init_address = 7'(cycle);
@@ -1225,9 +1257,6 @@ module hawfinch_engine
       covariance_write            = 1'b1;
       covariance_address          = init_address;
       covariance_write_data       = init_word;
-    end else if (state == LOAD && cycle < 9'(SIZE)) begin
-      covariance_enable[fit_path] = 1'b1;
-      covariance_address          = 7'(TRIANGLE + int'(cycle));
     end else if (tag_valid[3] && tag_op[3] == OP_UPDATE) begin
       covariance_enable[fit_path] = 1'b1;
       covariance_address          = tag_address[3][6:0];
@@ -1235,11 +1264,16 @@ module hawfinch_engine
       covariance_enable[fit_path] = 1'b1;
       covariance_write            = 1'b1;
       covariance_address          = tag_address[5][6:0];
-    end else if (state == FINISH && cycle >= 9'(SIZE + 6) && cycle < 9'(2 * SIZE + 6)) begin
+    end else if (tag_valid[2] && tag_op[2] == OP_WEIGHT) begin
+      covariance_enable[fit_path] = 1'b1;
+      covariance_address          = tag_address[2][6:0];
+    end else if (tag_valid[5] && tag_op[5] == OP_WEIGHT) begin
       covariance_enable[fit_path] = 1'b1;
       covariance_write            = 1'b1;
-      covariance_address          = 7'(TRIANGLE) + 7'(store_index);
-      covariance_write_data       = {weight_real[store_index], weight_imag[store_index]};
+      covariance_address          = tag_address[5][6:0];
+    end else if (weight_fetch) begin
+      covariance_enable[fit_path] = 1'b1;
+      covariance_address          = weight_fetch_address;
     end
   end
 
@@ -1265,11 +1299,11 @@ module hawfinch_engine
     end else if (state == TABLE && cycle == 9'(TABLE_OPS + 5)) begin
       engine_table_write   = 1'b1;
       engine_table_address = {fit_path, 2'd3, 4'd0};
-      engine_table_data    = {coefficient_part(weight_real[LEFT]), coefficient_part(weight_imag[LEFT])};
+      engine_table_data    = {coefficient_part(covariance_word[63:32]), coefficient_part(covariance_word[31:0])};
     end else if (state == TABLE && cycle == 9'(TABLE_OPS + 6)) begin
       engine_table_write   = 1'b1;
       engine_table_address = {fit_path, 2'd3, 4'd1};
-      engine_table_data    = {coefficient_part(weight_real[RIGHT]), coefficient_part(weight_imag[RIGHT])};
+      engine_table_data    = {coefficient_part(covariance_word[63:32]), coefficient_part(covariance_word[31:0])};
     end
   end
 

@@ -70,4 +70,4 @@ def test_committed_vectors_match_the_generator(tmp_path, monkeypatch):
 def test_update_cycles_in_fit_done():
     records, _, _ = generate()
     done = [event for record in records for event in record[4:4 + record[3]] if event >> 28 == 0x5]
-    assert done and all((event >> 12) & 0xFFFF == {1: 81, 2: 154, 3: 256}[MEM_TAPS] for event in done)
+    assert done and all((event >> 12) & 0xFFFF == {1: 81, 2: 150, 3: 246}[MEM_TAPS] for event in done)
