@@ -722,7 +722,7 @@ module hawfinch_engine
   logic signed [17:0] kalman_real [SIZE];    // ko
   logic signed [17:0] kalman_imag [SIZE];
   logic signed [41:0] alpha;
-  logic signed [47:0] alpha_fixed;
+  logic signed [54:0] alpha_halved;           // alpha 2^(x - 25), truncated
   logic [47:0]        denominator;
   logic [5:0]         denominator_bit;
   logic [17:0]        mantissa;
@@ -1027,10 +1027,10 @@ module hawfinch_engine
       alpha <= alpha + 42'(product_real);
     end
     if (state == STEP && cycle == 9'(SIZE + 5)) begin
-      alpha_fixed <= alpha_scaled(alpha, alpha_amount);
+      alpha_halved <= (55'(alpha) <<< 13) >>> alpha_amount;
     end
     if (state == STEP && cycle == 9'(SIZE + 6)) begin
-      denominator <= 48'(alpha_fixed) + 48'(lambda);
+      denominator <= denominator_of(alpha_halved, lambda);
     end
     if (state == STEP && cycle == 9'(SIZE + 7)) begin
       {denominator_bit, mantissa} <= normalize(denominator);
@@ -1082,18 +1082,17 @@ module hawfinch_engine
     end
   end
 
-  // The amount is 12 - (x - 26), from 0 to 38, as in scale_of.
-  function automatic logic signed [47:0] alpha_scaled(input logic signed [41:0] value, input logic [5:0] amount);
-    logic signed [54:0] halved;
-    logic signed [48:0] rounded;
-    halved = (55'(value) <<< 13) >>> amount;
+  // alpha is shifted by 12 - (x - 26), from 0 to 38, as in scale_of, one cycle ahead of the
+  // rounding, the clamp to 0 .. 2^47 - 1 and the addition of lambda_20, which share one adder.
+  function automatic logic [47:0] denominator_of(input logic signed [54:0] halved, input logic [20:0] base);
+    logic [49:0] sum;
     if (halved < -55'sd1) begin
-      return 48'sd0;
+      return 48'(base);
     end else if (halved >= 55'sh0FFFFFFFFFFFF) begin
-      return 48'sh7FFFFFFFFFFF;
+      return 48'h7FFFFFFFFFFF + 48'(base);
     end
-    rounded = halved[48:0] + 49'd1;
-    return 48'(rounded >>> 1);
+    sum = 50'(halved[48:0]) + 50'd1 + {28'd0, base, 1'b0};
+    return sum[48:1];
   endfunction
 
   // Exponents that hold for a whole step are registered ahead of their shifters.
