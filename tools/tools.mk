@@ -48,7 +48,7 @@ equivalence = mkdir -p $(4)/in && \
     echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]"; \
     echo "mode: replace"; echo "golden_x: free"; echo "coarse_cells: true"; \
     echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS_$(1)))]"; \
-    echo "hints: ['$$(realpath build/synth/$(1)/stages)']"; \
+    echo "hints: ['$$(realpath $(BUILD)/synth/$(1)/stages)']"; \
     echo "constants: {scan_en: 0}"; echo "ignored_cells: [TAPCELL*]"; \
     echo "control_rule: off"; echo "budget_wall_s: $(EQUIV_WALL_S)"; echo "threads: $(THREADS)"; \
     echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(4)/job.yaml && \
