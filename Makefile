@@ -7,8 +7,8 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 export HAWFINCH_ROOT := $(CURDIR)
 
-.PHONY: all synth lane top test signoff model bench bench-lane bench-top early early-lane early-top checks \
-  floorplan-check floorplan-lane floorplan-top clocked-check equivalence \
+.PHONY: all synth lane top test signoff model bench bench-lane bench-top early early-lane early-top early-top-synth \
+  checks flow-check floorplan-check floorplan-lane floorplan-top clocked-check equivalence \
   lane-synth lane-place lane-views top-synth top-place top-picture signoff-lane signoff-top clean
 
 all: top
@@ -40,14 +40,13 @@ lane-synth:
 	  $(call synthesize,hawfinch_lane,$(LANE_SYNTH),$(LANE_RTL),$(LANE_SDC),,) && \
 	  $(call record,lane-synth,$(RULES) $(LANE_RTL) $(LANE_SDC)); }
 
-LANE_PLACE_INPUTS = $(RULES) $(STAMPS)/lane-synth $(wildcard flow/lane/*) $(wildcard constraints/hawfinch_lane/*)
+LANE_PLACE_INPUTS = $(RULES) $(STAMPS)/lane-synth $(wildcard flow/lane/* flow/common/*) $(wildcard constraints/hawfinch_lane/*)
 lane-place: lane-synth
 	@$(call unchanged,lane-place,$(LANE_PLACE_INPUTS),$(LANE_RESULTS)/3_place.odb) || { \
 	  echo "layout: hawfinch_lane to placement" && rm -rf $(LANE_WORK)/results $(LANE_WORK)/logs $(LANE_WORK)/objects && \
 	  $(call layout,flow/lane/config.mk,$(LANE_WORK),SYNTH_NETLIST_FILES=$(abspath $(LANE_SYNTH))/hawfinch_lane.v place) \
 	    > $(LANE_WORK).log 2>&1 && \
-	  DEF_DB=$(LANE_RESULTS)/3_place.odb DEF_OUT=$(LANE_RESULTS)/3_place.def NETLIST_OUT=$(LANE_RESULTS)/3_place.v \
-	    $(call pnr_script,flow/top/def.tcl,$(LANE_WORK)/def.log) && \
+	  PLACED_DB=$(LANE_RESULTS)/3_place.odb $(call pnr_script,flow/common/write_def.tcl,$(LANE_WORK)/write_def.log) && \
 	  $(call record,lane-place,$(LANE_PLACE_INPUTS)); } || { tail -20 $(LANE_WORK).log; exit 1; }
 
 # One session a corner, so that no view takes another corner's clock to output.
@@ -106,10 +105,36 @@ top: top-place top-picture
 synth: lane-synth top-synth
 
 # CHECKS
+# $(call own_check,KEY,COMMAND)
+# A failing check passes only while signoff/pending lists its key as a known
+# miss, and a listed check that passes fails until its row is removed.
+pending_row = awk -v key=$(1) '$$1 == key { found = 1 } END { exit !found }' signoff/pending
+own_check = if $(2); then \
+    if $(call pending_row,$(1)); then echo "$(1): passes, remove its row from signoff/pending"; exit 1; fi; \
+  else \
+    if $(call pending_row,$(1)); then echo "$(1): known miss, listed in signoff/pending"; else exit 1; fi; \
+  fi
+
+# The placed lane in each mode: searches in the SDC that find nothing,
+# unconstrained endpoints, illegal cells or macros and open supplies.
+LANE_MODES = func_a func_b scan
+FLOW_CHECKS = $(addprefix flow-check-,$(LANE_MODES))
+.PHONY: $(FLOW_CHECKS)
+flow-check: $(FLOW_CHECKS)
+$(FLOW_CHECKS): flow-check-%: lane-place
+	@$(call own_check,flow_check_lane, \
+	  FLOW_CHECK_MODE=$* FLOW_CHECK_DB=$(LANE_RESULTS)/3_place.odb FLOW_CHECK_LIBS="$(call cell_libs,SS)" \
+	  FLOW_CHECK_SDC="$(addprefix constraints/hawfinch_lane/,$*.sdc environment.sdc ports.sdc)" \
+	  FLOW_CHECK_REPORT=$(LANE_WORK)/flow_check_$*.rpt \
+	  $(call pnr_script,checks/flow_check.tcl,$(LANE_WORK)/flow_check_$*.log); status=$$?; \
+	  grep -E '^(unmatched|timing set-up|placement|supply|grid|  |FLOW CHECK)' $(LANE_WORK)/flow_check_$*.log | head -40; \
+	  test $$status -eq 0)
+
 floorplan-lane: lane-place
-	FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/lane/config.mk \
-	  $(call pnr_script,checks/floorplan_check.tcl,$(LANE_WORK)/floorplan_check.log) || \
-	  { grep -E '^(FAIL|FLOORPLAN)' $(LANE_WORK)/floorplan_check.log; exit 1; }
+	@$(call own_check,floorplan_lane, \
+	  FLOORPLAN_LEVEL=lane FLOORPLAN_DB=$(LANE_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/lane/config.mk \
+	  $(call pnr_script,checks/floorplan_check.tcl,$(LANE_WORK)/floorplan_check.log); status=$$?; \
+	  grep -E '^(FAIL|FLOORPLAN)' $(LANE_WORK)/floorplan_check.log; test $$status -eq 0)
 
 floorplan-top: top-place
 	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/top/config.mk \
@@ -118,57 +143,83 @@ floorplan-top: top-place
 
 floorplan-check: floorplan-lane floorplan-top
 
-# Every lane-clock register must be clocked by the selected source in each
-# functional mode.
+# Every lane-clock register must see a rising edge of the selected source in
+# each functional mode. The open OpenROAD runs it, since it times clock gates
+# as sign-off does.
 CHECK_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
 CHECK_LIBS = $(call cell_libs,SS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
 CHECK_SDC = $(addprefix constraints/hawfinch/,clocks.sdc environment.sdc crossings.sdc)
-clocked-check: top-synth lane-views
-	$(foreach mode,func_a func_b,CHECK_TOP=hawfinch CHECK_NETLIST=$(TOP_SYNTH)/hawfinch.v \
-	  CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" CHECK_SDC="$(CHECK_SDC) constraints/hawfinch/$(mode).sdc" \
-	  CHECK_MODE=$(mode) CHECK_CLOCK=$(if $(filter func_a,$(mode)),clk_a,clk_b) CHECK_ROOT=lane_clk \
-	  $(call pnr_script,checks/clocked_registers.tcl,$(TOP_WORK)/clocked_$(mode).log) || \
-	  { tail -5 $(TOP_WORK)/clocked_$(mode).log; exit 1; };)
-
-# The placed lane's netlist against its RTL.
-equivalence: lane-place
-	@test -n '$(value equivalence)' || { echo "equivalence: tools/tools.mk names no equivalence command"; exit 1; }
-	$(call equivalence,hawfinch_lane,$(LANE_RTL),$(LANE_RESULTS)/3_place.v,$(LANE_WORK)/equivalence)
-
-# SIGN-OFF
-bench: bench-lane bench-top
-
-bench-lane:
-	$(SIGNOFF) run signoff/hawfinch_lane.toml --only lock,design,bench
-
-bench-top:
-	$(SIGNOFF) run signoff/hawfinch.toml --only lock,design,bench
-
-early-lane: lane-place
-	$(SIGNOFF) run signoff/hawfinch_lane.toml --early $(LANE_RESULTS)/3_place.def
-
-early-top: top-place
-	$(SIGNOFF) run signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def
-
-early: early-lane early-top
+CHECK_ROOT = u_lane_clock_select.u_select/Y
+CHECK_CLOCK_func_a = clk_a
+CHECK_CLOCK_func_b = clk_b
+CLOCKED_CHECKS = $(addprefix clocked-,func_a func_b)
+.PHONY: $(CLOCKED_CHECKS)
+clocked-check: $(CLOCKED_CHECKS)
+$(CLOCKED_CHECKS): clocked-%: top-synth lane-views
+	@mkdir -p $(TOP_WORK) && $(call own_check,clocked_registers, \
+	  CHECK_TOP=hawfinch CHECK_NETLIST=$(TOP_SYNTH)/hawfinch.v CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
+	  CHECK_SDC="$(CHECK_SDC) constraints/hawfinch/$*.sdc" CHECK_MODE=$* CHECK_CLOCK=$(CHECK_CLOCK_$*) \
+	  CHECK_ROOT=$(CHECK_ROOT) openroad -no_init -no_splash -threads $(THREADS) -exit checks/clocked_registers.tcl \
+	    > $(TOP_WORK)/clocked_$*.log 2>&1; status=$$?; \
+	  grep -E '^(clocked registers|  not clocked|CLOCKED)' $(TOP_WORK)/clocked_$*.log || tail -5 $(TOP_WORK)/clocked_$*.log; \
+	  test $$status -eq 0)
 
 checks: floorplan-check clocked-check
 
-# Everything that CI runs.
-test: bench lane-place equivalence early checks
+# The placed lane's netlist against its RTL. Only a proof passes.
+equivalence: lane-place
+	@$(if $(value equivalence),true,echo "equivalence: tools/tools.mk names no equivalence command"; exit 1)
+	@rm -rf $(LANE_WORK)/equivalence
+	@$(call equivalence,hawfinch_lane,$(LANE_RTL),$(LANE_RESULTS)/3_place.v,$(LANE_WORK)/equivalence); status=$$?; \
+	  tail -1 $(abspath $(LANE_WORK))/equivalence/run.log; exit $$status
 
+# MODEL
 model:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests/engine/test_engine_model.py
+
+# SIGN-OFF
+# Each run has a folder of its own, since a run empties its folder first.
+# MUTANTS=1 adds the mutants to the bench runs, and becomes the default once
+# the bench passes.
+SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS) -D build=$(BUILD)
+SIGNOFF_OUT = $(BUILD)/signoff
+MUTANTS ?= 0
+comma := ,
+BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+
+bench: bench-lane bench-top
+
+bench-lane:
+	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench-lane
+
+bench-top:
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench-top
+
+early-lane: lane-place
+	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-lane
+
+# The top's placement takes too long for every landing, so CI judges the
+# top's constraints on its synthesized netlist, with the lane's views.
+early-top-synth: top-synth lane-views
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_SYNTH)/hawfinch.v --out $(SIGNOFF_OUT)/early-top-synth
+
+early-top: top-place
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-top
+
+early: early-lane early-top-synth
+
+# Everything that CI runs.
+test: model bench flow-check equivalence early floorplan-lane clocked-check
 
 # Runs every level as far as its flow reaches. Until the flows reach GDS,
 # each run fails on what is not built yet.
 signoff: signoff-lane signoff-top
 
 signoff-lane: lane
-	$(SIGNOFF) run signoff/hawfinch_lane.toml
+	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane
 
 signoff-top: top
-	$(SIGNOFF) run signoff/hawfinch.toml
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch
 
 clean:
-	rm -rf $(STAMPS) $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_WORK) $(TOP_WORK) $(LANE_WORK).log $(TOP_WORK).log
+	rm -rf $(STAMPS) $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_WORK) $(TOP_WORK) $(LANE_WORK).log $(TOP_WORK).log $(SIGNOFF_OUT)

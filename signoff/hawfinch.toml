@@ -1,10 +1,14 @@
 include = "signoff/hawfinch.limits.toml"
 design = "design.json"
 
+# Make gives its own build folder with -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hawfinch/hawfinch.v"
-def = "build/top/results/asap7/hawfinch/base/6_final.def"
-gds = "build/top/results/asap7/hawfinch/base/6_final.gds"
+synth = "$build/synth/hawfinch/hawfinch.v"
+def = "$build/top/results/asap7/hawfinch/base/6_final.def"
+gds = "$build/top/results/asap7/hawfinch/base/6_final.gds"
 
 [[mode]]
 name = "func_a"
@@ -37,9 +41,9 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "hawfinch_lane"
-lef = "build/lane/views/hawfinch_lane.lef"
-gds = "build/lane/results/asap7/hawfinch_lane/base/6_final.gds"
-lib = { slow = "build/lane/views/hawfinch_lane_slow.lib", typical = "build/lane/views/hawfinch_lane_typical.lib", fast = "build/lane/views/hawfinch_lane_fast.lib" }
+lef = "$build/lane/views/hawfinch_lane.lef"
+gds = "$build/lane/results/asap7/hawfinch_lane/base/6_final.gds"
+lib = { slow = "$build/lane/views/hawfinch_lane_slow.lib", typical = "$build/lane/views/hawfinch_lane_typical.lib", fast = "$build/lane/views/hawfinch_lane_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -1,10 +1,14 @@
 include = "signoff/hawfinch_lane.limits.toml"
 design = "designs/hawfinch_lane.json"
 
+# Make gives its own build folder with -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/hawfinch_lane/hawfinch_lane.v"
-def = "build/lane/results/asap7/hawfinch_lane/base/6_final.def"
-gds = "build/lane/results/asap7/hawfinch_lane/base/6_final.gds"
+synth = "$build/synth/hawfinch_lane/hawfinch_lane.v"
+def = "$build/lane/results/asap7/hawfinch_lane/base/6_final.def"
+gds = "$build/lane/results/asap7/hawfinch_lane/base/6_final.gds"
 
 [[mode]]
 name = "func_a"
@@ -51,3 +55,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# TOP MEMORIES
+# The lane is tested inside the top's bench, whose files hold the top's memory wrappers.
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
