@@ -39,14 +39,24 @@ proc strip_geometry {} {
   # West to east: capture column (pins east), west sample region, coupling
   # memory (pins west), covariance column (pins east), engine region, capture
   # column (pins east), east sample region, table memory (pins west).
-  # About 2,700 um2 of top cells, hold cells included, go into the regions
-  # at about 45%, which sets the region widths below.
+  #
+  # Synthesis gives the top 4,504 um2 of cells (31,054 cells, 6,714 flops).
+  # The scan swap adds 0.073 um2 to each of the 6,694 flops on scan_clk,
+  # 489 um2, and the tree, repair and hold cells about 20% more, so the top
+  # ends near 5,990 um2. The sample regions keep 14.688 um, which holds the
+  # lane-side logic in them and in the rows under the short columns. The
+  # engine region takes the rest: at 51.84 um the middle block is 148.87 um
+  # wide with 9,990 um2 of rows, 60% full at the end and 50% at placement,
+  # and the south channel's 3,100 um2 of rows stay in reserve. The die grows
+  # to 470.0 x 109.35 um, a strip of 4.3:1 in place of the planned 4:1,
+  # because the lanes' row holds the height and the top logic is about
+  # 1.7 times the planned 2,700 um2.
   lassign [strip_master_size fakeregfile_128x64] capture_width capture_height
   lassign [strip_master_size fakeram_256x128] coupling_width coupling_height
   lassign [strip_master_size fakeram7_128x64] covariance_width covariance_height
   lassign [strip_master_size fakeram7_256x32] table_width table_height
   set ::strip(sample_width) 14.688
-  set ::strip(engine_width) 22.464
+  set ::strip(engine_width) 51.84
   set ::strip(back_gap) 1.728                     ;# macro backs, and macro to lane
 
   set x [expr {$::strip(edge)}]
