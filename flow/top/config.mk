@@ -21,12 +21,18 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 1.08
 
+# SCAN
+# The flops are swapped once the floorplan stands and stitched by location
+# after the first global placement.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
 # POWER
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.68
 
 # ROUTING
 # Over a lane only M7 is left to the top, so its signals stop there.

@@ -20,7 +20,7 @@ proc strip_fence {name box members} {
 }
 
 proc strip_is_register {inst} {
-  return [string match DFF* [[$inst getMaster] getName]]
+  return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
 # LINK REGISTERS
@@ -47,27 +47,6 @@ proc strip_lane_sinks {net lane_index depth} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
           lappend found {*}[strip_lane_sinks [$out getNet] $lane_index [expr {$depth - 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Registers that drive a net, through buffers and inverters.
-proc strip_drivers {net depth} {
-  set found {}
-  foreach driver [$net getITerms] {
-    if {![$driver isOutputSignal]} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[strip_is_register $inst]} {
-      lappend found $inst
-    } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] != "NULL"} {
-          lappend found {*}[strip_drivers [$input getNet] [expr {$depth - 1}]]
         }
       }
     }
@@ -140,24 +119,32 @@ foreach {pair centre width} [list 0_1 $gap01 $half 2_3 $gap23 $half centre $::st
   strip_fence link_$pair [list [expr {$centre - $width}] 0.27 [expr {$centre + $width}] $channel_top] $members
 }
 
-# STATUS
-# The status queue, skid buffer and rate_ack flops sit at the west side of
-# the middle block on the clk_adp tree, with only buffers out to the pins.
-set status {}
+# PATH-0 TAP
+# The registered configuration word feeds the decoder, whose argument
+# registers it drew into the north channel above lane 1 while its valid bit
+# stayed in the middle block. The enable net then crossed lane 1 twice and
+# missed the lane clock by 115 ps. The tap sits at the north-west corner of
+# the middle block, so the decoder follows it there, and only the input
+# wires from the cfr0 pins cross the channel.
+set tap {}
 foreach inst [$block getInsts] {
-  if {[regexp {^u_status[./]} [$inst getName]]} {
-    lappend status $inst
-  }
-}
-if {[llength $status] == 0} {
-  # A flat netlist keeps no module names: take the flops that drive the
-  # status pins, through any buffers and inverters.
-  foreach bterm [$block getBTerms] {
-    if {[regexp {^(sts_data|sts_valid|rate_ack)} [$bterm getName]] && [$bterm getNet] != "NULL"} {
-      lappend status {*}[strip_drivers [$bterm getNet] 3]
-    }
+  if {[regexp {^config_(word|valid)} [$inst getName]]} {
+    lappend tap $inst
   }
 }
 set x0 [expr {$sample_west_start + 3.0}]
 set y1 [expr {$::strip(die_height) - 0.27}]
-strip_fence status [list $x0 [expr {$y1 - 30.0}] [expr {$x0 + 7.0}] $y1] [lsort -unique $status]
+strip_fence path0_tap [list $x0 [expr {$y1 - 9.0}] [expr {$x0 + 7.0}] $y1] $tap
+
+# STATUS
+# The status queue, skid buffer and rate_ack flops sit at the west side of
+# the middle block on the clk_adp tree, below the tap, with only buffers out
+# to the pins.
+set status {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_status[.]} [$inst getName]]} {
+    lappend status $inst
+  }
+}
+set y1 [expr {$y1 - 9.0}]
+strip_fence status [list $x0 [expr {$y1 - 30.0}] [expr {$x0 + 7.0}] $y1] $status
