@@ -23,7 +23,7 @@ foreach clock {clk_a clk_adp} {
   puts $out [format "%-10s worst setup slack %7.1f ps, from %s to %s" $clock [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
-puts $out [format "%-10s worst hold slack %7.1f ps" all [sta::worst_slack_cmd min]]
+puts $out [format "%-10s worst hold slack %7.1f ps" all [sta::worst_slack -min]]
 
 # REGIONS
 # Cell area over row area in each logic region of the strip.
@@ -92,4 +92,21 @@ foreach region [$block getRegions] {
   }
   puts $out [format "%-20s %8.1f um2 of cells in a fence of %8.1f um2, %5.1f%%" "fence [$region getName]" $used $area [expr {100.0 * $used / $area}]]
 }
+close $out
+
+# CONGESTION
+# A global route on the placed cells, with the layers and derating that the
+# flow routes the top with, gives the overflow before the tree is built.
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set congestion [file rootname $::env(REPORT_OUT)]_congestion.rpt
+global_route -congestion_report_file $congestion -allow_congestion
+set overflow {}
+set text [read [open $congestion]]
+foreach kind {Horizontal Vertical} {
+  dict set overflow $kind [regexp -all "violation type: $kind" $text]
+}
+set out [open $::env(REPORT_OUT) a]
+puts $out [format "%-20s %d horizontal and %d vertical gcell edges over capacity, listed in %s" \
+  "global route" [dict get $overflow Horizontal] [dict get $overflow Vertical] [file tail $congestion]]
 close $out
