@@ -344,7 +344,7 @@ proc buffered_nets {net depth} {
 
 proc follow_chain {start} {
   set net [[$::block findBTerm $start] getNet]
-  set flops 0
+  set flops {}
   for {set step 0} {$step < 100000} {incr step} {
     set nets [buffered_nets $net 4]
     foreach candidate $nets {
@@ -360,7 +360,7 @@ proc follow_chain {start} {
         set inst [$iterm getInst]
         set pin [[$iterm getMTerm] getName]
         if {$next == "" && $pin == "SI"} {
-          incr flops
+          lappend flops $inst
           set next [[$inst findITerm QN] getNet]
         }
         if {$next == "" && [[$inst getMaster] getName] == "hawfinch_lane" && [regexp {^scan_in\[([0-9]+)\]$} $pin -> bit]} {
@@ -376,40 +376,87 @@ proc follow_chain {start} {
   return [list "" $flops]
 }
 
+# The cell or port at the root of a clock net, through the tree's buffers
+# and inverters.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# At the top, the flops of the clock mux and reset synchronizers that run on
+# clk_a or clk_b are not scanned, because scan_clk never reaches them.
 set scan_flops 0
 set flops 0
+set unscanned 0
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     incr scan_flops
   }
   if {[regexp {^(DFF|SDF)} $master]} {
-    incr flops
+    if {$level == "top" && [clock_root [[$inst findITerm CLK] getNet]] in {clk_a clk_b}} {
+      incr unscanned
+    } else {
+      incr flops
+    }
   }
 }
 set chains 0
 set on_chains 0
 set broken {}
+set mixed {}
+set first_stage_ends {}
 set own_chains [expr {$level == "lane" ? {0 1 2 3} : {16 17 18 19}}]
 foreach bit $own_chains {
   if {[$block findBTerm "scan_in\[$bit\]"] == "NULL"} {
     lappend broken "scan_in\[$bit\]:missing"
     continue
   }
-  lassign [follow_chain "scan_in\[$bit\]"] end length
+  lassign [follow_chain "scan_in\[$bit\]"] end members
+  set length [llength $members]
   if {$end == "scan_out\[$bit\]" && $length > 0} {
     incr chains
     incr on_chains $length
   } else {
     lappend broken "scan_in\[$bit\]:$length:$end"
   }
+  if {$length > 0 && [regexp {_sync\.stage\\?\[0\\?\]} [[lindex $members end] getName]]} {
+    lappend first_stage_ends "scan_out\[$bit\]:[[lindex $members end] getName]"
+  }
+  # Chains 16 to 18 stay on the lane clock and chain 19 on clk_adp.
+  if {$level == "top"} {
+    set select [expr {$bit == 19 ? "u_adp_clock_select.u_select" : "u_lane_clock_select.u_select"}]
+    set roots [lsort -unique [lmap flop $members { clock_root [[$flop findITerm CLK] getNet] }]]
+    if {$length > 0 && $roots != [list $select]} {
+      lappend mixed "scan_in\[$bit\]:[join $roots ,]"
+    }
+  }
 }
 result scan_chains [expr {$chains == $target(chains)}] "$chains of $target(chains) chains stitched [lrange $broken 0 3]"
-result scan_flops [expr {$flops > 0 && $on_chains == $flops}] "$on_chains of $flops flops on the chains, $scan_flops scan flops"
+result scan_flops [expr {$flops > 0 && $on_chains == $flops}] "$on_chains of $flops flops on the chains, $scan_flops scan flops, $unscanned on clk_a or clk_b left out"
+result scan_ends [expr {[llength $first_stage_ends] == 0}] "[llength $first_stage_ends] chains end on a synchronizer's first stage [lrange $first_stage_ends 0 3]"
 if {$level == "top"} {
+  result scan_clocks [expr {[llength $mixed] == 0}] "[llength $mixed] chains leave their clock tree [lrange $mixed 0 3]"
   set through {}
   for {set bit 0} {$bit < 16} {incr bit} {
-    lassign [follow_chain "scan_in\[$bit\]"] end length
+    lassign [follow_chain "scan_in\[$bit\]"] end members
     if {$end != "scan_out\[$bit\]"} {
       lappend through "scan_in\[$bit\]:$end"
     }
