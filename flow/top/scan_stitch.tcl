@@ -30,8 +30,8 @@ proc scan_input_net {bterm} {
   return $net
 }
 
-# The RTL ties the top's own scan_out bits low. The port, or the output buffer in front of it, is taken off the
-# tie and joined to the chain, and a tie cell left with no load goes.
+# The RTL ties the top's own scan_out bits low. The port, or the output buffer in front of it,
+# is taken off the tie and joined to the chain, and a tie cell left with no load goes.
 proc scan_drive_port {bterm feed} {
   set net [$bterm getNet]
   set buffer ""
