@@ -1,0 +1,1295 @@
+`timescale 1ns / 1ps
+
+module hawfinch_tb;
+
+  import hawfinch_tb_pkg::*;
+
+  localparam real PERIOD_B = 1.3563;
+  localparam real PERIOD_ADP = 1.25;
+  localparam real PERIOD_SCAN = 10.0;
+  localparam real RESET_NS = 21.701;      // 16 clk_b periods, the specification's minimum
+  localparam int VECTOR_LINES = 8192;
+
+  // CLOCKS
+  real period_a = 0.9042;
+  logic clk_a = 0;
+  logic clk_b = 0;
+  logic clk_adp = 0;
+  logic scan_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_a));
+    #0.131;
+    forever #(period_a / 2.0) clk_a = ~clk_a;
+  end
+
+  initial begin
+    #0.417;
+    forever #(PERIOD_B / 2.0) clk_b = ~clk_b;
+  end
+
+  initial begin
+    #0.779;
+    forever #(PERIOD_ADP / 2.0) clk_adp = ~clk_adp;
+  end
+
+  initial begin
+    #2.3;
+    forever #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // DESIGN
+  logic rst_n = 0;
+  logic adp_rst_n = 0;
+  logic rate_sel = 0;
+  logic mute = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [19:0] scan_in = '0;
+  wire [19:0] scan_out;
+  logic [31:0] cfr_data [LANES];
+  logic cfr_valid [LANES];
+  logic cfr0_cfg = 0;
+  wire [31:0] dac_data [LANES];
+  wire dac_valid [LANES];
+  logic [31:0] obs_data = '0;
+  logic obs_valid = 0;
+  wire [31:0] sts_data;
+  wire sts_valid;
+  logic sts_ready = 1;
+  wire rate_ack;
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfr_data[lane] = '0;
+      cfr_valid[lane] = 0;
+    end
+
+  hawfinch dut (
+    .clk_a(clk_a),
+    .clk_b(clk_b),
+    .clk_adp(clk_adp),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .adp_rst_n(adp_rst_n),
+    .rate_sel(rate_sel),
+    .mute(mute),
+    .rate_ack(rate_ack),
+    .cfr0_data(cfr_data[0]),
+    .cfr1_data(cfr_data[1]),
+    .cfr2_data(cfr_data[2]),
+    .cfr3_data(cfr_data[3]),
+    .cfr0_valid(cfr_valid[0]),
+    .cfr1_valid(cfr_valid[1]),
+    .cfr2_valid(cfr_valid[2]),
+    .cfr3_valid(cfr_valid[3]),
+    .cfr0_cfg(cfr0_cfg),
+    .dac0_data(dac_data[0]),
+    .dac1_data(dac_data[1]),
+    .dac2_data(dac_data[2]),
+    .dac3_data(dac_data[3]),
+    .dac0_valid(dac_valid[0]),
+    .dac1_valid(dac_valid[1]),
+    .dac2_valid(dac_valid[2]),
+    .dac3_valid(dac_valid[3]),
+    .obs_data(obs_data),
+    .obs_valid(obs_valid),
+    .sts_data(sts_data),
+    .sts_valid(sts_valid),
+    .sts_ready(sts_ready),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  hawfinch_model model;
+  string test_name = "workload";
+  bit trace = 0;                        // +trace prints status words and port changes
+  bit trace_valid = 0;
+  bit trace_rst = 0;
+  bit trace_adp = 0;
+  bit trace_mute = 0;
+  int cycle = -1;
+  bit bench_rate = 0;                   // source whose edges the bench drives on
+  bit void_now = 0;
+  int stimulus = 0;                     // 0 idle, 1 every sample valid, 2 a few invalid, 3 vector
+  int relock_worst = 0;
+  bit rst_high_seen = 0;
+  int release_cycle = -1;
+
+  logic [31:0] cfg_queue [$];
+  int cfg_gap [$];
+  int last_cfg_cycle = -100;
+  logic [31:0] cfg_at_word [$];
+  int cfg_at_cycle [$];
+  logic [31:0] adp_first_word = '0;   // sent in the first cycle after adp_rst_n rises
+  bit adp_first_pending = 0;
+
+  logic [23:0] bench_table [LANES][TAPS][16];
+  logic [31:0] bench_set [8];
+
+  // observation from a delayed compressing amplifier on one path
+  int obs_path = 0;
+  int obs_delay = 0;
+  logic [31:0] dac_seen [LANES][256];
+
+  // vectors
+  logic [147:0] vector_input [VECTOR_LINES];
+  logic [143:0] vector_expected [VECTOR_LINES];
+  logic [31:0] vector_status [256];
+  int vector_length = 0;
+  int vector_start = -1;
+  int vector_status_length = 0;
+  logic [31:0] report_log [$];
+
+  // workload figures
+  int window_from = -1;
+  int window_until = -1;
+  int window_valid = 0;
+
+  initial begin
+    for (int slot = 0; slot < 256; slot++)
+      for (int lane = 0; lane < LANES; lane++)
+        dac_seen[lane][slot] = '0;
+    for (int line = 0; line < VECTOR_LINES; line++) begin
+      vector_input[line] = {4'hf, 144'h0};
+      vector_expected[line] = '0;
+    end
+    for (int line = 0; line < 256; line++)
+      vector_status[line] = 32'hffff_ffff;
+  end
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // STIMULUS
+  function automatic logic [31:0] random_sample();
+    int pick = $urandom_range(99);
+    logic [15:0] i;
+    logic [15:0] q;
+    if (pick < 3) begin
+      i = $urandom_range(1) ? 16'h7fff : 16'h8000;
+      q = $urandom_range(1) ? 16'h7fff : 16'h8000;
+    end else if (pick < 25) begin
+      i = 16'($urandom);
+      q = 16'($urandom);
+    end else begin
+      int a = $urandom_range(24000);
+      int b = $urandom_range(24000);
+      i = 16'(a - 12000);
+      q = 16'(b - 12000);
+    end
+    return {i, q};
+  endfunction
+
+  function automatic logic [31:0] amplifier(logic [31:0] y);
+    longint i = part16(y[31:16]);
+    longint q = part16(y[15:0]);
+    longint gain = 32768 - ((i * i + q * q) >>> 18);
+    return {saturate16((i * gain) >>> 15), saturate16((q * gain) >>> 15)};
+  endfunction
+
+  // One lane clock: judge the outputs of this cycle, then drive the inputs of this cycle.
+  // The bench works on the falling edge of the source in use, away from the lane clock's
+  // rising edge, which the design derives from the same source through gates.
+  // Every test waits on this process through tick(), which keeps the lane cycle in one place.
+  event cycle_done;
+
+  always begin : lane_cycle
+    logic [31:0] out_data [LANES];
+    bit out_valid [LANES];
+    logic [31:0] data [LANES];
+    bit valid [LANES];
+    bit cfg;
+    logic [147:0] line;
+
+    if (bench_rate)
+      @(negedge clk_b);
+    else
+      @(negedge clk_a);
+    cycle++;
+
+    if (rst_n && !rst_high_seen) begin
+      rst_high_seen = 1;
+      release_cycle = cycle;
+    end
+    if (!rst_n)
+      rst_high_seen = 0;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_data[lane] = dac_data[lane];
+      out_valid[lane] = dac_valid[lane];
+      dac_seen[lane][cycle % 256] = dac_valid[lane] ? dac_data[lane] : 32'h0;
+    end
+    if (trace && (out_valid[1] != trace_valid || rst_n != trace_rst || adp_rst_n != trace_adp || mute != trace_mute))
+      $display("cycle %0d: dac1_valid %0d rst_n %0d adp_rst_n %0d mute %0d rate_ack %0d",
+               cycle, out_valid[1], rst_n, adp_rst_n, mute, rate_ack);
+    trace_valid = out_valid[1];
+    trace_rst = rst_n;
+    trace_adp = adp_rst_n;
+    trace_mute = mute;
+    model.check(cycle, out_data, out_valid);
+    if (vector_start >= 0 && cycle >= vector_start && cycle < vector_start + vector_length)
+      compare_vector(cycle - vector_start, out_data, out_valid);
+    if (window_from >= 0 && cycle >= window_from + LATENCY && cycle < window_until + LATENCY)
+      for (int lane = 0; lane < LANES; lane++)
+        window_valid += out_valid[lane];
+
+    // observation
+    obs_data = amplifier(dac_seen[obs_path][(cycle - obs_delay + 256) % 256]);
+    obs_valid = 1;
+
+    // samples
+    cfg = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[lane] = '0;
+      valid[lane] = 0;
+      case (stimulus)
+        1: begin
+          data[lane] = random_sample();
+          valid[lane] = 1;
+        end
+        2: begin
+          data[lane] = random_sample();
+          valid[lane] = $urandom_range(99) >= 5;
+        end
+        default: ;
+      endcase
+    end
+    if (adp_first_pending && adp_rst_n) begin
+      data[0] = adp_first_word;
+      valid[0] = 1;
+      cfg = 1;
+      adp_first_pending = 0;
+    end else if (stimulus == 3 && vector_start >= 0 && cycle - vector_start < vector_length) begin
+      line = vector_input[cycle - vector_start];
+      cfg = line[144];
+      for (int lane = 0; lane < LANES; lane++) begin
+        valid[lane] = line[140 - 4 * lane];
+        data[lane] = line[127 - 32 * lane -: 32];
+      end
+    end else begin
+      if (cfg_at_cycle.size() > 0 && cfg_at_cycle[0] == cycle) begin
+        data[0] = cfg_at_word.pop_front();
+        void'(cfg_at_cycle.pop_front());
+        valid[0] = 1;
+        cfg = 1;
+      end else if (cfg_queue.size() > 0 && cycle - last_cfg_cycle > cfg_gap[0]) begin
+        data[0] = cfg_queue.pop_front();
+        void'(cfg_gap.pop_front());
+        valid[0] = 1;
+        cfg = 1;
+      end
+    end
+    if (cfg)
+      last_cfg_cycle = cycle;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfr_data[lane] = data[lane];
+      cfr_valid[lane] = valid[lane];
+    end
+    cfr0_cfg = cfg;
+    model.record(cycle, data, valid, cfg, mute, void_now);
+    -> cycle_done;
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count)
+      tick();
+  endtask
+
+  // PACKETS
+  // Each word waits a random gap of up to 'gap' cycles after the word before.
+  task automatic send(logic [31:0] words [$], int gap = 0);
+    foreach (words[index]) begin
+      cfg_queue.push_back(words[index]);
+      cfg_gap.push_back(index == 0 ? 0 : $urandom_range(gap));
+    end
+    while (cfg_queue.size() > 0)
+      tick();
+  endtask
+
+  task automatic send_header(bit [3:0] opcode, logic [23:0] arguments);
+    send('{header(opcode, 4'(payload_length(opcode)), arguments)});
+  endtask
+
+  function automatic void random_tables();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int tap = 0; tap < TAPS; tap++)
+        for (int entry = 0; entry < 16; entry++) begin
+          int i;
+          int q;
+          if (tap == 0) begin
+            i = 1024 + (lane + 1) * 5 * entry - 40 + $urandom_range(80);
+            q = (2 * lane - 3) * 3 * entry + $urandom_range(40) - 20;
+          end else begin
+            i = -(20 + 7 * lane) / tap - 3 * entry + $urandom_range(30) - 15;
+            q = (15 + 5 * lane) / tap + entry + $urandom_range(30) - 15;
+          end
+          bench_table[lane][tap][entry] = {12'(i), 12'(q)};
+        end
+  endfunction
+
+  task automatic load_tables(int gap);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int tap = 0; tap < TAPS; tap++)
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] words [$];
+          words.push_back(header(OP_WRITE_TABLE, 8, 24'(lane | tap << 2 | half << 4)));
+          for (int k = 0; k < 8; k++)
+            words.push_back({8'($urandom), bench_table[lane][tap][8 * half + k]});
+          send(words, gap);
+        end
+  endtask
+
+  task automatic new_tables(int gap);
+    random_tables();
+    load_tables(gap);
+    send_header(OP_APPLY_TABLES, 0);
+  endtask
+
+  function automatic void random_set();
+    for (int k = 0; k < 8; k++) begin
+      int i = ($urandom_range(1) ? 1 : -1) * (1600 + $urandom_range(4900));
+      int q = ($urandom_range(1) ? 1 : -1) * (1600 + $urandom_range(4900));
+      bench_set[k] = {16'(i), 16'(q)};
+    end
+  endfunction
+
+  task automatic write_set(int number, int gap);
+    logic [31:0] words [$];
+    random_set();
+    words.push_back(header(OP_WRITE_SET, 8, 24'(number)));
+    for (int k = 0; k < 8; k++)
+      words.push_back(bench_set[k]);
+    send(words, gap);
+  endtask
+
+  // STATUS STREAM
+  int ready_percent = 100;
+  bit status_judged = 0;
+  bit status_held = 0;
+  logic [31:0] status_last = '0;
+  logic [31:0] event_word [$];
+  int event_cycle [$];
+  int reports_seen = 0;
+  int probe_from = -1;                  // SET_PARAM packets of the reset probe carry their cycle
+  int probe_until = -1;
+  int probe_taken [$];
+  int adp_quiet = 0;                    // clk_adp cycles left in which the stream is not judged
+  int drops_allowed = 0;                // reports lost so far and not yet counted as dropped
+
+  realtime adp_fall_ns = 0;
+
+  always @(negedge clk_adp) begin : status_monitor
+    bit ready;
+    ready = $urandom_range(99) < ready_percent;
+    if (!adp_rst_n)
+      adp_quiet = 8;
+    else if (adp_quiet > 0)
+      adp_quiet--;
+    if (status_judged && adp_quiet == 0) begin
+      if (status_held && (!sts_valid || sts_data != status_last))
+        fail($sformatf("cycle %0d: sts_valid %0d data %08h changed while sts_ready was low (held %08h)",
+                       cycle, sts_valid, sts_data, status_last));
+    end
+    if (status_judged && !adp_rst_n && sts_valid && $realtime > adp_fall_ns + 6.0)
+      fail($sformatf("cycle %0d: sts_valid high while adp_rst_n is low", cycle));
+    sts_ready = ready;
+    status_held = sts_valid && !ready;
+    status_last = sts_data;
+    if (status_judged && adp_quiet == 0 && sts_valid && ready)
+      status_word(sts_data);
+  end
+
+  function automatic void status_word(logic [31:0] word);
+    if (trace)
+      $display("cycle %0d: status word %08h", cycle, word);
+    if (probe_from >= 0 && word[31:24] == {EV_ACCEPTED, OP_SET_PARAM}
+        && int'(word[23:0]) >= probe_from && int'(word[23:0]) < probe_until) begin
+      probe_taken.push_back(word[23:0]);
+    end else if (word[31:28] == EV_ACCEPTED || word[31:28] == EV_ERROR) begin
+      reports_seen++;
+      report_log.push_back(word);
+      model.report_arrived(word, cycle);
+    end else begin
+      event_word.push_back(word);
+      event_cycle.push_back(cycle);
+    end
+  endfunction
+
+  function automatic bit take_event(logic [31:0] word, logic [31:0] mask);
+    foreach (event_word[index])
+      if ((event_word[index] & mask) == (word & mask)) begin
+        event_word.delete(index);
+        event_cycle.delete(index);
+        return 1;
+      end
+    return 0;
+  endfunction
+
+  task automatic expect_event(logic [31:0] word, logic [31:0] mask, int limit, string what);
+    for (int count = 0; count <= limit; count++) begin
+      if (take_event(word, mask))
+        return;
+      tick();
+    end
+    fail($sformatf("cycle %0d: no %s status word (expected %08h mask %08h) within %0d cycles",
+                   cycle, what, word, mask, limit));
+  endtask
+
+  // Wait for any of the words, returning which one came first, or -1.
+  task automatic await_event(logic [31:0] words [$], logic [31:0] masks [$], int limit, output int which,
+                             output logic [31:0] seen);
+    which = -1;
+    seen = '0;
+    for (int count = 0; count <= limit; count++) begin
+      foreach (event_word[index])
+        foreach (words[option])
+          if ((event_word[index] & masks[option]) == (words[option] & masks[option])) begin
+            which = option;
+            seen = event_word[index];
+            event_word.delete(index);
+            event_cycle.delete(index);
+            return;
+          end
+      tick();
+    end
+  endtask
+
+  task automatic drain_reports(int limit);
+    for (int count = 0; count < limit && model.reports_outstanding() > 0; count++)
+      tick();
+  endtask
+
+  // RESETS
+  // rst_n alone, asserted at a falling edge of the source in use; returns the first cycle
+  // whose sample the lanes took.
+  task automatic sample_reset(int lowest, int highest, int expected, output int first);
+    model.begin_reset(cycle + 1, 0);
+    tick();
+    rst_n = 0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1;
+      end
+    join_none
+    while (release_cycle < 0 || !rst_high_seen || release_cycle <= model.reset_fall)
+      tick();
+    model.release_reset(release_cycle, lowest, highest, expected);
+    for (int count = 0; count < highest + 2 * LATENCY && model.reset_waiting; count++)
+      tick();
+    if (model.reset_waiting)
+      fail($sformatf("cycle %0d: no valid output after the sample reset released in cycle %0d",
+                     cycle, release_cycle));
+    first = model.reset_first;
+  endtask
+
+  task automatic both_resets(output int first);
+    model.begin_reset(cycle + 1, 1);
+    tick();
+    rst_n = 0;
+    adp_rst_n = 0;
+    adp_fall_ns = $realtime;
+    rate_sel = 0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1;
+        adp_rst_n = 1;
+      end
+    join_none
+    while (!rst_n)
+      tick();
+    bench_rate = 0;
+    void_now = 1;
+    tick();
+    void_now = 0;
+    model.release_reset(release_cycle, 32, 56, -1);
+    for (int count = 0; count < 120 && model.reset_waiting; count++)
+      tick();
+    if (model.reset_waiting)
+      fail($sformatf("cycle %0d: no valid output after both resets released in cycle %0d",
+                     cycle, release_cycle));
+    first = model.reset_first;
+  endtask
+
+  // adp_rst_n alone. The lane side of the command FIFO may stay in clear for a few tens of
+  // nanoseconds after the release, and the reports of that time may be dropped, so they are
+  // optional for 50 lane clocks; what is dropped there must be counted.
+  task automatic adaptation_reset();
+    adp_rst_n = 0;
+    adp_fall_ns = $realtime;
+    model.reports_lost_from(cycle - 40);
+    model.reports_optional = 1;
+    fork
+      begin
+        #(RESET_NS);
+        adp_rst_n = 1;
+      end
+    join_none
+    while (!adp_rst_n)
+      tick();
+    ticks(50);
+    model.reports_optional = 0;
+  endtask
+
+  // Counted drops from the command FIFO never exceed the reports that went missing.
+  task automatic settle_drops();
+    int counted = 0;
+    drain_reports(300);
+    ticks(40);
+    foreach (event_word[index])
+      if (event_word[index][31:24] == {EV_DROPPED, 4'd1})
+        counted += event_word[index][15:0];
+    while (take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000))
+      ;
+    if (counted > model.reports_lost + drops_allowed)
+      fail($sformatf("cycle %0d: %0d command entries counted as dropped, but only %0d reports are missing",
+                     cycle, counted, model.reports_lost + drops_allowed));
+    drops_allowed += model.reports_lost - counted;
+    model.reports_lost = 0;
+  endtask
+
+  task automatic power_up();
+    int first;
+    stimulus = 1;
+    model.begin_reset(0, 1);
+    tick();
+    fork
+      begin
+        #(RESET_NS + 8.0);
+        rst_n = 1;
+        adp_rst_n = 1;
+      end
+    join_none
+    while (!rst_n)
+      tick();
+    model.release_reset(release_cycle, 32, 56, -1);
+    fork
+      begin
+        repeat (4) @(negedge clk_adp);
+        status_judged = 1;
+      end
+    join_none
+    for (int count = 0; count < 120 && model.reset_waiting; count++)
+      tick();
+    if (model.reset_waiting)
+      fail($sformatf("cycle %0d: no valid output after power-up", cycle));
+    if (rate_ack !== 1'b0)
+      fail($sformatf("cycle %0d: rate_ack %b after power-up, expected 0", cycle, rate_ack));
+    stimulus = 0;
+    ticks(LATENCY + 4);
+  endtask
+
+  // RATE SWITCH
+  // Mute, change rate_sel, wait for rate_ack, move the bench to the new source and unmute.
+  // Samples presented from the mute until the bench follows the new source are not judged,
+  // since the bench cannot see where the lane clock paused.
+  task automatic switch_rate(bit target, output int relock);
+    int acknowledged;
+    mute = 1;
+    void_now = 1;
+    ticks(8);
+    rate_sel = target;
+    for (int count = 0; count < 400 && rate_ack !== target; count++)
+      tick();
+    if (rate_ack !== target) begin
+      fail($sformatf("cycle %0d: rate_ack stays %b after rate_sel went to %0d", cycle, rate_ack, target));
+      relock = -1;
+      return;
+    end
+    bench_rate = target;
+    tick();
+    acknowledged = cycle;
+    tick();
+    void_now = 0;
+    mute = 0;
+    relock = -1;
+    for (int count = 0; count < 80; count++) begin
+      tick();
+      if (model.judged_normal(cycle)) begin
+        relock = cycle - acknowledged;
+        break;
+      end
+    end
+    if (relock < 0 || relock > 64)
+      fail($sformatf("cycle %0d: fixed latency not back within 64 lane clocks of the switch to %s (%0d)",
+                     cycle, target ? "B" : "A", relock));
+    if (relock > relock_worst)
+      relock_worst = relock;
+  endtask
+
+  task automatic expect_rate_word(bit rate);
+    expect_event({EV_RATE_CHANGED, 27'h0, rate}, 32'hf000_0001, 120, "rate in use changed");
+  endtask
+
+  // VECTORS
+  task automatic load_vector(string name);
+    string folder = {"tests/cases/", name, "/"};
+    $readmemh({folder, "input.hex"}, vector_input);
+    $readmemh({folder, "expected.hex"}, vector_expected);
+    $readmemh({folder, "status.hex"}, vector_status);
+    vector_length = 0;
+    while (vector_length < VECTOR_LINES && vector_input[vector_length][147:144] != 4'hf)
+      vector_length++;
+    vector_status_length = 0;
+    while (vector_status_length < 256 && vector_status[vector_status_length] !== 32'hffff_ffff)
+      vector_status_length++;
+    if (vector_length < 100)
+      fail($sformatf("vector %s has %0d lines", name, vector_length));
+  endtask
+
+  function automatic void compare_vector(int line, logic [31:0] out_data [LANES], bit out_valid [LANES]);
+    logic [143:0] expected = vector_expected[line];
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit valid = expected[140 - 4 * lane];
+      logic [31:0] data = expected[127 - 32 * lane -: 32];
+      if (out_valid[lane] !== valid || out_data[lane] !== data)
+        fail($sformatf("cycle %0d path %0d: vector line %0d expected valid %0d data %08h, actual valid %0d data %08h",
+                       cycle, lane, line, valid, data, out_valid[lane], out_data[lane]));
+    end
+  endfunction
+
+  task automatic play_vector(string name);
+    int reports_before = report_log.size();
+    load_vector(name);
+    stimulus = 0;
+    ticks(LATENCY + 4);
+    vector_start = cycle + 1;
+    stimulus = 3;
+    while (cycle < vector_start + vector_length - 1)
+      tick();
+    stimulus = 0;
+    drain_reports(300);
+    for (int index = 0; index < vector_status_length; index++) begin
+      if (reports_before + index >= report_log.size()) begin
+        fail($sformatf("vector %s: status report %0d (%08h) never came", name, index, vector_status[index]));
+        break;
+      end
+      if (report_log[reports_before + index] !== vector_status[index])
+        fail($sformatf("vector %s: status report %0d expected %08h, actual %08h",
+                       name, index, vector_status[index], report_log[reports_before + index]));
+    end
+    vector_start = -1;
+  endtask
+
+  // END OF RUN
+  task automatic finish_run();
+    stimulus = 0;
+    drain_reports(400);
+    ticks(LATENCY + 2);
+    model.check_reports_done(cycle);
+    foreach (event_word[index])
+      if (!(event_word[index][31:28] == EV_RATE_CHANGED && event_word[index][0] == rate_ack))
+        fail($sformatf("cycle %0d: unexpected status word %08h (arrived in cycle %0d)",
+                       cycle, event_word[index], event_cycle[index]));
+    $display("FIGURE cycles %0d", cycle);
+    $display("FIGURE judged_samples %0d", model.full_checks);
+    if (model.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches in test %s", model.failures, test_name);
+    $finish;
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    int latency [LANES];
+    int bubble;
+    play_vector("workload");
+
+    // measured window, every path valid in every cycle
+    stimulus = 1;
+    ticks(LATENCY + 2);
+    window_from = cycle + 1;
+    window_until = window_from + 2000;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    ticks(2000 + LATENCY);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE samples_per_clock %0.3f", real'(window_valid) / real'(window_until - window_from));
+    if (window_valid != LANES * (window_until - window_from))
+      fail($sformatf("%0d valid outputs in a window of %0d cycles on %0d paths", window_valid,
+                     window_until - window_from, LANES));
+
+    // one bubble on every path marks the latency
+    stimulus = 0;
+    tick();
+    bubble = cycle;
+    stimulus = 1;
+    foreach (latency[lane])
+      latency[lane] = -1;
+    for (int count = 1; count <= 20; count++) begin
+      tick();
+      foreach (latency[lane])
+        if (latency[lane] < 0 && !dac_valid[lane])
+          latency[lane] = cycle - bubble;
+    end
+    $display("FIGURE latency_clocks %0d", latency[0]);
+    foreach (latency[lane])
+      if (latency[lane] != LATENCY)
+        fail($sformatf("path %0d: latency %0d lane clocks, expected %0d on every path", lane, latency[lane], LATENCY));
+    ticks(40);
+  endtask
+
+  task automatic test_packets();
+    logic [31:0] words [$];
+    int last;
+    ready_percent = 60;
+    stimulus = 2;
+    new_tables(3);
+    write_set(3, 2);
+    write_set(77, 0);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd3);
+    ticks(30);
+
+    // capture with no adaptation waiting
+    send_header(OP_CAPTURE, 24'h105);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
+                 "capture complete");
+    send_header(OP_SET_PARAM, 24'h804);
+
+    // tap 3 is not in the lanes, tap bits 31:24 of an entry are ignored
+    words = '{header(OP_WRITE_TABLE, 8, 24'h0d)};
+    for (int k = 0; k < 8; k++)
+      words.push_back($urandom);
+    send(words, 1);
+    send_header(OP_APPLY_TABLES, 0);
+    ticks(20);
+
+    // malformed packets discard the words their length gives
+    send('{header(4'h9, 2, 24'h0), header(OP_SELECT_SET, 0, 24'd77), header(OP_APPLY_TABLES, 0, 24'h0)}, 2);
+    ticks(10);
+    send('{header(OP_SELECT_SET, 1, 24'd77), header(OP_SELECT_SET, 0, 24'd77)}, 0);
+    ticks(10);
+    send('{header(4'h0, 0, 24'h0)});
+    send('{header(4'hf, 0, 24'h0)});
+    send('{header(OP_APPLY_TABLES, 3, 24'h0), 32'h0, 32'h0, 32'h0}, 1);
+    ticks(20);
+
+    // payload words 16 cycles apart still belong to the packet, 17 truncate it
+    random_tables();
+    words = '{header(OP_WRITE_TABLE, 8, 24'h11)};
+    for (int k = 0; k < 8; k++)
+      words.push_back({8'h0, bench_table[1][0][8 + k]});
+    cfg_queue.push_back(words[0]);
+    cfg_gap.push_back(0);
+    for (int k = 1; k <= 8; k++) begin
+      cfg_queue.push_back(words[k]);
+      cfg_gap.push_back(k == 4 ? 15 : 0);
+    end
+    while (cfg_queue.size() > 0)
+      tick();
+    words = '{header(OP_WRITE_TABLE, 8, 24'h02), 32'h0, 32'h0, 32'h0};
+    send(words, 0);
+    ticks(16);
+    words = '{header(OP_WRITE_TABLE, 8, 24'h02)};
+    for (int k = 0; k < 8; k++)
+      words.push_back({8'h0, bench_table[2][0][k]});
+    send(words, 0);
+    words = '{header(OP_WRITE_SET, 8, 24'd3), 32'h1111_1111, 32'h2222_2222, 32'h3333_3333};
+    send(words, 0);
+    ticks(30);
+    send_header(OP_APPLY_TABLES, 0);
+    ticks(10);
+    send_header(OP_SELECT_SET, 24'd77);
+    ticks(10);
+    send_header(OP_SELECT_SET, 24'd3);
+    ticks(30);
+
+    // adaptation waits for a capture that never comes
+    send_header(OP_ADAPT, 24'h20a);
+    ticks(30);
+    drain_reports(200);
+
+    // status queue full: words beyond the queue are dropped and counted
+    ready_percent = 0;
+    ticks(4);
+    model.reports_optional = 1;
+    for (int count = 0; count < 20; count++) begin
+      send_header(OP_SET_PARAM, 24'(count));
+      ticks(2);
+    end
+    model.reports_optional = 0;
+    begin
+      int kept_from = reports_seen;
+      int dropped = 0;
+      ticks(200);
+      ready_percent = 100;
+      ticks(100);
+      foreach (event_word[index])
+        if (event_word[index][31:28] == EV_DROPPED && event_word[index][27:24] inside {4'd1, 4'd2})
+          dropped += event_word[index][15:0];
+      void'(take_event({EV_DROPPED, 4'd2, 24'h0}, 32'hff00_0000));
+      void'(take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000));
+      if (reports_seen - kept_from < 6)
+        fail($sformatf("cycle %0d: %0d of 20 reports kept with sts_ready low, expected at least 6",
+                       cycle, reports_seen - kept_from));
+      if (reports_seen - kept_from + dropped != 20)
+        fail($sformatf("cycle %0d: %0d reports kept and %0d counted as dropped, expected 20 in all",
+                       cycle, reports_seen - kept_from, dropped));
+    end
+    model.check_reports_done(cycle);
+    ready_percent = 70;
+    ticks(40);
+  endtask
+
+  task automatic test_coupling();
+    int last;
+    ready_percent = 80;
+    play_vector("coupling");
+
+    stimulus = 2;
+    new_tables(1);
+    write_set(10, 1);
+    write_set(11, 1);
+    write_set(12, 0);
+    ticks(6);
+
+    // a set change meeting table words on the buses, then an apply that keeps its count
+    random_tables();
+    for (int half = 0; half < 2; half++) begin
+      logic [31:0] words [$];
+      words.push_back(header(OP_WRITE_TABLE, 8, 24'(1 | half << 4)));
+      for (int k = 0; k < 8; k++)
+        words.push_back({8'h0, bench_table[1][0][8 * half + k]});
+      send(words, 0);
+      if (half == 0)
+        send_header(OP_SELECT_SET, 24'd10);
+    end
+    send_header(OP_APPLY_TABLES, 0);
+    send_header(OP_SELECT_SET, 24'd11);
+    ticks(20);
+
+    // set change right after a table apply, and the busy rule at its boundary
+    send_header(OP_APPLY_TABLES, 0);
+    send_header(OP_SELECT_SET, 24'd12);
+    ticks(6);
+    send_header(OP_SELECT_SET, 24'd10);
+    ticks(7);
+    send_header(OP_SELECT_SET, 24'd11);
+    ticks(20);
+    send_header(OP_SELECT_SET, 24'd12);
+    ticks(7);
+    send_header(OP_SELECT_SET, 24'd10);
+    ticks(30);
+
+    // set changes in a row at the shortest spacing
+    for (int count = 0; count < 8; count++) begin
+      send_header(OP_SELECT_SET, 24'(10 + count % 3));
+      ticks(7);
+    end
+    ticks(30);
+  endtask
+
+  task automatic test_adapt();
+    int which;
+    logic [31:0] seen;
+    int relock;
+    stimulus = 1;
+    ready_percent = 100;
+    new_tables(2);
+    write_set(20, 1);
+    write_set(8, 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd8);
+    send_header(OP_SET_PARAM, 24'h804);
+
+    // a complete fit on path 1 with a loop delay of 7
+    obs_path = 1;
+    obs_delay = 7;
+    send_header(OP_ADAPT, 24'h200 | 24'(20 << 2) | 24'd1);
+    send_header(OP_CAPTURE, 24'h107);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h07, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
+                 "capture complete");
+    model.tables_unknown_from(cycle - LATENCY + 1);
+    model.set_unknown(20);
+    await_event('{{EV_FIT_DONE, 19'h0, 7'd20, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+    if (which < 0)
+      fail($sformatf("cycle %0d: no fit done status word for path 1", cycle));
+    else
+    begin
+      int size = 3 * TAPS + 2;
+      int triangle = size * (size + 1) / 2;
+      int gain_start = (size + 17 > 3 * size + 5) ? size + 17 : 3 * size + 5;
+      $display("FIGURE update_cycles %0d", seen[27:12]);
+      if (seen[27:12] != gain_start + size + 3 * triangle + 9)
+        fail($sformatf("cycle %0d: fit done reports %0d cycles a step, the schedule gives %0d",
+                       cycle, seen[27:12], gain_start + size + 3 * triangle + 9));
+    end
+    expect_event({EV_FRAME_APPLIED, 19'h0, 7'd20, 2'd0}, 32'hf000_01fd, 20000, "frame applied");
+    ticks(20);
+    new_tables(1);
+    ticks(40);
+
+    // captures overtaken by a mute and by a rate switch are aborted, and nothing is applied
+    obs_path = 2;
+    obs_delay = 3;
+    send_header(OP_ADAPT, 24'(21 << 2) | 24'd2);
+    send_header(OP_CAPTURE, 24'h203);
+    ticks(120);
+    mute = 1;
+    ticks(40);
+    mute = 0;
+    expect_event({EV_CAPTURE_ABORTED, 4'd1, 22'h0, 2'd2}, 32'hff00_0013, 2000, "capture aborted by mute");
+    expect_event({EV_FIT_SKIPPED, 4'd1, 22'h0, 2'd2}, 32'hff00_0003, 2000, "fit skipped");
+    ticks(60);
+
+    obs_path = 3;
+    obs_delay = 0;
+    send_header(OP_ADAPT, 24'(22 << 2) | 24'd3);
+    send_header(OP_CAPTURE, 24'h300);
+    ticks(120);
+    switch_rate(1, relock);
+    expect_rate_word(1);
+    await_event('{{EV_CAPTURE_ABORTED, 4'd1, 22'h0, 2'd3}, {EV_CAPTURE_ABORTED, 4'd2, 22'h0, 2'd3}},
+                '{32'hff00_0003, 32'hff00_0003}, 2000, which, seen);
+    if (which < 0)
+      fail($sformatf("cycle %0d: no capture aborted status word for the capture overtaken by the switch", cycle));
+    expect_event({EV_FIT_SKIPPED, 4'd1, 22'h0, 2'd3}, 32'hff00_0003, 2000, "fit skipped");
+    ticks(400);
+  endtask
+
+  task automatic test_rate();
+    int relock;
+    stimulus = 1;
+    ready_percent = 90;
+    new_tables(1);
+    write_set(40, 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd40);
+    ticks(30);
+
+    // rate_sel alone, with mute low, must not move the clock
+    rate_sel = 1;
+    ticks(150);
+    if (rate_ack !== 1'b0)
+      fail($sformatf("cycle %0d: rate_ack %b moved while mute was low", cycle, rate_ack));
+    rate_sel = 0;
+    ticks(20);
+
+    for (int round = 0; round < 20; round++) begin
+      switch_rate(1, relock);
+      expect_rate_word(1);
+      if (round == 5) begin
+        // capture asked for within the settle count, tagged with the new rate
+        send_header(OP_CAPTURE, 24'h002);
+        obs_path = 0;
+        obs_delay = 2;
+        expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h02, 3'h0, 1'b1, 2'h0, 2'd0}, 32'hf000_ff13, 800,
+                     "capture complete in mode B");
+      end
+      ticks(40 + $urandom_range(30));
+      switch_rate(0, relock);
+      expect_rate_word(0);
+      ticks(40 + $urandom_range(30));
+    end
+    $display("FIGURE relock_clocks %0d", relock_worst);
+
+    // capture asked for while muted waits for the mute to end
+    mute = 1;
+    ticks(10);
+    send_header(OP_CAPTURE, 24'h301);
+    ticks(60);
+    mute = 0;
+    obs_path = 3;
+    obs_delay = 1;
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h01, 3'h0, 1'b0, 2'h0, 2'd3}, 32'hf000_ff13, 800,
+                 "capture complete after the mute");
+    ticks(40);
+  endtask
+
+  task automatic test_reset_sample();
+    int first;
+    int offset;
+    int expected;
+    int relock;
+    stimulus = 1;
+    ready_percent = 90;
+    new_tables(1);
+    write_set(50, 1);
+    write_set(51, 1);
+    write_set(52, 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd50);
+    ticks(40);
+
+    // rst_n alone in mode A, at its minimum length
+    sample_reset(32, 40, -1, first);
+    offset = first - release_cycle;
+    $display("FIGURE reset_release_clocks %0d", offset);
+    ticks(20);
+    send_header(OP_SELECT_SET, 24'd51);
+    new_tables(2);
+    ticks(40);
+
+    // A one-word packet in every cycle around the end of the reset: the first packet taken must
+    // be in the same cycle as the first sample taken, and every later one must be taken too.
+    model.begin_reset(cycle + 1, 0);
+    tick();
+    rst_n = 0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1;
+      end
+    join_none
+    while (!rst_high_seen || release_cycle <= model.reset_fall)
+      tick();
+    model.release_reset(release_cycle, 32, 40, -1);
+    ready_percent = 100;
+    probe_from = release_cycle + 28;
+    probe_until = release_cycle + 44;
+    probe_taken.delete();
+    for (int slot = probe_from; slot < probe_until; slot++) begin
+      cfg_at_cycle.push_back(slot);
+      cfg_at_word.push_back(header(OP_SET_PARAM, 0, 24'(slot)));
+    end
+    for (int count = 0; count < 80 && model.reset_waiting; count++)
+      tick();
+    ticks(120);
+    if (probe_taken.size() == 0)
+      fail($sformatf("cycle %0d: no packet around the end of the reset was taken", cycle));
+    else begin
+      if (probe_taken[0] != model.reset_first)
+        fail($sformatf("cycle %0d: first packet taken after reset was presented in cycle %0d, first sample in cycle %0d",
+                       cycle, probe_taken[0], model.reset_first));
+      foreach (probe_taken[index])
+        if (index > 0 && probe_taken[index] <= probe_taken[index - 1])
+          fail($sformatf("cycle %0d: probe reports out of order (%0d after %0d)",
+                         cycle, probe_taken[index], probe_taken[index - 1]));
+    end
+
+    // The probe outruns the command FIFO, so its tail is dropped; every packet from the first
+    // one taken must be reported or counted.
+    begin
+      int counted = 0;
+      foreach (event_word[index])
+        if (event_word[index][31:24] == {EV_DROPPED, 4'd1})
+          counted += event_word[index][15:0];
+      while (take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000))
+        ;
+      if (probe_taken.size() > 0 && probe_taken.size() + counted != probe_until - probe_taken[0])
+        fail($sformatf("cycle %0d: of %0d packets from the end of the reset on, %0d were reported and %0d counted as dropped",
+                       cycle, probe_until - probe_taken[0], probe_taken.size(), counted));
+    end
+    probe_from = -1;
+    ready_percent = 90;
+    send_header(OP_SELECT_SET, 24'd50);
+    new_tables(1);
+    ticks(30);
+
+    // a reset in each cycle of a report's crossing into the adaptation domain
+    for (int offset_cycles = 0; offset_cycles < 6; offset_cycles++) begin
+      model.reports_optional = 1;
+      send_header(OP_SET_PARAM, 24'(offset_cycles));
+      model.reports_optional = 0;
+      ticks(offset_cycles);
+      sample_reset(32, 40, -1, first);
+      ticks(4);
+      send_header(OP_SET_PARAM, 24'h100 | 24'(offset_cycles));
+      drain_reports(100);
+    end
+    send_header(OP_SELECT_SET, 24'd51);
+    new_tables(0);
+    ticks(20);
+
+    // reset during a capture: it is not completed, and the buffers come back free
+    send_header(OP_CAPTURE, 24'h004);
+    ticks(100);
+    sample_reset(32, 40, -1, first);
+    ticks(300);
+    if (take_event({EV_CAPTURE_COMPLETE, 28'h0}, 32'hf000_0000))
+      fail($sformatf("cycle %0d: capture reported complete across a sample reset", cycle));
+    void'(take_event({EV_CAPTURE_ABORTED, 4'd3, 22'h0, 2'd0}, 32'hff00_0003));
+    obs_path = 2;
+    obs_delay = 1;
+    send_header(OP_CAPTURE, 24'h201);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h01, 3'h0, 1'b0, 2'h0, 2'd2}, 32'hf000_ff13, 800,
+                 "capture complete after a sample reset");
+
+    // rst_n alone in mode B
+    switch_rate(1, relock);
+    expect_rate_word(1);
+    ticks(30);
+    send_header(OP_SELECT_SET, 24'd52);
+    ticks(30);
+    sample_reset(32, 40, -1, first);
+    ticks(20);
+    if (rate_ack !== 1'b1)
+      fail($sformatf("cycle %0d: rate_ack %b after rst_n alone in mode B", cycle, rate_ack));
+    send_header(OP_SELECT_SET, 24'd52);
+    new_tables(1);
+    ticks(40);
+
+    // both resets together return the clock to A
+    both_resets(first);
+    ticks(30);
+    if (rate_ack !== 1'b0)
+      fail($sformatf("cycle %0d: rate_ack %b after both resets, expected 0", cycle, rate_ack));
+    void'(take_event({EV_RATE_CHANGED, 27'h0, 1'b0}, 32'hf000_0001));
+    send_header(OP_SELECT_SET, 24'd50);
+    new_tables(1);
+    ticks(40);
+
+    // reset during a frame transfer: the loader sends the frame again
+    begin
+      int which;
+      logic [31:0] seen;
+      obs_path = 1;
+      obs_delay = 4;
+      send_header(OP_ADAPT, 24'h200 | 24'(52 << 2) | 24'd1);
+      send_header(OP_CAPTURE, 24'h104);
+      expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h04, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
+                   "capture complete");
+      model.tables_unknown_from(cycle - LATENCY + 1);
+      model.set_unknown(52);
+      await_event('{{EV_FIT_DONE, 19'h0, 7'd52, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+      if (which < 0)
+        fail($sformatf("cycle %0d: no fit done status word", cycle));
+      ticks(30);
+      sample_reset(32, 40, -1, first);
+      model.tables_unknown_from(cycle - LATENCY + 1);
+      expect_event({EV_FRAME_APPLIED, 19'h0, 7'd52, 2'd0}, 32'hf000_01fd, 20000, "frame applied after the reset");
+      ticks(20);
+      new_tables(1);
+      ticks(40);
+    end
+  endtask
+
+  task automatic test_reset_adapt();
+    int relock;
+    stimulus = 1;
+    ready_percent = 100;
+    new_tables(1);
+    write_set(60, 1);
+    write_set(61, 1);
+    write_set(62, 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd60);
+    ticks(40);
+
+    // adp_rst_n alone in mid-traffic; the sample path must not notice, and set changes during
+    // the reset and in the first cycle after it land at their count
+    cfg_at_cycle.push_back(cycle + 8);
+    cfg_at_word.push_back(header(OP_SELECT_SET, 0, 24'd61));
+    adp_first_word = header(OP_SELECT_SET, 0, 24'd60);
+    adp_first_pending = 1;
+    adaptation_reset();
+    ticks(10);
+    send_header(OP_SELECT_SET, 24'd62);
+    send_header(OP_SET_PARAM, 24'h321);
+    settle_drops();
+    if (adp_first_pending)
+      fail("no cycle after adp_rst_n rose was seen");
+    if (rate_ack !== 1'b0)
+      fail($sformatf("cycle %0d: rate_ack %b after adp_rst_n alone", cycle, rate_ack));
+    ticks(20);
+
+    // a reset in each cycle of a report's crossing
+    for (int offset_cycles = 0; offset_cycles < 8; offset_cycles++) begin
+      model.reports_optional = 1;
+      send_header(OP_SET_PARAM, 24'(offset_cycles));
+      model.reports_optional = 0;
+      ticks(offset_cycles);
+      adaptation_reset();
+      send_header(OP_SET_PARAM, 24'h200 | 24'(offset_cycles));
+      settle_drops();
+    end
+    ticks(20);
+
+    // resets around a capture's hand-over; the buffers must come back free each time
+    for (int offset_cycles = 250; offset_cycles <= 274; offset_cycles += 8) begin
+      send_header(OP_CAPTURE, 24'h009);
+      ticks(offset_cycles);
+      adaptation_reset();
+      ticks(20);
+    end
+    settle_drops();
+    while (take_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h09, 6'h0, 2'd0}, 32'hf000_ff03)
+           || take_event({EV_CAPTURE_ABORTED, 26'h0, 2'd0}, 32'hf000_0003))
+      ;
+    obs_path = 1;
+    obs_delay = 2;
+    send_header(OP_CAPTURE, 24'h102);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h02, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 800,
+                 "capture complete after resets at the hand-over");
+
+    // rate in use survives an adaptation reset in mode B
+    switch_rate(1, relock);
+    expect_rate_word(1);
+    ticks(20);
+    adaptation_reset();
+    settle_drops();
+    if (rate_ack !== 1'b1)
+      fail($sformatf("cycle %0d: rate_ack %b after adp_rst_n alone in mode B", cycle, rate_ack));
+    void'(take_event({EV_RATE_CHANGED, 27'h0, 1'b1}, 32'hf000_0001));
+    switch_rate(0, relock);
+    expect_rate_word(0);
+    ticks(20);
+
+    // reset during a frame transfer: the receiver drops the frame, nothing is applied
+    begin
+      int which;
+      logic [31:0] seen;
+      obs_path = 2;
+      obs_delay = 5;
+      send_header(OP_ADAPT, 24'h200 | 24'(61 << 2) | 24'd2);
+      send_header(OP_CAPTURE, 24'h205);
+      expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b0, 2'h0, 2'd2}, 32'hf000_ff13, 700,
+                   "capture complete");
+      await_event('{{EV_FIT_DONE, 19'h0, 7'd61, 2'd2}}, '{32'hf000_01ff}, 400000, which, seen);
+      if (which < 0)
+        fail($sformatf("cycle %0d: no fit done status word", cycle));
+      model.shadows_unknown();
+      ticks(30);
+      adaptation_reset();
+      ticks(600);
+      settle_drops();
+      send_header(OP_SELECT_SET, 24'd61);
+      new_tables(1);
+      ticks(40);
+    end
+  endtask
+
+  // MAIN
+  real watchdog_ns = 60000.0;
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    if (test_name inside {"adapt", "reset_sample", "reset_adapt"})
+      watchdog_ns = 900000.0;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL cycle %0d: watchdog after %0.0f ns in test %s", cycle, watchdog_ns, test_name);
+        $finish;
+      end
+    join_none
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "packets": test_packets();
+      "coupling": test_coupling();
+      "adapt": test_adapt();
+      "rate": test_rate();
+      "reset_sample": test_reset_sample();
+      "reset_adapt": test_reset_adapt();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule

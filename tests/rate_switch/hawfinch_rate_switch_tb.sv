@@ -1,0 +1,369 @@
+`timescale 1ns / 1ps
+
+module hawfinch_rate_switch_tb;
+
+  import hawfinch_tb_pkg::*;
+
+  localparam real PERIOD_B = 1.3563;
+  localparam real PERIOD_ADP = 1.25;
+  localparam real PERIOD_SCAN = 10.0;
+  localparam real RESET_NS = 21.701;      // 16 clk_b periods
+  localparam int SWITCHES = 20;
+  localparam int RELOCK_LIMIT = 64;
+
+  // Half a clk_a period is 452.1 ps. A whole pulse of clk_a lasts 452 ps on a 1 ps grid, so the
+  // limit is lowered by one step of the simulator's resolution.
+  localparam realtime PULSE_LIMIT = 0.4511;
+
+  // CLOCKS
+  real period_a = 0.9042;
+  logic clk_a = 0;
+  logic clk_b = 0;
+  logic clk_adp = 0;
+  logic scan_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_a));
+    #0.131;
+    forever #(period_a / 2.0) clk_a = ~clk_a;
+  end
+
+  initial begin
+    #0.417;
+    forever #(PERIOD_B / 2.0) clk_b = ~clk_b;
+  end
+
+  initial begin
+    #0.779;
+    forever #(PERIOD_ADP / 2.0) clk_adp = ~clk_adp;
+  end
+
+  initial begin
+    #2.3;
+    forever #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
+  end
+
+  // DESIGN
+  logic rst_n = 0;
+  logic adp_rst_n = 0;
+  logic rate_sel = 0;
+  logic mute = 0;
+  logic [31:0] cfr_data [LANES];
+  logic cfr_valid [LANES];
+  logic cfr0_cfg = 0;
+  wire [31:0] dac_data [LANES];
+  wire dac_valid [LANES];
+  wire [31:0] sts_data;
+  wire sts_valid;
+  wire rate_ack;
+  wire [19:0] scan_out;
+
+  initial
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfr_data[lane] = '0;
+      cfr_valid[lane] = 0;
+    end
+
+  hawfinch dut (
+    .clk_a(clk_a),
+    .clk_b(clk_b),
+    .clk_adp(clk_adp),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .adp_rst_n(adp_rst_n),
+    .rate_sel(rate_sel),
+    .mute(mute),
+    .rate_ack(rate_ack),
+    .cfr0_data(cfr_data[0]),
+    .cfr1_data(cfr_data[1]),
+    .cfr2_data(cfr_data[2]),
+    .cfr3_data(cfr_data[3]),
+    .cfr0_valid(cfr_valid[0]),
+    .cfr1_valid(cfr_valid[1]),
+    .cfr2_valid(cfr_valid[2]),
+    .cfr3_valid(cfr_valid[3]),
+    .cfr0_cfg(cfr0_cfg),
+    .dac0_data(dac_data[0]),
+    .dac1_data(dac_data[1]),
+    .dac2_data(dac_data[2]),
+    .dac3_data(dac_data[3]),
+    .dac0_valid(dac_valid[0]),
+    .dac1_valid(dac_valid[1]),
+    .dac2_valid(dac_valid[2]),
+    .dac3_valid(dac_valid[3]),
+    .obs_data(32'h0),
+    .obs_valid(1'b0),
+    .sts_data(sts_data),
+    .sts_valid(sts_valid),
+    .sts_ready(1'b1),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(20'h0),
+    .scan_out(scan_out)
+  );
+
+  // The lane clock as lane 0 receives it, after the mux and the tree.
+  wire lane_clock = dut.u_lane0.clk;
+
+  hawfinch_model model;
+  int cycle = -1;
+  int relock_worst = 0;
+  int switches_done = 0;
+  bit rst_high_seen = 0;
+  int release_cycle = -1;
+  logic [31:0] cfg_queue [$];
+  logic [23:0] bench_table [LANES][TAPS][16];
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // PULSE WIDTHS
+  bit pulses_judged = 0;
+  bit edge_seen = 0;                    // a width is judged only between two edges seen in the window
+  realtime last_edge = 0;
+  realtime shortest_high = 1.0e9;
+  realtime shortest_low = 1.0e9;
+  int pulses = 0;
+
+  always @(lane_clock) begin : pulse_monitor
+    realtime width;
+    width = $realtime - last_edge;
+    if (pulses_judged && edge_seen && (lane_clock === 1'b0 || lane_clock === 1'b1)) begin
+      if (lane_clock === 1'b0 && width < shortest_high)
+        shortest_high = width;
+      if (lane_clock === 1'b1 && width < shortest_low)
+        shortest_low = width;
+      if (width < PULSE_LIMIT)
+        fail($sformatf("time %0.3f ns cycle %0d: lane clock %s pulse of %0.1f ps, shorter than 452 ps",
+                       $realtime, cycle, lane_clock ? "low" : "high", width * 1000.0));
+      pulses++;
+    end
+    if (pulses_judged && lane_clock !== 1'b0 && lane_clock !== 1'b1)
+      fail($sformatf("time %0.3f ns: lane clock is %b", $realtime, lane_clock));
+    last_edge = $realtime;
+    edge_seen = pulses_judged;
+  end
+
+  // LANE CYCLE
+  // The bench follows the lane clock itself, so every sample keeps its cycle index through a
+  // switch and the model judges the latency across it.
+  event cycle_done;
+
+  always begin : lane_cycle
+    logic [31:0] out_data [LANES];
+    bit out_valid [LANES];
+    logic [31:0] data [LANES];
+    bit valid [LANES];
+    bit cfg;
+    int i;
+    int q;
+    @(negedge lane_clock);
+    cfg = 0;
+    cycle++;
+    if (rst_n && !rst_high_seen) begin
+      rst_high_seen = 1;
+      release_cycle = cycle;
+    end
+    if (!rst_n)
+      rst_high_seen = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      out_data[lane] = dac_data[lane];
+      out_valid[lane] = dac_valid[lane];
+    end
+    model.check(cycle, out_data, out_valid);
+    for (int lane = 0; lane < LANES; lane++) begin
+      i = $urandom_range(40000);
+      q = $urandom_range(40000);
+      data[lane] = {16'(i - 20000), 16'(q - 20000)};
+      valid[lane] = 1;
+    end
+    if (cfg_queue.size() > 0) begin
+      data[0] = cfg_queue.pop_front();
+      cfg = 1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      cfr_data[lane] = data[lane];
+      cfr_valid[lane] = valid[lane];
+    end
+    cfr0_cfg = cfg;
+    model.record(cycle, data, valid, cfg, mute, 1'b0);
+    -> cycle_done;
+  end
+
+  task automatic tick();
+    @(cycle_done);
+  endtask
+
+  task automatic ticks(int count);
+    repeat (count)
+      tick();
+  endtask
+
+  task automatic send(logic [31:0] words [$]);
+    foreach (words[index])
+      cfg_queue.push_back(words[index]);
+    while (cfg_queue.size() > 0)
+      tick();
+  endtask
+
+  task automatic load_tables();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int tap = 0; tap < TAPS; tap++)
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] words [$];
+          words.push_back(header(OP_WRITE_TABLE, 8, 24'(lane | tap << 2 | half << 4)));
+          for (int k = 0; k < 8; k++) begin
+            int entry = 8 * half + k;
+            int i = (tap == 0) ? 1024 + (lane + 1) * 4 * entry + $urandom_range(40) - 20 : $urandom_range(60) - 30;
+            int q = (tap == 0) ? (lane - 2) * 3 * entry : $urandom_range(60) - 30;
+            words.push_back({8'h0, 12'(i), 12'(q)});
+          end
+          send(words);
+        end
+    send('{header(OP_APPLY_TABLES, 0, 24'h0)});
+  endtask
+
+  task automatic load_set(int number);
+    logic [31:0] words [$];
+    words.push_back(header(OP_WRITE_SET, 8, 24'(number)));
+    for (int k = 0; k < 8; k++) begin
+      int i = $urandom_range(9000) - 4500;
+      int q = $urandom_range(9000) - 4500;
+      words.push_back({16'(i), 16'(q)});
+    end
+    send(words);
+    ticks(4);
+    send('{header(OP_SELECT_SET, 0, 24'(number))});
+  endtask
+
+  // RESETS
+  task automatic sample_reset(bit during_switch, bit target);
+    model.begin_reset(cycle + 1, 0);
+    tick();
+    rst_n = 0;
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1;
+      end
+    join_none
+    if (during_switch) begin
+      mute = 1;
+      rate_sel = target;
+    end
+    while (!rst_high_seen || release_cycle <= model.reset_fall) begin
+      tick();
+      if (rate_ack === target)
+        mute = 0;
+    end
+    model.release_reset(release_cycle, 32, 48, -1);
+    for (int count = 0; count < 200 && model.reset_waiting; count++) begin
+      tick();
+      if (rate_ack === target)
+        mute = 0;
+    end
+    if (model.reset_waiting)
+      fail($sformatf("cycle %0d: no valid output after the sample reset", cycle));
+    if (during_switch && rate_ack !== target)
+      fail($sformatf("cycle %0d: switch across rst_n did not complete (rate_ack %b)", cycle, rate_ack));
+    mute = 0;
+  endtask
+
+  // SWITCH
+  task automatic switch_rate(bit target);
+    int acknowledged = -1;
+    int relock = -1;
+    mute = 1;
+    ticks(8);
+    rate_sel = target;
+    for (int count = 0; count < 400; count++) begin
+      tick();
+      if (rate_ack === target) begin
+        acknowledged = cycle;
+        break;
+      end
+    end
+    if (acknowledged < 0) begin
+      fail($sformatf("cycle %0d: rate_ack stays %b after rate_sel went to %0d", cycle, rate_ack, target));
+      return;
+    end
+    mute = 0;
+    for (int count = 0; count <= RELOCK_LIMIT + 8; count++) begin
+      tick();
+      if (model.judged_normal(cycle) && dac_valid[1]) begin
+        relock = cycle - acknowledged;
+        break;
+      end
+    end
+    if (relock < 0 || relock > RELOCK_LIMIT)
+      fail($sformatf("cycle %0d: fixed latency not back within %0d lane clocks of the switch to %s",
+                     cycle, RELOCK_LIMIT, target ? "B" : "A"));
+    else if (relock > relock_worst)
+      relock_worst = relock;
+    switches_done++;
+  endtask
+
+  real watchdog_ns = 60000.0;
+
+  initial begin
+    model = new();
+    model.reports_optional = 1;
+    fork
+      begin
+        #(watchdog_ns);
+        $display("BENCH FAIL cycle %0d: watchdog after %0.0f ns", cycle, watchdog_ns);
+        $finish;
+      end
+    join_none
+
+    // power-up; pulses are judged from the release on
+    model.begin_reset(0, 1);
+    #(RESET_NS + 8.0);
+    rst_n = 1;
+    adp_rst_n = 1;
+    pulses_judged = 1;
+    tick();
+    model.release_reset(release_cycle, 32, 56, -1);
+    for (int count = 0; count < 120 && model.reset_waiting; count++)
+      tick();
+    if (model.reset_waiting)
+      fail($sformatf("cycle %0d: no valid output after power-up", cycle));
+
+    load_tables();
+    load_set(9);
+    ticks(40);
+
+    for (int round = 0; round < SWITCHES; round++) begin
+      switch_rate(1);
+      ticks(30 + $urandom_range(40));
+      if (round == 7) begin
+        sample_reset(0, 1);
+        load_tables();
+        load_set(9);
+        ticks(20);
+      end
+      switch_rate(0);
+      ticks(30 + $urandom_range(40));
+    end
+
+    // rst_n alone in the middle of a switch: the switch completes
+    sample_reset(1, 1);
+    ticks(40);
+    sample_reset(1, 0);
+    ticks(40);
+
+    $display("FIGURE relock_clocks %0d", relock_worst);
+    $display("FIGURE shortest_high_ps %0.1f", shortest_high * 1000.0);
+    $display("FIGURE shortest_low_ps %0.1f", shortest_low * 1000.0);
+    $display("FIGURE switches %0d", switches_done);
+    if (switches_done != 2 * SWITCHES)
+      fail($sformatf("%0d switches done, expected %0d", switches_done, 2 * SWITCHES));
+    if (model.failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures in the rate-switch test", model.failures);
+    $finish;
+  end
+
+endmodule
