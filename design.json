@@ -82,7 +82,13 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=packets",
+      "+test=coupling",
+      "+test=adapt",
+      "+test=rate",
+      "+test=reset_sample",
+      "+test=reset_adapt"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,7 +61,13 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=packets",
+      "+test=coupling",
+      "+test=adapt",
+      "+test=rate",
+      "+test=reset_sample",
+      "+test=reset_adapt"
     ]
   },
   "spec": "doc/spec.rst",

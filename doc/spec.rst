@@ -237,7 +237,8 @@ the packet's last word.
 An ``APPLY_TABLES`` takes every ``WRITE_TABLE`` whose last word came before its
 own header.
 Table words wait in a buffer of four words while coupling control holds a
-lane's configuration bus, and the buffer is empty by cycle e + 3.
+lane's configuration bus, and every word of an earlier ``WRITE_TABLE`` has
+reached its lane's shadow before the strobe.
 ``ADAPT`` and ``SET_PARAM`` are passed to the engine, and every packet is
 reported on the status stream as accepted or as an error.
 
@@ -369,6 +370,9 @@ errors, frame results) cross into ``clk_adp`` through an asynchronous FIFO of
 8 entries.
 When it is full a new entry is dropped and counted, and the count is reported
 on the status stream once space frees.
+The count takes every dropped entry, so an ``ADAPT`` or ``SET_PARAM`` whose
+command and report are both lost counts twice, and it restarts from zero with
+each word that reports it.
 
 Status
 ~~~~~~

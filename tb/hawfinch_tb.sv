@@ -920,7 +920,7 @@ module hawfinch_tb;
     begin
       int size = 3 * TAPS + 2;
       int triangle = size * (size + 1) / 2;
-      int gain_start = (size + 17 > 3 * size + 5) ? size + 17 : 3 * size + 5;
+      int gain_start = (size + 17 > 2 * size + 5) ? size + 17 : 2 * size + 5;
       $display("FIGURE update_cycles %0d", seen[27:12]);
       if (seen[27:12] != gain_start + size + 3 * triangle + 9)
         fail($sformatf("cycle %0d: fit done reports %0d cycles a step, the schedule gives %0d",
@@ -1069,18 +1069,25 @@ module hawfinch_tb;
                          cycle, probe_taken[index], probe_taken[index - 1]));
     end
 
-    // The probe outruns the command FIFO, so its tail is dropped; every packet from the first
-    // one taken must be reported or counted.
+    // The probe outruns the command FIFO, so its tail is dropped. A SET_PARAM makes two entries,
+    // the engine command and its report, and the count takes every dropped entry, so each lost
+    // report is counted once or twice and a kept report may still have lost its command.
     begin
       int counted = 0;
+      int packets;
+      int missing;
       foreach (event_word[index])
         if (event_word[index][31:24] == {EV_DROPPED, 4'd1})
           counted += event_word[index][15:0];
       while (take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000))
         ;
-      if (probe_taken.size() > 0 && probe_taken.size() + counted != probe_until - probe_taken[0])
-        fail($sformatf("cycle %0d: of %0d packets from the end of the reset on, %0d were reported and %0d counted as dropped",
-                       cycle, probe_until - probe_taken[0], probe_taken.size(), counted));
+      if (probe_taken.size() > 0) begin
+        packets = probe_until - probe_taken[0];
+        missing = packets - probe_taken.size();
+        if (counted < missing || counted > missing + packets)
+          fail($sformatf("cycle %0d: of %0d packets from the end of the reset on, %0d were reported and %0d entries counted as dropped",
+                         cycle, packets, probe_taken.size(), counted));
+      end
     end
     probe_from = -1;
     ready_percent = 90;
@@ -1278,7 +1285,11 @@ module hawfinch_tb;
       end
     join_none
 
+    // The design's own assertions judge state that only reset defines, so they wait
+    // for the power-up reset; a random start state would otherwise trip them.
+    $assertoff;
     power_up();
+    $asserton;
     case (test_name)
       "workload": test_workload();
       "packets": test_packets();

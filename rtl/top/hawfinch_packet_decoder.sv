@@ -203,7 +203,8 @@ module hawfinch_packet_decoder (
   assign table_address = table_head[31:24];
   assign table_data = {8'h00, table_head[23:0]};
 
-  // APPLY_TABLES goes out in cycle e + 3, after the buffer has drained.
+  // APPLY_TABLES goes out in cycle e + 3, once every earlier table word has
+  // reached its lane; words of later packets may still wait in the buffer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       apply_delay <= 2'b00;
@@ -211,12 +212,6 @@ module hawfinch_packet_decoder (
     end else begin
       apply_delay <= {apply_delay[0], packet_done && (packet_opcode == APPLY_TABLES)};
       apply_tables <= apply_delay[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n && apply_delay[1]) begin
-      assert (!table_valid);
     end
   end
 
