@@ -1,0 +1,83 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner in
+``func_a`` (lane clock, and ``clk_adp`` where the level has it), with the
+project's constraints, 5% derate and uncertainty, and ideal clocks before the
+tree. Figures at placement come from the flow's own timer, not from sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - first synthesis, ``MEM_TAPS`` 1 to 3 (synthesis_sizing)
+     - 6f51d33
+     - lane
+     - synthesis
+     - -26 (2 taps, before repair)
+     -
+     -
+     -
+     -
+     - 2,530 (2 taps)
+   * - lane_placement, two taps
+     - ae903b9
+     - lane
+     - detailed placement
+     - -35
+     -
+     -
+     - not run
+     - not run
+     -
+   * - lane_placement, three taps
+     - 5e3f0a9
+     - lane
+     - detailed placement
+     - -23.7
+     - -180
+     - not run
+     - not run
+     - not run
+     - 3,596
+   * - top_placement, exceptions lost at the scan swap
+     - 9457117
+     - top
+     - detailed placement
+     - -598 / -792
+     -
+     -
+     - not run
+     - not run
+     -
+   * - top_placement, decoder fields pulled into the north channel
+     - 9457117
+     - top
+     - detailed placement
+     - -115 / +90.6
+     -
+     -
+     - not run
+     - not run
+     -
+   * - top_placement, final
+     - 22d62a7
+     - top
+     - detailed placement, global route estimate
+     - +91.4 / +65.8 (+42.2 / +28.7 with global-route parasitics)
+     - 0
+     - +8.8
+     - 368 horizontal, 8 vertical gcell edges
+     - not run
+     - 4,504 (top cells only)
+
+No level has been routed, so no DRC count and no sign-off timing exist yet.
