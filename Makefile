@@ -179,11 +179,11 @@ model:
 
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
-# MUTANTS=1 adds the mutants to the bench runs, and becomes the default once
-# the bench passes.
+# The bench passes, so its runs include the mutants. MUTANTS=0 leaves them
+# out, which saves about ten minutes while working.
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS) -D build=$(BUILD)
 SIGNOFF_OUT = $(BUILD)/signoff
-MUTANTS ?= 0
+MUTANTS ?= 1
 comma := ,
 BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
