@@ -40,4 +40,16 @@ The limiting paths at the synthesis estimate are the 16 x 16 coupling products a
 stage 10 and, at three taps, the table read into the tap products.
 All three sizes met 904.2 ps after the synthesis's own repair, and two taps met
 700 ps, so the lane clock has room at the slow corner before placement.
-The top's estimate of 18,000 cells is counted with the top's first synthesis.
+Top
+---
+
+The top's first synthesis (lanes and macros as black boxes) gave 40,997 cells
+against the plan's estimate of 18,000, most of them in the adaptation engine
+(about 29,000 cells, 4,700 registers).
+The engine was then reworked without a change to its arithmetic: shift amounts
+registered ahead of the shifters, rounding by one shift and an increment, the
+18 x 18 products registered in two halves, and the weights held in the
+covariance memory as the plan has them.
+That took the top to 31,054 cells (4,504 um2, 6,714 registers) at commit
+c979fef, and one covariance update from 256 to 246 cycles at three taps.
+The sign-off size bar is 1.5 times the locked 36,000 cells.
