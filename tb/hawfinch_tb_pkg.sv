@@ -103,6 +103,337 @@ package hawfinch_tb_pkg;
     endcase
   endfunction
 
+  // ENGINE ARITHMETIC
+  localparam int FIT_SIZE = 3 * TAPS + 2;
+  localparam int TRIANGLE = FIT_SIZE * (FIT_SIZE + 1) / 2;
+  localparam int CAPTURE_SAMPLES = 256;
+  localparam int COEFFICIENT_TAP = 3;
+  localparam longint OPERAND_LIMIT = 131071;   // 18-bit operands clamp symmetrically
+  localparam longint DIVIDEND = (longint'(1) <<< 34) - 1;
+
+  function automatic longint clamp(longint value, int bits);
+    longint high = (longint'(1) <<< (bits - 1)) - 1;
+    if (value > high)
+      return high;
+    if (value < -high - 1)
+      return -high - 1;
+    return value;
+  endfunction
+
+  // rnd(v, s); shifts past the longint give zero because no operand reaches 2^61
+  function automatic longint rounded(longint value, int shift);
+    if (shift <= 0)
+      return value;
+    if (shift > 62)
+      return 0;
+    return (value + (longint'(1) <<< (shift - 1))) >>> shift;
+  endfunction
+
+  // satN(scl(v, s)), with the overflow of a long left shift caught before it happens
+  function automatic longint scaled(longint value, int shift, int bits);
+    longint high = (longint'(1) <<< (bits - 1)) - 1;
+    if (shift < 0)
+      return clamp(rounded(value, -shift), bits);
+    if (value > 0 && (shift >= bits - 1 || value > (high >>> shift)))
+      return high;
+    if (value < 0 && (shift >= bits - 1 || value < -((high + 1) >>> shift)))
+      return -high - 1;
+    return value <<< shift;
+  endfunction
+
+  function automatic longint operand(longint value, int shift);
+    longint result = rounded(value, shift);
+    if (result > OPERAND_LIMIT)
+      return OPERAND_LIMIT;
+    if (result < -OPERAND_LIMIT)
+      return -OPERAND_LIMIT;
+    return result;
+  endfunction
+
+  function automatic int top_bit(longint value);
+    for (int position = 62; position >= 0; position--)
+      if (value[position])
+        return position;
+    return -1;
+  endfunction
+
+  function automatic longint magnitude(longint value);
+    return (value < 0) ? ~value : value;
+  endfunction
+
+  // The engine's fit, table images and frame, kept per path from its reset on.
+  class hawfinch_engine_model;
+
+    int forgetting;
+    int exponent;
+    longint cov_real [LANES][TRIANGLE];
+    longint cov_imag [LANES][TRIANGLE];
+    longint weight_real [LANES][FIT_SIZE];
+    longint weight_imag [LANES][FIT_SIZE];
+    int cov_shift [LANES];
+    logic [31:0] image [256];
+    int row [TRIANGLE];
+    int column [TRIANGLE];
+
+    // step in hand
+    longint term_real [TAPS][3];
+    longint term_imag [TAPS][3];
+    longint u_real [FIT_SIZE];
+    longint u_imag [FIT_SIZE];
+    longint g_real [FIT_SIZE];
+    longint g_imag [FIT_SIZE];
+    longint go_real [FIT_SIZE];
+    longint go_imag [FIT_SIZE];
+    longint ko_real [FIT_SIZE];
+    longint ko_imag [FIT_SIZE];
+
+    function new();
+      int element = 0;
+      for (int i = 0; i < FIT_SIZE; i++)
+        for (int j = i; j < FIT_SIZE; j++) begin
+          row[element] = i;
+          column[element] = j;
+          element++;
+        end
+      reset();
+    endfunction
+
+    function void reset();
+      forgetting = 6;
+      exponent = 8;
+      for (int path = 0; path < LANES; path++)
+        restart(path);
+      for (int address = 0; address < 256; address++)
+        image[address] = (address[5:4] == 0) ? {8'h0, UNITY} : 32'h0;
+    endfunction
+
+    function void restart(int path);
+      longint diagonal = clamp(longint'(1) <<< (exponent + 16), 32);
+      for (int element = 0; element < TRIANGLE; element++) begin
+        cov_real[path][element] = (row[element] == column[element]) ? diagonal : 0;
+        cov_imag[path][element] = 0;
+      end
+      for (int i = 0; i < FIT_SIZE; i++) begin
+        weight_real[path][i] = (i == 0) ? (longint'(1) <<< 24) : 0;
+        weight_imag[path][i] = 0;
+      end
+      cov_shift[path] = top_bit(diagonal) - 15;
+    endfunction
+
+    function void set_param(logic [31:0] word);
+      forgetting = (word[3:0] > 6) ? 6 : int'(word[3:0]);
+      exponent = (word[11:8] > 8) ? 8 : int'(word[11:8]);
+    endfunction
+
+    // OBSERVATION TERMS AND REGRESSOR
+    function void observe(logic [31:0] sample);
+      longint oi = part16(sample[31:16]);
+      longint oq = part16(sample[15:0]);
+      longint power = rounded(oi * oi + oq * oq, 15);
+      for (int tap = TAPS - 1; tap > 0; tap--)
+        for (int order = 0; order < 3; order++) begin
+          term_real[tap][order] = term_real[tap - 1][order];
+          term_imag[tap][order] = term_imag[tap - 1][order];
+        end
+      term_real[0][0] = oi;
+      term_imag[0][0] = oq;
+      term_real[0][1] = operand(oi * power, 15);
+      term_imag[0][1] = operand(oq * power, 15);
+      term_real[0][2] = operand(term_real[0][1] * power, 15);
+      term_imag[0][2] = operand(term_imag[0][1] * power, 15);
+    endfunction
+
+    function void regressor(logic [31:0] left, logic [31:0] right);
+      for (int tap = 0; tap < TAPS; tap++)
+        for (int order = 0; order < 3; order++) begin
+          u_real[3 * tap + order] = term_real[tap][order];
+          u_imag[3 * tap + order] = term_imag[tap][order];
+        end
+      u_real[3 * TAPS] = part16(left[31:16]);
+      u_imag[3 * TAPS] = part16(left[15:0]);
+      u_real[3 * TAPS + 1] = part16(right[31:16]);
+      u_imag[3 * TAPS + 1] = part16(right[15:0]);
+    endfunction
+
+    // COVARIANCE PASS
+    // Updates the triangle with ko conj(go) (when update is set) and forms g = P v for the
+    // regressor in u; returns the exponent that the g accumulators were formed with.
+    function int covariance_pass(int path, bit update, int update_shift, int shift_forgetting);
+      longint bits = 0;
+      int used = cov_shift[path];
+      for (int i = 0; i < FIT_SIZE; i++) begin
+        g_real[i] = 0;
+        g_imag[i] = 0;
+      end
+      for (int element = 0; element < TRIANGLE; element++) begin
+        int i = row[element];
+        int j = column[element];
+        longint p_real = cov_real[path][element];
+        longint p_imag = cov_imag[path][element];
+        longint po_real;
+        longint po_imag;
+        if (update) begin
+          longint c_real = ko_real[i] * go_real[j] + ko_imag[i] * go_imag[j];
+          longint c_imag = (i == j) ? 0 : ko_imag[i] * go_real[j] - ko_real[i] * go_imag[j];
+          p_real -= scaled(c_real, update_shift, 34);
+          p_imag -= scaled(c_imag, update_shift, 34);
+          if (shift_forgetting > 0) begin
+            p_real += p_real >>> shift_forgetting;
+            p_imag += p_imag >>> shift_forgetting;
+          end
+          p_real = clamp(p_real, 32);
+          p_imag = clamp(p_imag, 32);
+          cov_real[path][element] = p_real;
+          cov_imag[path][element] = p_imag;
+        end
+        bits |= magnitude(p_real) | magnitude(p_imag);
+        po_real = operand(p_real, used);
+        po_imag = operand(p_imag, used);
+        g_real[i] += po_real * u_real[j] + po_imag * u_imag[j];
+        g_imag[i] += po_imag * u_real[j] - po_real * u_imag[j];
+        if (i != j) begin
+          g_real[j] += po_real * u_real[i] - po_imag * u_imag[i];
+          g_imag[j] += -po_real * u_imag[i] - po_imag * u_real[i];
+        end
+      end
+      cov_shift[path] = (top_bit(bits) > 15) ? top_bit(bits) - 15 : 0;
+      return used;
+    endfunction
+
+    // w += sat34(scl(ko e, s)) for every weight
+    function void weight_step(int path, longint error_real, longint error_imag, int shift);
+      for (int i = 0; i < FIT_SIZE; i++) begin
+        longint step_real = ko_real[i] * error_real - ko_imag[i] * error_imag;
+        longint step_imag = ko_real[i] * error_imag + ko_imag[i] * error_real;
+        weight_real[path][i] = clamp(weight_real[path][i] + scaled(step_real, shift, 34), 32);
+        weight_imag[path][i] = clamp(weight_imag[path][i] + scaled(step_imag, shift, 34), 32);
+      end
+    endfunction
+
+    // FIT
+    function void fit(int path, const ref logic [31:0] desired [CAPTURE_SAMPLES],
+                      const ref logic [31:0] left [CAPTURE_SAMPLES],
+                      const ref logic [31:0] right [CAPTURE_SAMPLES],
+                      const ref logic [31:0] observed [CAPTURE_SAMPLES]);
+      longint lambda = (longint'(1) <<< 20) - ((forgetting > 0) ? (longint'(1) <<< (20 - forgetting)) : 0);
+      int first = TAPS - 1;
+      int fit_exponent = exponent;
+      int pass_shift;
+      int weight_shift = 0;
+      longint error_real = 0;
+      longint error_imag = 0;
+      logic [31:0] target;
+
+      // priming pass
+      for (int n = 0; n <= first; n++)
+        observe(observed[n]);
+      regressor(left[first], right[first]);
+      target = desired[first];
+      pass_shift = covariance_pass(path, 0, 0, 0);
+      for (int i = 0; i < FIT_SIZE; i++) begin
+        ko_real[i] = 0;
+        ko_imag[i] = 0;
+      end
+
+      for (int n = first; n < CAPTURE_SAMPLES; n++) begin
+        longint bits = 0;
+        int gain_shift;
+        int exponent_sum;
+        longint alpha = 0;
+        longint denominator;
+        int denominator_bit;
+        longint reciprocal;
+        longint sum_real;
+        longint sum_imag;
+        int following = (n + 1) % CAPTURE_SAMPLES;
+
+        // g operands and alpha
+        for (int i = 0; i < FIT_SIZE; i++)
+          bits |= magnitude(g_real[i]) | magnitude(g_imag[i]);
+        gain_shift = (top_bit(bits) > 16) ? top_bit(bits) - 16 : 0;
+        for (int i = 0; i < FIT_SIZE; i++) begin
+          go_real[i] = operand(g_real[i], gain_shift);
+          go_imag[i] = operand(g_imag[i], gain_shift);
+          alpha += u_real[i] * go_real[i] - u_imag[i] * go_imag[i];
+        end
+        exponent_sum = pass_shift + gain_shift;
+        alpha = scaled(alpha, exponent_sum - 26, 48);
+        denominator = lambda + ((alpha > 0) ? alpha : 0);
+        denominator_bit = top_bit(denominator);
+        reciprocal = DIVIDEND / (denominator >>> (denominator_bit - 17));
+
+        // weights from the previous step's gain and error, then this step's error
+        weight_step(path, error_real, error_imag, weight_shift);
+        sum_real = part16(target[31:16]) <<< 12;
+        sum_imag = part16(target[15:0]) <<< 12;
+        for (int i = 0; i < FIT_SIZE; i++) begin
+          longint wo_real = operand(weight_real[path][i], 12);
+          longint wo_imag = operand(weight_imag[path][i], 12);
+          sum_real -= wo_real * u_real[i] - wo_imag * u_imag[i];
+          sum_imag -= wo_real * u_imag[i] + wo_imag * u_real[i];
+        end
+        error_real = operand(sum_real, 12);
+        error_imag = operand(sum_imag, 12);
+
+        // gain and the next sample
+        for (int i = 0; i < FIT_SIZE; i++) begin
+          ko_real[i] = operand(go_real[i] * reciprocal, 17);
+          ko_imag[i] = operand(go_imag[i] * reciprocal, 17);
+        end
+        weight_shift = exponent_sum - 2 - denominator_bit;
+        observe(observed[following]);
+        regressor(left[following], right[following]);
+        target = desired[following];
+        pass_shift = covariance_pass(path, 1, 2 * exponent_sum - 26 - denominator_bit,
+                                     (cov_shift[path] <= fit_exponent + 1) ? forgetting : 0);
+      end
+      weight_step(path, error_real, error_imag, weight_shift);
+    endfunction
+
+    // TABLE IMAGES
+    function void write_images(int path);
+      for (int tap = 0; tap < TAPS; tap++) begin
+        longint wo_real [3];
+        longint wo_imag [3];
+        for (int order = 0; order < 3; order++) begin
+          wo_real[order] = operand(weight_real[path][3 * tap + order], 12);
+          wo_imag[order] = operand(weight_imag[path][3 * tap + order], 12);
+        end
+        for (int entry = 0; entry < 16; entry++) begin
+          longint odd = 2 * entry + 1;
+          longint total_real = wo_real[0] * 1024 + wo_real[1] * odd * 32 + wo_real[2] * odd * odd;
+          longint total_imag = wo_imag[0] * 1024 + wo_imag[1] * odd * 32 + wo_imag[2] * odd * odd;
+          image[path * 64 + tap * 16 + entry] = {8'h0, 12'(clamp(rounded(total_real, 12), 12)),
+                                                 12'(clamp(rounded(total_imag, 12), 12))};
+        end
+      end
+      for (int side = 0; side < 2; side++)
+        image[path * 64 + COEFFICIENT_TAP * 16 + side] =
+          {16'(clamp(rounded(weight_real[path][3 * TAPS + side], 9), 16)),
+           16'(clamp(rounded(weight_imag[path][3 * TAPS + side], 9), 16))};
+    endfunction
+
+    function logic [23:0] table_entry(int lane, int tap, int entry);
+      return image[lane * 64 + tap * 16 + entry][23:0];
+    endfunction
+
+    // coefficient k of a set: lane k / 2, left for even k
+    function logic [31:0] set_word(int k);
+      return image[(k / 2) * 64 + COEFFICIENT_TAP * 16 + k % 2];
+    endfunction
+
+    // word k of the frame that the loader sends after a fit
+    function logic [31:0] frame_word(int k, int coupling_set, bit rate);
+      int table_words = LANES * TAPS * 16;
+      if (k == 0)
+        return {16'(table_words + 2 * LANES), 7'h0, rate, 1'b0, 7'(coupling_set)};
+      if (k <= table_words)
+        return image[((k - 1) / (TAPS * 16)) * 64 + ((k - 1) % (TAPS * 16))];
+      return set_word(k - 1 - table_words);
+    endfunction
+
+  endclass
+
   // SCOREBOARD
   // The model decodes the packets that the bench drives, keeps the lanes' shadow and active
   // copies, and judges each output sample against the specification's formulas. Applies are
