@@ -134,6 +134,14 @@ module hawfinch_tb;
   int obs_path = 0;
   int obs_delay = 0;
   logic [31:0] dac_seen [LANES][256];
+  logic [31:0] obs_sent [HISTORY];
+  int obs_cycle [HISTORY];
+
+  // engine as the bench rebuilds it, with one trial fit for each start of a capture
+  localparam int START_EARLIEST = -16;  // lane clocks from the CAPTURE packet's end cycle
+  localparam int START_LATEST = 40;
+  hawfinch_engine_model engine;
+  hawfinch_engine_model trials [$];
 
   // vectors
   logic [147:0] vector_input [VECTOR_LINES];
@@ -159,6 +167,8 @@ module hawfinch_tb;
     end
     for (int line = 0; line < 256; line++)
       vector_status[line] = 32'hffff_ffff;
+    for (int slot = 0; slot < HISTORY; slot++)
+      obs_cycle[slot] = -1;
   end
 
   function automatic void fail(string text);
@@ -241,6 +251,8 @@ module hawfinch_tb;
     // observation
     obs_data = amplifier(dac_seen[obs_path][(cycle - obs_delay + 256) % 256]);
     obs_valid = 1;
+    obs_sent[cycle % HISTORY] = obs_data;
+    obs_cycle[cycle % HISTORY] = cycle;
 
     // samples
     cfg = 0;
@@ -371,6 +383,58 @@ module hawfinch_tb;
       words.push_back(bench_set[k]);
     send(words, gap);
   endtask
+
+  // FITTED FRAMES
+  // The capture's first sample is not fixed to the cycle, so every start in a window around the
+  // CAPTURE packet is rebuilt from the scoreboard's outputs and neighbour terms and the
+  // observation that the bench drove, and fitted as the engine would.
+  task automatic fit_capture(int path, int delay, bit restart);
+    int packet_end = model.capture_end;
+    while (cycle <= packet_end + START_LATEST + CAPTURE_SAMPLES + LATENCY + delay)
+      tick();
+    model.clear_candidates();
+    trials.delete();
+    for (int offset = START_EARLIEST; offset <= START_LATEST; offset++) begin
+      logic [31:0] desired [CAPTURE_SAMPLES];
+      logic [31:0] left [CAPTURE_SAMPLES];
+      logic [31:0] right [CAPTURE_SAMPLES];
+      logic [31:0] observed [CAPTURE_SAMPLES];
+      bit complete = 1;
+      hawfinch_engine_model trial;
+      for (int j = 0; j < CAPTURE_SAMPLES; j++) begin
+        logic [31:0] y [LANES];
+        logic [31:0] z [LANES];
+        int sample = packet_end + offset + j;
+        int heard = sample + LATENCY + delay;
+        complete &= model.predicted(sample, y, z) && obs_cycle[heard % HISTORY] == heard;
+        desired[j] = y[path];
+        left[j] = z[(path + LANES - 1) % LANES];
+        right[j] = z[(path + 1) % LANES];
+        observed[j] = obs_sent[heard % HISTORY];
+      end
+      if (!complete)
+        continue;
+      trial = new engine;
+      if (restart)
+        trial.restart(path);
+      trial.fit(path, desired, left, right, observed);
+      trial.write_images(path);
+      if (model.add_candidate(trial, offset))
+        trials.push_back(trial);
+    end
+    if (model.fit_count == 0)
+      fail($sformatf("cycle %0d: no start of the capture could be rebuilt from the predicted outputs", cycle));
+  endtask
+
+  // The engine continues from the trial whose images the outputs confirmed.
+  function automatic void keep_fit();
+    int chosen = model.first_candidate();
+    $display("FIGURE fit_candidates_matched %0d", model.candidates_left());
+    if (chosen < 0)
+      return;
+    $display("FIGURE fit_capture_start %0d", model.fit_offset[chosen]);
+    engine = trials[chosen];
+  endfunction
 
   // STATUS STREAM
   int ready_percent = 100;
@@ -899,21 +963,47 @@ module hawfinch_tb;
     ready_percent = 100;
     new_tables(2);
     write_set(20, 1);
+    write_set(21, 1);
     write_set(8, 1);
     ticks(4);
     send_header(OP_SELECT_SET, 24'd8);
     send_header(OP_SET_PARAM, 24'h804);
+    engine.set_param(32'h804);
 
-    // a complete fit on path 1 with a loop delay of 7
+    // A fit captured in mode A whose frame meets mode B is discarded, and neither the shadow
+    // tables nor set 21 may change. The bench does not rebuild this fit, because the next one
+    // restarts the same path and rewrites all of its image.
+    obs_path = 1;
+    obs_delay = 5;
+    send_header(OP_ADAPT, 24'h200 | 24'(21 << 2) | 24'd1);
+    send_header(OP_CAPTURE, 24'h105);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
+                 "capture complete");
+    switch_rate(1, relock);
+    expect_rate_word(1);
+    await_event('{{EV_FIT_DONE, 19'h0, 7'd21, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+    if (which < 0)
+      fail($sformatf("cycle %0d: no fit done status word for the fit made in mode A", cycle));
+    expect_event({EV_FRAME_DISCARDED, 19'h0, 7'd21, 1'b1, 1'b0}, 32'hf000_01ff, 20000, "frame discarded");
+    ticks(20);
+    send_header(OP_SELECT_SET, 24'd21);
+    send_header(OP_APPLY_TABLES, 0);
+    ticks(40);
+    switch_rate(0, relock);
+    expect_rate_word(0);
+    ticks(20);
+
+    // a complete fit on path 1 with a loop delay of 7, judged by its tables and coefficients
     obs_path = 1;
     obs_delay = 7;
     send_header(OP_ADAPT, 24'h200 | 24'(20 << 2) | 24'd1);
     send_header(OP_CAPTURE, 24'h107);
     expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h07, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
                  "capture complete");
+    fit_capture(1, 7, 1);
+    await_event('{{EV_FIT_DONE, 19'h0, 7'd20, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
     model.tables_unknown_from(cycle - LATENCY + 1);
     model.set_unknown(20);
-    await_event('{{EV_FIT_DONE, 19'h0, 7'd20, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
     if (which < 0)
       fail($sformatf("cycle %0d: no fit done status word for path 1", cycle));
     else
@@ -926,7 +1016,15 @@ module hawfinch_tb;
         fail($sformatf("cycle %0d: fit done reports %0d cycles a step, the schedule gives %0d",
                        cycle, seen[27:12], gain_start + size + 3 * triangle + 9));
     end
-    expect_event({EV_FRAME_APPLIED, 19'h0, 7'd20, 2'd0}, 32'hf000_01fd, 20000, "frame applied");
+    await_event('{{EV_FRAME_APPLIED, 19'h0, 7'd20, 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
+    if (which < 0)
+      fail($sformatf("cycle %0d: no frame applied status word for set 20", cycle));
+    else
+      model.frame_applied(cycle, 20);
+    ticks(60);
+    send_header(OP_SELECT_SET, 24'd20);
+    ticks(60);
+    keep_fit();
     ticks(20);
     new_tables(1);
     ticks(40);
@@ -1273,6 +1371,7 @@ module hawfinch_tb;
 
   initial begin
     model = new();
+    engine = new();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     if (test_name inside {"adapt", "reset_sample", "reset_adapt"})

@@ -10,6 +10,7 @@ package hawfinch_tb_pkg;
   localparam int PAYLOAD_GAP = 16;
   localparam int SELECT_SPACING = 8;
   localparam int MAX_FAILURES = 40;
+  localparam int CANDIDATES = 64;
   localparam int RESET_ENTRY = 10;       // cycles from rst_n falling to the outputs going idle
 
   // OPCODES AND STATUS EVENTS
@@ -452,6 +453,7 @@ package hawfinch_tb_pkg;
     localparam byte APPLY_COUPLING = 2;
     localparam byte LANE_RESET = 3;
     localparam byte TABLES_UNKNOWN = 4;
+    localparam byte FIT_TABLES = 5;
 
     // input history
     logic [31:0] sample_data [HISTORY][LANES];
@@ -473,6 +475,23 @@ package hawfinch_tb_pkg;
     // coupling memory
     logic [31:0] set_coef [128][8];
     bit set_known [128];
+    bit set_fitted [128];                 // holds the candidates' coefficients
+
+    // Candidates for a fitted frame, one for each start of the capture that the bench tried.
+    // Each output judged while a fitted group is active drops the candidates that it disproves.
+    int fit_count;
+    logic [23:0] fit_table [CANDIDATES][LANES][TAPS][16];
+    logic [31:0] fit_coef [CANDIDATES][LANES][2];
+    bit fit_live [CANDIDATES];
+    int fit_offset [CANDIDATES];
+    bit fit_tables_on;
+    bit fit_coef_on;
+    bit fit_failed;
+
+    // outputs and neighbour terms as predicted, for rebuilding a capture
+    logic [31:0] predicted_y [HISTORY][LANES];
+    logic [31:0] predicted_z [HISTORY][LANES];
+    int predicted_sample [HISTORY];
 
     // pending applies
     int event_cycle [SLOTS];
@@ -481,6 +500,7 @@ package hawfinch_tb_pkg;
     bit event_table_known [SLOTS][LANES][TAPS][16];
     logic [31:0] event_coef [SLOTS][LANES][2];
     bit event_coef_known [SLOTS][LANES][2];
+    bit event_fitted [SLOTS];
     int event_order [$];
     int event_free [$];
 
@@ -531,6 +551,7 @@ package hawfinch_tb_pkg;
     function new();
       for (int slot = 0; slot < HISTORY; slot++) begin
         recorded[slot] = -1;
+        predicted_sample[slot] = -1;
         sample_void[slot] = 0;
         mute_port[slot] = 0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -542,10 +563,15 @@ package hawfinch_tb_pkg;
         event_free.push_back(slot);
       for (int number = 0; number < 128; number++) begin
         set_known[number] = 0;
+        set_fitted[number] = 0;
         for (int k = 0; k < 8; k++)
           set_coef[number][k] = '0;
       end
       reset_lanes_now();
+      fit_count = 0;
+      fit_tables_on = 0;
+      fit_coef_on = 0;
+      fit_failed = 0;
       decoder_on = 0;
       packet_open = 0;
       packet_header = '0;
@@ -618,6 +644,17 @@ package hawfinch_tb_pkg;
           index++;
           continue;
         end
+        case (event_kind[slot])
+          APPLY_TABLES, TABLES_UNKNOWN, FIT_TABLES:
+            fit_tables_on = event_kind[slot] == FIT_TABLES;
+          APPLY_COUPLING:
+            fit_coef_on = event_fitted[slot];
+          LANE_RESET: begin
+            fit_tables_on = 0;
+            fit_coef_on = 0;
+          end
+          default: ;
+        endcase
         for (int lane = 0; lane < LANES; lane++) begin
           case (event_kind[slot])
             APPLY_TABLES:
@@ -640,6 +677,8 @@ package hawfinch_tb_pkg;
         end
         if (event_kind[slot] == LANE_RESET)
           reset_lanes_active();
+        if (event_kind[slot] inside {FIT_TABLES, APPLY_COUPLING})
+          install_candidate(first_candidate());
         event_order.delete(index);
         event_free.push_back(slot);
       end
@@ -678,6 +717,110 @@ package hawfinch_tb_pkg;
 
     function void set_unknown(int number);
       set_known[number] = 0;
+      set_fitted[number] = 0;
+    endfunction
+
+    // FITTED FRAMES
+    function void clear_candidates();
+      fit_count = 0;
+      fit_failed = 0;
+    endfunction
+
+    // Returns 0 when the candidate's images equal an earlier one's.
+    function bit add_candidate(hawfinch_engine_model engine, int offset);
+      if (fit_count == CANDIDATES) begin
+        fail("bench has too many fit candidates");
+        return 0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int tap = 0; tap < TAPS; tap++)
+          for (int entry = 0; entry < 16; entry++)
+            fit_table[fit_count][lane][tap][entry] = engine.table_entry(lane, tap, entry);
+        for (int side = 0; side < 2; side++)
+          fit_coef[fit_count][lane][side] = engine.set_word(2 * lane + side);
+      end
+      for (int other = 0; other < fit_count; other++)
+        if (fit_table[other] == fit_table[fit_count] && fit_coef[other] == fit_coef[fit_count])
+          return 0;
+      fit_live[fit_count] = 1;
+      fit_offset[fit_count] = offset;
+      fit_count++;
+      return 1;
+    endfunction
+
+    // The frame was applied before its status word came, so samples from 'first' on use it.
+    function void frame_applied(int first, int number);
+      void'(new_event(first, FIT_TABLES));
+      set_known[number] = 1;
+      set_fitted[number] = 1;
+    endfunction
+
+    function int first_candidate();
+      for (int candidate = 0; candidate < fit_count; candidate++)
+        if (fit_live[candidate])
+          return candidate;
+      return -1;
+    endfunction
+
+    function int candidates_left();
+      int count = 0;
+      for (int candidate = 0; candidate < fit_count; candidate++)
+        count += fit_live[candidate];
+      return count;
+    endfunction
+
+    function void install_candidate(int candidate);
+      if (candidate < 0)
+        return;
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (fit_tables_on)
+          for (int tap = 0; tap < TAPS; tap++)
+            for (int entry = 0; entry < 16; entry++) begin
+              table_active[lane][tap][entry] = fit_table[candidate][lane][tap][entry];
+              table_known[lane][tap][entry] = 1;
+            end
+        if (fit_coef_on)
+          for (int side = 0; side < 2; side++) begin
+            coef_active[lane][side] = fit_coef[candidate][lane][side];
+            coef_known[lane][side] = 1;
+          end
+      end
+    endfunction
+
+    function void sift_candidates(int cycle, int sample, logic [31:0] out_data [LANES], bit out_valid [LANES]);
+      logic [31:0] data [LANES];
+      logic [31:0] z [LANES];
+      bit valid [LANES];
+      bit known [LANES];
+      int last = -1;
+      for (int candidate = 0; candidate < fit_count; candidate++) begin
+        if (!fit_live[candidate])
+          continue;
+        last = candidate;
+        install_candidate(candidate);
+        expected_outputs(sample, data, valid, known, z);
+        for (int lane = 0; lane < LANES; lane++)
+          if (known[lane] && (out_valid[lane] != valid[lane] || out_data[lane] != data[lane]))
+            fit_live[candidate] = 0;
+      end
+      if (candidates_left() > 0) begin
+        install_candidate(first_candidate());
+        return;
+      end
+      fail($sformatf("cycle %0d: no fit of the %0d capture starts tried gives the tables and coefficients in use",
+                     cycle, fit_count));
+      fit_failed = 1;
+      install_candidate(last);
+    endfunction
+
+    // Outputs and neighbour terms of a sample, if every path was predicted in full.
+    function bit predicted(int sample, output logic [31:0] y [LANES], output logic [31:0] z [LANES]);
+      int slot = sample % HISTORY;
+      if (sample < 0 || predicted_sample[slot] != sample)
+        return 0;
+      y = predicted_y[slot];
+      z = predicted_z[slot];
+      return 1;
     endfunction
 
     // PACKET DECODER
@@ -743,6 +886,7 @@ package hawfinch_tb_pkg;
           for (int k = 0; k < 8; k++)
             set_coef[arguments[6:0]][k] = packet_payload[k];
           set_known[arguments[6:0]] = 1;
+          set_fitted[arguments[6:0]] = 0;
         end
         OP_SELECT_SET: begin
           if (select_seen && finish - select_end < SELECT_SPACING) begin
@@ -782,6 +926,7 @@ package hawfinch_tb_pkg;
       int slot = new_event(first, APPLY_COUPLING);
       if (slot < 0)
         return;
+      event_fitted[slot] = set_fitted[number];
       for (int lane = 0; lane < LANES; lane++)
         for (int side = 0; side < 2; side++) begin
           event_coef[slot][lane][side] = set_coef[number][2 * lane + side];
@@ -952,8 +1097,8 @@ package hawfinch_tb_pkg;
     endfunction
 
     function void expected_outputs(int sample, output logic [31:0] data [LANES],
-                                   output bit valid [LANES], output bit known [LANES]);
-      logic [31:0] z [LANES];
+                                   output bit valid [LANES], output bit known [LANES],
+                                   output logic [31:0] z [LANES]);
       bit z_known [LANES];
       longint tap_real [LANES];
       longint tap_imag [LANES];
@@ -1008,8 +1153,10 @@ package hawfinch_tb_pkg;
     function void check(int cycle, logic [31:0] out_data [LANES], bit out_valid [LANES]);
       int sample = cycle - LATENCY;
       logic [31:0] data [LANES];
+      logic [31:0] z [LANES];
       bit valid [LANES];
       bit known [LANES];
+      bit all_known = 1;
       byte rule;
       bit any_valid = 0;
 
@@ -1053,7 +1200,16 @@ package hawfinch_tb_pkg;
           return;
 
       rule = mute_rule(cycle);
-      expected_outputs(sample, data, valid, known);
+      if ((fit_tables_on || fit_coef_on) && !fit_failed && rule == RULE_NORMAL)
+        sift_candidates(cycle, sample, out_data, out_valid);
+      expected_outputs(sample, data, valid, known, z);
+      foreach (known[lane])
+        all_known &= known[lane];
+      if (all_known && rule == RULE_NORMAL) begin
+        predicted_sample[sample % HISTORY] = sample;
+        predicted_y[sample % HISTORY] = data;
+        predicted_z[sample % HISTORY] = z;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         bit idle_ok = !out_valid[lane] && out_data[lane] == 0;
         bit sample_ok = out_valid[lane] == valid[lane] && (!known[lane] || out_data[lane] == data[lane]);
