@@ -426,6 +426,23 @@ module hawfinch_tb;
       fail($sformatf("cycle %0d: no start of the capture could be rebuilt from the predicted outputs", cycle));
   endtask
 
+  // Decoder table words for one lane, holding its bus ahead of a frame's words while
+  // table_stream is set. They carry the reset image, which is what a frame holds for a lane that
+  // the engine has not fitted, so the order of the two on the bus does not matter.
+  bit table_stream = 0;
+
+  task automatic stream_reset_image(int lane);
+    while (table_stream)
+      for (int tap = 0; tap < TAPS; tap++)
+        for (int half = 0; half < 2; half++) begin
+          logic [31:0] words [$];
+          words.push_back(header(OP_WRITE_TABLE, 8, 24'(lane | tap << 2 | half << 4)));
+          for (int k = 0; k < 8; k++)
+            words.push_back({8'h0, (tap == 0) ? UNITY : 24'h0});
+          send(words, 0);
+        end
+  endtask
+
   // The engine continues from the trial whose images the outputs confirmed.
   function automatic void keep_fit();
     int chosen = model.first_candidate();
@@ -573,6 +590,7 @@ module hawfinch_tb;
     join_none
     while (!rst_n)
       tick();
+    engine.reset();
     bench_rate = 0;
     void_now = 1;
     tick();
@@ -592,6 +610,7 @@ module hawfinch_tb;
   task automatic adaptation_reset();
     adp_rst_n = 0;
     adp_fall_ns = $realtime;
+    engine.reset();
     model.reports_lost_from(cycle - 40);
     model.reports_optional = 1;
     fork
@@ -959,6 +978,8 @@ module hawfinch_tb;
     int which;
     logic [31:0] seen;
     int relock;
+    realtime fit_start_ns;
+    realtime fit_ns;
     stimulus = 1;
     ready_percent = 100;
     new_tables(2);
@@ -970,28 +991,29 @@ module hawfinch_tb;
     send_header(OP_SET_PARAM, 24'h804);
     engine.set_param(32'h804);
 
-    // A fit captured in mode A whose frame meets mode B is discarded, and neither the shadow
+    // A fit captured in mode B whose frame meets mode A is discarded, and neither the shadow
     // tables nor set 21 may change. The bench does not rebuild this fit, because the next one
     // restarts the same path and rewrites all of its image.
+    switch_rate(1, relock);
+    expect_rate_word(1);
     obs_path = 1;
     obs_delay = 5;
     send_header(OP_ADAPT, 24'h200 | 24'(21 << 2) | 24'd1);
     send_header(OP_CAPTURE, 24'h105);
-    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
-                 "capture complete");
-    switch_rate(1, relock);
-    expect_rate_word(1);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b1, 2'h0, 2'd1}, 32'hf000_ff13, 700,
+                 "capture complete in mode B");
+    fit_start_ns = $realtime;
+    switch_rate(0, relock);
+    expect_rate_word(0);
     await_event('{{EV_FIT_DONE, 19'h0, 7'd21, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+    fit_ns = $realtime - fit_start_ns;
     if (which < 0)
-      fail($sformatf("cycle %0d: no fit done status word for the fit made in mode A", cycle));
-    expect_event({EV_FRAME_DISCARDED, 19'h0, 7'd21, 1'b1, 1'b0}, 32'hf000_01ff, 20000, "frame discarded");
+      fail($sformatf("cycle %0d: no fit done status word for the fit made in mode B", cycle));
+    expect_event({EV_FRAME_DISCARDED, 19'h0, 7'd21, 1'b0, 1'b1}, 32'hf000_01ff, 20000, "frame discarded");
     ticks(20);
     send_header(OP_SELECT_SET, 24'd21);
     send_header(OP_APPLY_TABLES, 0);
-    ticks(40);
-    switch_rate(0, relock);
-    expect_rate_word(0);
-    ticks(20);
+    ticks(80);
 
     // a complete fit on path 1 with a loop delay of 7, judged by its tables and coefficients
     obs_path = 1;
@@ -1000,10 +1022,27 @@ module hawfinch_tb;
     send_header(OP_CAPTURE, 24'h107);
     expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h07, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
                  "capture complete");
+    fit_start_ns = $realtime;
     fit_capture(1, 7, 1);
+
+    // Table words for lane 0 take its bus from a few hundred nanoseconds before the fit ends
+    // until the frame is applied, so the frame backs up in the update FIFO, and a set change
+    // meets the frame's words too. The first fit gives the time to start.
+    while ($realtime < fit_start_ns + fit_ns - 300.0)
+      tick();
+    table_stream = 1;
+    fork
+      stream_reset_image(0);
+    join_none
     await_event('{{EV_FIT_DONE, 19'h0, 7'd20, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
     model.tables_unknown_from(cycle - LATENCY + 1);
     model.set_unknown(20);
+    fork
+      begin
+        ticks(150);
+        send_header(OP_SELECT_SET, 24'd8);
+      end
+    join_none
     if (which < 0)
       fail($sformatf("cycle %0d: no fit done status word for path 1", cycle));
     else
@@ -1017,6 +1056,7 @@ module hawfinch_tb;
                        cycle, seen[27:12], gain_start + size + 3 * triangle + 9));
     end
     await_event('{{EV_FRAME_APPLIED, 19'h0, 7'd20, 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
+    table_stream = 0;
     if (which < 0)
       fail($sformatf("cycle %0d: no frame applied status word for set 20", cycle));
     else
@@ -1256,16 +1296,24 @@ module hawfinch_tb;
       send_header(OP_CAPTURE, 24'h104);
       expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h04, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
                    "capture complete");
+      fit_capture(1, 4, 1);
+      await_event('{{EV_FIT_DONE, 19'h0, 7'd52, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
       model.tables_unknown_from(cycle - LATENCY + 1);
       model.set_unknown(52);
-      await_event('{{EV_FIT_DONE, 19'h0, 7'd52, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
       if (which < 0)
         fail($sformatf("cycle %0d: no fit done status word", cycle));
       ticks(30);
       sample_reset(32, 40, -1, first);
       model.tables_unknown_from(cycle - LATENCY + 1);
-      expect_event({EV_FRAME_APPLIED, 19'h0, 7'd52, 2'd0}, 32'hf000_01fd, 20000, "frame applied after the reset");
-      ticks(20);
+      await_event('{{EV_FRAME_APPLIED, 19'h0, 7'd52, 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
+      if (which < 0)
+        fail($sformatf("cycle %0d: no frame applied status word after the reset", cycle));
+      else
+        model.frame_applied(cycle, 52);
+      ticks(60);
+      send_header(OP_SELECT_SET, 24'd52);
+      ticks(60);
+      keep_fit();
       new_tables(1);
       ticks(40);
     end
