@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 export HAWFINCH_ROOT := $(CURDIR)
 
-.PHONY: all synth lane top test signoff model bench bench-lane bench-top early early-lane early-top early-top-synth \
+.PHONY: units unit-lane unit-clocking unit-control unit-engine rate-switch all synth lane top test signoff model bench bench-lane bench-top early early-lane early-top early-top-synth \
   checks flow-check floorplan-check floorplan-lane floorplan-top clocked-check equivalence \
   lane-synth lane-place lane-views top-synth top-place top-picture signoff-lane signoff-top clean
 
@@ -177,6 +177,42 @@ equivalence: lane-place
 model:
 	$(PYTHON) -m pytest -q model tests/engine/test_engine_model.py
 
+# UNIT BENCHES
+# The units' own benches and the rate-switch acceptance test, on the RTL.
+# Each prints BENCH PASS, or a count with none failed, as its last judged line.
+UNIT_OUT = $(BUILD)/units
+VERILATE = verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style
+
+unit-lane:
+	@mkdir -p $(UNIT_OUT)
+	$(VERILATE) --top-module hawfinch_lane_tb --Mdir $(UNIT_OUT)/lane $(LANE_RTL) tests/lane/hawfinch_lane_tb.sv > $(UNIT_OUT)/lane.build.log 2>&1
+	$(UNIT_OUT)/lane/Vhawfinch_lane_tb +seed=1 > $(UNIT_OUT)/lane.log
+	grep -v '^-' $(UNIT_OUT)/lane.log | tail -n 1 | grep -qE '^[1-9][0-9]* passed, 0 failed$$'
+
+unit-clocking:
+	sh tests/clocking/run.sh 1 > /dev/null
+
+unit-control:
+	@mkdir -p $(UNIT_OUT)
+	$(foreach bench,control_tb receiver_tb,\
+	  $(VERILATE) --top-module $(bench) -f tests/control/$(bench).f --Mdir $(UNIT_OUT)/$(bench) -o $(bench) > $(UNIT_OUT)/$(bench).build.log 2>&1 && \
+	  $(UNIT_OUT)/$(bench)/$(bench) > $(UNIT_OUT)/$(bench).log && \
+	  grep -v '^-' $(UNIT_OUT)/$(bench).log | tail -n 1 | grep -qx 'BENCH PASS' &&) true
+
+ENGINE_UNIT = rtl/common/hawfinch_pkg.sv $(sort $(wildcard rtl/top/hawfinch_engine*.sv)) rtl/top/hawfinch_loader.sv \
+  rtl/memory/hawfinch_covariance_memory.sv rtl/memory/hawfinch_table_memory.sv \
+  sim/macros/fakeram7_128x64.v sim/macros/fakeram7_256x32.v tests/engine/hawfinch_engine_tb.sv
+unit-engine:
+	@mkdir -p $(UNIT_OUT)
+	$(VERILATE) --timescale 1ns/1ps --top-module hawfinch_engine_tb --Mdir $(UNIT_OUT)/engine $(ENGINE_UNIT) > $(UNIT_OUT)/engine.build.log 2>&1
+	$(UNIT_OUT)/engine/Vhawfinch_engine_tb > $(UNIT_OUT)/engine.log
+	grep -v '^-' $(UNIT_OUT)/engine.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+rate-switch:
+	sh tests/rate_switch/run.sh > /dev/null
+
+units: unit-lane unit-clocking unit-control unit-engine rate-switch
+
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
 # The bench passes, so its runs include the mutants. MUTANTS=0 leaves them
@@ -209,7 +245,7 @@ early-top: top-place
 early: early-lane early-top-synth
 
 # Everything that CI runs.
-test: model bench flow-check equivalence early floorplan-lane clocked-check
+test: model units bench flow-check equivalence early floorplan-lane clocked-check
 
 # Runs every level as far as its flow reaches. Until the flows reach GDS,
 # each run fails on what is not built yet.
