@@ -1035,7 +1035,7 @@ module hawfinch_tb;
       stream_reset_image(0);
     join_none
     await_event('{{EV_FIT_DONE, 19'h0, 7'd20, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
-    model.tables_unknown_from(cycle - LATENCY + 1);
+    model.frame_coming();
     model.set_unknown(20);
     fork
       begin
@@ -1298,13 +1298,13 @@ module hawfinch_tb;
                    "capture complete");
       fit_capture(1, 4, 1);
       await_event('{{EV_FIT_DONE, 19'h0, 7'd52, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
-      model.tables_unknown_from(cycle - LATENCY + 1);
+      model.frame_coming();
       model.set_unknown(52);
       if (which < 0)
         fail($sformatf("cycle %0d: no fit done status word", cycle));
       ticks(30);
       sample_reset(32, 40, -1, first);
-      model.tables_unknown_from(cycle - LATENCY + 1);
+      model.frame_coming();
       await_event('{{EV_FRAME_APPLIED, 19'h0, 7'd52, 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
       if (which < 0)
         fail($sformatf("cycle %0d: no frame applied status word after the reset", cycle));

@@ -452,8 +452,7 @@ package hawfinch_tb_pkg;
     localparam byte APPLY_TABLES = 1;
     localparam byte APPLY_COUPLING = 2;
     localparam byte LANE_RESET = 3;
-    localparam byte TABLES_UNKNOWN = 4;
-    localparam byte FIT_TABLES = 5;
+    localparam byte FIT_TABLES = 4;
 
     // input history
     logic [31:0] sample_data [HISTORY][LANES];
@@ -487,6 +486,7 @@ package hawfinch_tb_pkg;
     bit fit_tables_on;
     bit fit_coef_on;
     bit fit_failed;
+    bit fit_switch;                       // a frame is on its way, so the tables may change once
 
     // outputs and neighbour terms as predicted, for rebuilding a capture
     logic [31:0] predicted_y [HISTORY][LANES];
@@ -572,6 +572,7 @@ package hawfinch_tb_pkg;
       fit_tables_on = 0;
       fit_coef_on = 0;
       fit_failed = 0;
+      fit_switch = 0;
       decoder_on = 0;
       packet_open = 0;
       packet_header = '0;
@@ -645,8 +646,10 @@ package hawfinch_tb_pkg;
           continue;
         end
         case (event_kind[slot])
-          APPLY_TABLES, TABLES_UNKNOWN, FIT_TABLES:
+          APPLY_TABLES, FIT_TABLES: begin
             fit_tables_on = event_kind[slot] == FIT_TABLES;
+            fit_switch = 0;
+          end
           APPLY_COUPLING:
             fit_coef_on = event_fitted[slot];
           LANE_RESET: begin
@@ -668,10 +671,6 @@ package hawfinch_tb_pkg;
                 coef_active[lane][side] = event_coef[slot][lane][side];
                 coef_known[lane][side] = event_coef_known[slot][lane][side];
               end
-            TABLES_UNKNOWN:
-              for (int tap = 0; tap < TAPS; tap++)
-                for (int entry = 0; entry < 16; entry++)
-                  table_known[lane][tap][entry] = 0;
             default: ;
           endcase
         end
@@ -696,15 +695,6 @@ package hawfinch_tb_pkg;
           coef_known[lane][side] = 1;
         end
       end
-    endfunction
-
-    // Tables applied from sample 'first' on are not known to the bench (a fitted frame).
-    function void tables_unknown_from(int first);
-      void'(new_event(first, TABLES_UNKNOWN));
-      for (int lane = 0; lane < LANES; lane++)
-        for (int tap = 0; tap < TAPS; tap++)
-          for (int entry = 0; entry < 16; entry++)
-            shadow_known[lane][tap][entry] = 0;
     endfunction
 
     // A frame's table words may have reached the shadows.
@@ -746,6 +736,13 @@ package hawfinch_tb_pkg;
       fit_offset[fit_count] = offset;
       fit_count++;
       return 1;
+    endfunction
+
+    // From a fit's end until its frame is applied, every output must come from the tables in
+    // use or, from one sample on, from a candidate's. The shadows take the frame's words.
+    function void frame_coming();
+      fit_switch = 1;
+      shadows_unknown();
     endfunction
 
     // The frame was applied before its status word came, so samples from 'first' on use it.
@@ -1200,6 +1197,16 @@ package hawfinch_tb_pkg;
           return;
 
       rule = mute_rule(cycle);
+      if (fit_switch && !fit_tables_on && rule == RULE_NORMAL) begin
+        expected_outputs(sample, data, valid, known, z);
+        for (int lane = 0; lane < LANES; lane++)
+          if (out_valid[lane] != valid[lane] || (known[lane] && out_data[lane] != data[lane]))
+            fit_tables_on = 1;
+        if (fit_tables_on) begin
+          fit_switch = 0;
+          install_candidate(first_candidate());
+        end
+      end
       if ((fit_tables_on || fit_coef_on) && !fit_failed && rule == RULE_NORMAL)
         sift_candidates(cycle, sample, out_data, out_valid);
       expected_outputs(sample, data, valid, known, z);
