@@ -162,7 +162,7 @@ package hawfinch_tb_pkg;
     return (value < 0) ? ~value : value;
   endfunction
 
-  // The engine's fit, table images and frame, kept per path from its reset on.
+  // The engine's fit and table images, with each path's state kept from its reset on.
   class hawfinch_engine_model;
 
     int forgetting;
@@ -421,16 +421,6 @@ package hawfinch_tb_pkg;
     // coefficient k of a set: lane k / 2, left for even k
     function logic [31:0] set_word(int k);
       return image[(k / 2) * 64 + COEFFICIENT_TAP * 16 + k % 2];
-    endfunction
-
-    // word k of the frame that the loader sends after a fit
-    function logic [31:0] frame_word(int k, int coupling_set, bit rate);
-      int table_words = LANES * TAPS * 16;
-      if (k == 0)
-        return {16'(table_words + 2 * LANES), 7'h0, rate, 1'b0, 7'(coupling_set)};
-      if (k <= table_words)
-        return image[((k - 1) / (TAPS * 16)) * 64 + ((k - 1) % (TAPS * 16))];
-      return set_word(k - 1 - table_words);
     endfunction
 
   endclass
