@@ -60,7 +60,20 @@ lane-views: lane-place
 	    $(call pnr_script,flow/lane/views.tcl,$(LANE_VIEWS)/$(corner).log) &&) \
 	  $(call record,lane-views,$(RULES) $(STAMPS)/lane-place flow/lane/views.tcl); }
 
-lane: lane-views
+# The route starts from the stamped placement, so the flow is told that its
+# netlist and constraints are older than the placed database.
+LANE_ROUTE_INPUTS = $(LANE_PLACE_INPUTS) $(STAMPS)/lane-place
+.PHONY: lane-route
+lane-route: lane-place
+	@$(call unchanged,lane-route,$(LANE_ROUTE_INPUTS),$(LANE_RESULTS)/6_final.gds) || { \
+	  echo "layout: hawfinch_lane to GDS" && \
+	  $(call layout,flow/lane/config.mk,$(LANE_WORK),SYNTH_NETLIST_FILES=$(abspath $(LANE_SYNTH))/hawfinch_lane.v \
+	    -o $(abspath $(LANE_RESULTS))/1_2_yosys.v -o $(abspath $(LANE_RESULTS))/1_2_yosys.sdc finish) \
+	    > $(LANE_WORK)_route.log 2>&1 && \
+	  grep -E '^lane (slow|fast)' $(LANE_WORK)/logs/asap7/hawfinch_lane/base/6_report.log && \
+	  $(call record,lane-route,$(LANE_ROUTE_INPUTS)); } || { tail -20 $(LANE_WORK)_route.log; exit 1; }
+
+lane: lane-route lane-views
 
 # TOP
 TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -42,5 +42,14 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
 # Port budgets count from the tree, so the SDC is read again once it is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
+export LAYER_PARASITICS_FILE = $(LANE_DIR)/parasitics.tcl
+
+# REPAIR
+# Hold is repaired to 5 ps, since the lane's hold paths read 4 to 6 ps worse in flat timing at the
+# top than in the lane alone.
+export HOLD_SLACK_MARGIN = 5
+
+# FINISH
+export POST_FINAL_REPORT_TCL = $(LANE_DIR)/final_report.tcl
 
 export SKIP_REPORT_METRICS = 1
