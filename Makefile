@@ -73,6 +73,12 @@ lane-route: lane-place
 	  grep -E '^lane (slow|fast)' $(LANE_WORK)/logs/asap7/hawfinch_lane/base/6_report.log && \
 	  $(call record,lane-route,$(LANE_ROUTE_INPUTS)); } || { tail -20 $(LANE_WORK)_route.log; exit 1; }
 
+# The open OpenROAD draws the picture from the routed DEF.
+.PHONY: lane-picture
+lane-picture: lane-route
+	PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_PNG=$(LANE_WORK)/hawfinch_lane_route.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/lane/picture.tcl > $(LANE_WORK)/picture.log 2>&1
+
 lane: lane-route lane-views
 
 # TOP
