@@ -79,6 +79,13 @@ lane-picture: lane-route
 	PICTURE_LEFS="$(SYNTH_LEFS)" PICTURE_DEF=$(LANE_RESULTS)/6_final.def PICTURE_PNG=$(LANE_WORK)/hawfinch_lane_route.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/lane/picture.tcl > $(LANE_WORK)/picture.log 2>&1
 
+# The routed netlist against its RTL. Only a proof passes.
+.PHONY: lane-route-equivalence
+lane-route-equivalence: lane-route
+	@rm -rf $(LANE_WORK)/equivalence_route
+	@$(call equivalence,hawfinch_lane,$(LANE_RTL),$(LANE_RESULTS)/6_final.v,$(LANE_WORK)/equivalence_route); status=$$?; \
+	  tail -1 $(abspath $(LANE_WORK))/equivalence_route/run.log; exit $$status
+
 lane: lane-route lane-views
 
 # TOP
