@@ -79,5 +79,16 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 368 horizontal, 8 vertical gcell edges
      - not run
      - 4,504 (top cells only)
+   * - lane_route, whole sign-off
+     - 4cab1dd
+     - lane
+     - GDS, sign-off open on its record only
+     - +24.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 3,634
 
-No level has been routed, so no DRC count and no sign-off timing exist yet.
+Only the lane has been routed. Its row gives sign-off figures, with hold at the
+fast corner.
