@@ -138,8 +138,11 @@ area grew 5.7% from the scan netlist (3,439 um2) instead of the 20% allowed.
 Not checked
 -----------
 
-- The DRC deck ran on 36 of the die's 80 windows, and 16,180 markers in the
-  nine rules that stock blocks also break are not judged.
+- The DRC deck runs on 36 of the die's 80 windows at a time.
+  Three draws (the whole run, then ``--only drc`` with seeds 2 and 3) found no
+  marker, but we did not check that together they cover every window.
+  The 16,000 to 17,000 markers in rules that stock blocks also break are not
+  judged.
 - Sign-off's own comparison of the routed netlist with the RTL leaves 559 of
   12,654 compare points (the product registers of every multiplier and the
   index squares) to 20,000 random cycles.
