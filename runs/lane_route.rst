@@ -152,3 +152,11 @@ Not checked
 - Power is taken from a run without cell delays, so glitch power is left out.
 - No metal density fill is added, only filler and decap cells.
 - The timing views still come from the placed database, with an ideal clock.
+
+Whole run after the record
+--------------------------
+
+With the lane's figures in runs/signoff.csv and its last pending row removed,
+the whole run at commit bbb265c gave ``SIGNOFF PASS hawfinch_lane`` (27 checks
+passed; frozen, macros, antenna, rebuilt, levels, goals and faults do not
+apply). The verdict lines are in runs/lane_signoff.txt.
