@@ -43,14 +43,16 @@ First review
      - The middle block could not hold its macros and logic.
      - high
      - Full-height middle block of 114 um with the macros in columns.
-     - top floorplan run; floorplan check in CI
+     - top placement run and its floorplan check (macros, channels,
+       utilization)
    * - R5
      - The planned feed points could not hold 3% of IR drop over the macro
        columns.
      - high
      - Feed points every 25 um over the middle block, wider straps, macro
        grid, limit shared as 2.3% top and 0.6% lane.
-     - sign-off ``ir`` at both levels (first full pass)
+     - sign-off ``ir``: 0.21% in the routed lane; the top waits for its first
+       full pass
    * - R6
      - A one-sided reset leaves a transfer between clocks half done.
      - medium
@@ -140,11 +142,13 @@ Second review
      - medium
      - Coefficients are held until the frame is complete and written as a
        pair that no set read splits; the wait is inside the fixed count.
-     - ``test=coupling``, ``test=reset_adapt``
+     - control unit bench (a fitted pair swept from -4 to +4 cycles around a
+       ``SELECT_SET``), ``test=coupling``, ``test=reset_adapt``
    * - S6
      - ``rst_n`` during the break of a switch could stop the lane clock for
        good.
      - high
      - A started switch always completes; only both resets reset the gate
        enables and their handshake.
-     - ``test=rate``; the rate-switch acceptance test
+     - clock-mux unit bench (``rst_n`` alone and ``mute`` falling during the
+       break, 60 seeds); ``test=rate``; the rate-switch acceptance test
