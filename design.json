@@ -75,6 +75,7 @@
     "top": "hawfinch_tb",
     "files": [
       "tb/hawfinch_tb_pkg.sv",
+      "tb/hawfinch_tb_clocks.sv",
       "tb/hawfinch_tb.sv"
     ],
     "inc": [],

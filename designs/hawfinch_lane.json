@@ -53,6 +53,7 @@
       "rtl/top/hawfinch_status.sv",
       "rtl/top/hawfinch.sv",
       "tb/hawfinch_tb_pkg.sv",
+      "tb/hawfinch_tb_clocks.sv",
       "tb/hawfinch_tb.sv"
     ],
     "inc": [],

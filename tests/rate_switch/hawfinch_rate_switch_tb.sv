@@ -4,9 +4,6 @@ module hawfinch_rate_switch_tb;
 
   import hawfinch_tb_pkg::*;
 
-  localparam real PERIOD_B = 1.3563;
-  localparam real PERIOD_ADP = 1.25;
-  localparam real PERIOD_SCAN = 10.0;
   localparam real RESET_NS = 21.701;      // 16 clk_b periods
   localparam int SWITCHES = 20;
   localparam int RELOCK_LIMIT = 64;
@@ -16,32 +13,17 @@ module hawfinch_rate_switch_tb;
   localparam realtime PULSE_LIMIT = 0.4511;
 
   // CLOCKS
-  real period_a = 0.9042;
-  logic clk_a = 0;
-  logic clk_b = 0;
-  logic clk_adp = 0;
-  logic scan_clk = 0;
+  logic clk_a;
+  logic clk_b;
+  logic clk_adp;
+  logic scan_clk;
 
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_a));
-    #0.131;
-    forever #(period_a / 2.0) clk_a = ~clk_a;
-  end
-
-  initial begin
-    #0.417;
-    forever #(PERIOD_B / 2.0) clk_b = ~clk_b;
-  end
-
-  initial begin
-    #0.779;
-    forever #(PERIOD_ADP / 2.0) clk_adp = ~clk_adp;
-  end
-
-  initial begin
-    #2.3;
-    forever #(PERIOD_SCAN / 2.0) scan_clk = ~scan_clk;
-  end
+  hawfinch_tb_clocks u_clocks (
+    .clk_a,
+    .clk_b,
+    .clk_adp,
+    .scan_clk
+  );
 
   // DESIGN
   logic rst_n = 0;

@@ -10,7 +10,7 @@ if [ $# -eq 0 ]; then
 fi
 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --top-module hawfinch_rate_switch_tb -Mdir "$build/obj" \
-  "$@" tb/hawfinch_tb_pkg.sv tests/rate_switch/hawfinch_rate_switch_tb.sv > "$build/build.log" 2>&1 \
+  "$@" tb/hawfinch_tb_pkg.sv tb/hawfinch_tb_clocks.sv tests/rate_switch/hawfinch_rate_switch_tb.sv > "$build/build.log" 2>&1 \
   || { tail -20 "$build/build.log"; echo "BENCH FAIL: the rate-switch test did not build"; exit 1; }
 "$build/obj/Vhawfinch_rate_switch_tb" +period_ns=0.9042 | tee "$build/run.log"
 grep -v "^- " "$build/run.log" | tail -n 1 | grep -qx "BENCH PASS"
