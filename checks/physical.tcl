@@ -1,0 +1,159 @@
+set check $::env(PHYSICAL_CHECK)
+set failures 0
+
+proc result {item ok text} {
+  puts [format "%-5s %-18s %s" [expr {$ok ? "pass" : "FAIL"}] $item $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc percent {part whole} {
+  return [expr {$whole > 0 ? 100.0 * $part / $whole : 0.0}]
+}
+
+# SLVT SHARE
+# Instances are counted by their cell's flavour suffix, statement by
+# statement, in a flat netlist. Fill, decap and tap cells are left out,
+# because they hold no logic and the fill step picks every flavour.
+set flavours {SL L R}
+set physical_only {TAPCELL* FILLER* DECAP*}
+
+proc count_cells {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  regsub -all {/\*.*?\*/} $text {} text
+  regsub -all -line {//.*$} $text {} text
+
+  set keywords {module input output inout wire reg assign supply0 supply1 tri parameter localparam defparam}
+  foreach flavour $::flavours {
+    dict set counts $flavour 0
+  }
+  dict set counts physical 0
+  dict set counts blocks {}
+  dict set counts unknown {}
+  set modules {}
+  set module ""
+  foreach statement [split $text ";"] {
+    regsub {^\s*(endmodule\s*)*} $statement {} statement
+    if {[regexp {^module\s+([^\s(#;]+)} $statement -> name]} {
+      set module $name
+      continue
+    }
+    if {![regexp {^([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $statement -> cell]} {
+      continue
+    }
+    if {$cell in $keywords} {
+      continue
+    }
+    if {$module ni $modules} {
+      lappend modules $module
+    }
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} $cell -> flavour]} {
+      set physical 0
+      foreach pattern $::physical_only {
+        if {[string match $pattern $cell]} {
+          set physical 1
+        }
+      }
+      dict incr counts [expr {$physical ? "physical" : $flavour}]
+    } elseif {$cell in $::env(PHYSICAL_BLOCKS)} {
+      dict lappend counts blocks $cell
+    } else {
+      dict lappend counts unknown $cell
+    }
+  }
+  dict set counts modules $modules
+  return $counts
+}
+
+proc cell_total {counts} {
+  set total 0
+  foreach flavour $::flavours {
+    incr total [dict get $counts $flavour]
+  }
+  return $total
+}
+
+# The share at one level, with the other flavours for the record.
+proc judge_share {item counts} {
+  set total [cell_total $counts]
+  set share [percent [dict get $counts SL] $total]
+  set text [format "%.1f%% SLVT of %d cells (LVT %.1f%%, RVT %.1f%%), target %.1f%% at most" \
+    $share $total [percent [dict get $counts L] $total] [percent [dict get $counts R] $total] $::env(SLVT_LIMIT)]
+  result $item [expr {$total > 0 && $share <= $::env(SLVT_LIMIT)}] $text
+}
+
+if {$check == "slvt"} {
+  foreach level {lane top} variable {SLVT_LANE_NETLIST SLVT_TOP_NETLIST} {
+    set path $::env($variable)
+    if {[catch {count_cells $path} counts($level)]} {
+      result netlist_$level 0 "cannot read $path: $counts($level)"
+      set counts($level) {}
+      continue
+    }
+    set unknown [lsort -unique [dict get $counts($level) unknown]]
+    set modules [dict get $counts($level) modules]
+    set ok [expr {[llength $unknown] == 0 && [llength $modules] == 1}]
+    set text "[file tail $path]: [llength $modules] module with cells, [dict get $counts($level) physical] fill, decap and tap cells left out, [llength $unknown] unknown cells"
+    if {[llength $unknown]} {
+      append text " ([join [lrange $unknown 0 3] {, }])"
+    }
+    result netlist_$level $ok $text
+    judge_share slvt_$level $counts($level)
+  }
+
+  # Overall, every lane instance of the top counts with the lane's cells.
+  if {[dict size $counts(lane)] && [dict size $counts(top)]} {
+    set lanes [llength [lsearch -all -exact [dict get $counts(top) blocks] hawfinch_lane]]
+    result lane_instances [expr {$lanes == $::env(SLVT_LANES)}] "$lanes hawfinch_lane instances in the top, $::env(SLVT_LANES) expected"
+    foreach flavour $flavours {
+      dict set overall $flavour [expr {[dict get $counts(top) $flavour] + $lanes * [dict get $counts(lane) $flavour]}]
+    }
+    judge_share slvt_overall $overall
+  } else {
+    result slvt_overall 0 "not counted, since a netlist could not be read"
+  }
+  puts "SLVT CHECK [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+# LANE UTILIZATION
+# Cells and taps over the core, as the floorplan check and sign-off count
+# them. Fill and decap cells (class CORE SPACER) are left out, since the
+# flow adds them after routing to fill what is left.
+if {$check == "utilization"} {
+  if {[catch {read_db $::env(UTILIZATION_DB)} message]} {
+    result utilization 0 "cannot read $::env(UTILIZATION_DB): $message"
+  } else {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+    set used 0.0
+    set cells 0
+    set taps 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master getType] == "CORE_SPACER"} {
+        continue
+      }
+      if {[$master getType] == "CORE_WELLTAP"} {
+        incr taps
+      } else {
+        incr cells
+      }
+      set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set utilization [percent $used $core_area]
+    set text [format "%.1f%% of the %.0f um2 core (%.0f um2 in %d cells and %d taps), target %.1f%% at most" \
+      $utilization $core_area $used $cells $taps $::env(UTILIZATION_LIMIT)]
+    result utilization [expr {$cells > 0 && $utilization <= $::env(UTILIZATION_LIMIT)}] $text
+  }
+  puts "UTILIZATION CHECK [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
+  exit [expr {$failures ? 1 : 0}]
+}
+
+puts "physical check: unknown PHYSICAL_CHECK $check"
+exit 1
