@@ -6,11 +6,12 @@ from pathlib import Path
 
 RAILS = ("VDD", "VSS")
 
+NUMBER = r"([0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?)"
 FIELDS = {
     "net": r"^Net\s*:\s*(\S+)",
-    "supply": r"^Supply voltage\s*:\s*(\S+)\s*V",
-    "drop": r"^Worstcase IR drop\s*:\s*(\S+)\s*V",
-    "percent": r"^Percentage drop\s*:\s*(\S+)\s*%",
+    "supply": rf"^Supply voltage\s*:\s*{NUMBER}\s*V",
+    "drop": rf"^Worstcase IR drop\s*:\s*{NUMBER}\s*V",
+    "percent": rf"^Percentage drop\s*:\s*{NUMBER}\s*%",
 }
 
 
@@ -43,8 +44,8 @@ def main():
             failures += 1
 
     # DROP PER LEVEL AND RAIL
-    # The VSS report gives 0 V as its supply, so both rails take their
-    # share of the VDD report's supply.
+    # The VSS report gives 0 V as its supply, so both rails are taken as a
+    # percentage of the VDD report's supply.
     drops = {}
     for entry in args.levels:
         level, _, folder = entry.partition("=")
@@ -52,6 +53,7 @@ def main():
             result(entry, False, "not of the form NAME=FOLDER")
             continue
         reports = {}
+        errors = {}
         for rail in RAILS:
             path = Path(folder) / f"{rail}.log"
             try:
@@ -59,15 +61,19 @@ def main():
                 if reports[rail]["net"] != rail:
                     raise ValueError(f"report is for net {reports[rail]['net']}")
             except (OSError, ValueError) as error:
-                result(f"{level}_{rail}", False, f"cannot read {path}: {error}")
-        supply = reports.get("VDD", {}).get("supply", 0.0)
-        for rail, report in reports.items():
+                errors[rail] = f"cannot read {path}: {error}"
+        supply = reports["VDD"]["supply"] if "VDD" in reports else 0.0
+        for rail in RAILS:
+            if rail in errors:
+                result(f"{level}_{rail}", False, errors[rail])
+                continue
             if supply <= 0.0:
                 result(f"{level}_{rail}", False, f"no VDD supply voltage in {folder}")
                 continue
+            report = reports[rail]
             percent = 100.0 * report["drop"] / supply
             # The report rounds its percentage to 0.01.
-            agrees = report["drop"] >= 0.0 and abs(percent - report["percent"]) <= 0.01
+            agrees = abs(percent - report["percent"]) <= 0.01
             drops[(level, rail)] = percent
             result(f"{level}_{rail}", agrees,
                    f"{percent:.3f}% ({1000.0 * report['drop']:.2f} mV of {supply:.2f} V, report gives {report['percent']:.2f}%)")

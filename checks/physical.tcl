@@ -96,7 +96,7 @@ if {$check == "slvt"} {
     set unknown [lsort -unique [dict get $counts($level) unknown]]
     set modules [dict get $counts($level) modules]
     set ok [expr {[llength $unknown] == 0 && [llength $modules] == 1}]
-    set text "[file tail $path]: [llength $modules] module with cells, [dict get $counts($level) physical] fill, decap and tap cells left out, [llength $unknown] unknown cells"
+    set text "[file tail $path]: [expr {[llength $modules] == 1 ? "flat" : "[llength $modules] modules with cells"}], [dict get $counts($level) physical] fill, decap and tap cells left out, [llength $unknown] unknown cells"
     if {[llength $unknown]} {
       append text " ([join [lrange $unknown 0 3] {, }])"
     }
