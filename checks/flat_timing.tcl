@@ -1,0 +1,258 @@
+set check $::env(FLAT_CHECK)
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set verdict(slack) "FLAT TIMING"
+set verdict(lane_clock) "LANE CLOCK"
+set failures 0
+
+proc result {item ok text} {
+  puts [format "%-5s %-6s %-2s %-11s %s" [expr {$ok ? "pass" : "FAIL"}] $::mode $::corner $item $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc finish {} {
+  puts "$::verdict($::check) [expr {$::failures ? "FAIL" : "PASS"}] $::mode $::corner"
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+proc stop {item message} {
+  result $item 0 $message
+  finish
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+# DESIGN
+# The lane is linked from its own netlist as a module, so its four
+# instances are timed cell by cell and not through its timing view.
+if {[catch {
+  foreach lib $::env(FLAT_LIBS) {
+    read_liberty $lib
+  }
+  read_verilog $::env(FLAT_LANE_NETLIST)
+  read_verilog $::env(FLAT_TOP_NETLIST)
+  link_design hawfinch
+} message]} {
+  stop design $message
+}
+
+set lanes {}
+foreach cell [get_cells -quiet *] {
+  if {[get_property $cell ref_name] eq "hawfinch_lane" && [get_property $cell is_hierarchical]} {
+    lappend lanes [get_full_name $cell]
+  }
+}
+result lanes [expr {[llength $lanes] == 4}] "[llength $lanes] lane instances linked as modules ([join $lanes])"
+
+# Taps and fill have no Liberty view. Any other cell without one would
+# drop out of timing silently.
+set leaves 0
+set unknown {}
+foreach cell [get_cells -hierarchical *] {
+  if {[get_property $cell is_hierarchical]} {
+    continue
+  }
+  incr leaves
+  set name [get_property $cell ref_name]
+  if {[get_property $cell liberty_cell] ne "" || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+    continue
+  }
+  if {$name ni $unknown} {
+    lappend unknown $name
+  }
+}
+result cells [expr {![llength $unknown]}] \
+  "$leaves leaf cells, without a Liberty view: [expr {[llength $unknown] ? [join $unknown] : "none"}]"
+
+# PARASITICS
+# One SPEF for the top and the lane's own once for every instance.
+if {[catch {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach lane $lanes {
+    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+  }
+} message]} {
+  stop parasitics $message
+}
+
+# A driver that the files miss counts only where its net has a load.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set missing {}
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq ""} {
+    continue
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+      lappend missing $name
+      break
+    }
+  }
+}
+result parasitics [expr {![llength $missing]}] \
+  "[llength $missing] loaded nets without parasitics [lrange $missing 0 4]"
+
+# CONSTRAINTS
+# The constraints propagate every clock once the tree is built, when the
+# mode's port delays look for the mean arrival.
+set ::clock_tree_built 1
+if {[catch {
+  foreach sdc $::env(FLAT_SDC) {
+    read_sdc $sdc
+  }
+} message]} {
+  stop constraints $message
+}
+set ideal {}
+foreach clock [all_clocks] {
+  if {![get_property $clock is_propagated]} {
+    lappend ideal [get_name $clock]
+  }
+}
+result clocks [expr {![llength $ideal]}] \
+  "[llength [all_clocks]] clocks, ideal: [expr {[llength $ideal] ? [join $ideal] : "none"}]"
+
+# SLACK
+# Every setup and hold check, recovery, removal and gating included, with
+# the failing endpoints counted once each.
+proc failing {side} {
+  set count 0
+  foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    if {[get_property $end slack] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc worst_paths {side title report} {
+  puts $report "$title"
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 3 -endpoint_path_count 1]
+  foreach end [lrange $ends 0 2] {
+    set pin [get_property $end endpoint]
+    with_output_to_variable text { report_checks -path_delay $side -to $pin -format full_clock_expanded -digits 1 }
+    puts $report $text
+  }
+}
+
+if {$check eq "slack"} {
+  set file [open $::env(FLAT_REPORT) w]
+  puts $file "Flat timing of hawfinch, mode $mode, corner $corner\n"
+  foreach {side item} {max setup min hold} {
+    set worst [worst_slack -$side]
+    set count [failing $side]
+    result $item [expr {$worst >= 0 && !$count}] "worst [ps $worst] ps, $count failing endpoints"
+    puts $file "$item: worst slack [ps $worst] ps, total negative [ps [total_negative_slack -$side]] ps, $count failing endpoints"
+  }
+  puts $file ""
+  worst_paths max "Worst setup paths" $file
+  worst_paths min "Worst hold paths" $file
+  close $file
+  finish
+}
+
+# LANE CLOCK SINKS
+# The walk starts at the lane clock select and crosses the cells of the
+# tree and any clock gate. It ends at register clock pins and at memory
+# pins, among them the capture memories' write clocks, which are not
+# register clocks in their Liberty view. The timer's walk stops at a
+# module's port, so each lane's clock net is walked again from inside.
+set wanted $::env(FLAT_CLOCK)
+set root $::env(FLAT_CLOCK_ROOT)
+if {![llength [get_pins -quiet $root]]} {
+  stop sinks "no pin $root"
+}
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set registers [get_full_name $pin] 1
+}
+set sinks {}
+set walked {}
+set starts [list [get_pins $root]]
+while {[llength $starts]} {
+  set from [lindex $starts 0]
+  set starts [lrange $starts 1 end]
+  set nets {}
+  foreach pin [get_fanout -from $from -trace_arcs all] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $registers $name] ||
+        ([get_property $pin direction] eq "input" && ([get_property $cell is_macro] || [get_property $cell is_memory]))} {
+      dict set sinks $name 1
+    } elseif {[get_property $pin direction] eq "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set port [get_full_name $pin]
+      if {[get_property $pin is_hierarchical] && [get_property $pin direction] eq "input" && $port ni $walked} {
+        lappend walked $port
+        lappend starts [get_nets $port]
+      }
+    }
+  }
+}
+
+# ARRIVALS
+# A sink's arrival is the midpoint of its early and late arrival from the
+# rising edge of the mode's clock port, which with the constraints'
+# symmetric derates is the arrival without them.
+set groups [concat $lanes top memories]
+foreach group $groups {
+  dict set arrivals $group {}
+}
+set unclocked {}
+foreach name [dict keys $sinks] {
+  set pin [get_pins $name]
+  with_output_to_variable text { report_arrival -digits 3 $pin }
+  if {![regexp "\\($wanted \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    lappend unclocked $name
+    continue
+  }
+  set cell [get_cells -of_objects $pin]
+  set group [lindex [split $name /] 0]
+  if {$group ni $lanes} {
+    set group [expr {[get_property $cell is_macro] || [get_property $cell is_memory] ? "memories" : "top"}]
+  }
+  dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+}
+result sinks [expr {[dict size $sinks] && ![llength $unclocked]}] \
+  "[dict size $sinks] clock pins behind $root, [llength $unclocked] without a rising arrival of $wanted [lrange $unclocked 0 4]"
+
+# INSERTION AND SKEW
+# Every group must hold sinks, and the limits apply across all groups.
+set all {}
+foreach group $groups {
+  set times [dict get $arrivals $group]
+  if {![llength $times]} {
+    result $group 0 "no sinks"
+    continue
+  }
+  set all [concat $all $times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  result $group 1 [format "%5d sinks, arrival min %s mean %s max %s ps" [llength $times] \
+    [ps [tcl::mathfunc::min {*}$times]] [ps $mean] [ps [tcl::mathfunc::max {*}$times]]]
+}
+if {![llength $all]} {
+  stop insertion "no arrivals"
+}
+set insertion_limit $::env(FLAT_INSERTION_LIMIT)
+set skew_limit $::env(FLAT_SKEW_LIMIT)
+set earliest [tcl::mathfunc::min {*}$all]
+set latest [tcl::mathfunc::max {*}$all]
+result insertion [expr {$latest < $insertion_limit}] "[ps $latest] ps, limit $insertion_limit ps"
+result skew [expr {$latest - $earliest < $skew_limit}] "[ps [expr {$latest - $earliest}]] ps, limit $skew_limit ps"
+finish
