@@ -23,11 +23,11 @@ netlist_files = mkdir -p $(NETLIST_OUT)/$(1) && \
 netlist_run = start=$$(date +%s); \
   $(if $(value netlist_sim),$(call netlist_sim,$(2),$(NETLIST_OUT)/$(1)/files.f,$(NETLIST_OUT)/$(1)/sim.log,$(3)),\
     echo "tools/tools.mk names no netlist simulation recipe" > $(NETLIST_OUT)/$(1)/sim.log; false); \
-  status=$$?; grep -E '$(4)' $(NETLIST_OUT)/$(1)/sim.log; \
+  status=$$?; grep -v '^- ' $(NETLIST_OUT)/$(1)/sim.log | sed '$$d' | grep -E '$(4)'; \
   echo "$(1): simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
   last=$$(grep -v '^- ' $(NETLIST_OUT)/$(1)/sim.log | tail -n 1); \
-  case "$$last" in "$(5) "*) echo "$$last";; *) echo "$(5) FAIL (no verdict in $(NETLIST_OUT)/$(1)/sim.log)";; esac; \
-  test $$status -eq 0 && case "$$last" in "$(5) PASS"*) true;; *) false;; esac
+  case "$$last" in ("$(5) "*) echo "$$last";; (*) echo "$(5) FAIL (no verdict, the log ends: $$last)";; esac; \
+  test $$status -eq 0 && case "$$last" in ("$(5) PASS"*) true;; (*) false;; esac
 
 # $(call scan_shift_level,LEVEL,TRACE ARGUMENTS,NETLISTS,BENCH TOP)
 # The chains' lengths and polarities come from tracing the netlist, never
@@ -49,8 +49,8 @@ scan-shift:
 	  { $(call scan_shift_level,top,--lane $(LANE_FINAL_NETLIST) --top $(TOP_FINAL_NETLIST),$(LANE_FINAL_NETLIST) \
 	    $(TOP_FINAL_NETLIST),hawfinch_scan_tb); }; \
 	  top=$$?; \
-	  if [ $$lane -eq 0 ] && [ $$top -eq 0 ]; then echo "SCAN SHIFT PASS (lane and top)"; \
-	  else echo "SCAN SHIFT FAIL ($$([ $$lane -ne 0 ] && echo 'lane ')$$([ $$top -ne 0 ] && echo top))"; false; fi)
+	  failed=; [ $$lane -eq 0 ] || failed=lane; [ $$top -eq 0 ] || failed="$${failed:+$$failed and }top"; \
+	  if [ -z "$$failed" ]; then echo "SCAN SHIFT PASS (lane and top)"; else echo "SCAN SHIFT FAIL ($$failed)"; false; fi)
 
 # Both resets at their minimum length from an all-X start in func_a.
 reset-x:
@@ -67,6 +67,6 @@ rate-switch-netlist:
 	@$(call own_check,rate_switch_netlist, \
 	  { $(call netlist_files,rate_switch,$(LANE_FINAL_NETLIST) $(TOP_FINAL_NETLIST),$(RATE_SWITCH_BENCH)) || \
 	      { echo "BENCH FAIL (no file list)"; false; }; } && \
-	  $(call netlist_run,rate_switch,hawfinch_rate_switch_tb,$(NETLIST_PERIOD),^(FIGURE|BENCH FAIL cycle),BENCH))
+	  $(call netlist_run,rate_switch,hawfinch_rate_switch_tb,$(NETLIST_PERIOD),^(FIGURE|BENCH FAIL),BENCH))
 
 netlist-checks: scan-shift reset-x rate-switch-netlist

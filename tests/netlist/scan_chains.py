@@ -201,15 +201,20 @@ def trace(netlist, chain, lane_chains):
 
 
 def level_module(path, name):
-    modules = parse(path)
+    try:
+        modules = parse(path)
+    except OSError as error:
+        raise SystemExit(f"SCAN CHAINS FAIL (cannot read {path}: {error.strerror})")
+    except (IndexError, ValueError):
+        raise SystemExit(f"SCAN CHAINS FAIL (cannot parse {path})")
     if name not in modules:
-        raise SystemExit(f"scan chains: no module {name} in {path}")
+        raise SystemExit(f"SCAN CHAINS FAIL (no module {name} in {path})")
     module = modules[name]
     if any(master.startswith("SDFL") for master, _, _ in module.instances):
-        raise SystemExit(f"scan chains: {name} holds falling-edge scan flops, which the bench does not model")
+        raise SystemExit(f"SCAN CHAINS FAIL ({name} holds falling-edge scan flops, which the bench does not model)")
     width = module.widths.get("scan_in")
     if width is None or "scan_out" not in module.widths:
-        raise SystemExit(f"scan chains: {name} has no scan_in and scan_out buses")
+        raise SystemExit(f"SCAN CHAINS FAIL ({name} has no scan_in and scan_out buses)")
     return module, abs(width[0] - width[1]) + 1
 
 
