@@ -1,7 +1,5 @@
 # NETLIST SIMULATIONS
-# The final netlists of both levels in four states, on the kit's cell models
-# and the memories' own models. Point the two netlist variables at the
-# sign-off outputs to judge those.
+# Point the two netlist variables at the sign-off outputs to judge those.
 TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 NETLIST_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
