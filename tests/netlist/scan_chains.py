@@ -161,9 +161,12 @@ def trace(netlist, chain, lane_chains):
     visited = set()
     while True:
         stops = netlist.next_stops(net)
-        if len(stops) != 1:
+        if not stops:
+            chain.error = f"net {net} reaches no SI pin, lane or scan_out"
+            return chain
+        if len(stops) > 1:
             names = ", ".join(f"{kind} {name}" for kind, name, _, _ in stops[:4])
-            chain.error = f"{len(stops)} successors after {net} ({names})"
+            chain.error = f"net {net} forks to {len(stops)} successors ({names})"
             return chain
         kind, name, detail, steps = stops[0]
         chain.inversions += steps
