@@ -4,37 +4,37 @@ TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 NETLIST_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 NETLIST_MACRO_MODELS ?= $(sort $(wildcard sim/macros/*.v))
-NETLIST_OUT = $(BUILD)/netlist
+NETLIST_SIM_DIR = $(BUILD)/netlist
 NETLIST_BENCH = tests/netlist
 NETLIST_PERIOD = +period_ns=0.9042
 
 .PHONY: scan-shift reset-x rate-switch-netlist netlist-checks
 
 # $(call netlist_files,RUN,NETLISTS,BENCH FILES)
-netlist_files = mkdir -p $(NETLIST_OUT)/$(1) && \
-  $(PYTHON) $(NETLIST_BENCH)/file_lists.py --cells $(NETLIST_CELL_MODELS) --out $(NETLIST_OUT)/$(1) \
+netlist_files = mkdir -p $(NETLIST_SIM_DIR)/$(1) && \
+  $(PYTHON) $(NETLIST_BENCH)/file_lists.py --cells $(NETLIST_CELL_MODELS) --out $(NETLIST_SIM_DIR)/$(1) \
     $(addprefix --netlist ,$(2)) $(addprefix --model ,$(NETLIST_MACRO_MODELS)) $(3)
 
 # $(call netlist_run,RUN,BENCH TOP,PLUSARGS,PATTERN OF ITEM LINES,VERDICT WORD)
 # A run passes only when the simulator ends normally and the last judged line
 # of its log is the bench's pass verdict. Lines starting "- " are progress.
 netlist_run = start=$$(date +%s); \
-  $(if $(value netlist_sim),$(call netlist_sim,$(2),$(NETLIST_OUT)/$(1)/files.f,$(NETLIST_OUT)/$(1)/sim.log,$(3)),\
-    echo "tools/tools.mk names no netlist simulation recipe" > $(NETLIST_OUT)/$(1)/sim.log; false); \
-  status=$$?; grep -v '^- ' $(NETLIST_OUT)/$(1)/sim.log | sed '$$d' | grep -E '$(4)'; \
+  $(if $(value netlist_sim),$(call netlist_sim,$(2),$(NETLIST_SIM_DIR)/$(1)/files.f,$(NETLIST_SIM_DIR)/$(1)/sim.log,$(3)),\
+    echo "tools/tools.mk names no netlist simulation recipe" > $(NETLIST_SIM_DIR)/$(1)/sim.log; false); \
+  status=$$?; grep -v '^- ' $(NETLIST_SIM_DIR)/$(1)/sim.log | sed '$$d' | grep -E '$(4)'; \
   echo "$(1): simulator exit $$status after $$(( $$(date +%s) - start )) s"; \
-  last=$$(grep -v '^- ' $(NETLIST_OUT)/$(1)/sim.log | tail -n 1); \
+  last=$$(grep -v '^- ' $(NETLIST_SIM_DIR)/$(1)/sim.log | tail -n 1); \
   case "$$last" in ("$(5) "*) echo "$$last";; (*) echo "$(5) FAIL (no verdict, the log ends: $$last)";; esac; \
   test $$status -eq 0 && case "$$last" in ("$(5) PASS"*) true;; (*) false;; esac
 
 # $(call scan_shift_level,LEVEL,TRACE ARGUMENTS,NETLISTS,BENCH TOP)
 # The chains' lengths and polarities come from tracing the netlist, never
 # from the simulation.
-scan_shift_level = mkdir -p $(NETLIST_OUT)/scan_shift_$(1) && \
-  { $(PYTHON) $(NETLIST_BENCH)/scan_chains.py $(2) --package $(NETLIST_OUT)/scan_shift_$(1)/chains.sv \
-      > $(NETLIST_OUT)/scan_shift_$(1)/chains.log; status=$$?; \
-    grep -E '^(FAIL|flops|SCAN CHAINS FAIL)' $(NETLIST_OUT)/scan_shift_$(1)/chains.log; test $$status -eq 0; } && \
-  $(call netlist_files,scan_shift_$(1),$(3),$(NETLIST_OUT)/scan_shift_$(1)/chains.sv \
+scan_shift_level = mkdir -p $(NETLIST_SIM_DIR)/scan_shift_$(1) && \
+  { $(PYTHON) $(NETLIST_BENCH)/scan_chains.py $(2) --package $(NETLIST_SIM_DIR)/scan_shift_$(1)/chains.sv \
+      > $(NETLIST_SIM_DIR)/scan_shift_$(1)/chains.log; status=$$?; \
+    grep -E '^(FAIL|flops|SCAN CHAINS FAIL)' $(NETLIST_SIM_DIR)/scan_shift_$(1)/chains.log; test $$status -eq 0; } && \
+  $(call netlist_files,scan_shift_$(1),$(3),$(NETLIST_SIM_DIR)/scan_shift_$(1)/chains.sv \
     $(NETLIST_BENCH)/hawfinch_scan_shift_check.sv $(NETLIST_BENCH)/$(4).sv) && \
   { $(call netlist_run,scan_shift_$(1),$(4),,^(chain|FAIL ),SCAN SHIFT); }
 
