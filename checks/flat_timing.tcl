@@ -29,6 +29,12 @@ proc ps {value} {
 # DESIGN
 # The lane is linked from its own netlist as a module, so its four
 # instances are timed cell by cell and not through its timing view.
+foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_SDC) $::env(FLAT_LANE_NETLIST) $::env(FLAT_TOP_NETLIST) \
+                $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF)] {
+  if {![file readable $path]} {
+    stop inputs "cannot read $path"
+  }
+}
 if {[catch {
   foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -69,29 +75,45 @@ result cells [expr {![llength $unknown]}] \
   "$leaves leaf cells, without a Liberty view: [expr {[llength $unknown] ? [join $unknown] : "none"}]"
 
 # PARASITICS
-# One SPEF for the top and the lane's own once for every instance.
+# One SPEF for the top and the lane's own once for every instance. A file
+# that names a pin or node which the netlist lacks only warns, and leaves
+# that net partly estimated, so every warning fails here.
+set mismatches {}
 if {[catch {
-  read_spef $::env(FLAT_TOP_SPEF)
+  with_output_to_variable text { read_spef $::env(FLAT_TOP_SPEF) }
   foreach lane $lanes {
-    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+    with_output_to_variable inner { read_spef -path $lane $::env(FLAT_LANE_SPEF) }
+    append text $inner
   }
 } message]} {
   stop parasitics $message
 }
+foreach line [split $text \n] {
+  if {[string match {*WARNING*} $line]} {
+    lappend mismatches [string trim $line]
+  }
+}
+result spef [expr {![llength $mismatches]}] "[llength $mismatches] warnings while reading [lindex $mismatches 0]"
 
-# A driver that the files miss counts only where its net has a load.
+# A driver that the files miss counts only where its net has a load. Tie
+# cells are left out, since their nets are constant and not every
+# extraction writes them.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing {}
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  set driver [get_pins -quiet $name]
+  if {$driver eq "" || ![llength [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $driver]
   if {$net eq ""} {
     continue
   }
   foreach pin [get_pins -quiet -of_objects $net] {
-    if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]} {
+    if {[get_property $pin direction] eq "input"} {
       lappend missing $name
       break
     }
@@ -124,14 +146,14 @@ result clocks [expr {![llength $ideal]}] \
 # Every setup and hold check, recovery, removal and gating included, with
 # the failing endpoints counted once each.
 proc failing {side} {
-  set count 0
+  set ends {}
   foreach end [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 1000000 \
                  -endpoint_path_count 1 -unique_paths_to_endpoint] {
     if {[get_property $end slack] < 0} {
-      incr count
+      dict set ends [get_full_name [get_property $end endpoint]] 1
     }
   }
-  return $count
+  return [dict size $ends]
 }
 
 proc worst_paths {side title report} {

@@ -17,7 +17,9 @@ LANE_CLOCK_SKEW_PS = 100
 
 # $(call flat_session,CHECK,MODE,CORNER)
 # One session for each mode and corner. It prints its items and verdict,
-# and the log keeps the rest.
+# and the log keeps the rest. A session that ends without a verdict, or
+# runs past the time limit, fails.
+FLAT_SESSION_TIMEOUT = 1200
 flat_session = FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
   FLAT_LIBS="$(call cell_libs,$(3)) $(MACRO_LIBS)" \
   FLAT_TOP_NETLIST=$(TOP_SIGNOFF_OUT)/layout/final.v FLAT_LANE_NETLIST=$(LANE_SIGNOFF_OUT)/layout/final.v \
@@ -25,9 +27,10 @@ flat_session = FLAT_CHECK=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
   FLAT_SDC="$(FLAT_SDC) constraints/hawfinch/$(2).sdc" FLAT_REPORT=$(FLAT_OUT)/$(1)_$(2)_$(3).rpt \
   FLAT_CLOCK=$(LANE_CLOCK_$(2)) FLAT_CLOCK_ROOT=$(LANE_CLOCK_ROOT) \
   FLAT_INSERTION_LIMIT=$(LANE_CLOCK_INSERTION_PS) FLAT_SKEW_LIMIT=$(LANE_CLOCK_SKEW_PS) \
-  $(call pnr_script,checks/flat_timing.tcl,$(FLAT_OUT)/$(1)_$(2)_$(3).log) || failed=1; \
-  grep -E '^(pass|FAIL|FLAT TIMING|LANE CLOCK) ' $(FLAT_OUT)/$(1)_$(2)_$(3).log || \
-    { echo "FAIL  $(2) $(3) session     no verdict"; tail -3 $(FLAT_OUT)/$(1)_$(2)_$(3).log; failed=1; };
+  timeout $(FLAT_SESSION_TIMEOUT) $(call pnr_script,checks/flat_timing.tcl,$(FLAT_OUT)/$(1)_$(2)_$(3).log) || failed=1; \
+  grep -E '^(pass|FAIL|FLAT TIMING|LANE CLOCK) ' $(FLAT_OUT)/$(1)_$(2)_$(3).log; \
+  grep -qE '^(FLAT TIMING|LANE CLOCK) (PASS|FAIL) ' $(FLAT_OUT)/$(1)_$(2)_$(3).log || \
+    { echo "FAIL  $(2) $(3) session     no verdict, see $(FLAT_OUT)/$(1)_$(2)_$(3).log"; tail -3 $(FLAT_OUT)/$(1)_$(2)_$(3).log; failed=1; };
 
 .PHONY: flat-timing lane-clock-check
 flat-timing:
