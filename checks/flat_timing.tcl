@@ -46,13 +46,18 @@ if {[catch {
   stop design $message
 }
 
+# Every lane must hold cells, so that an empty module of the same name
+# fails.
 set lanes {}
+set sizes {}
 foreach cell [get_cells -quiet *] {
   if {[get_property $cell ref_name] eq "hawfinch_lane" && [get_property $cell is_hierarchical]} {
     lappend lanes [get_full_name $cell]
+    lappend sizes [llength [get_cells -quiet [get_full_name $cell]/*]]
   }
 }
-result lanes [expr {[llength $lanes] == 4}] "[llength $lanes] lane instances linked as modules ([join $lanes])"
+result lanes [expr {[llength $lanes] == 4 && 0 ni $sizes}] \
+  "[llength $lanes] lane instances linked as modules ([join $lanes]), with [join $sizes] cells"
 
 # Taps and fill have no Liberty view. Any other cell without one would
 # drop out of timing silently.
