@@ -26,6 +26,11 @@ pnr_script = $(PNR) -threads $(THREADS) -exit -no_splash $(1) > $(2) 2>&1
 # SIMULATION
 SIM = poppy
 
+# $(call netlist_sim,BENCH_TOP,FILE_LIST,LOG,PLUSARGS)
+# Netlists run in four states from X on the kit's cell models, with their timing paths and
+# checks off, so every cell switches in zero time.
+netlist_sim = $(SIM) sim -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
+
 # EQUIVALENCE
 EQUIV = eqcheck
 
