@@ -11,6 +11,7 @@ PHYSICAL_OUT = $(BUILD)/checks
 
 SLVT_LIMIT_PCT = 25.0
 LANE_UTILIZATION_PCT = 58.0
+CHANNEL_LIMIT_UM = 12.0
 IR_SUM_LIMIT_PCT = 3.0
 
 .PHONY: physical-checks slvt-check utilization-check channel-check ir-sum-check
@@ -31,16 +32,12 @@ utilization-check:
 	  grep -E '^(pass|FAIL|UTILIZATION CHECK)' $(PHYSICAL_OUT)/utilization.log || tail -5 $(PHYSICAL_OUT)/utilization.log; \
 	  test $$status -eq 0)
 
-# The floorplan check measures the channels; its other items are judged by
-# floorplan-top, so only its channel line counts here.
 channel-check:
 	@mkdir -p $(PHYSICAL_OUT) && $(call own_check,channels, \
-	  FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_FINAL_DB) FLOORPLAN_CONFIG=flow/top/config.mk \
-	  $(call pnr_script,checks/floorplan_check.tcl,$(PHYSICAL_OUT)/channels.log); \
-	  grep -E '^(pass|FAIL) +channels ' $(PHYSICAL_OUT)/channels.log || \
-	    { echo "FAIL  channels           no channel line in $(PHYSICAL_OUT)/channels.log"; tail -3 $(PHYSICAL_OUT)/channels.log; }; \
-	  if grep -qE '^pass +channels ' $(PHYSICAL_OUT)/channels.log; then echo "CHANNEL CHECK PASS"; \
-	  else echo "CHANNEL CHECK FAIL"; false; fi)
+	  PHYSICAL_CHECK=channels CHANNEL_DB=$(TOP_FINAL_DB) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) CHANNEL_BLOCKS=15 \
+	  $(call pnr_script,checks/physical.tcl,$(PHYSICAL_OUT)/channels.log); status=$$?; \
+	  grep -E '^(pass|FAIL|CHANNEL CHECK)' $(PHYSICAL_OUT)/channels.log || tail -5 $(PHYSICAL_OUT)/channels.log; \
+	  test $$status -eq 0)
 
 ir-sum-check:
 	@mkdir -p $(PHYSICAL_OUT) && $(call own_check,ir_sum, \
