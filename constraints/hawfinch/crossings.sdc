@@ -19,13 +19,14 @@ set_false_path -hold -to $first_stages
 
 # FIFO WORDS
 # A FIFO entry is read on the other clock only once the synchronized write pointer has passed it,
-# so its storage is stable whenever the read side takes it.
+# so its storage is stable whenever the read side takes it. The bounds name the read clock, so
+# that the scan chains through the storage stay timed in shift.
 set update_words [get_cells {u_update_fifo.storage[*}]
-set_max_delay 900 -ignore_clock_latency -from $update_words
-set_false_path -hold -from $update_words
+set_max_delay 900 -ignore_clock_latency -from $update_words -to [get_clocks {clk_a clk_b}]
+set_false_path -hold -from $update_words -to [get_clocks {clk_a clk_b}]
 set command_words [get_cells {u_command_fifo.storage[*}]
-set_max_delay 900 -ignore_clock_latency -from $command_words
-set_false_path -hold -from $command_words
+set_max_delay 900 -ignore_clock_latency -from $command_words -to [get_clocks clk_adp]
+set_false_path -hold -from $command_words -to [get_clocks clk_adp]
 
 # CAPTURE HAND-OVER
 # The capture status is written before the buffers are handed over and stays unchanged while the
