@@ -6,6 +6,10 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) { read_lef $lef }
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(VIEW_DB)
+read_spef $::env(VIEW_SPEF)
+
+# The port budgets count from the routed tree's mean arrival, as at sign-off.
+set ::clock_tree_built 1
 
 # The views leave out the drivers and loads, since write_timing_model would count the clock port's
 # driving cell into every arc, and the derates, which the top applies to the arcs itself.
@@ -13,8 +17,10 @@ foreach name [list $::env(VIEW_MODE) ports] {
   read_sdc $::env(HAWFINCH_ROOT)/constraints/hawfinch_lane/$name.sdc
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+# The top builds its own lane-clock branch to this mean arrival.
+set insertion [open $::env(VIEW_OUT)/hawfinch_lane_$corner.insertion w]
+puts $insertion [format %.1f [mean_clock_arrival clk]]
+close $insertion
 
 write_timing_model -library_name hawfinch_lane_$corner $::env(VIEW_OUT)/hawfinch_lane_$corner.lib
 if {$corner eq "slow"} {
