@@ -50,15 +50,15 @@ lane-place: lane-synth
 	  $(call record,lane-place,$(LANE_PLACE_INPUTS)); } || { tail -20 $(LANE_WORK).log; exit 1; }
 
 # One session a corner, so that no view takes another corner's clock to output.
-lane-views: lane-place
-	@$(call unchanged,lane-views,$(RULES) $(STAMPS)/lane-place flow/lane/views.tcl,$(LANE_VIEWS)/hawfinch_lane.lef) || { \
+lane-views: lane-route
+	@$(call unchanged,lane-views,$(RULES) $(STAMPS)/lane-route flow/lane/views.tcl,$(LANE_VIEWS)/hawfinch_lane.lef) || { \
 	  mkdir -p $(LANE_VIEWS) && \
 	  $(foreach corner,$(VIEW_CORNERS),echo "views: hawfinch_lane $(corner)" && \
-	    VIEW_CORNER=$(corner) VIEW_MODE=func_a VIEW_OUT=$(LANE_VIEWS) VIEW_DB=$(LANE_RESULTS)/3_place.odb \
+	    VIEW_CORNER=$(corner) VIEW_MODE=func_a VIEW_OUT=$(LANE_VIEWS) VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
 	    VIEW_LIBS="$(call cell_libs,$(CORNER_$(corner)))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    TECH_LEF=$(word 1,$(SYNTH_LEFS)) SC_LEFS="$(wordlist 2,4,$(SYNTH_LEFS))" \
 	    $(call pnr_script,flow/lane/views.tcl,$(LANE_VIEWS)/$(corner).log) &&) \
-	  $(call record,lane-views,$(RULES) $(STAMPS)/lane-place flow/lane/views.tcl); }
+	  $(call record,lane-views,$(RULES) $(STAMPS)/lane-route flow/lane/views.tcl); }
 
 # The route starts from the stamped placement, so the flow is told that its
 # netlist and constraints are older than the placed database.
@@ -120,13 +120,32 @@ top-place: top-synth lane-views
 
 REPORT_LIBS = $(call cell_libs,SS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
 
-# The picture comes from the open OpenROAD, which reads the DEF.
+# The route starts from the stamped placement, as the lane's does.
+TOP_ROUTE_INPUTS = $(TOP_PLACE_INPUTS) $(STAMPS)/top-place $(STAMPS)/lane-route
+.PHONY: top-route
+top-route: top-place lane-route
+	@$(call unchanged,top-route,$(TOP_ROUTE_INPUTS),$(TOP_RESULTS)/6_final.gds) || { \
+	  echo "layout: hawfinch to GDS" && \
+	  $(call layout,flow/top/config.mk,$(TOP_WORK),TOP_NETLIST=$(abspath $(TOP_SYNTH))/hawfinch.v \
+	    TOP_SDC=$(abspath flow/top/constraints.sdc) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	    LANE_GDS=$(abspath $(LANE_RESULTS))/6_final.gds \
+	    -o $(abspath $(TOP_RESULTS))/1_2_yosys.v -o $(abspath $(TOP_RESULTS))/1_2_yosys.sdc finish) \
+	    > $(TOP_WORK)_route.log 2>&1 && \
+	  $(call record,top-route,$(TOP_ROUTE_INPUTS)); } || { tail -20 $(TOP_WORK)_route.log; exit 1; }
+
+# The pictures come from the open OpenROAD, which reads the DEF.
 PICTURE_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
-top-picture: top-place
+.PHONY: top-place-picture
+top-place-picture: top-place
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(TOP_WORK)/hawfinch_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/top/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 
-top: top-place top-picture
+top-picture: top-route
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_PNG=$(TOP_WORK)/hawfinch_route.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit flow/top/picture.tcl > $(TOP_WORK)/picture_route.log 2>&1
+
+top: top-route top-picture
+
 
 synth: lane-synth top-synth
 
@@ -191,6 +210,11 @@ $(CLOCKED_CHECKS): clocked-%: top-synth lane-views
 	  test $$status -eq 0)
 
 checks: floorplan-check clocked-check
+
+# Flat timing, the lane clock, the physical summary and the netlist
+# simulations judge the final layouts and the sign-off outputs of both levels.
+include checks/timing.mk
+include tests/netlist/netlist.mk
 
 # The placed lane's netlist against its RTL. Only a proof passes.
 equivalence: lane-place
@@ -273,14 +297,18 @@ early: early-lane early-top-synth
 # Everything that CI runs.
 test: model units bench flow-check equivalence early floorplan-lane clocked-check
 
-# Runs every level as far as its flow reaches. Until the flows reach GDS,
-# each run fails on what is not built yet.
+# Both levels to GDS, the whole sign-off of each, then the project's own
+# checks on what the sign-off runs leave. The top's levels check reads the
+# lane's run, so the lane goes first.
+OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check scan-shift reset-x rate-switch-netlist
 signoff: signoff-lane signoff-top
+	@$(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
+	  TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
 
 signoff-lane: lane
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane
 
-signoff-top: top
+signoff-top: top signoff-lane
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch
 
 clean:

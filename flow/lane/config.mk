@@ -42,7 +42,7 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_DIR)/scan_stitch.tcl
 # Port budgets count from the tree, so the SDC is read again once it is built.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LANE_DIR)/post_cts.tcl
-export LAYER_PARASITICS_FILE = $(LANE_DIR)/parasitics.tcl
+export LAYER_PARASITICS_FILE = $(ROOT)/flow/common/parasitics.tcl
 
 # REPAIR
 # Hold is repaired to 5 ps, since the lane's hold paths read 4 to 6 ps worse in flat timing at the

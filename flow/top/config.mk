@@ -34,7 +34,31 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.68
 
+# Only outputs get a port buffer. The sample inputs of lanes 1 to 3 go straight
+# into their lanes' pins, since the north channel keeps no rows over them.
+export BUFFER_PORTS_ARGS = -outputs
+
+# CLOCK TREE
+# The tree's skew is bounded, since the tree builder otherwise spends skew on
+# timing. Port budgets count from the tree, so the constraints are read again
+# after it is built, and timing is repaired there.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/../common/parasitics.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 5
+
 # ROUTING
 # Over a lane only M7 is left to the top, so its signals stop there.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_rc.tcl
+# The lanes' GDS is merged in. The register files come with an empty GDS.
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1

@@ -79,3 +79,44 @@ foreach memory [concat $captures $covariances $couplings $tables] {
   set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 [$box yMin] $x1 [$box yMax]]
   $blockage setSoft
 }
+
+# NORTH CHANNEL
+# Over lanes 1 to 3 the north channel keeps no rows, since only the sample
+# inputs cross it straight down into the lanes and the path-0 configuration and
+# status wires run along it. With rows there, placement filled the channel over
+# lane 1 with status and engine logic, and the global route overflowed 768
+# gcell edges there. Over lane 0 the rows stay for the path-0 input logic.
+# The rows are cut before the tap cells go in, so no end cap is left behind.
+proc strip_cut_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x0 [expr {round($x0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < round($y0 * $dbu) || [$box yMax] > round($y1 * $dbu) || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set pitch [$row getSpacing]
+    lassign [$row getOrigin] origin_x origin_y
+    set end [$box xMax]
+    odb::dbRow_destroy $row
+    set west [expr {($x0 - $origin_x) / $pitch}]
+    if {$west > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $west $pitch
+    }
+    set start [expr {$origin_x + (($x1 - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+    set east [expr {($end - $start) / $pitch}]
+    if {$east > 0} {
+      odb::dbRow_create $block ${name}_east $site $start $origin_y $orient HORIZONTAL $east $pitch
+    }
+  }
+}
+set lane_top [expr {$::strip(lane_y) + $::strip(lane_height)}]
+foreach lane {1 2 3} {
+  set x0 $::strip(lane$lane)
+  strip_cut_rows $x0 $lane_top [expr {$x0 + $::strip(lane_width)}] $::strip(die_height)
+}

@@ -8,18 +8,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5/M6 straps feed the top's own rows. M7 crosses the lanes and
+# Rails and M5/M6 straps feed the top's own rows. The first M5 strap stands
+# 1.3 um in, clear of the west edge's M4 pins. Straps over 1 um wide on M8
+# and M9 need 1 um of spacing. M7 crosses the lanes and
 # the macro columns and takes the M6 pins of both. M8 and M9 carry the
 # current along and across the strip, with M9 straps every 12.5 um so that
 # the feed points at 25 and 50 um always land on one.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 3.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.8 -pitch 12.5 -offset 3.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -29,7 +29,10 @@ proc strip_geometry {} {
   lassign [strip_master_size hawfinch_lane] lane_width lane_height
   set ::strip(lane_width) $lane_width
   set ::strip(lane_height) $lane_height
-  set ::strip(south) 10.8                         ;# exchange links, capture taps, clock trunk
+  # At 10.8 um the south channel overflowed 368 gcell edges at placement where
+  # lanes 0 and 1 enter the middle block. At 17.28 um it holds the links,
+  # capture taps, configuration buses and trunk with 22 edges left.
+  set ::strip(south) 17.28                        ;# exchange links, capture taps, clock trunk
   set ::strip(north) 4.0                          ;# input buffers, path-0 tap, status wires
   set ::strip(edge) 1.728
   set ::strip(link_gap) 3.0
@@ -95,7 +98,11 @@ proc strip_geometry {} {
   set top [expr {floor($::strip(die_height) / $::strip(y_pitch)) * $::strip(y_pitch)}]
   set ::strip(coupling_y) [expr {$top - [strip_snap $coupling_height $::strip(y_pitch)]}]
   set ::strip(covariance_y) [expr {$top - [strip_snap [expr {4 * $covariance_height}] $::strip(y_pitch)]}]
-  set ::strip(capture_west_y) [expr {$top - [strip_snap [expr {2 * $capture_height}] $::strip(y_pitch)]}]
+  # The west capture column stands 4.32 um below the north edge, so that the
+  # path-0 configuration wires and the status wires pass over it on M2 to M6.
+  # Hanging from the edge, it left them M6 alone, and the global route
+  # overflowed at its north end.
+  set ::strip(capture_west_y) [expr {$top - [strip_snap [expr {2 * $capture_height}] $::strip(y_pitch)] - 4.32}]
   set ::strip(capture_east_y) [expr {$top - [strip_snap [expr {3 * $capture_height}] $::strip(y_pitch)]}]
   set ::strip(table_y) [expr {$top - [strip_snap $table_height $::strip(y_pitch)]}]
   set ::strip(centre) [expr {$::strip(die_width) / 2.0}]
