@@ -69,7 +69,7 @@ foreach net [$block getNets] {
   }
   set decoder [odb::dbWireDecoder]
   $decoder begin [$net getWire]
-  while {[set op [$decoder next]] != 8} {
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$op == 0 || $op == 1} {
       if {[[$decoder getLayer] getRoutingLevel] > [$layer_limit getRoutingLevel]} {
         lappend high [$net getName]
@@ -162,7 +162,7 @@ set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
+  if {[[$inst getMaster] getType] == "CORE_SPACER" || [string match FILLER* [[$inst getMaster] getName]]} {
     continue
   }
   set box [$inst getBBox]
