@@ -214,6 +214,7 @@ checks: floorplan-check clocked-check
 # Flat timing, the lane clock, the physical summary and the netlist
 # simulations judge the final layouts and the sign-off outputs of both levels.
 include checks/timing.mk
+include checks/physical.mk
 include tests/netlist/netlist.mk
 
 # The placed lane's netlist against its RTL. Only a proof passes.
@@ -265,13 +266,14 @@ units: unit-lane unit-clocking unit-control unit-engine rate-switch
 
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
-# The bench passes, so its runs include the mutants. MUTANTS=0 leaves them
-# out, which saves about ten minutes while working.
+# The bench passes, so its runs include the mutants and the line and branch
+# coverage. MUTANTS=0 leaves the mutants out, which saves about ten minutes
+# while working.
 SIGNOFF_RUN = $(SIGNOFF) run -j $(THREADS) -D build=$(BUILD)
 SIGNOFF_OUT = $(BUILD)/signoff
 MUTANTS ?= 1
 comma := ,
-BENCH_CHECKS = lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+BENCH_CHECKS = lock,design,bench,coverage$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
 
 bench: bench-lane bench-top
 
@@ -300,7 +302,8 @@ test: model units bench flow-check equivalence early floorplan-lane clocked-chec
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks on what the sign-off runs leave. The top's levels check reads the
 # lane's run, so the lane goes first.
-OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check scan-shift reset-x rate-switch-netlist
+OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
+  scan-shift reset-x rate-switch-netlist
 signoff: signoff-lane signoff-top
 	@$(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
 	  TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
