@@ -202,9 +202,23 @@ set registers {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set registers [get_full_name $pin] 1
 }
+# The tree builder copies the select gate to split the tree and names each
+# copy clone_N_ and the gate's name with underscores. A copy may have another
+# threshold flavour and another leaf of the source clock on its input.
+set root_cell [get_cells -of_objects [get_pins $root]]
+set root_name [get_full_name $root_cell]
+regsub {_ASAP7_.*} [get_property $root_cell ref_name] {} footprint
+set copy_pattern "clone_*_[string map {. _ / _} $root_name]"
+set starts {}
+foreach cell [concat [list $root_cell] [get_cells -quiet $copy_pattern]] {
+  regsub {_ASAP7_.*} [get_property $cell ref_name] {} kind
+  if {$kind ne $footprint} {
+    stop sinks "[get_full_name $cell] is a [get_property $cell ref_name], not a copy of $root_name"
+  }
+  lappend starts {*}[get_pins -of_objects $cell -filter "direction == output"]
+}
 set sinks {}
 set walked {}
-set starts [list [get_pins $root]]
 while {[llength $starts]} {
   set from [lindex $starts 0]
   set starts [lrange $starts 1 end]
@@ -257,7 +271,7 @@ foreach name [dict keys $sinks] {
   dict lappend arrivals $group [expr {($early + $late) / 2.0}]
 }
 result sinks [expr {[dict size $sinks] && ![llength $unclocked]}] \
-  "[dict size $sinks] clock pins behind $root, [llength $unclocked] without a rising arrival of $wanted [lrange $unclocked 0 4]"
+  "[dict size $sinks] clock pins behind $root and [expr {[llength $starts] - 1}] copies, [llength $unclocked] without a rising arrival of $wanted [lrange $unclocked 0 4]"
 
 # INSERTION AND SKEW
 # Every group must hold sinks, and the limits apply across all groups.
