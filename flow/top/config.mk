@@ -34,10 +34,6 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/place.tcl
 export PLACE_DENSITY = 0.68
 
-# Only outputs get a port buffer. The sample inputs of lanes 1 to 3 go straight
-# into their lanes' pins, since the north channel keeps no rows over them.
-export BUFFER_PORTS_ARGS = -outputs
-
 # CLOCK TREE
 # The tree's skew is bounded, since the tree builder otherwise spends skew on
 # timing. Port budgets count from the tree, so the constraints are read again

@@ -81,12 +81,12 @@ foreach memory [concat $captures $covariances $couplings $tables] {
 }
 
 # NORTH CHANNEL
-# Over lanes 1 to 3 the north channel keeps no rows, since only the sample
-# inputs cross it straight down into the lanes and the path-0 configuration and
-# status wires run along it. With rows there, placement filled the channel over
-# lane 1 with status and engine logic, and the global route overflowed 768
-# gcell edges there. Over lane 0 the rows stay for the path-0 input logic.
-# The rows are cut before the tap cells go in, so no end cap is left behind.
+# Over lanes 1 to 3 the north channel keeps only its two top rows, for the
+# sample inputs' port buffers, since the path-0 configuration and status wires
+# run along it. With all its rows, placement filled the channel over lane 1
+# with status and engine logic, and the global route overflowed 768 gcell
+# edges there. Over lane 0 the rows stay for the path-0 input logic. The rows
+# are cut before the tap cells go in, so no end cap is left behind.
 proc strip_cut_rows {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -118,5 +118,5 @@ proc strip_cut_rows {x0 y0 x1 y1} {
 set lane_top [expr {$::strip(lane_y) + $::strip(lane_height)}]
 foreach lane {1 2 3} {
   set x0 $::strip(lane$lane)
-  strip_cut_rows $x0 $lane_top [expr {$x0 + $::strip(lane_width)}] $::strip(die_height)
+  strip_cut_rows $x0 $lane_top [expr {$x0 + $::strip(lane_width)}] [expr {$::strip(die_height) - 2 * $::strip(row)}]
 }
