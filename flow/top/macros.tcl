@@ -51,10 +51,12 @@ foreach memory [lrange $captures 2 4] {
   set y [expr {$y + $capture_height}]
 }
 strip_place [lindex $couplings 0] $::strip(coupling) $::strip(coupling_y) R0
+# The covariance memories stand one row pitch apart. Abutted, the router left
+# each upper memory's rd_out[0] wire too near the obstruction of the one below.
 set y $::strip(covariance_y)
 foreach memory $covariances {
   strip_place $memory $::strip(covariance) $y MY
-  set y [expr {$y + $covariance_height}]
+  set y [expr {$y + $covariance_height + $::strip(y_pitch)}]
 }
 strip_place [lindex $tables 0] $::strip(table) $::strip(table_y) R0
 

@@ -8,7 +8,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TOP GRID
-# Rails and M5/M6 straps feed the top's own rows. The first M5 strap stands
+# Rails and M5/M6 straps feed the top's own rows. M7 straps every 5.4 um cross
+# every 8.36 um memory column; at 10.8 um the east capture column had none, and
+# its memories dropped 12% of VDD. The first M5 strap stands
 # 1.3 um in, clear of the west edge's M4 pins. Straps over 1 um wide on M8
 # and M9 need 1 um of spacing. M7 crosses the lanes and
 # the macro columns and takes the M6 pins of both. M8 and M9 carry the
@@ -19,7 +21,7 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.16 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 12.5 -offset 3.0
 add_pdn_connect -grid top -layers {M1 M2}

@@ -2,4 +2,4 @@ foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+save_image -resolution 0.39 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

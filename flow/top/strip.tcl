@@ -97,7 +97,7 @@ proc strip_geometry {} {
   # memories joins the clock mux, centre links and coupling control.
   set top [expr {floor($::strip(die_height) / $::strip(y_pitch)) * $::strip(y_pitch)}]
   set ::strip(coupling_y) [expr {$top - [strip_snap $coupling_height $::strip(y_pitch)]}]
-  set ::strip(covariance_y) [expr {$top - [strip_snap [expr {4 * $covariance_height}] $::strip(y_pitch)]}]
+  set ::strip(covariance_y) [expr {$top - [strip_snap [expr {4 * $covariance_height + 3 * $::strip(y_pitch)}] $::strip(y_pitch)]}]
   # The west capture column stands 4.32 um below the north edge, so that the
   # path-0 configuration wires and the status wires pass over it on M2 to M6.
   # Hanging from the edge, it left them M6 alone, and the global route
