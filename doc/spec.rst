@@ -438,6 +438,33 @@ than half a ``clk_a`` period (452 ps).
 The registers of the mux and of the reset synchronizers that run on ``clk_a``
 and ``clk_b`` stay on those clocks in scan mode and are not scanned.
 
+Hold into the rate synchronizer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``enable_b`` is also synchronized into the lane clock (``rate_lane``).
+The constraints drop the hold check into every synchronizer's first stage, and
+in ``func_b`` this one path lies inside ``clk_b``, since the lane clock is then
+``clk_b`` through the B gate.
+A hold miss there is harmless, for these reasons.
+Let ``enable_b`` change at rising edge k of ``clk_b``.
+
+- When it rises, the B gate's latch held its enable at 0 through the low phase
+  before k, so edge k never reaches the lane clock, and the first stage cannot
+  take the new value at k.
+- When it falls, edge k reaches the lane clock, and a hold miss lets the first
+  stage take 0 at k in place of 1.
+  The latch takes the enable at 0 in the low phase after k, so edge k is the
+  last lane-clock edge from ``clk_b`` and the next is the A gate's first.
+  ``rate_lane`` then falls at the first lane-clock edge after the restart in
+  place of the second.
+- At that edge the lane clock already runs from ``clk_a``, so ``rate_lane``
+  gives the rate in use one edge sooner.
+  A capture that starts at that edge records the new rate and is not
+  aborted, where it would otherwise be aborted one edge later, and a frame
+  that completes at that edge is judged against the new rate.
+  Both outcomes are those that the capture and the update receiver give a
+  rate change at any other edge.
+
 Resets
 ------
 
@@ -911,3 +938,20 @@ Every macro sits behind a wrapper with its own behavioural model.
 The coupling and table memories hold random data after power-up.
 The engine fills the table memory with the reset image (tap 0 at 1.0, the rest
 zero) after ``adp_rst_n``; coupling sets are undefined until written.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 929f048: every file under ``rtl/``, the package
+and the memory wrappers.
+The freeze is declared after the first full pass of both levels to GDS, whose
+runs called for no RTL change.
+A later change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit.
+
+The lanes' placed cell area is 3,475 um2 (3,669 um2 routed).
+At 58% utilization the placed area needs a core of 5,991 um2, which at the
+lane's core height of 93.42 um is 64.1 um wide.
+The lane keeps its 76.14 x 93.42 um core (77.22 x 94.5 um outline) for this
+pass, at 51.6% final utilization, so that the strip and the top's floorplan
+stay as routed; shrinking it to the 58% outline is open.

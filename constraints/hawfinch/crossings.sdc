@@ -13,6 +13,8 @@ set_false_path -hold -from $asynchronous
 # Every level that crosses between clocks enters the first stage of a hawfinch_sync instance,
 # whose instances all end in _sync: the reset requests and clears, the clock mux's target and
 # enables, the FIFOs' Gray pointers and clears, and the capture's ownership and release levels.
+# In func_b the path from enable_b into the clock mux's lane-clock synchronizer lies inside clk_b;
+# the specification (Clocking, Hold into the rate synchronizer) shows why its hold may be dropped.
 set first_stages [get_pins {*_sync.stage[0]*/D}]
 set_max_delay 900 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
