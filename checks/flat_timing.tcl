@@ -210,7 +210,9 @@ set root_name [get_full_name $root_cell]
 regsub {_ASAP7_.*} [get_property $root_cell ref_name] {} footprint
 set copy_pattern "clone_*_[string map {. _ / _} $root_name]"
 set starts {}
+set copies -1
 foreach cell [concat [list $root_cell] [get_cells -quiet $copy_pattern]] {
+  incr copies
   regsub {_ASAP7_.*} [get_property $cell ref_name] {} kind
   if {$kind ne $footprint} {
     stop sinks "[get_full_name $cell] is a [get_property $cell ref_name], not a copy of $root_name"
@@ -271,7 +273,7 @@ foreach name [dict keys $sinks] {
   dict lappend arrivals $group [expr {($early + $late) / 2.0}]
 }
 result sinks [expr {[dict size $sinks] && ![llength $unclocked]}] \
-  "[dict size $sinks] clock pins behind $root and [expr {[llength $starts] - 1}] copies, [llength $unclocked] without a rising arrival of $wanted [lrange $unclocked 0 4]"
+  "[dict size $sinks] clock pins behind $root and $copies copies, [llength $unclocked] without a rising arrival of $wanted [lrange $unclocked 0 4]"
 
 # INSERTION AND SKEW
 # Every group must hold sinks, and the limits apply across all groups.
