@@ -71,7 +71,9 @@ region:
   to M6, where hanging from the edge left them M6 alone;
 - the coupling memory facing the west sample region, the table memory facing
   the east one;
-- the four covariance memories, stacked to 86.4 um, facing the engine region.
+- the four covariance memories, stacked one row pitch (2.16 um) apart to
+  92.9 um, facing the engine region; abutted, each upper memory's
+  ``rd_out[0]`` wire came too near the obstruction of the one below.
 
 The strip under the shorter columns joins the south channel and holds the
 clock mux, the centre links and coupling control.
@@ -154,6 +156,11 @@ Power
 
 The top's grid runs on M8 and M9, with a macro grid from M5 to M6 down to the
 macros' M4 supply pins and the lanes' M6 supply pins joined from M7.
+The M7 straps stand every 5.4 um, so that each 8.36 um memory column has one
+of each net over it; at 10.8 um the east capture column had none, and its
+memories dropped 12% of VDD in the first sign-off run.
+The straps on M8 and M9 are 1.6 um wide with 1 um between them, as the
+spacing table asks of wires over 1 um.
 It is fed at points on M9 every 25 um over the middle block and every 50 um
 elsewhere, standing for the chip's grid above.
 The memories put about 35 mW into the middle block.
