@@ -302,11 +302,15 @@ test: model units bench flow-check equivalence early floorplan-lane clocked-chec
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks on what the sign-off runs leave. The top's levels check reads the
 # lane's run, so the lane goes first.
+# The own checks run whatever the levels' verdicts, and the target fails if
+# either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
   scan-shift reset-x rate-switch-netlist
-signoff: signoff-lane signoff-top
-	@$(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
-	  TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
+signoff:
+	@$(MAKE) --no-print-directory signoff-top; levels=$$?; \
+	  $(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
+	    TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v; \
+	  own=$$?; test $$levels -eq 0 && test $$own -eq 0
 
 signoff-lane: lane
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane
