@@ -122,7 +122,8 @@ Second review
      - Ports are timed from the mean clock arrival at the port registers,
        and the integration notes state the latency that the neighbouring
        blocks must match.
-     - sign-off ``sdc`` and ``clocks`` (first full pass)
+     - sign-off ``sdc``, ``clocks`` and ``slack`` on the routed top
+       (runs/top_route.rst); the latencies are in the integration notes
    * - S3
      - Coupling coefficients were fitted to the neighbours' outputs but
        applied to their tap-0 terms, leaving an error the fit never removes.

@@ -78,14 +78,37 @@ Input delay is 45% of the lane period (407 ps in mode A, 610 ps in mode B),
 625 ps on ``clk_adp`` for the status stream.
 
 Note that the block's lane-clock tree runs through the glitch-free mux, so its
-port registers are clocked about 500 ps after the ``clk_a`` or ``clk_b`` pin at
-the slow corner.
+port registers are clocked well after the ``clk_a`` or ``clk_b`` pin.
 The crest-factor block and the DAC interface must clock their own port
 registers with the same insertion from the common clock source, at each corner,
-within the port skew that the budgets leave.
-The figures for both modes at the slow and fast corners are taken from the
-routed block and given with its timing views.
+within the port skew that the budgets leave (25 ps in the routed block).
 The status stream's neighbour must do the same on ``clk_adp``.
+The mean arrivals at the block's registers, from the routed top's sign-off
+run (runs/top_route.rst), are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_a``, mode A
+     - 418.9
+     - 306.3
+     - 241.6
+   * - ``clk_b``, mode B
+     - 421.3
+     - 307.9
+     - 242.9
+   * - ``clk_adp``, both modes
+     - 244.0
+     - 175.2
+     - 135.7
+   * - ``scan_clk``, scan
+     - 366.7
+     - 263.5
+     - 204.2
 
 Configuration
 -------------

@@ -89,6 +89,61 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0
      - 0 (router and deck)
      - 3,634
+   * - top_route, channel trials: south channel 17.28 um, west capture
+       column lowered
+     - c0e0cdc
+     - top
+     - detailed placement, global route estimate
+     - +45.3 / +87.0
+     -
+     - +16.2
+     - 22 horizontal gcell edges
+     - not run
+     -
+   * - top_route, memory clock pins on leaf nets (first whole top run)
+     - c0e0cdc
+     - top
+     - GDS, sign-off
+     - met in func modes; scan hold -214 (SS)
+     -
+     - -1.5 (FF)
+     - 264 edges after global route
+     - 3 router markers
+     -
+   * - top_route, memory clock buffers, scan_clk as a clock
+     - d3ac1e6
+     - top
+     - GDS, sign-off to IR
+     - met
+     -
+     - met
+     - 16 edges after global route
+     - 3 router markers
+     -
+   * - top_route, final: M7 every 5.4 um, covariance memories spaced
+     - dee1b69
+     - top
+     - GDS, whole sign-off: all but the record pass
+     - +20.3 / +46.3
+     - 0
+     - +6.4 (FF)
+     - 10 edges after global route, 0 after detailed route
+     - 0 (router and deck)
+     - 6,513
+   * - lane, whole sign-off beside the final top
+     - dee1b69
+     - lane
+     - GDS, SIGNOFF PASS
+     - +24.3
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 3,634
 
-Only the lane has been routed. Its row gives sign-off figures, with hold at the
-fast corner.
+Rows from the routed levels give sign-off figures, with hold at the fast
+corner; the top's WNS gives the lane clock and ``clk_adp``.
+The first whole top run's figures also show a lane-clock skew of 144 ps
+(limit 100 ps), the memories being clocked late on the leaf nets, and 142
+inputs without a port buffer; the VDD drop of the third run was 12.0% at the
+east capture column.
