@@ -11,6 +11,8 @@ proc result {item ok text} {
   }
 }
 
+source [file join [file dirname [info script]] gaps.tcl]
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }
@@ -196,18 +198,6 @@ if {$level == "top"} {
     set box [$row getBBox]
     lappend rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
   }
-  proc row_area {x0 y0 x1 y1} {
-    set area 0.0
-    foreach row $::rows {
-      lassign $row rx0 ry0 rx1 ry1
-      set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
-      set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
-      if {$dx > 0 && $dy > 0} {
-        set area [expr {$area + $dx * $dy}]
-      }
-    }
-    return $area
-  }
   set blind {}
   set intruders {}
   set soft {}
@@ -220,7 +210,7 @@ if {$level == "top"} {
       } else {
         set face [list [expr {$x1 + $halo_x}] $y0 [expr {$x1 + $halo_x + 4.0}] $y1]
       }
-      if {[row_area {*}$face] < 0.8 * 4.0 * ($y1 - $y0)} {
+      if {[row_area $rows {*}$face] < 0.8 * 4.0 * ($y1 - $y0)} {
         lappend blind [$inst getName]
       }
       set covered 0
@@ -255,43 +245,10 @@ if {$level == "top"} {
     list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
   }]
   set wide {}
-  set narrowest 1e9
-  foreach entry $boxes {
-    lassign $entry name x0 y0 x1 y1
-    foreach side {west east south north} {
-      switch $side {
-        west  { set gap $x0 }
-        east  { set gap [expr {$die_width - $x1}] }
-        south { set gap $y0 }
-        north { set gap [expr {$die_height - $y1}] }
-      }
-      foreach other $boxes {
-        lassign $other oname ox0 oy0 ox1 oy1
-        if {$oname == $name} {
-          continue
-        }
-        set overlap_y [expr {min($y1, $oy1) - max($y0, $oy0) > 0.01}]
-        set overlap_x [expr {min($x1, $ox1) - max($x0, $ox0) > 0.01}]
-        if {$side == "west" && $overlap_y && $ox1 <= $x0 + 0.01} { set gap [expr {min($gap, $x0 - $ox1)}] }
-        if {$side == "east" && $overlap_y && $ox0 >= $x1 - 0.01} { set gap [expr {min($gap, $ox0 - $x1)}] }
-        if {$side == "south" && $overlap_x && $oy1 <= $y0 + 0.01} { set gap [expr {min($gap, $y0 - $oy1)}] }
-        if {$side == "north" && $overlap_x && $oy0 >= $y1 - 0.01} { set gap [expr {min($gap, $oy0 - $y1)}] }
-      }
-      if {$gap < 0.01} {
-        continue
-      }
-      switch $side {
-        west  { set area [row_area [expr {$x0 - $gap}] $y0 $x0 $y1] }
-        east  { set area [row_area $x1 $y0 [expr {$x1 + $gap}] $y1] }
-        south { set area [row_area $x0 [expr {$y0 - $gap}] $x1 $y0] }
-        north { set area [row_area $x0 $y1 $x1 [expr {$y1 + $gap}]] }
-      }
-      if {$area < 1.0} {
-        set narrowest [expr {min($narrowest, $gap)}]
-        if {$gap >= $target(channel)} {
-          lappend wide [format "%s:%s:%.2f" $name $side $gap]
-        }
-      }
+  foreach channel [empty_gaps $boxes $rows 0 0 $die_width $die_height] {
+    lassign $channel gap place
+    if {$gap >= $target(channel)} {
+      lappend wide [format "%s:%.2f" [string map {" " :} $place] $gap]
     }
   }
   result channels [expr {[llength $wide] == 0}] "[llength $wide] empty gaps of $target(channel) um or more [lrange $wide 0 3]"

@@ -156,26 +156,13 @@ if {$check == "utilization"} {
 }
 
 # CHANNELS
-# The floorplan check's rule, on the routed top. From each side of every
-# memory and lane, the gap runs to the die edge or to the nearest block
-# that it faces. A gap with less than 1 um2 of rows in it is a channel.
+# The floorplan check's rule (gaps.tcl), on the routed top.
 proc microns {box} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
 }
 
-proc row_area {x0 y0 x1 y1} {
-  set area 0.0
-  foreach row $::rows {
-    lassign $row rx0 ry0 rx1 ry1
-    set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
-    set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
-    if {$dx > 0 && $dy > 0} {
-      set area [expr {$area + $dx * $dy}]
-    }
-  }
-  return $area
-}
+source [file join [file dirname [info script]] gaps.tcl]
 
 if {$check == "channels"} {
   if {[catch {read_db $::env(CHANNEL_DB)} message]} {
@@ -196,43 +183,7 @@ if {$check == "channels"} {
     }
     result blocks [expr {[llength $boxes] == $::env(CHANNEL_BLOCKS)}] "[llength $boxes] memories and lanes, $::env(CHANNEL_BLOCKS) expected"
 
-    set channels {}
-    foreach entry $boxes {
-      lassign $entry name x0 y0 x1 y1
-      foreach side {west east south north} {
-        switch $side {
-          west  { set gap [expr {$x0 - $die_x0}] }
-          east  { set gap [expr {$die_x1 - $x1}] }
-          south { set gap [expr {$y0 - $die_y0}] }
-          north { set gap [expr {$die_y1 - $y1}] }
-        }
-        foreach other $boxes {
-          lassign $other other_name ox0 oy0 ox1 oy1
-          if {$other_name == $name} {
-            continue
-          }
-          set beside [expr {min($y1, $oy1) - max($y0, $oy0) > 0.01}]
-          set above [expr {min($x1, $ox1) - max($x0, $ox0) > 0.01}]
-          if {$side == "west" && $beside && $ox1 <= $x0 + 0.01} { set gap [expr {min($gap, $x0 - $ox1)}] }
-          if {$side == "east" && $beside && $ox0 >= $x1 - 0.01} { set gap [expr {min($gap, $ox0 - $x1)}] }
-          if {$side == "south" && $above && $oy1 <= $y0 + 0.01} { set gap [expr {min($gap, $y0 - $oy1)}] }
-          if {$side == "north" && $above && $oy0 >= $y1 - 0.01} { set gap [expr {min($gap, $oy0 - $y1)}] }
-        }
-        if {$gap < 0.01} {
-          continue
-        }
-        switch $side {
-          west  { set area [row_area [expr {$x0 - $gap}] $y0 $x0 $y1] }
-          east  { set area [row_area $x1 $y0 [expr {$x1 + $gap}] $y1] }
-          south { set area [row_area $x0 [expr {$y0 - $gap}] $x1 $y0] }
-          north { set area [row_area $x0 $y1 $x1 [expr {$y1 + $gap}]] }
-        }
-        if {$area < 1.0} {
-          lappend channels [list $gap "$name $side"]
-        }
-      }
-    }
-
+    set channels [empty_gaps $boxes $rows $die_x0 $die_y0 $die_x1 $die_y1]
     set channels [lsort -real -decreasing -index 0 $channels]
     set wide {}
     foreach channel $channels {
