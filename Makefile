@@ -315,8 +315,10 @@ signoff:
 signoff-lane: lane
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane
 
+# RECORD=1 has the top's run write its figures to runs/signoff.csv, which is
+# then committed for the record check of later runs.
 signoff-top: top signoff-lane
-	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(if $(filter 1,$(RECORD)),--record)
 
 clean:
 	rm -rf $(STAMPS) $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_WORK) $(TOP_WORK) $(LANE_WORK).log $(TOP_WORK).log $(SIGNOFF_OUT)
