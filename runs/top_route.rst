@@ -127,8 +127,11 @@ Sign-off
 The whole sign-off ran on both levels at commit dee1b69 (``make signoff``,
 eight threads, build folder ``build/w4``).
 The lane passes, and the top fails on its record alone, since
-runs/signoff.csv had no row for it; a second whole run of the top with
-``--record`` wrote the row (runs/top_signoff.txt).
+runs/signoff.csv had no row for it.
+``make signoff THREADS=8 RECORD=1`` in a clean checkout of commit 48dd8cc
+then rebuilt both levels to the same layout, with the same figures, and gave
+SIGNOFF PASS at both levels, the top's run writing its row of
+runs/signoff.csv (runs/top_signoff.txt).
 
 .. code-block:: text
 
