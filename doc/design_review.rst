@@ -79,15 +79,18 @@ First review
    * - R10
      - Top registers on the lanes' trunk break the 100 ps skew limit.
      - medium
-     - The top's lane-clock registers and the memories' clock pins get a
-       branch of their own, built to the lanes' insertion.
-     - own skew and insertion script (first full pass)
+     - The top's lane-clock registers are balanced against the lanes'
+       insertion from their routed views, and each memory clock pin gets a
+       copy of its nearest register's leaf buffer.
+     - lane-clock check, flat over both levels: 64.9 ps of skew and 457.7 ps
+       of insertion at SS (runs/top_route.rst)
    * - R11
      - The status port registers stood 200 um from the ``clk_adp`` tree.
      - medium
      - Status registers at the west side of the middle block with buffers
        only out to the pins.
-     - sign-off ``clocks`` and port budgets (first full pass)
+     - sign-off ``clocks``, ``sdc`` and ``slack`` on the routed top
+       (runs/top_route.rst)
    * - R12
      - The covariance update did not fit 150 cycles on one memory port as a
        plain sequence.

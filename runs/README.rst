@@ -140,6 +140,16 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0
      - 0 (router and deck)
      - 3,634
+   * - ``make signoff`` from a clean checkout, both levels (top_signoff)
+     - 48dd8cc
+     - both
+     - GDS, SIGNOFF PASS at both levels, every own check passing
+     - +20.3 / +46.3 (top), +24.3 (lane)
+     - 0
+     - +6.4 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,513 (top), 3,634 (lane)
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.
