@@ -75,7 +75,7 @@ Table index
    q(x) = 15                 if p >= 2^30
           p[29:26]           otherwise
 
-The 16 bins split |x|^2 from 0 to 1.0 into equal steps of 1/16, and every
+The 16 bins split ``|x|^2`` from 0 to 1.0 into equal steps of 1/16, and every
 sample at or above full-scale power falls in bin 15.
 The bin centre used by the engine is r_k = (2k + 1) / 32.
 
