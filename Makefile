@@ -111,8 +111,7 @@ top-place: top-synth lane-views
 	  $(call layout,flow/top/config.mk,$(TOP_WORK),TOP_NETLIST=$(abspath $(TOP_SYNTH))/hawfinch.v \
 	    TOP_SDC=$(abspath flow/top/constraints.sdc) LANE_VIEWS=$(abspath $(LANE_VIEWS)) place) \
 	    > $(TOP_WORK).log 2>&1 && \
-	  DEF_DB=$(TOP_RESULTS)/3_place.odb DEF_OUT=$(TOP_RESULTS)/3_place.def NETLIST_OUT=$(TOP_RESULTS)/3_place.v \
-	    $(call pnr_script,flow/top/def.tcl,$(TOP_WORK)/def.log) && \
+	  PLACED_DB=$(TOP_RESULTS)/3_place.odb $(call pnr_script,flow/common/write_def.tcl,$(TOP_WORK)/def.log) && \
 	  REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_SDC=$(TOP_RESULTS)/3_place.sdc REPORT_OUT=$(TOP_WORK)/place_report.txt \
 	    REPORT_LIBS="$(REPORT_LIBS)" $(call pnr_script,flow/top/report.tcl,$(TOP_WORK)/report.log) && \
 	  cat $(TOP_WORK)/place_report.txt && \

@@ -1,3 +1,0 @@
-read_db $::env(DEF_DB)
-write_def $::env(DEF_OUT)
-write_verilog $::env(NETLIST_OUT)
