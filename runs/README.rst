@@ -141,7 +141,7 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0 (router and deck)
      - 3,634
    * - ``make signoff`` from a clean checkout, both levels (top_signoff)
-     - 48dd8cc
+     - 48dd8cc, a151f7c
      - both
      - GDS, SIGNOFF PASS at both levels, every own check passing
      - +20.3 / +46.3 (top), +24.3 (lane)

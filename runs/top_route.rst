@@ -131,7 +131,10 @@ runs/signoff.csv had no row for it.
 ``make signoff THREADS=8 RECORD=1`` in a clean checkout of commit 48dd8cc
 then rebuilt both levels to the same layout, with the same figures, and gave
 SIGNOFF PASS at both levels, the top's run writing its row of
-runs/signoff.csv (runs/top_signoff.txt).
+runs/signoff.csv.
+The same in a clean checkout of commit a151f7c, without ``RECORD``, gave
+SIGNOFF PASS at both levels with the record check passing
+(runs/top_signoff.txt).
 
 .. code-block:: text
 
