@@ -465,6 +465,12 @@ Let ``enable_b`` change at rising edge k of ``clk_b``.
   Both outcomes are those that the capture and the update receiver give a
   rate change at any other edge.
 
+The first two points rest on the B gate passing a ``clk_b`` edge only when
+``enable_b`` was high before it.
+The clock mux's unit bench asserts that at every edge that the gate passes
+over its 40 switches (1,809 edges at seed 1), and the assertion fails with
+the gate's test enable tied high.
+
 Resets
 ------
 

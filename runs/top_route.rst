@@ -218,4 +218,5 @@ Not run or left open
 - The simulations of the netlists run with zero delay, so the netlist's
   lane-clock pulses are logical widths only.
 - The hold check dropped into the lane-clock rate synchronizer in ``func_b``
-  is shown safe in the specification, not by an assertion in a bench.
+  is shown safe in the specification; the clock mux's unit bench asserts the
+  gate behaviour that the case rests on.

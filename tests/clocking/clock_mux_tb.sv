@@ -175,6 +175,26 @@ module clock_mux_tb;
     end
   end
 
+  // RATE SYNCHRONIZER HOLD
+  // The hold check from enable_b into the lane-clock rate synchronizer is
+  // dropped, and lies inside clk_b in func_b. That stands only while the B
+  // gate passes a clk_b edge just when enable_b was high before it: a rise of
+  // enable_b then never comes with a lane-clock edge from clk_b, and after a
+  // fall no further one comes until enable_b is high again. enable_b is read
+  // here before the edge's own update lands.
+  int b_edges = 0;
+
+  always @(posedge u_clock_mux.gated_b) begin
+    if (monitor_on) begin
+      if (u_clock_mux.enable_b !== 1'b1) begin
+        $display("ERROR %0t: the B gate passed a clk_b edge with enable_b at %b before it", $realtime,
+                 u_clock_mux.enable_b);
+        errors++;
+      end
+      b_edges++;
+    end
+  end
+
   // SEQUENCE
   task automatic wait_rate(input logic rate);
     realtime start;
@@ -275,6 +295,7 @@ module clock_mux_tb;
     $display("switches to A %0d, to B %0d, mute drops %0d, resets %0d", switch_count[0], switch_count[1], mute_drops, reset_hits);
     $display("lane clock high %0.1f to %0.1f ps, longest break in a switch %0.1f ps (%0.2f clk_b periods)",
              shortest_high, longest_high, longest_low, longest_low / (2 * HALF_B));
+    $display("B gate edges judged against enable_b %0d", b_edges);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
