@@ -77,6 +77,11 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# Outline at RTL freeze: four lanes at 58% utilization in a 4:1 strip, channels under 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 51300
+
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 4.0

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["scan"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.200]
+
+# Outline at RTL freeze: the routed lane's 3,669 um2 of cells at 58% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6500
