@@ -131,8 +131,11 @@ at the fixed latency.
 Scan
 ----
 
-Twenty chains: four in each lane (``scan_in[4i+3:4i]``) and four at the top
-(bits 19:16, with bit 19 on the ``clk_adp`` tree).
+There are 23 chains, four in each lane (``scan_in[4i+3:4i]``) and seven at the
+top, with bits 18:16 on the lane-clock tree and bits 22:19 on the ``clk_adp``
+tree.
+No chain is longer than 1.1 times a lane's longest, so a pattern shifts in
+about as many ``scan_clk`` cycles as a lane alone needs.
 ``test_mode`` selects ``scan_clk`` at the root of both trees and must be static
 during a test; ``scan_en`` selects shift.
 The registers of the clock mux and its synchronizers on ``clk_a`` and ``clk_b``

@@ -78,14 +78,16 @@ Top level ports
      - south
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20, 20
+     - 23, 23
      - ``scan_clk``
      - south
 
 Samples are 16-bit I in bits 31:16 and Q in 15:0, two's complement.
 ``rate_sel`` is 0 for mode A (``clk_a``) and 1 for mode B (``clk_b``).
 ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` are lane i's chains, and bits
-19:16 are the top's own; bit 19 is the chain on ``clk_adp``.
+22:16 are the top's own.
+Bits 18:16 are the top's chains on the lane clock and bits 22:19 its chains on
+``clk_adp``.
 ``obs_valid`` low marks an observation sample as absent; it is captured as
 zero.
 

@@ -10,7 +10,7 @@ set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
-# Chains 0 to 18 run on the lane clock and chain 19 on clk_adp.
+# Chains 0 to 18 run on the lane clock and chains 19 to 22 on clk_adp.
 set lane_scan_in {}
 set lane_scan_out {}
 for {set chain 0} {$chain < 19} {incr chain} {
@@ -45,7 +45,7 @@ set_output_delay {*}$adaptation -max 625 [get_ports {sts_data[*] sts_valid}]
 set_output_delay {*}$adaptation -min 0 [get_ports {sts_data[*] sts_valid}]
 set_output_delay {*}$adaptation -max 500 [get_ports rate_ack]
 set_output_delay {*}$adaptation -min 0 [get_ports rate_ack]
-set_input_delay {*}$adaptation -max 562.5 [get_ports {scan_in[19]}]
-set_input_delay {*}$adaptation -min 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$adaptation -max 500 [get_ports {scan_out[19]}]
-set_output_delay {*}$adaptation -min 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$adaptation -max 562.5 [get_ports {scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
+set_input_delay {*}$adaptation -min 0 [get_ports {scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
+set_output_delay {*}$adaptation -max 500 [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
+set_output_delay {*}$adaptation -min 0 [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]

@@ -1,7 +1,7 @@
-# The top has three chains on the lane clock (scan_in[18:16]) and one on clk_adp (scan_in[19]),
-# so that no chain crosses from one clock tree to the other. Each clock's flops are taken in a
-# snake of vertical stripes, west to east, and cut into chains of equal length. The lanes stitch
-# their own chains.
+# The top has three chains on the lane clock (scan_in[18:16]) and four on clk_adp
+# (scan_in[22:19]), so that no chain crosses from one clock tree to the other and none is much
+# longer than a lane's. Each clock's flops are taken in a snake of vertical stripes, west to east,
+# and cut into chains of equal length. The lanes stitch their own chains.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan_clocks.tcl]
 
@@ -102,7 +102,7 @@ proc scan_fix_end {members} {
 }
 
 # STITCH
-set plan [list u_lane_clock_select.u_select {16 17 18} u_adp_clock_select.u_select {19}]
+set plan [list u_lane_clock_select.u_select {16 17 18} u_adp_clock_select.u_select {19 20 21 22}]
 foreach {select ports} $plan {
   if {![dict exists $by_clock $select]} { error "scan stitch: no scan flops behind $select" }
   set flops [scan_snake [dict get $by_clock $select] $stripe]

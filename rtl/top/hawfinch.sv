@@ -37,8 +37,8 @@ module hawfinch (
   input  logic        mute,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out
+  input  logic [22:0] scan_in,
+  output logic [22:0] scan_out
 );
 
   // CLOCKS AND RESETS
@@ -247,7 +247,7 @@ module hawfinch (
 
   // The top's own chains are stitched in the layout, after the flops are
   // swapped; each lane brings its four chains out on its own bits.
-  assign scan_out[19:16] = 4'h0;
+  assign scan_out[22:16] = 7'h0;
 
   // NEIGHBOUR EXCHANGE
   logic [3:0][31:0] link_z;

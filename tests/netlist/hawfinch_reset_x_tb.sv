@@ -32,7 +32,7 @@ module hawfinch_reset_x_tb;
   wire  [31:0] sts_data;
   wire         sts_valid;
   wire         rate_ack;
-  wire  [19:0] scan_out;
+  wire  [22:0] scan_out;
 
   hawfinch dut (
     .clk_a      (clk_a),
@@ -68,7 +68,7 @@ module hawfinch_reset_x_tb;
     .sts_ready  (1'b1),
     .test_mode  (1'b0),
     .scan_en    (1'b0),
-    .scan_in    (20'h0),
+    .scan_in    (23'h0),
     .scan_out   (scan_out)
   );
 

@@ -3,8 +3,8 @@
 module hawfinch_scan_tb;
 
   logic        scan_clk;
-  logic [19:0] scan_in;
-  wire  [19:0] scan_out;
+  logic [22:0] scan_in;
+  wire  [22:0] scan_out;
   wire  [31:0] dac_data [4];
   wire         dac_valid [4];
   wire  [31:0] sts_data;
