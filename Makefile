@@ -180,10 +180,14 @@ floorplan-lane: lane-place
 	  $(call pnr_script,checks/floorplan_check.tcl,$(LANE_WORK)/floorplan_check.log); status=$$?; \
 	  grep -E '^(FAIL|FLOORPLAN)' $(LANE_WORK)/floorplan_check.log; test $$status -eq 0)
 
+# The top's chains are held to the longest chain of the lane's placed netlist.
 floorplan-top: top-place
-	FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/top/config.mk \
-	  $(call pnr_script,checks/floorplan_check.tcl,$(TOP_WORK)/floorplan_check.log) || \
-	  { grep -E '^(FAIL|FLOORPLAN)' $(TOP_WORK)/floorplan_check.log; exit 1; }
+	@$(call own_check,floorplan_top, \
+	  lane_longest=$$($(PYTHON) tests/netlist/scan_chains.py --lane $(LANE_RESULTS)/3_place.v --package $(TOP_WORK)/lane_chains.sv | \
+	    awk '/^chain lane / { if ($$4 > longest) longest = $$4 } END { print longest + 0 }'); \
+	  FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/top/config.mk FLOORPLAN_LANE_LONGEST=$$lane_longest \
+	  $(call pnr_script,checks/floorplan_check.tcl,$(TOP_WORK)/floorplan_check.log); status=$$?; \
+	  grep -E '^(FAIL|info  scan|FLOORPLAN)' $(TOP_WORK)/floorplan_check.log || tail -5 $(TOP_WORK)/floorplan_check.log; test $$status -eq 0)
 
 floorplan-check: floorplan-lane floorplan-top
 
@@ -304,7 +308,7 @@ test: model units bench flow-check equivalence early floorplan-lane clocked-chec
 # The own checks run whatever the levels' verdicts, and the target fails if
 # either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
-  scan-shift reset-x rate-switch-netlist
+  floorplan-top scan-shift reset-x rate-switch-netlist
 signoff:
 	@$(MAKE) --no-print-directory signoff-top; levels=$$?; \
 	  $(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \

@@ -26,11 +26,14 @@ proc config_value {name} {
 }
 
 # TARGETS
-# Utilization and channel width are the specification's targets, and the
-# scan plan is 4 chains a lane and 4 at the top.
+# Utilization and channel width are the specification's targets. A lane has
+# 4 chains. The top has 3 on the lane clock and 4 on clk_adp, and none may be
+# longer than 1.1 times the lanes' longest, so a pattern's shift is set by the
+# lanes.
 set targets(lane) {utilization 58.0 chains 4 layer M6}
-set targets(top) {channel 12.0 chains 4 layer M7}
+set targets(top) {channel 12.0 chains 7 layer M7 balance 1.1}
 array set target $targets($level)
+array set tree_chains {u_lane_clock_select.u_select 3 u_adp_clock_select.u_select 4}
 
 set die [$block getDieArea]
 set die_width [um [$die xMax]]
@@ -380,7 +383,18 @@ set on_chains 0
 set broken {}
 set mixed {}
 set first_stage_ends {}
-set own_chains [expr {$level == "lane" ? {0 1 2 3} : {16 17 18 19}}]
+set lengths {}
+set by_tree {}
+
+# The lanes' chains take scan_in[15:0] at the top, and every higher bit is
+# one of the top's own.
+set own_chains {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit] && ($level == "lane" || $bit >= 16)} {
+    lappend own_chains $bit
+  }
+}
+set own_chains [lsort -integer $own_chains]
 foreach bit $own_chains {
   if {[$block findBTerm "scan_in\[$bit\]"] == "NULL"} {
     lappend broken "scan_in\[$bit\]:missing"
@@ -388,6 +402,7 @@ foreach bit $own_chains {
   }
   lassign [follow_chain "scan_in\[$bit\]"] end members
   set length [llength $members]
+  lappend lengths $length
   if {$end == "scan_out\[$bit\]" && $length > 0} {
     incr chains
     incr on_chains $length
@@ -397,20 +412,45 @@ foreach bit $own_chains {
   if {$length > 0 && [regexp {_sync\.stage\\?\[0\\?\]} [[lindex $members end] getName]]} {
     lappend first_stage_ends "scan_out\[$bit\]:[[lindex $members end] getName]"
   }
-  # Chains 16 to 18 stay on the lane clock and chain 19 on clk_adp.
-  if {$level == "top"} {
-    set select [expr {$bit == 19 ? "u_adp_clock_select.u_select" : "u_lane_clock_select.u_select"}]
+  # Every flop of a top chain hangs on the same test clock select.
+  if {$level == "top" && $length > 0} {
     set roots [lsort -unique [lmap flop $members { clock_root [[$flop findITerm CLK] getNet] }]]
-    if {$length > 0 && $roots != [list $select]} {
+    if {[llength $roots] == 1} {
+      dict incr by_tree [lindex $roots 0]
+    } else {
       lappend mixed "scan_in\[$bit\]:[join $roots ,]"
     }
   }
 }
+puts "info  scan_lengths           [join [lmap bit $own_chains length $lengths {expr {"$bit:$length"}}] { }]"
 result scan_chains [expr {$chains == $target(chains)}] "$chains of $target(chains) chains stitched [lrange $broken 0 3]"
 result scan_flops [expr {$flops > 0 && $on_chains == $flops}] "$on_chains of $flops flops on the chains, $scan_flops scan flops, $unscanned on clk_a or clk_b left out"
 result scan_ends [expr {[llength $first_stage_ends] == 0}] "[llength $first_stage_ends] chains end on a synchronizer's first stage [lrange $first_stage_ends 0 3]"
 if {$level == "top"} {
   result scan_clocks [expr {[llength $mixed] == 0}] "[llength $mixed] chains leave their clock tree [lrange $mixed 0 3]"
+  set off_plan {}
+  foreach select [lsort -unique [concat [array names tree_chains] [dict keys $by_tree]]] {
+    set found [expr {[dict exists $by_tree $select] ? [dict get $by_tree $select] : 0}]
+    set wanted [expr {[info exists tree_chains($select)] ? $tree_chains($select) : 0}]
+    if {$found != $wanted} {
+      lappend off_plan "$select:$found:$wanted"
+    }
+  }
+  result chains_per_tree [expr {[llength $off_plan] == 0}] "[join [lmap {select count} $by_tree {expr {"$count on $select"}}] {, }] [lrange $off_plan 0 3]"
+
+  # The lanes' chains are measured on the lane's own placed netlist, which
+  # the caller passes as the longest chain's length.
+  set lane_longest 0
+  if {[info exists ::env(FLOORPLAN_LANE_LONGEST)] && [string is integer -strict $::env(FLOORPLAN_LANE_LONGEST)]} {
+    set lane_longest $::env(FLOORPLAN_LANE_LONGEST)
+  }
+  set longest [tcl::mathfunc::max 0 {*}$lengths]
+  set limit [expr {int(floor($target(balance) * $lane_longest))}]
+  if {$lane_longest > 0} {
+    result scan_balance [expr {$longest > 0 && $longest <= $limit}] "longest top chain $longest flops, lanes' longest $lane_longest, limit $limit"
+  } else {
+    result scan_balance 0 "no length for the lanes' longest chain (FLOORPLAN_LANE_LONGEST)"
+  }
   set through {}
   for {set bit 0} {$bit < 16} {incr bit} {
     lassign [follow_chain "scan_in\[$bit\]"] end members

@@ -534,6 +534,7 @@ package hawfinch_tb_pkg;
     int skip_until [$];
 
     int judged_cycle;
+    bit verified;                         // every path of the cycle valid, known and correct
     int failures;
     int full_checks;
     int last_cycle;
@@ -586,6 +587,7 @@ package hawfinch_tb_pkg;
       reset_first = -1;
       reset_blind = 0;
       judged_cycle = -1;
+      verified = 0;
       failures = 0;
       full_checks = 0;
       last_cycle = -1;
@@ -1148,6 +1150,7 @@ package hawfinch_tb_pkg;
       bit any_valid = 0;
 
       judged_cycle = cycle;
+      verified = 0;
       apply_events(sample);
       for (int lane = 0; lane < LANES; lane++)
         any_valid |= out_valid[lane];
@@ -1207,9 +1210,11 @@ package hawfinch_tb_pkg;
         predicted_y[sample % HISTORY] = data;
         predicted_z[sample % HISTORY] = z;
       end
+      verified = 1;
       for (int lane = 0; lane < LANES; lane++) begin
         bit idle_ok = !out_valid[lane] && out_data[lane] == 0;
         bit sample_ok = out_valid[lane] == valid[lane] && (!known[lane] || out_data[lane] == data[lane]);
+        verified &= sample_ok && valid[lane] && known[lane];
         case (rule)
           RULE_IDLE:
             if (!idle_ok)

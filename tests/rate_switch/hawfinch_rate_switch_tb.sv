@@ -252,15 +252,40 @@ module hawfinch_rate_switch_tb;
     mute = 0;
   endtask
 
+  // SOURCE OF EACH CYCLE
+  // A lane-clock pulse from clk_a is high for 452 ps and one from clk_b for 678 ps, so the width
+  // of the pulse that ends a bench cycle names the source whose edge began it.
+  realtime lane_rise = 0;
+
+  always @(posedge lane_clock)
+    lane_rise = $realtime;
+
+  function automatic bit cycle_from_b();
+    return $realtime - lane_rise > 0.565;
+  endfunction
+
   // SWITCH
+  // The relock is counted in lane clocks from the first edge of the new source to the first edge
+  // from which every output is valid and equal to the model's, and from the cycle in which
+  // rate_sel moved. The bench unmutes once rate_ack names the new source, as a host does. Every
+  // cycle after the relock, up to 64 lane clocks after the first new edge, must stay correct.
+  int relock_least = 1 << 30;
+  int relock_select_least = 1 << 30;
+  int relock_select_worst = 0;
+
   task automatic switch_rate(bit target);
+    int select_cycle;
+    int first_edge = -1;
     int acknowledged = -1;
-    int relock = -1;
+    int locked = -1;
     mute = 1;
     ticks(8);
     rate_sel = target;
+    select_cycle = cycle;
     for (int count = 0; count < 400; count++) begin
       tick();
+      if (first_edge < 0 && cycle_from_b() == target)
+        first_edge = cycle;
       if (rate_ack === target) begin
         acknowledged = cycle;
         break;
@@ -271,18 +296,38 @@ module hawfinch_rate_switch_tb;
       return;
     end
     mute = 0;
-    for (int count = 0; count <= RELOCK_LIMIT + 8; count++) begin
+    for (int count = 0; count < 2 * RELOCK_LIMIT; count++) begin
       tick();
-      if (model.judged_normal(cycle) && dac_valid[1]) begin
-        relock = cycle - acknowledged;
-        break;
+      if (first_edge < 0) begin
+        if (cycle_from_b() == target)
+          first_edge = cycle;
+        else
+          continue;
       end
+      if (model.verified) begin
+        if (locked < 0)
+          locked = cycle;
+      end else if (locked >= 0) begin
+        fail($sformatf("cycle %0d: output not valid and correct on every path after the relock in cycle %0d (switch to %s)",
+                       cycle, locked, target ? "B" : "A"));
+        locked = -1;
+      end
+      if (cycle >= first_edge + RELOCK_LIMIT)
+        break;
     end
-    if (relock < 0 || relock > RELOCK_LIMIT)
-      fail($sformatf("cycle %0d: fixed latency not back within %0d lane clocks of the switch to %s",
-                     cycle, RELOCK_LIMIT, target ? "B" : "A"));
-    else if (relock > relock_worst)
-      relock_worst = relock;
+    if (first_edge < 0) begin
+      fail($sformatf("cycle %0d: no lane-clock edge from %s after the switch", cycle, target ? "clk_b" : "clk_a"));
+      return;
+    end
+    if (locked < 0) begin
+      fail($sformatf("cycle %0d: fixed latency not back within %0d lane clocks of the first edge of %s (cycle %0d)",
+                     cycle, RELOCK_LIMIT, target ? "clk_b" : "clk_a", first_edge));
+      return;
+    end
+    relock_least = (locked - first_edge < relock_least) ? locked - first_edge : relock_least;
+    relock_worst = (locked - first_edge > relock_worst) ? locked - first_edge : relock_worst;
+    relock_select_least = (locked - select_cycle < relock_select_least) ? locked - select_cycle : relock_select_least;
+    relock_select_worst = (locked - select_cycle > relock_select_worst) ? locked - select_cycle : relock_select_worst;
     switches_done++;
   endtask
 
@@ -336,6 +381,9 @@ module hawfinch_rate_switch_tb;
     ticks(40);
 
     $display("FIGURE relock_clocks %0d", relock_worst);
+    $display("FIGURE relock_least_clocks %0d", relock_least);
+    $display("FIGURE relock_from_select_clocks %0d", relock_select_worst);
+    $display("FIGURE relock_from_select_least_clocks %0d", relock_select_least);
     $display("FIGURE shortest_high_ps %0.1f", shortest_high * 1000.0);
     $display("FIGURE shortest_low_ps %0.1f", shortest_low * 1000.0);
     $display("FIGURE switches %0d", switches_done);
