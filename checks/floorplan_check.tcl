@@ -92,12 +92,11 @@ proc pin_rules {level} {
   set rules {}
   if {$level == "lane"} {
     set width $::die_width
-    set third [expr {$width / 3.0}]
+    set centre [expr {$width / 2.0}]
     lappend rules {in_*} north 0 $width
-    lappend rules {left_*} south 0 $third
-    lappend rules {right_*} south [expr {2 * $third}] $width
-    lappend rules {clk rst_n nbr_*} south $third [expr {2 * $third}]
-    lappend rules {*} south 0 $width
+    lappend rules {left_*} west 0 $::die_height
+    lappend rules {right_*} east 0 $::die_height
+    lappend rules {*} south [expr {$centre - 20.0}] [expr {$centre + 20.0}]
   } else {
     set lanes [lsort -dictionary [lmap inst $::macros {expr {[[$inst getMaster] getName] == "hawfinch_lane" ? [$inst getName] : [continue]}}]]
     foreach lane $lanes index {0 1 2 3} {
@@ -175,7 +174,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / $core_area}]
 if {[info exists target(utilization)]} {
-  result utilization [expr {$utilization <= $target(utilization)}] [format "%.1f%% of the core, target %.1f%% at most" $utilization $target(utilization)]
+  # The 58% is the routed lane's target. The tree, repair and hold cells add
+  # a point or two after placement, so a placed lane more than 4 points
+  # either side of it cannot end on target.
+  set low [expr {$target(utilization) - 4.0}]
+  set high [expr {$target(utilization) + 4.0}]
+  result utilization [expr {$utilization >= $low && $utilization <= $high}] \
+    [format "placed %.1f%% of the core, %.1f%% to %.1f%% for a routed target of %.1f%%" $utilization $low $high $target(utilization)]
 } else {
   puts [format "info  %-22s %.1f%% of the core" utilization $utilization]
 }

@@ -2,6 +2,7 @@
 # Each reads what is built and fails when an input is missing, so a caller
 # builds the levels first.
 LANE_FINAL_DB ?= $(LANE_RESULTS)/6_final.odb
+LANE_PLACED_DB ?= $(LANE_RESULTS)/3_place.odb
 LANE_FINAL_NETLIST ?= $(LANE_RESULTS)/6_final.v
 TOP_FINAL_DB ?= $(TOP_RESULTS)/6_final.odb
 TOP_FINAL_NETLIST ?= $(TOP_RESULTS)/6_final.v
@@ -27,7 +28,10 @@ slvt-check:
 
 utilization-check:
 	@mkdir -p $(PHYSICAL_OUT) && $(call own_check,lane_utilization, \
-	  PHYSICAL_CHECK=utilization UTILIZATION_DB=$(LANE_FINAL_DB) UTILIZATION_LIMIT=$(LANE_UTILIZATION_PCT) \
+	  PHYSICAL_CHECK=placed_utilization UTILIZATION_DB=$(LANE_PLACED_DB) \
+	    $(call pnr_script,checks/physical.tcl,$(PHYSICAL_OUT)/utilization_placed.log); \
+	  PHYSICAL_CHECK=utilization UTILIZATION_DB=$(LANE_FINAL_DB) UTILIZATION_PLACED_LOG=$(PHYSICAL_OUT)/utilization_placed.log \
+	    UTILIZATION_LIMIT=$(LANE_UTILIZATION_PCT) \
 	  $(call pnr_script,checks/physical.tcl,$(PHYSICAL_OUT)/utilization.log); status=$$?; \
 	  grep -E '^(pass|FAIL|UTILIZATION CHECK)' $(PHYSICAL_OUT)/utilization.log || tail -5 $(PHYSICAL_OUT)/utilization.log; \
 	  test $$status -eq 0)

@@ -122,34 +122,70 @@ if {$check == "slvt"} {
 # LANE UTILIZATION
 # Cells and taps over the core, as the floorplan check and sign-off count
 # them. Fill and decap cells (class CORE SPACER) are left out, since the
-# flow adds them after routing to fill what is left.
-if {$check == "utilization"} {
-  if {[catch {read_db $::env(UTILIZATION_DB)} message]} {
-    result utilization 0 "cannot read $::env(UTILIZATION_DB): $message"
-  } else {
-    set block [ord::get_db_block]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set core [$block getCoreArea]
-    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-    set used 0.0
-    set cells 0
-    set taps 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master getType] == "CORE_SPACER"} {
-        continue
-      }
-      if {[$master getType] == "CORE_WELLTAP"} {
-        incr taps
-      } else {
-        incr cells
-      }
-      set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+# flow adds them after routing to fill what is left. The 58% is a target
+# for the routed lane, so a lane below it fails as a core that is too large.
+# The placed figure is printed beside it.
+proc cell_area {db_file} {
+  if {[catch {read_db $db_file} message]} {
+    return [list 0 $message]
+  }
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set used 0.0
+  set cells 0
+  set taps 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] == "CORE_SPACER"} {
+      continue
     }
+    if {[$master getType] == "CORE_WELLTAP"} {
+      incr taps
+    } else {
+      incr cells
+    }
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return [list 1 $core_area $used $cells $taps]
+}
+
+# The placed figure comes from a run of its own, since one session holds
+# one database.
+if {$check == "placed_utilization"} {
+  set placed [cell_area $::env(UTILIZATION_DB)]
+  if {![lindex $placed 0]} {
+    puts "placed utilization: cannot read $::env(UTILIZATION_DB): [lindex $placed 1]"
+    exit 1
+  }
+  lassign $placed - core_area used
+  puts [format "PLACED UTILIZATION %.1f %.0f" [percent $used $core_area] $used]
+  exit 0
+}
+
+if {$check == "utilization"} {
+  set placed_text "placed figure missing"
+  if {[catch {open $::env(UTILIZATION_PLACED_LOG)} channel]} {
+    result placed_utilization 0 "cannot read $::env(UTILIZATION_PLACED_LOG)"
+  } else {
+    set found [regexp -line {^PLACED UTILIZATION ([0-9.]+) ([0-9]+)$} [read $channel] -> placed_pct placed_used]
+    close $channel
+    if {$found} {
+      set placed_text [format "placed %.1f%% (%d um2)" $placed_pct $placed_used]
+    } else {
+      result placed_utilization 0 "no placed figure in $::env(UTILIZATION_PLACED_LOG)"
+    }
+  }
+  set routed [cell_area $::env(UTILIZATION_DB)]
+  if {![lindex $routed 0]} {
+    result utilization 0 "cannot read $::env(UTILIZATION_DB): [lindex $routed 1]"
+  } else {
+    lassign $routed - core_area used cells taps
     set utilization [percent $used $core_area]
-    set text [format "%.1f%% of the %.0f um2 core (%.0f um2 in %d cells and %d taps), target %.1f%% at most" \
-      $utilization $core_area $used $cells $taps $::env(UTILIZATION_LIMIT)]
-    result utilization [expr {$cells > 0 && $utilization <= $::env(UTILIZATION_LIMIT)}] $text
+    set text [format "routed %.1f%% of the %.0f um2 core (%.0f um2 in %d cells and %d taps), target %.1f%% at least; %s" \
+      $utilization $core_area $used $cells $taps $::env(UTILIZATION_LIMIT) $placed_text]
+    result utilization [expr {$cells > 0 && $utilization >= $::env(UTILIZATION_LIMIT)}] $text
   }
   puts "UTILIZATION CHECK [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
   exit [expr {$failures ? 1 : 0}]

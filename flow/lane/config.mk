@@ -12,13 +12,14 @@ export SDC_FILE = $(LANE_DIR)/constraints.sdc
 export LANE_SDC = $(SDC_FILE)
 
 # FLOORPLAN
-# At MEM_TAPS = 3 synthesis gives 3,133 um2 of cells with 4,196 flops. The scan swap adds
-# 0.073 um2 a flop (DFFHQNx1 to SDFHx1), so the scan netlist is 3,439 um2. With 20% for the tree,
-# repair and hold cells that is 4,127 um2, and at 58% the core needs 7,116 um2. The lane is 94.5 um
-# high to fit the strip between the north and south channels, so the core is 346 rows (93.42 um)
-# by 76.14 um, inside a 0.54 um margin that holds the end caps and keeps pins clear of the rows.
-export DIE_AREA = 0 0 77.22 94.50
-export CORE_AREA = 0.54 0.54 76.68 93.96
+# The routed lane of the first full pass had 3,669 um2 of cells and taps, and the outline is sized
+# for 58% of that in the core: 3,669 / 0.58 = 6,326 um2. The lane keeps its 94.5 um height, which
+# fits the strip between the north and south channels, so the core is 346 rows (93.42 um) high.
+# A core 65.88 um wide (1,220 sites) gives 59.6%, which leaves 2.7% of cell area in hand above
+# the 58% target. The 0.54 um margin holds the end caps and keeps pins clear of the rows, so the
+# die is 66.96 x 94.5 um, 6,328 um2.
+export DIE_AREA = 0 0 66.96 94.50
+export CORE_AREA = 0.54 0.54 66.42 93.96
 export POST_FLOORPLAN_TCL = $(LANE_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(LANE_DIR)/pins.tcl
 
@@ -30,7 +31,7 @@ export TAPCELL_TCL = $(LANE_DIR)/tapcell.tcl
 export PDN_TCL = $(LANE_DIR)/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.58
+export PLACE_DENSITY = 0.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

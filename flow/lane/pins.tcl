@@ -17,34 +17,37 @@ proc ports {patterns} {
   return $names
 }
 
-# Spreads ports evenly from x0 to x1 along one edge, on M5 because north and south edges take
-# vertical pins.
-proc spread {names x0 x1 y} {
-  set pitch [expr {($x1 - $x0) / [llength $names]}]
-  set x [expr {$x0 + $pitch / 2}]
+# Places ports one pitch apart along an edge, from a start point in the
+# given direction. North and south edges take vertical pins on M5, east and
+# west edges horizontal pins on M4.
+proc row_of_pins {names layer x y dx dy} {
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
-    set x [expr {$x + $pitch}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $dx}]
+    set y [expr {$y + $dy}]
   }
 }
 
-set third [expr {$width / 3}]
 set centre [expr {$width / 2}]
+set pitch 0.288
 
 # NORTH: SAMPLES IN
-spread [ports {in_data* in_valid}] [expr {$width * 0.1}] [expr {$width * 0.9}] $height
+set names [ports {in_data* in_valid}]
+set spread [expr {$width * 0.8 / [llength $names]}]
+row_of_pins $names M5 [expr {$width * 0.1 + $spread / 2}] $height $spread 0
 
-# SOUTH, WEST THIRD: LEFT NEIGHBOUR AND CONFIGURATION CONTROL
-spread [ports {left_data* left_valid cfg_write cfg_addr* cfg_apply_tables cfg_apply_coupling}] \
-  0.5 [expr {$third - 0.5}] 0
-
-# SOUTH, CENTRE THIRD: SAMPLES OUT, CLOCK, RESET, NEIGHBOUR OUT
-# The clock pin is at the exact centre, so that the top's trunk reaches every lane alike.
-spread [ports {out_data* out_valid}] [expr {$third + 0.5}] [expr {$centre - 1.0}] 0
+# SOUTH CENTRE
+# The clock pin is at the exact centre, so that the top's trunk reaches every
+# lane alike. The samples out and the neighbour output run west from it, and
+# the reset, configuration, control and scan pins east, so that everything
+# the middle block drives or reads lies within 20 um of the centre.
 place_pin -pin_name clk -layer M5 -location [list $centre 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre + 0.5}] 0] -force_to_die_boundary
-spread [ports {nbr_data* nbr_valid}] [expr {$centre + 1.0}] [expr {2 * $third - 0.5}] 0
+row_of_pins [lreverse [ports {out_data* out_valid nbr_data* nbr_valid}]] M5 [expr {$centre - $pitch}] 0 [expr {-$pitch}] 0
+row_of_pins [ports {rst_n cfg_write cfg_apply_tables cfg_apply_coupling cfg_addr* cfg_data* mute scan_en scan_in* scan_out*}] \
+  M5 [expr {$centre + $pitch}] 0 $pitch 0
 
-# SOUTH, EAST THIRD: CONFIGURATION DATA, MUTE, SCAN, RIGHT NEIGHBOUR
-spread [ports {cfg_data* mute scan_en scan_in* scan_out* right_data* right_valid}] \
-  [expr {2 * $third + 0.5}] [expr {$width - 0.5}] 0
+# WEST AND EAST: NEIGHBOURS
+# Each link input faces the lane that drives it, low on the edge, where the
+# link registers stand in the gap between the lanes.
+row_of_pins [ports {left_data* left_valid}] M4 0 1.0 0 $pitch
+row_of_pins [ports {right_data* right_valid}] M4 $width 1.0 0 $pitch
