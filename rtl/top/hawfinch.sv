@@ -515,6 +515,7 @@ module hawfinch (
   hawfinch_status u_status (
     .adp_clk            (adp_clk),
     .adp_srst_n         (adp_srst_n),
+    .power_up           (mux_reset_adp),
     .cmd_valid          (command_fifo_valid),
     .cmd_ready          (command_fifo_ready),
     .cmd_data           (command_fifo_data),

@@ -2,6 +2,7 @@
 module hawfinch_status (
   input  logic        adp_clk,
   input  logic        adp_srst_n,
+  input  logic        power_up,    // both resets, from the clock mux's reset
 
   input  logic        cmd_valid,
   output logic        cmd_ready,
@@ -48,8 +49,13 @@ module hawfinch_status (
 
   assign rate_changed = adp_srst_n && rate_ack != rate_seen;
 
+  // The rate last reported is kept through adp_rst_n alone, because the mux
+  // and rate_ack run on through it, so a change during that reset is offered
+  // once the reset ends. The power-up reset takes rate_ack's reset value.
   always_ff @(posedge adp_clk) begin
-    rate_seen <= rate_ack;
+    if (adp_srst_n || power_up) begin
+      rate_seen <= rate_ack;
+    end
   end
 
   // QUEUE

@@ -30,6 +30,7 @@ module status_tb;
   hawfinch_status u_status (
     .adp_clk            (adp_clk),
     .adp_srst_n         (adp_srst_n),
+    .power_up           (!adp_srst_n),
     .cmd_valid          (cmd_valid),
     .cmd_ready          (cmd_ready),
     .cmd_data           (cmd_data),
