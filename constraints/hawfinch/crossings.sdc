@@ -5,8 +5,10 @@
 
 # ASYNCHRONOUS INPUTS
 # rst_n, adp_rst_n, rate_sel and mute change at any time and reach only synchronizer first stages.
+# The bound leaves out the capture clock's latency, which would otherwise add about 250 ps at SS to
+# the 900 ps into the clk_adp synchronizers.
 set asynchronous [get_ports {rst_n adp_rst_n rate_sel mute}]
-set_max_delay 900 -from $asynchronous
+set_max_delay 900 -ignore_clock_latency -from $asynchronous
 set_false_path -hold -from $asynchronous
 
 # SYNCHRONIZERS
