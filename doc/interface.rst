@@ -181,6 +181,8 @@ A write in a cycle with ``cfg_write`` high goes to the shadow copy.
      - I in 31:16, Q in 15:0
 
 Writes to a tap at or above ``MEM_TAPS`` and to any other address are ignored.
+Bits 31:24 of a table entry are ignored, and every bit of a coefficient is
+used.
 
 Packets
 -------
@@ -247,46 +249,175 @@ Header word:
      -
      - malformed
 
+Argument bits that the opcode does not name are ignored, and the accepted
+status word repeats all of bits 23:0 as received.
+Bits 31:24 of a ``WRITE_TABLE`` payload word are ignored, and a ``WRITE_TABLE``
+to tap 3 or to a tap at or above ``MEM_TAPS`` writes nothing.
+
 Status words
 ------------
+
+Every status word has the event in bits 31:28.
+Bits not named below are reserved and read as zero.
 
 .. list-table::
    :header-rows: 1
 
    * - 31:28
      - Event
-     - 27:0
+     - Fields
+     - Reserved, zero
    * - ``0x1``
      - packet accepted
-     - 27:24 opcode, 23:0 its arguments
+     - 27:24 opcode, 23:0 the header's arguments
+     - none
    * - ``0x2``
      - packet error
-     - 27:24 kind (1 unknown opcode, 2 wrong length, 3 truncated, 4 set change
-       busy), 23:20 opcode
+     - 27:24 kind (1 unknown opcode, 2 wrong length, 3 truncated, 4 set
+       change busy), 23:20 opcode
+     - 19:0
    * - ``0x3``
      - capture aborted
-     - 27:24 reason (1 mute, 2 rate switch), 1:0 path, 4 rate
+     - 25:24 reason (1 mute, 2 rate switch), 4 rate, 1:0 path
+     - 27:26, 23:5, 3:2
    * - ``0x4``
      - capture complete
-     - 1:0 path, 4 rate, 15:8 loop delay
+     - 15:8 loop delay, 4 rate, 1:0 path
+     - 27:16, 7:5, 3:2
    * - ``0x5``
      - fit done
-     - 1:0 path, 8:2 set, 27:12 cycles of the last covariance update
+     - 20:12 cycles of the last covariance update, 8:2 set, 1:0 path
+     - 27:21, 11:9
    * - ``0x6``
      - fit skipped
-     - 1:0 path, 27:24 reason (1 capture aborted, 2 buffers lost)
+     - 27:24 reason (1 capture aborted, 2 buffers lost), 1:0 path
+     - 23:2
    * - ``0x7``
      - frame discarded
-     - 0 frame rate, 1 rate in use, 8:2 set
+     - 8:2 set, 1 rate in use, 0 frame rate
+     - 27:9
    * - ``0x8``
      - frame applied
      - 8:2 set, 0 rate
+     - 27:9, 1
    * - ``0x9``
      - rate in use changed
      - 0 rate
+     - 27:1
    * - ``0xA``
      - words dropped
      - 27:24 source (1 command FIFO, 2 status queue), 15:0 count
+     - 23:16
+
+A rate bit is 0 for A and 1 for B.
+Both drop counts stop at 65,535.
+
+Status stream
+-------------
+
+A word is taken in a ``clk_adp`` cycle in which ``sts_valid`` and
+``sts_ready`` are both high.
+``sts_valid`` never falls and ``sts_data`` never changes while ``sts_ready``
+is low, and ``sts_data`` has no meaning while ``sts_valid`` is low.
+With ``sts_ready`` high the stream passes one word a cycle.
+
+The words wait in a queue of four.
+Ahead of the queue, a skid buffer and the port register hold one word each,
+and the queue passes at most one word a cycle to them.
+In each cycle the queue first passes on its oldest word if the skid buffer is
+free, and then takes the words offered in that cycle in this order:
+
+1. the status queue's words-dropped report (``0xA``, source 2), while its
+   count is not zero
+2. the engine's event (``0x3`` to ``0x6``)
+3. the word from the command FIFO (``0x1``, ``0x2``, ``0x7``, ``0x8``, or
+   ``0xA`` with source 1)
+4. the rate in use changed word (``0x9``)
+
+Each source offers at most one word a cycle.
+A word offered while the queue holds four words after that cycle's pass is
+dropped and counted.
+The report is never dropped. It waits for a free place, takes it ahead of
+the other words of its cycle, and its count restarts from zero as it enters,
+so a word dropped later in the same cycle is counted in the next report.
+
+With ``sts_ready`` held low from an empty stream and at most one word offered
+a cycle, six words are held (the port register, the skid buffer and the
+queue), and the seventh word offered is the first to be dropped.
+When ``sts_ready`` rises, the six leave in the order in which they were
+offered, and the report follows them.
+
+Resets at the ports
+-------------------
+
+Counts are rising edges of the named clock after the reset input changes,
+for a reset of at least its minimum length.
+In the RTL the first edge after the change already samples it; in silicon it
+can be the edge after.
+The minimum length of each reset is given in the specification (Resets).
+While the logic behind an input is in reset, the input is ignored: samples
+and configuration words on ``cfrN_*``, the observation on ``obs_*`` and
+``sts_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Output
+     - During the reset
+     - After the reset
+   * - ``rst_n`` alone
+     - ``dacN_valid``, ``dacN_data``
+     - Low and zero from the 4th lane-clock edge after the 3rd ``clk_adp``
+       edge after ``rst_n`` falls. Samples already in the pipeline before
+       then leave as usual.
+     - The sample domain leaves reset at the 34th lane-clock edge after the
+       3rd ``clk_adp`` edge after ``rst_n`` rises. The first sample taken is
+       the one presented in the next lane cycle, and it leaves 14 lane clocks
+       later, as every sample does. The outputs stay low and zero until then.
+   * - ``rst_n`` alone
+     - ``sts_valid``, ``sts_data``
+     - The stream goes on. Entries in the command FIFO are lost and are not
+       counted.
+     - As before the reset.
+   * - ``rst_n`` alone
+     - ``rate_ack``
+     - Unchanged. A switch that has started completes.
+     - Unchanged.
+   * - ``adp_rst_n`` alone
+     - ``sts_valid``, ``sts_data``
+     - ``sts_valid`` is low from the 4th ``clk_adp`` edge after ``adp_rst_n``
+       falls. The words held and the drop count are discarded without a
+       report.
+     - The status unit leaves reset at the 3rd ``clk_adp`` edge after
+       ``adp_rst_n`` rises. A word offered in the next cycle is on
+       ``sts_data`` from the 5th edge. A change of the rate in use during the
+       reset is reported then (``0x9``).
+   * - ``adp_rst_n`` alone
+     - ``dacN_valid``, ``dacN_data``
+     - Samples go on. Entries offered to the command FIFO while its lane side
+       is held are dropped and counted (``0xA``, source 1, after the reset).
+     - As before the reset. The tables and coefficients in use do not change.
+   * - ``adp_rst_n`` alone
+     - ``rate_ack``
+     - Unchanged, and a switch can start and complete.
+     - Unchanged.
+   * - Both
+     - ``dacN_valid``, ``dacN_data``
+     - As for ``rst_n`` alone. The lane clock moves to ``clk_a`` during the
+       reset if it ran from ``clk_b``.
+     - As for ``rst_n`` alone, counted from the rise of ``rst_n``.
+   * - Both
+     - ``sts_valid``, ``sts_data``
+     - As for ``adp_rst_n`` alone.
+     - As for ``adp_rst_n`` alone, with no ``0x9`` word.
+   * - Both
+     - ``rate_ack``
+     - 0 from the 4th ``clk_adp`` edge after both are low.
+     - 0 until a switch to B.
+
+``scan_out`` carries the scan chains only while ``test_mode`` is high, and is
+not specified otherwise.
 
 Requests that meet
 ------------------
@@ -297,40 +428,52 @@ Requests that meet
    * - Requests
      - Outcome
    * - ``WRITE_TABLE`` against a ``SELECT_SET`` on a lane's configuration bus
-     - Coupling control writes first; the decoder holds up to four table words
+     - Coupling control writes first. The decoder holds up to four table words
        and writes them in order. ``APPLY_TABLES`` keeps its fixed count.
    * - ``WRITE_TABLE`` against a fitted frame's table words
-     - Each shadow entry keeps the last word written; the order is free.
+     - Each shadow entry keeps the last word written. The order is free.
    * - ``SELECT_SET`` against a table load on a lane's configuration bus
-     - Coupling control writes first; the receiver waits with its word. The
+     - Coupling control writes first, and the receiver waits with its word. The
        apply count stays 7.
    * - ``SELECT_SET`` against a pair write into the coupling memory
-     - A begun pair ends first; the read follows within the fixed count.
+     - A begun pair ends first, and the read follows within the fixed count.
    * - ``WRITE_SET`` or a fitted set to the set that a ``SELECT_SET`` reads
      - The read sees the whole old or the whole new set.
    * - ``SELECT_SET`` less than 8 cycles after another
-     - Rejected and reported (error kind 4); the earlier one applies.
+     - Rejected and reported (error kind 4). The earlier one applies.
    * - ``CAPTURE`` while the engine owns the buffers
-     - Waits until the engine releases them; a newer ``CAPTURE`` replaces it.
+     - Waits until the engine releases them. A newer ``CAPTURE`` replaces it.
    * - ``CAPTURE`` while muted or within 64 lane clocks of a switch
      - Waits until the condition clears.
    * - Mute or a source change during a capture
-     - Aborted, reported; the engine skips the fit for it.
+     - Aborted and reported. The engine skips the fit for it.
    * - ``ADAPT`` with no capture
      - The engine waits for the next capture hand-over.
    * - Fitted frame whose rate differs from the rate in use
-     - Discarded and reported; neither tables nor coefficients change.
+     - Discarded and reported. Neither tables nor coefficients change.
+   * - Status words offered in the same ``clk_adp`` cycle
+     - Queued in the order given under Status stream. Each that finds the
+       queue full is dropped and counted.
    * - ``sts_ready`` low
-     - Words queue (4 plus the skid buffer); then new words are dropped and
-       counted.
+     - Words are held as given under Status stream, then new words are dropped
+       and counted.
    * - Command FIFO full
      - The new entry is dropped and counted.
    * - ``rst_n`` alone during a frame transfer
-     - The loader restarts the frame; the receiver drops what it had.
+     - The loader restarts the frame, and the receiver drops what it had.
    * - ``adp_rst_n`` alone during a frame transfer
-     - The receiver drops the partial frame; no apply.
+     - The receiver drops the partial frame. No apply follows.
    * - Either reset during a capture or its read
-     - The buffers return to free; a started capture is aborted; the engine
-       skips the fit.
+     - The buffers return to free, a started capture is aborted and the
+       engine skips the fit.
    * - ``rst_n`` alone during a rate switch
-     - The switch completes; the sample domain leaves reset on the new source.
+     - The switch completes, and the sample domain leaves reset on the new
+       source.
+   * - ``adp_rst_n`` alone during a rate switch
+     - The switch completes and ``rate_ack`` follows it. The status unit keeps
+       the rate that it last reported through the reset, so one ``0x9`` word
+       with the new rate follows the reset. If the rate in use is back at the
+       reported one when the reset ends, no word is sent.
+   * - Both resets during a rate switch
+     - The mux is reset wherever the switch stands. The B gate closes, the A
+       gate opens and ``rate_ack`` is 0, with no ``0x9`` word.
