@@ -377,13 +377,22 @@ each word that reports it.
 Status
 ~~~~~~
 
-A valid/ready stream on ``clk_adp`` out of the west edge, with a queue of four
-words behind a two-word skid buffer.
-While ``sts_ready`` is low words queue; when the queue is full a new word is
-dropped and counted, and the count is sent as an overflow word once the queue
-has space.
-``sts_valid`` never falls and ``sts_data`` never changes while ``sts_ready`` is
-low.
+A valid/ready stream on ``clk_adp`` out of the west edge, with a queue behind
+a skid buffer and the port register.
+While ``sts_ready`` is low words are held. When the queue is full a new word
+is dropped and counted, and the count is sent as a words-dropped word once the
+queue has space.
+The number of words held, the order of words offered in one cycle and the
+stream's handshake are given in the interface document (Hawfinch-DPD
+interface, Status stream).
+
+The status unit reports a change of the rate in use by comparing ``rate_ack``
+with the rate that it last reported.
+It keeps that rate through ``adp_rst_n`` alone, because the mux and
+``rate_ack`` are not reset then, so a switch that completes during the reset
+is reported once the reset ends.
+The power-up reset sets it with ``rate_ack``, so no such word follows
+power-up.
 
 Clocking
 --------
@@ -435,6 +444,25 @@ A switch that has started finishes whatever ``mute`` or ``rst_n`` do.
 changes once the new gate is open.
 Every lane-clock pulse is a whole pulse of one source, so no pulse is shorter
 than half a ``clk_a`` period (452 ps).
+
+This holds from any start state once the power-up reset has closed the B
+gate, which is at most 4.5 ``clk_b`` periods (6.1 ns) after both resets are
+asserted with the clocks running.
+Before that, the gate enables and their synchronizers can start with both
+gates open and give short pulses, while the whole design is in reset.
+The enables are registers on their own source clocks and reach the gates
+only through the gates' latches, and the power-up reset reaches them only
+through the reset synchronizers (two stages and one register), so the B gate
+closes at the fourth ``clk_b`` edge and its last pulse ends half a period
+later.
+We keep this window rather than close the gates straight from the reset
+pins, because an unsynchronized signal on a gate's latch can cut short the
+pulse under way in normal operation.
+Closing the A gate on the power-up reset as well does not shorten the window,
+since its reopening then races the B gate's enable until the B side's reset
+has arrived.
+After the B gate has closed, the A gate opens once it sees B closed, while the
+reset is still held, so the sample domain is clocked through its reset.
 The registers of the mux and of the reset synchronizers that run on ``clk_a``
 and ``clk_b`` stay on those clocks in scan mode and are not scanned.
 
@@ -489,12 +517,17 @@ Resets
        pointers, capture read side)
      - 16 ``clk_b`` periods (21.7 ns)
    * - both together
-     - all of the above and the clock mux (target A, both gates closed, then
-       the A gate opens)
+     - all of the above and the clock mux (target A, the B gate closed, then
+       the A gate open)
      - 16 ``clk_b`` periods (21.7 ns)
 
 Both resets are asynchronous inputs, active low, each with its own
 synchronizers in every domain that it resets.
+The output values during and after each reset, with their cycle counts, are
+given in the interface document (Hawfinch-DPD interface, Resets at the ports).
+Lane-clock pulses are whole from 4.5 ``clk_b`` periods after both resets are
+asserted with the clocks running (Clocking, Glitch-free clock mux), well
+inside the minimum length.
 ``rst_n`` alone leaves the running gate open, so the lane clock runs through
 the reset and the sample domain's synchronous resets act.
 The sample domain is held in reset until 32 lane clocks have run after the
@@ -948,12 +981,22 @@ zero) after ``adp_rst_n``; coupling sets are undefined until written.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 929f048: every file under ``rtl/``, the package
+The RTL is frozen at commit ca03160: every file under ``rtl/``, the package
 and the memory wrappers.
-The freeze is declared after the first full pass of both levels to GDS, whose
-runs called for no RTL change.
+The freeze was first declared at commit 929f048, after the first full pass of
+both levels to GDS, whose runs called for no RTL change.
 A later change to the RTL needs a reason from a report, a review or a failing
 test, named in its commit.
+
+A later review reopened the RTL.
+Its failing case was a switch of the rate in use that completed during
+``adp_rst_n`` alone: the status unit followed ``rate_ack`` through the reset,
+so the change was never reported and never counted as dropped.
+Commit ca03160 keeps the reported rate through that reset (Status).
+The top's scan ports were widened to 23 bits in the same period (commit
+71142ca), so that no scan chain is much longer than the lanes' own.
+A start with both clock gates open is settled by the window stated under
+Clocking, with no RTL change.
 
 The lanes' placed cell area is 3,475 um2 (3,669 um2 routed).
 At 58% utilization the placed area needs a core of 5,991 um2, which at the
