@@ -51,8 +51,8 @@ First review
      - high
      - Feed points every 25 um over the middle block, wider straps, macro
        grid, limit shared as 2.3% top and 0.6% lane.
-     - sign-off ``ir``: 0.21% in the routed lane; the top waits for its first
-       full pass
+     - sign-off ``ir`` at both levels and the sum of their drops: VDD 2.01%
+       (top 1.81%, lane 0.20%), VSS 1.77% (runs/top_route.rst)
    * - R6
      - A one-sided reset leaves a transfer between clocks half done.
      - medium
@@ -155,4 +155,4 @@ Second review
      - A started switch always completes; only both resets reset the gate
        enables and their handshake.
      - clock-mux unit bench (``rst_n`` alone and ``mute`` falling during the
-       break, 60 seeds); ``test=rate``; the rate-switch acceptance test
+       break); ``test=rate``; the rate-switch acceptance test
