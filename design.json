@@ -89,7 +89,8 @@
       "+test=adapt",
       "+test=rate",
       "+test=reset_sample",
-      "+test=reset_adapt"
+      "+test=reset_adapt",
+      "+test=sweep_capture"
     ]
   },
   "spec": "doc/spec.rst",

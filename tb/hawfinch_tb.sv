@@ -451,6 +451,11 @@ module hawfinch_tb;
 
   realtime adp_fall_ns = 0;
 
+  // Every word taken at the port, whatever the resets, for the sweeps' outcomes.
+  bit rate_heard = 0;
+  int rate_words = 0;
+  int capture_words = 0;
+
   always @(negedge clk_adp) begin : status_monitor
     bit ready;
     ready = $urandom_range(99) < ready_percent;
@@ -465,6 +470,14 @@ module hawfinch_tb;
     end
     if (status_judged && !adp_rst_n && sts_valid && $realtime > adp_fall_ns + 6.0)
       fail($sformatf("cycle %0d: sts_valid high while adp_rst_n is low", cycle));
+    if (status_judged && sts_valid === 1'b1 && ready) begin
+      if (sts_data[31:28] == EV_RATE_CHANGED) begin
+        rate_heard = sts_data[0];
+        rate_words++;
+      end
+      if (sts_data[31:28] == EV_CAPTURE_COMPLETE)
+        capture_words++;
+    end
     sts_ready = ready;
     status_held = sts_valid && !ready;
     status_last = sts_data;
@@ -631,7 +644,7 @@ module hawfinch_tb;
     tick();
     fork
       begin
-        #(RESET_NS + 8.0);
+        #(RESET_NS);
         rst_n = 1;
         adp_rst_n = 1;
       end
@@ -1396,6 +1409,168 @@ module hawfinch_tb;
     end
   endtask
 
+  // RESET SWEEPS
+  // Each point starts one reset of the given kind at a later cycle of a transfer between clocks,
+  // at the minimum length, and judges what the specification gives for that point.
+  localparam int KIND_SAMPLE = 0;       // rst_n alone
+  localparam int KIND_ADAPT = 1;        // adp_rst_n alone
+  localparam int KIND_BOTH = 2;
+  string kind_name [3] = '{"rst_n", "adp_rst_n", "both resets"};
+
+  function automatic void flush_events(bit [3:0] event_kind);
+    for (int index = event_word.size() - 1; index >= 0; index--)
+      if (event_word[index][31:28] == event_kind) begin
+        event_word.delete(index);
+        event_cycle.delete(index);
+      end
+  endfunction
+
+  task automatic reset_point(int kind);
+    int first;
+    case (kind)
+      KIND_SAMPLE: sample_reset(32, 40, -1, first);
+      KIND_ADAPT: adaptation_reset();
+      default: both_resets(first);
+    endcase
+  endtask
+
+  // Capture hand-over. No ADAPT waits, so the engine reports the capture as complete and
+  // releases the buffers at once. A reset before the hand-over loses the capture unreported, and
+  // one after the report leaves it reported, so over the points the count of complete words must
+  // step once from 0 to 1. The clocks drift against each other from point to point, so either
+  // outcome is allowed within HANDOVER_SPREAD lane clocks of the first reported point, which
+  // covers the two-stage synchronizers on clk_adp. After every point the buffers must be free
+  // for a new capture.
+  localparam int HANDOVER_SPREAD = 4;
+
+  task automatic capture_point(int kind, int offset, output int words);
+    int words_from;
+    send_header(OP_CAPTURE, 24'h009);
+    words_from = capture_words;
+    ticks(offset);
+    reset_point(kind);
+    ticks(400);
+    words = capture_words - words_from;
+    flush_events(EV_CAPTURE_COMPLETE);
+    flush_events(EV_CAPTURE_ABORTED);
+    flush_events(EV_DROPPED);
+    send_header(OP_CAPTURE, 24'h104);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h04, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 800,
+                 $sformatf("capture complete after %s at point %0d of the hand-over", kind_name[kind], offset));
+    flush_events(EV_CAPTURE_COMPLETE);
+  endtask
+
+  task automatic test_sweep_capture();
+    int arrival;
+    int packet_end;
+    stimulus = 1;
+    ready_percent = 100;
+    model.reports_optional = 1;
+    ticks(20);
+
+    send_header(OP_CAPTURE, 24'h009);
+    packet_end = cycle;
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h09, 6'h0, 2'd0}, 32'hf000_ff03, 800, "capture complete");
+    arrival = cycle - packet_end;
+    $display("FIGURE capture_report_clocks %0d", arrival);
+    ticks(40);
+
+    for (int kind = KIND_SAMPLE; kind <= KIND_BOTH; kind++) begin
+      int boundary = -1;
+      for (int offset = arrival - 28; offset <= arrival + 4; offset++) begin
+        int words;
+        capture_point(kind, offset, words);
+        if (words > 1)
+          fail($sformatf("cycle %0d: %0d capture complete words for one capture, %s at point %0d",
+                         cycle, words, kind_name[kind], offset));
+        else if (words == 1 && boundary < 0)
+          boundary = offset;
+        else if (words == 0 && boundary >= 0 && offset >= boundary + HANDOVER_SPREAD)
+          fail($sformatf("cycle %0d: %s at point %0d lost a capture that point %0d reported",
+                         cycle, kind_name[kind], offset, boundary));
+      end
+      if (boundary < 0)
+        fail($sformatf("cycle %0d: no point of the %s sweep reported its capture", cycle, kind_name[kind]));
+      else if (boundary == arrival - 28)
+        fail($sformatf("cycle %0d: the first point of the %s sweep already reported its capture", cycle, kind_name[kind]));
+      $display("FIGURE capture_sweep_step_%0d %0d", kind, boundary - arrival);
+    end
+  endtask
+
+  // Rate switch. The reset starts 0.625 ns later at each point, from rate_sel moving until past
+  // rate_ack, so every cycle of clk_adp, clk_a and clk_b in the switch is hit. A reset of one side
+  // lets the switch complete. Both resets return the clock to A. Either way the last rate word
+  // that the host took must name the rate in use, except that after both resets, with no word
+  // since, the host takes A as at power-up.
+  localparam int SWITCH_POINTS = 48;
+
+  task automatic switch_point(int kind, int point);
+    bit target = !bench_rate;
+    bit final_rate = (kind == KIND_BOTH) ? 1'b0 : target;
+    int words_before;
+    int first;
+    mute = 1;
+    void_now = 1;
+    ticks(8);
+    rate_sel = target;
+    #(0.625 * point);
+    words_before = rate_words;
+    if (kind != KIND_ADAPT)
+      model.begin_reset(cycle + 1, 1);
+    if (kind != KIND_SAMPLE) begin
+      adp_rst_n = 0;
+      adp_fall_ns = $realtime;
+      engine.reset();
+    end
+    if (kind != KIND_ADAPT)
+      rst_n = 0;
+    if (kind == KIND_BOTH)
+      rate_sel = 0;
+    #(RESET_NS);
+    rst_n = 1;
+    adp_rst_n = 1;
+    words_before = (kind == KIND_BOTH) ? rate_words : words_before;
+    for (int count = 0; count < 400 && rate_ack !== final_rate; count++)
+      tick();
+    if (rate_ack !== final_rate) begin
+      fail($sformatf("cycle %0d: rate_ack %b after %s at point %0d of a switch to %s, expected %0d",
+                     cycle, rate_ack, kind_name[kind], point, target ? "B" : "A", final_rate));
+      return;
+    end
+    bench_rate = final_rate;
+    tick();
+    tick();
+    void_now = 0;
+    mute = 0;
+    if (kind != KIND_ADAPT) begin
+      model.release_reset(release_cycle, 0, 200, -1);
+      for (int count = 0; count < 300 && model.reset_waiting; count++)
+        tick();
+      if (model.reset_waiting)
+        fail($sformatf("cycle %0d: no valid output after %s at point %0d of a switch", cycle, kind_name[kind], point));
+    end
+    ticks(120);
+    if (!(kind == KIND_BOTH && rate_words == words_before) && rate_heard !== rate_ack)
+      fail($sformatf("cycle %0d: after %s at point %0d of a switch to %s the last rate word names %s, rate_ack %b (%0d words)",
+                     cycle, kind_name[kind], point, target ? "B" : "A", rate_heard ? "B" : "A", rate_ack,
+                     rate_words - words_before));
+    flush_events(EV_RATE_CHANGED);
+    flush_events(EV_DROPPED);
+    ticks(20);
+  endtask
+
+  task automatic test_sweep_switch();
+    stimulus = 1;
+    ready_percent = 100;
+    model.reports_optional = 1;
+    new_tables(1);
+    ticks(30);
+    for (int kind = KIND_SAMPLE; kind <= KIND_BOTH; kind++)
+      for (int point = 0; point < SWITCH_POINTS; point++)
+        switch_point(kind, point);
+    $display("FIGURE switch_sweep_points %0d", 3 * SWITCH_POINTS);
+  endtask
+
   // MAIN
   real watchdog_ns = 60000.0;
 
@@ -1404,7 +1579,7 @@ module hawfinch_tb;
     engine = new();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    if (test_name inside {"adapt", "reset_sample", "reset_adapt"})
+    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch"})
       watchdog_ns = 900000.0;
     fork
       begin
@@ -1427,6 +1602,8 @@ module hawfinch_tb;
       "rate": test_rate();
       "reset_sample": test_reset_sample();
       "reset_adapt": test_reset_adapt();
+      "sweep_capture": test_sweep_capture();
+      "sweep_switch": test_sweep_switch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
