@@ -463,6 +463,7 @@ since its reopening then races the B gate's enable until the B side's reset
 has arrived.
 After the B gate has closed, the A gate opens once it sees B closed, while the
 reset is still held, so the sample domain is clocked through its reset.
+
 The registers of the mux and of the reset synchronizers that run on ``clk_a``
 and ``clk_b`` stay on those clocks in scan mode and are not scanned.
 
