@@ -250,16 +250,17 @@ if {$level == "top"} {
   # the die edge. A gap of the limit or more must hold rows of its own.
   set boxes [lmap inst $macros {
     set box [$inst getBBox]
-    list [$inst getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+    set kind [expr {[[$inst getMaster] getName] == "hawfinch_lane" ? "lane" : "memory"}]
+    list [$inst getName] $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
   }]
   set wide {}
-  foreach channel [empty_gaps $boxes $rows 0 0 $die_width $die_height] {
-    lassign $channel gap place
-    if {$gap >= $target(channel)} {
+  foreach band [channel_bands $boxes 0 0 $die_width $die_height] {
+    lassign $band gap place exempt
+    if {!$exempt && $gap >= $target(channel)} {
       lappend wide [format "%s:%.2f" [string map {" " :} $place] $gap]
     }
   }
-  result channels [expr {[llength $wide] == 0}] "[llength $wide] empty gaps of $target(channel) um or more [lrange $wide 0 3]"
+  result channels [expr {[llength $wide] == 0}] "[llength $wide] bands of $target(channel) um or more outside the middle block's logic regions [lrange $wide 0 3]"
 }
 
 # SUPPLIES AND MACRO LEGALITY

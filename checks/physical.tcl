@@ -192,7 +192,8 @@ if {$check == "utilization"} {
 }
 
 # CHANNELS
-# The floorplan check's rule (gaps.tcl), on the routed top.
+# The floorplan check's bands (gaps.tcl), on the routed top. Every band is
+# listed, the exempt ones marked, so the widest measured band is printed.
 proc microns {box} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
@@ -209,35 +210,47 @@ if {$check == "channels"} {
 
     set boxes {}
     foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getType] == "BLOCK"} {
-        lappend boxes [list [$inst getName] {*}[microns [$inst getBBox]]]
+      set master [$inst getMaster]
+      if {[$master getType] == "BLOCK"} {
+        set kind [expr {[$master getName] == "hawfinch_lane" ? "lane" : "memory"}]
+        lappend boxes [list [$inst getName] $kind {*}[microns [$inst getBBox]]]
       }
-    }
-    set rows {}
-    foreach row [$block getRows] {
-      lappend rows [microns [$row getBBox]]
     }
     result blocks [expr {[llength $boxes] == $::env(CHANNEL_BLOCKS)}] "[llength $boxes] memories and lanes, $::env(CHANNEL_BLOCKS) expected"
 
-    set channels [empty_gaps $boxes $rows $die_x0 $die_y0 $die_x1 $die_y1]
-    set channels [lsort -real -decreasing -index 0 $channels]
+    set measured {}
+    set exempt_count 0
+    foreach band [channel_bands $boxes $die_x0 $die_y0 $die_x1 $die_y1] {
+      lassign $band gap place exempt
+      if {$exempt} {
+        incr exempt_count
+        puts [format "info  exempt %-40s %.2f um" $place $gap]
+      } else {
+        lappend measured [list $gap $place]
+      }
+    }
+    set measured [lsort -real -decreasing -index 0 $measured]
     set wide {}
-    foreach channel $channels {
-      lassign $channel gap place
+    foreach band $measured {
+      lassign $band gap place
+      puts [format "info  band   %-40s %.2f um" $place $gap]
       if {$gap >= $::env(CHANNEL_LIMIT)} {
         lappend wide [format "%s %.2f um" $place $gap]
       }
     }
-    if {[llength $channels]} {
-      lassign [lindex $channels 0] widest place
-      set text [format "%d gaps without rows, widest %.2f um (%s), %d of %.1f um or more" [llength $channels] $widest $place [llength $wide] $::env(CHANNEL_LIMIT)]
+    if {[llength $measured]} {
+      lassign [lindex $measured 0] widest place
+      set text [format "%d bands measured, widest %.2f um (%s), %d of %.1f um or more; %d middle-block logic regions exempt" \
+        [llength $measured] $widest $place [llength $wide] $::env(CHANNEL_LIMIT) $exempt_count]
+      set ok [expr {[llength $wide] == 0}]
     } else {
-      set text "no gap without rows"
+      set text "no band measured"
+      set ok 0
     }
     if {[llength $wide]} {
       append text " ([join [lrange $wide 0 3] {, }])"
     }
-    result channels [expr {[llength $wide] == 0}] $text
+    result channels $ok $text
   }
   puts "CHANNEL CHECK [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
   exit [expr {$failures ? 1 : 0}]

@@ -12,12 +12,12 @@ Strip
 
 .. code-block:: text
 
-   y=116 +-------------------- north channel, 4 um: path-0 inputs, status wires ----------------------+
-         | lane 0   | | lane 1   | cap | sample | cpl | cov | engine | cap | sample | tbl | lane 2   | | lane 3   |
-         | 77 x 94  | | 77 x 94  |  x2 | west   |     | x4  | 52 um  |  x3 | east   |     | 77 x 94  | | 77 x 94  |
-   sts   |          | |          |                  middle block 149 um                 |          | |          | obs
-         +-------------------- south channel, 17.3 um: links, capture taps, buses, clock tree ----------+
-   y=0      dac0         dac1                 clocks, resets, controls, scan               dac2         dac3
+   y=112 +------------------- north channel, 7.0 um: input buffers, path-0 tap, status wires -------------------+
+         | lane 0  | | lane 1  | cap | sample | cpl | cov | engine | cap | sample | tbl | lane 2  | | lane 3  |
+         | 67 x 94 | | 67 x 94 |  x2 | west   |     | x4  | 63 um  |  x3 | east   |     | 67 x 94 | | 67 x 94 |
+   sts   |         | |         |              middle block 169.8 um                  |         | |         | obs
+         +------------------- south channel, 10.8 um: links, capture taps, buses, clock tree ------------------+
+   y=0      dac0        dac1                clocks, resets, controls, scan                dac2        dac3
 
 .. list-table::
    :header-rows: 1
@@ -26,37 +26,39 @@ Strip
      - Size
      - Derivation
    * - Lane
-     - 77.22 x 94.5 um
-     - scan netlist at three taps, 3,439 um2, plus 20% for the tree, repair
-       and hold cells, at 58% utilization
-   * - Channels
-     - 4.05 um north, 17.28 um south
-     - north: the path-0 input logic over lane 0 and the port buffers' two
-       rows over lanes 1 to 3; south: the eight link registers, the capture taps, the
-       configuration buses and the lane-clock tree
-   * - Middle block
-     - 148.87 um
-     - macro columns from their LEF sizes (58.5 um in all), two sample
-       regions of 14.7 um, and an engine region of 51.84 um holding the top's
-       5,990 um2 of final cells at 60%
+     - 66.96 x 94.5 um, 6,328 um2
+     - the routed lane of the first full pass, 3,669 um2 of cells and taps,
+       at 58% of the core needs 6,326 um2; a core of 65.88 x 93.42 um gives
+       59.6%, which leaves 2.7% of cell area in hand above the target
    * - Die
-     - 470.0 x 115.83 um
-     - four lanes, two 3 um link gaps, the middle block and 1.7 um edges;
-       the lanes' row and both channels
+     - 449.28 x 112.32 um, 50,463 um2, 4.00:1
+     - the lanes' 94.5 um and both channels set the height; the width is
+       four times that, on the 1.728 um grid
+   * - Channels
+     - 7.02 um north, 10.8 um south, 3.89 um between lanes 0 and 1 and
+       between 2 and 3, 1.73 and 2.16 um at the west and east edges
+     - every band beside a lane is under the 12 um limit
+   * - Middle block
+     - 169.78 um
+     - what the lanes leave: macro columns from their LEF sizes (58.52 um in
+       all), two sample regions of 20.74 um, macro backs and an engine region
+       of 62.77 um
 
-The plan's strip was 432 x 108 um.
-The top's logic came out at 4,504 um2 after synthesis, about 1.7 times the
-planned 2,700 um2 (most of it the adaptation engine), while the lanes' row fixes
-the height, so the middle block is wider and the strip is 4.06:1.
+At 58% the lanes shrink from 77.22 to 66.96 um, and the strip keeps the
+first pass's 25,000 um2 outside the lanes.
+The middle block grows by 21 um, which holds the top's lane-side logic in the
+sample regions rather than in the south channel, so the channel goes back to
+the plan's 10.8 um.
 
-The plan's 10 um south channel overflowed 368 gcell edges in the first global
-route, where the links, capture taps and configuration buses of lanes 0 and 1
-enter the middle block, and placement had drawn middle-block logic into the
-channels.
-At 17.28 um, with no rows in the north channel over lanes 1 to 3 and the west
-capture column lowered 4.32 um, the global route at placement leaves 74 edges
-over capacity, all at the east capture column, and the routed top has no
-overflowed channel (runs/top_route.rst).
+The first pass overflowed 368 gcell edges at 10.8 um, where the links,
+capture taps and configuration buses of lanes 0 and 1 entered the middle
+block.
+The lanes then spread their configuration pins over the west third and their
+control and scan pins over the east third, so lane 0's address pins were 133
+to 158 um from the middle block.
+The lanes now group every pin that the middle block drives or reads within
+20 um of their south centre, and take the link inputs on the edges that face
+the neighbour driving them.
 
 Macros
 ------
@@ -77,9 +79,10 @@ region:
 
 The strip under the shorter columns joins the south channel and holds the
 clock mux, the centre links and coupling control.
-Every gap between macros, partitions and the die edge that holds no cell region
-of its own is under 12 um, and soft blockages in front of the macro pins keep
-room for hold buffers.
+Every band between a lane or memory and the next one or the die edge is
+under 12 um, rows or not, except the middle block's own logic regions (the
+sample and engine regions and the strip under the columns). Soft blockages in
+front of the macro pins keep room for hold buffers.
 
 Pins
 ----
@@ -90,17 +93,42 @@ Pins
 - ``obs_data`` and ``obs_valid`` on the east edge, ``sts_*`` and ``rate_ack``
   on the west edge.
 - Clocks, resets, ``rate_sel`` and ``mute`` at the south centre, test and scan
-  pins on the south edge.
+  pins on the south edge, each lane's scan pins below that lane.
 
-Lane pins follow the same rule: ``in_data`` north, ``out_data`` south, the
-neighbour ports at the south centre and thirds, configuration and control
-south.
+The lane's pins, on its 66.96 x 94.5 um outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Place
+   * - ``in_data``, ``in_valid``
+     - north, M5
+     - spread over the middle 80% of the edge
+   * - ``clk``
+     - south, M5
+     - exact centre (33.48 um)
+   * - ``out_data``, ``out_valid``, then ``nbr_data``, ``nbr_valid``
+     - south, M5
+     - west of ``clk`` at a 0.288 um pitch, 14.5 to 33.2 um
+   * - ``rst_n``, ``cfg_*``, ``mute``, ``scan_*``
+     - south, M5
+     - east of ``clk`` at a 0.288 um pitch, 33.8 to 49.3 um
+   * - ``left_data``, ``left_valid``
+     - west, M4
+     - 1.0 to 10.5 um up the edge, facing the lane that drives them
+   * - ``right_data``, ``right_valid``
+     - east, M4
+     - 1.0 to 10.5 um up the edge
 
 Placement rules
 ---------------
 
-- Each link register is fenced between the two lanes that it joins; the two
-  links between lanes 0 and 3 sit at the centre.
+- Each link register is fenced in the south channel under the gap between
+  the two lanes that it joins, just below the link pins on both lanes' facing
+  edges; the links between lanes 1 and 2 and between lanes 0 and 3 sit at the
+  centre.
 - The path-0 tap and the status registers are fenced at the middle block's
   north-west corner, so the status outputs see only buffers out to the west
   pins.
