@@ -90,7 +90,8 @@
       "+test=rate",
       "+test=reset_sample",
       "+test=reset_adapt",
-      "+test=sweep_capture"
+      "+test=sweep_capture",
+      "+test=sweep_switch"
     ]
   },
   "spec": "doc/spec.rst",

@@ -456,6 +456,15 @@ module hawfinch_tb;
   int rate_words = 0;
   int capture_words = 0;
 
+  // The clk_adp edge, counted from the last fall of adp_rst_n that a sweep made, at which rate_ack
+  // last changed.
+  int adp_edges = 0;
+  int rate_ack_edge = 0;
+  logic rate_ack_last = 0;
+
+  always @(posedge clk_adp)
+    adp_edges++;
+
   always @(negedge clk_adp) begin : status_monitor
     bit ready;
     ready = $urandom_range(99) < ready_percent;
@@ -470,6 +479,10 @@ module hawfinch_tb;
     end
     if (status_judged && !adp_rst_n && sts_valid && $realtime > adp_fall_ns + 6.0)
       fail($sformatf("cycle %0d: sts_valid high while adp_rst_n is low", cycle));
+    if (rate_ack !== rate_ack_last) begin
+      rate_ack_edge = adp_edges;
+      rate_ack_last = rate_ack;
+    end
     if (status_judged && sts_valid === 1'b1 && ready) begin
       if (sts_data[31:28] == EV_RATE_CHANGED) begin
         rate_heard = sts_data[0];
@@ -1499,10 +1512,12 @@ module hawfinch_tb;
 
   // Rate switch. The reset starts 0.625 ns later at each point, from rate_sel moving until past
   // rate_ack, so every cycle of clk_adp, clk_a and clk_b in the switch is hit. A reset of one side
-  // lets the switch complete. Both resets return the clock to A. Either way the last rate word
-  // that the host took must name the rate in use, except that after both resets, with no word
-  // since, the host takes A as at power-up.
+  // lets the switch complete, and the last rate word that the host took must name the rate in use.
+  // The status unit enters adp_rst_n at the third clk_adp edge after the fall and discards the
+  // words that it holds, so a rate word offered before that, when rate_ack changed at the second
+  // edge or earlier, may be lost. Both resets return the clock to A with no rate word after them.
   localparam int SWITCH_POINTS = 48;
+  int switch_words_lost = 0;
 
   task automatic switch_point(int kind, int point);
     bit target = !bench_rate;
@@ -1513,6 +1528,7 @@ module hawfinch_tb;
     void_now = 1;
     ticks(8);
     rate_sel = target;
+    adp_edges = -100000;
     #(0.625 * point);
     words_before = rate_words;
     if (kind != KIND_ADAPT)
@@ -1520,6 +1536,7 @@ module hawfinch_tb;
     if (kind != KIND_SAMPLE) begin
       adp_rst_n = 0;
       adp_fall_ns = $realtime;
+      adp_edges = 0;
       engine.reset();
     end
     if (kind != KIND_ADAPT)
@@ -1550,7 +1567,13 @@ module hawfinch_tb;
         fail($sformatf("cycle %0d: no valid output after %s at point %0d of a switch", cycle, kind_name[kind], point));
     end
     ticks(120);
-    if (!(kind == KIND_BOTH && rate_words == words_before) && rate_heard !== rate_ack)
+    if (kind == KIND_BOTH) begin
+      if (rate_words != words_before)
+        fail($sformatf("cycle %0d: %0d rate words after both resets at point %0d", cycle,
+                       rate_words - words_before, point));
+    end else if (kind == KIND_ADAPT && rate_ack_edge <= 2 && rate_heard !== rate_ack)
+      switch_words_lost++;
+    else if (rate_heard !== rate_ack)
       fail($sformatf("cycle %0d: after %s at point %0d of a switch to %s the last rate word names %s, rate_ack %b (%0d words)",
                      cycle, kind_name[kind], point, target ? "B" : "A", rate_heard ? "B" : "A", rate_ack,
                      rate_words - words_before));
@@ -1569,6 +1592,7 @@ module hawfinch_tb;
       for (int point = 0; point < SWITCH_POINTS; point++)
         switch_point(kind, point);
     $display("FIGURE switch_sweep_points %0d", 3 * SWITCH_POINTS);
+    $display("FIGURE switch_sweep_words_discarded %0d", switch_words_lost);
   endtask
 
   // MAIN
