@@ -104,6 +104,48 @@ module hawfinch_reset_x_tb;
     end
   end
 
+  // VALUES
+  // From the release, rate_ack and sts_valid must stay 0, since no switch is asked for and no
+  // packet is sent. Every path must give valid 0 and data zero until the first sample taken after
+  // the reset leaves, and valid 1 in every lane clock after that, since traffic runs on every path.
+  // The sample domain leaves reset at the 34th lane-clock edge after the 3rd clk_adp edge after
+  // the release, and the next sample taken reaches the port 14 lane clocks later, at edge 48.
+  localparam int FIRST_VALID_EDGE = 48;
+
+  int adp_edges = 0;
+  int lane_edges = 0;
+  int first_valid_edge [4] = '{default: -1};
+  int value_failures = 0;
+
+  always @(posedge clk_adp)
+    if (watching)
+      adp_edges++;
+
+  always @(negedge clk_a)
+    if (watching) begin
+      if (rate_ack !== 1'b0 || sts_valid !== 1'b0) begin
+        if (value_failures < 10)
+          $display("FAIL  %0.3f ns: rate_ack %b sts_valid %b after the reset, expected 0 and 0", $realtime,
+                   rate_ack, sts_valid);
+        value_failures++;
+      end
+      for (int lane = 0; lane < 4; lane++) begin
+        if (first_valid_edge[lane] < 0 && dac_valid[lane] === 1'b1)
+          first_valid_edge[lane] = lane_edges;
+        if (first_valid_edge[lane] < 0 && (dac_valid[lane] !== 1'b0 || dac_data[lane] !== 32'h0)
+            || first_valid_edge[lane] >= 0 && dac_valid[lane] !== 1'b1) begin
+          if (value_failures < 10)
+            $display("FAIL  %0.3f ns, lane-clock edge %0d: dac%0d_valid %b data %h", $realtime, lane_edges, lane,
+                     dac_valid[lane], dac_data[lane]);
+          value_failures++;
+        end
+      end
+    end
+
+  always @(posedge clk_a)
+    if (watching && adp_edges >= 3)
+      lane_edges++;
+
   // TRAFFIC
   // Samples run on every path from the end of the reset, as the crest-factor block sends them.
   always @(negedge clk_a)
@@ -138,6 +180,17 @@ module hawfinch_reset_x_tb;
     watching = 0;
 
     // VERDICT
+    for (int lane = 0; lane < 4; lane++)
+      if (first_valid_edge[lane] != FIRST_VALID_EDGE) begin
+        failures++;
+        $display("FAIL  dac%0d_valid: first high at lane-clock edge %0d after the 3rd clk_adp edge after the reset, expected %0d",
+                 lane, first_valid_edge[lane], FIRST_VALID_EDGE);
+      end
+    $display("dac valid first high at lane-clock edge %0d after the 3rd clk_adp edge after the reset", first_valid_edge[0]);
+    if (value_failures > 0) begin
+      failures++;
+      $display("FAIL  %0d wrong output values after the reset", value_failures);
+    end
     for (int index = 0; index < OUTPUTS; index++)
       if (first_unknown[index] < 0.0) begin
         $display("%s: known from %0.3f ns and for %0.0f ns after the reset, %0d changes, %b at the end",
@@ -150,7 +203,7 @@ module hawfinch_reset_x_tb;
     if (failures == 0)
       $display("RESET X PASS (%0d control outputs, reset released at %0.3f ns)", OUTPUTS, release_time);
     else
-      $display("RESET X FAIL (%0d of %0d control outputs unknown)", failures, OUTPUTS);
+      $display("RESET X FAIL (%0d failed items)", failures);
     $finish;
   end
 
