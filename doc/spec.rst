@@ -999,9 +999,12 @@ The top's scan ports were widened to 23 bits in the same period (commit
 A start with both clock gates open is settled by the window stated under
 Clocking, with no RTL change.
 
-The lanes' placed cell area is 3,475 um2 (3,669 um2 routed).
-At 58% utilization the placed area needs a core of 5,991 um2, which at the
-lane's core height of 93.42 um is 64.1 um wide.
-The lane keeps its 76.14 x 93.42 um core (77.22 x 94.5 um outline) for this
-pass, at 51.6% final utilization, so that the strip and the top's floorplan
-stay as routed; shrinking it to the 58% outline is open.
+The lane's outline is sized at freeze from the routed lane, since the 58%
+target is for the routed lane: its 3,669 um2 of cells and taps (first full
+pass) need a core of 3,669 / 0.58 = 6,326 um2, 67.7 um wide at the core
+height of 93.42 um.
+Sizing from the placed area (3,475 um2, 64.1 um) would end near 61% once the
+tree, repair and hold cells are in.
+The core is 65.88 um wide (66.96 x 94.5 um outline, 6,328 um2), which gives
+59.6% on the first pass's cells and keeps the lane at 58% or more if routing
+comes out up to 2.7% smaller.
