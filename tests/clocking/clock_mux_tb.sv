@@ -33,14 +33,22 @@ module clock_mux_tb;
 
   int errors = 0;
 
+  // source edge times, stamped just before each edge
+  realtime a_rise = -1.0;
+  realtime a_fall = -1.0;
+  realtime b_rise = -1.0;
+  realtime b_fall = -1.0;
+
   // CLOCKS
   // Each low phase gets a few picoseconds of random stretch, so the sources
   // drift against each other from run to run.
   initial begin
     #($urandom_range(900));
     forever begin
+      a_rise = $realtime;
       clk_a = 1'b1;
       #(HALF_A);
+      a_fall = $realtime;
       clk_a = 1'b0;
       #(HALF_A + $urandom_range(5));
     end
@@ -49,8 +57,10 @@ module clock_mux_tb;
   initial begin
     #($urandom_range(1300));
     forever begin
+      b_rise = $realtime;
       clk_b = 1'b1;
       #(HALF_B);
+      b_fall = $realtime;
       clk_b = 1'b0;
       #(HALF_B + $urandom_range(5));
     end
@@ -175,6 +185,52 @@ module clock_mux_tb;
     end
   end
 
+  // WHOLE PULSES FROM A RANDOM START
+  // Every lane-clock pulse must rise with an edge of one source and fall with the next edge of
+  // the same source. This holds from 4.5 clk_b periods after both resets are asserted with the
+  // clocks running. Both resets are low from time 0, so the window opens 4.5 periods after the
+  // first rising edge of clk_b.
+  localparam realtime WHOLE_FROM = 4.5 * 2 * HALF_B;
+
+  realtime b_first = -1.0;
+  bit      whole_on = 1'b0;
+  bit      pulse_from_a;                // both when the two sources rose together
+  bit      pulse_from_b;
+  int      whole_pulses = 0;
+  bit      start_both_open;
+
+  always @(posedge clk_b) begin
+    if (b_first < 0.0) begin
+      b_first = $realtime;
+      start_both_open = u_clock_mux.enable_a === 1'b1 && u_clock_mux.enable_b === 1'b1;
+    end
+  end
+
+  always @(posedge lane_clk) begin
+    if (!whole_on && b_first >= 0.0 && $realtime >= b_first + WHOLE_FROM) begin
+      whole_on = 1'b1;
+    end
+    if (whole_on) begin
+      if (a_rise != $realtime && b_rise != $realtime) begin
+        $display("ERROR %0t: lane clock rose with no source edge", $realtime);
+        errors++;
+      end
+      pulse_from_a = a_rise == $realtime;
+      pulse_from_b = b_rise == $realtime;
+    end
+  end
+
+  always @(negedge lane_clk) begin
+    if (whole_on) begin
+      if (!(pulse_from_a && a_fall == $realtime) && !(pulse_from_b && b_fall == $realtime)) begin
+        $display("ERROR %0t: lane clock pulse from clk_%s ended %0.1f ps after it rose, not with its source",
+                 $realtime, pulse_from_b ? "b" : "a", $realtime - (pulse_from_b ? b_rise : a_rise));
+        errors++;
+      end
+      whole_pulses++;
+    end
+  end
+
   // RATE SYNCHRONIZER HOLD
   // The hold check from enable_b into the lane-clock rate synchronizer is
   // dropped, and lies inside clk_b in func_b. That stands only while the B
@@ -296,6 +352,8 @@ module clock_mux_tb;
     $display("lane clock high %0.1f to %0.1f ps, longest break in a switch %0.1f ps (%0.2f clk_b periods)",
              shortest_high, longest_high, longest_low, longest_low / (2 * HALF_B));
     $display("B gate edges judged against enable_b %0d", b_edges);
+    $display("whole pulses judged %0d from %0.1f ps, start with both gates open %0d", whole_pulses,
+             b_first + WHOLE_FROM, start_both_open);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
