@@ -219,6 +219,7 @@ checks: floorplan-check clocked-check
 include checks/timing.mk
 include checks/physical.mk
 include tests/netlist/netlist.mk
+include flow/handoff/handoff.mk
 
 # The placed lane's netlist against its RTL. Only a proof passes.
 equivalence: lane-place
