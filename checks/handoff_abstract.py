@@ -1,0 +1,158 @@
+"""Reads a LEF abstract back and holds its pins, layers and obstructions to the floorplan."""
+import re
+import sys
+
+level, lef_path, tech_path, netlist_path, top_layer, supply_layers = sys.argv[1:7]
+supply_layers = supply_layers.split()
+failures = 0
+
+
+def result(item, ok, text):
+    global failures
+    print(f"{'pass' if ok else 'FAIL':5s} {level:5s} {item:14s} {text}")
+    if not ok:
+        failures += 1
+
+
+def finish():
+    print(f"HANDOFF LEF {'FAIL' if failures else 'PASS'} {level}")
+    sys.exit(1 if failures else 0)
+
+
+# TECHNOLOGY
+tech = open(tech_path).read()
+directions = {}
+order = []
+for name, body in re.findall(r"^LAYER (\S+)\n(.*?)^END \1", tech, re.S | re.M):
+    if re.search(r"TYPE ROUTING", body):
+        order.append(name)
+        found = re.search(r"DIRECTION (\w+)", body)
+        directions[name] = found.group(1) if found else ""
+if top_layer not in order:
+    result("technology", False, f"no routing layer {top_layer} in {tech_path}")
+    finish()
+allowed = order[: order.index(top_layer) + 1]
+
+# ABSTRACT
+try:
+    text = open(lef_path).read()
+except OSError as error:
+    result("abstract", False, str(error))
+    finish()
+design = {"lane": "hawfinch_lane", "top": "hawfinch"}[level]
+macro = re.search(rf"^MACRO {design}\n(.*?)^END {design}", text, re.S | re.M)
+if not macro:
+    result("macro", False, f"no MACRO {design} in {lef_path}")
+    finish()
+body = macro.group(1)
+size = re.search(r"SIZE (\S+) BY (\S+) ;", body)
+width, height = float(size.group(1)), float(size.group(2))
+result("macro", "CLASS BLOCK" in body, f"{design}, {width} x {height} um")
+
+pins = {}
+uses = {}
+for name, pin in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", body, re.S | re.M):
+    use = re.search(r"USE (\w+)", pin)
+    uses[name] = use.group(1) if use else "SIGNAL"
+    shapes = []
+    for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^;]+;\n)+)", pin):
+        for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", rects):
+            shapes.append((layer, *map(float, rect)))
+    pins[name] = shapes
+
+# PORTS
+# Every bit of the netlist's module ports must be a pin, and every pin a port
+# or a supply.
+netlist = open(netlist_path).read()
+module = re.search(rf"module {design} \((.*?)\);(.*?)\n\s*\n", netlist, re.S)
+ports = set()
+for direction, low_high, name in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?(\S+);", module.group(2), re.M):
+    if low_high:
+        high, low = map(int, re.findall(r"\d+", low_high))
+        ports.update(f"{name}[{bit}]" for bit in range(min(low, high), max(low, high) + 1))
+    else:
+        ports.add(name)
+signals = {name for name, use in uses.items() if use not in ("POWER", "GROUND")}
+missing = sorted(ports - signals)
+extra = sorted(signals - ports)
+result("ports", not missing and not extra, f"{len(signals)} signal pins for {len(ports)} port bits, missing {missing[:4]}, extra {extra[:4]}")
+result("empty_pins", all(pins[name] for name in signals), f"{sum(1 for name in signals if not pins[name])} pins without a shape")
+
+# SIDES
+# The floorplan's pin rules; span is the share of the edge, from its west or
+# south end, that a pin must lie in.
+lanes = [(0.0, 0.25), (0.25, 0.5), (0.5, 0.75), (0.75, 1.0)]
+if level == "top":
+    rules = [(r"cfr\d_", "north", (0, 1)), (r"dac\d_", "south", (0, 1)), (r"obs_", "east", (0, 1)),
+             (r"(sts_|rate_ack)", "west", (0, 1)),
+             (r"(clk_|scan_clk|rst_n|adp_rst_n|rate_sel|mute)", "south", (1 / 3, 2 / 3)), (r"", "south", (0, 1))]
+else:
+    rules = [(r"in_", "north", (0, 1)), (r"left_", "south", (0, 1 / 3)), (r"right_", "south", (2 / 3, 1)),
+             (r"(nbr_|clk$|rst_n)", "south", (1 / 3, 2 / 3)), (r"", "south", (0, 1))]
+
+
+def edge(shape):
+    layer, x0, y0, x1, y1 = shape
+    if x0 <= 0.001:
+        return "west", (y0 + y1) / 2 / height
+    if x1 >= width - 0.001:
+        return "east", (y0 + y1) / 2 / height
+    if y0 <= 0.001:
+        return "south", (x0 + x1) / 2 / width
+    if y1 >= height - 0.001:
+        return "north", (x0 + x1) / 2 / width
+    return "inside", 0.0
+
+
+wrong_side = []
+wrong_layer = []
+for name in sorted(signals):
+    side, span = next((side, span) for pattern, side, span in rules if re.match(pattern, name))
+    for shape in pins[name]:
+        found, along = edge(shape)
+        if found != side or not span[0] - 0.001 <= along <= span[1] + 0.001:
+            wrong_side.append(f"{name}:{found}")
+            break
+    for shape in pins[name]:
+        layer = shape[0]
+        across = "VERTICAL" if side in ("north", "south") else "HORIZONTAL"
+        if layer not in allowed or directions.get(layer) != across:
+            wrong_layer.append(f"{name}:{layer}")
+            break
+result("pin_sides", not wrong_side, f"{len(wrong_side)} pins off their side or span {wrong_side[:4]}")
+result("pin_layers", not wrong_layer, f"{len(wrong_layer)} pins above {top_layer} or on a layer that does not leave their edge {wrong_layer[:4]}")
+
+# PATH ORDER
+if level == "top":
+    for group in ("cfr", "dac"):
+        centres = []
+        for path in range(4):
+            xs = [(shape[1] + shape[3]) / 2 for name in signals if name.startswith(f"{group}{path}_") for shape in pins[name]]
+            centres.append(sum(xs) / len(xs) if xs else -1.0)
+        result(f"{group}_order", all(x >= 0 for x in centres) and centres == sorted(centres),
+               f"mean x of paths 0 to 3: {', '.join(f'{x:.1f}' for x in centres)} um")
+
+# SUPPLIES
+for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+    shapes = pins.get(name, [])
+    layers = sorted({shape[0] for shape in shapes})
+    covered = all(any(shape[0] == layer for shape in shapes) for layer in supply_layers)
+    result(f"supply_{name}", uses.get(name) == use and covered,
+           f"USE {uses.get(name)}, {len(shapes)} shapes on {' '.join(layers) or 'no layer'}, wanted on {' '.join(supply_layers)}")
+
+# OBSTRUCTIONS
+# Every routing layer up to the level's top one is blocked over the whole
+# block, and none above it.
+obs = re.search(r"^  OBS\n(.*?)^  END", body, re.S | re.M)
+blocked = {}
+if obs:
+    for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^;]+;\n)+)", obs.group(1)):
+        boxes = [tuple(map(float, rect)) for rect in re.findall(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", rects)]
+        blocked[layer] = boxes
+open_layers = [layer for layer in allowed
+               if not any(x0 <= 0.001 and y0 <= 0.001 and x1 >= width - 0.001 and y1 >= height - 0.001
+                          for x0, y0, x1, y1 in blocked.get(layer, []))]
+high = [layer for layer in blocked if layer in order and layer not in allowed]
+result("obstructions", not open_layers and not high,
+       f"whole block on {allowed[0]} to {top_layer}, not covered: {open_layers}, above {top_layer}: {high}")
+finish()

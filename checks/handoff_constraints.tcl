@@ -1,0 +1,134 @@
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set failures 0
+
+proc result {item ok text} {
+  puts [format "%-5s %-6s %-7s %-14s %s" [expr {$ok ? "pass" : "FAIL"}] $::mode $::corner $item $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+proc finish {} {
+  puts "HANDOFF SDC [expr {$::failures ? "FAIL" : "PASS"}] $::mode $::corner"
+  exit [expr {$::failures ? 1 : 0}]
+}
+
+if {[catch {source $::env(HANDOFF_LOAD)} message]} {
+  result design 0 $message
+  finish
+}
+
+# CONSTRAINTS
+# Every warning while reading counts, since a search that matches nothing
+# only warns. The project's constraints find their reference registers on
+# the routed tree.
+set ::clock_tree_built 1
+set text ""
+foreach file $::env(HANDOFF_CHECK_SDC) {
+  if {![file readable $file]} {
+    result read 0 "cannot read $file"
+    finish
+  }
+  if {[catch {with_output_to_variable part { read_sdc $file }} message]} {
+    result read 0 "$file: $message"
+    finish
+  }
+  append text $part
+}
+set warnings [lsearch -all -inline -regexp [split $text \n] {not found|match}]
+result unmatched [expr {![llength $warnings]}] "[llength $warnings] searches that match nothing [lrange $warnings 0 2]"
+
+# PORT SLACK
+# The worst setup and hold slack of the paths that start at each input port
+# and of those that end at each output port.
+proc worst {side direction port} {
+  if {[catch {find_timing_paths -path_delay $side -$direction $port -group_path_count 1 -endpoint_path_count 1} ends]} {
+    return ""
+  }
+  set slacks [lmap end $ends { get_property $end slack }]
+  return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : ""}]
+}
+
+set figures {}
+foreach side {max min} {
+  foreach {group direction ports} [list inputs from [all_inputs] outputs to [all_outputs]] {
+    foreach port $ports {
+      set slack [worst $side $direction $port]
+      if {$slack ne ""} {
+        dict set figures $side $group [get_full_name $port] $slack
+      }
+    }
+  }
+}
+
+# The project's run writes its figures, and the hand-off run compares.
+if {[info exists ::env(HANDOFF_CHECK_WRITE)]} {
+  set file [open $::env(HANDOFF_CHECK_WRITE) w]
+  puts $file $figures
+  close $file
+  foreach side {max min} {
+    foreach group {inputs outputs} {
+      if {[dict exists $figures $side $group]} {
+        puts [format "info  %-6s %-7s %-14s %d ports" $mode $corner "$side $group" [dict size [dict get $figures $side $group]]]
+      }
+    }
+  }
+  exit [expr {$failures ? 1 : 0}]
+}
+
+if {![file readable $::env(HANDOFF_CHECK_AGAINST)]} {
+  result reference 0 "no figures of the project's constraints in $::env(HANDOFF_CHECK_AGAINST)"
+  finish
+}
+set reference [read [open $::env(HANDOFF_CHECK_AGAINST)]]
+set tolerance $::env(HANDOFF_CHECK_TOLERANCE)
+# Every input must keep the project's slack. The virtual clocks get no
+# credit for the clock path that a port register shares with the project's
+# reference register, so an output may come out lower by up to that
+# register's spread of early and late arrival, never higher. The worst port
+# slack of each check must be the project's.
+set spread 0.0
+foreach line [split [read [open $::env(HANDOFF_LATENCY)]] \n] {
+  if {[llength $line] >= 6 && [lindex $line 0] eq $mode && [lindex $line 1] eq $corner} {
+    set spread [expr {max($spread, [lindex $line 5] - [lindex $line 4])}]
+  }
+}
+foreach {side kind} {max setup min hold} {
+  set worst_mine {}
+  set worst_theirs {}
+  foreach group {inputs outputs} {
+    set lowest [expr {$group eq "inputs" ? -$tolerance : -$spread - $tolerance}]
+    set mine [expr {[dict exists $figures $side $group] ? [dict get $figures $side $group] : {}}]
+    set theirs [expr {[dict exists $reference $side $group] ? [dict get $reference $side $group] : {}}]
+    set outside {}
+    set largest 0.0
+    foreach port [lsort -unique [concat [dict keys $mine] [dict keys $theirs]]] {
+      if {![dict exists $mine $port] || ![dict exists $theirs $port]} {
+        lappend outside "$port:unpaired"
+        continue
+      }
+      set difference [expr {[dict get $mine $port] - [dict get $theirs $port]}]
+      if {abs($difference) > abs($largest)} {
+        set largest $difference
+      }
+      if {$difference < $lowest || $difference > $tolerance} {
+        lappend outside [format "%s:%.1f" $port $difference]
+      }
+      lappend worst_mine [list [dict get $mine $port] $port]
+      lappend worst_theirs [list [dict get $theirs $port] $port]
+    }
+    result ${kind}_$group [expr {[dict size $theirs] && ![llength $outside]}] \
+      [format "%d ports, largest difference %.1f ps, allowed %.1f to %.1f ps, outside %d %s" \
+         [dict size $theirs] $largest $lowest $tolerance [llength $outside] [lrange $outside 0 3]]
+  }
+  if {![llength $worst_theirs]} {
+    result worst_$kind 0 "no port paths"
+    continue
+  }
+  lassign [lindex [lsort -real -index 0 $worst_mine] 0] mine at
+  lassign [lindex [lsort -real -index 0 $worst_theirs] 0] theirs where
+  result worst_$kind [expr {abs($mine - $theirs) <= $tolerance}] \
+    [format "%.1f ps at %s, project %.1f ps at %s, tolerance %s ps" $mine $at $theirs $where $tolerance]
+}
+finish
