@@ -12,7 +12,7 @@ read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 
 # The views leave out the drivers and loads, since write_timing_model would count the clock port's
-# driving cell into every arc, and the derates, which the top applies to the arcs itself.
+# driving cell into every arc.
 foreach name [list $::env(VIEW_MODE) ports] {
   read_sdc $::env(HAWFINCH_ROOT)/constraints/hawfinch_lane/$name.sdc
 }
@@ -21,6 +21,17 @@ foreach name [list $::env(VIEW_MODE) ports] {
 set insertion [open $::env(VIEW_OUT)/hawfinch_lane_$corner.insertion w]
 puts $insertion [format %.1f [mean_clock_arrival clk]]
 close $insertion
+
+# The setup and hold arcs take the lane's derates, late data against early clock and the reverse,
+# because the top's cell derate scales only delay arcs. The clock-to-output arcs stay underated,
+# and the top derates them itself.
+set environment [open $::env(HAWFINCH_ROOT)/constraints/hawfinch_lane/environment.sdc]
+foreach line [split [read $environment] \n] {
+  if {[string match set_timing_derate* $line]} {
+    eval $line
+  }
+}
+close $environment
 
 write_timing_model -library_name hawfinch_lane_$corner $::env(VIEW_OUT)/hawfinch_lane_$corner.lib
 if {$corner eq "slow"} {
