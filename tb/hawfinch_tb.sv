@@ -902,7 +902,8 @@ module hawfinch_tb;
     ticks(30);
     drain_reports(200);
 
-    // status queue full: words beyond the queue are dropped and counted
+    // Status queue full: with sts_ready low from an empty stream and one word offered at a time,
+    // six words are held and the other 14 are dropped and counted in one report.
     ready_percent = 0;
     ticks(4);
     model.reports_optional = 1;
@@ -914,20 +915,23 @@ module hawfinch_tb;
     begin
       int kept_from = reports_seen;
       int dropped = 0;
+      int fifo_dropped = 0;
       ticks(200);
       ready_percent = 100;
       ticks(100);
-      foreach (event_word[index])
-        if (event_word[index][31:28] == EV_DROPPED && event_word[index][27:24] inside {4'd1, 4'd2})
+      foreach (event_word[index]) begin
+        if (event_word[index][31:24] == {EV_DROPPED, 4'd2})
           dropped += event_word[index][15:0];
-      void'(take_event({EV_DROPPED, 4'd2, 24'h0}, 32'hff00_0000));
-      void'(take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000));
-      if (reports_seen - kept_from < 6)
-        fail($sformatf("cycle %0d: %0d of 20 reports kept with sts_ready low, expected at least 6",
-                       cycle, reports_seen - kept_from));
-      if (reports_seen - kept_from + dropped != 20)
-        fail($sformatf("cycle %0d: %0d reports kept and %0d counted as dropped, expected 20 in all",
-                       cycle, reports_seen - kept_from, dropped));
+        if (event_word[index][31:24] == {EV_DROPPED, 4'd1})
+          fifo_dropped += event_word[index][15:0];
+      end
+      while (take_event({EV_DROPPED, 4'd2, 24'h0}, 32'hff00_0000))
+        ;
+      while (take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000))
+        ;
+      if (reports_seen - kept_from != 6 || dropped != 14 || fifo_dropped != 0)
+        fail($sformatf("cycle %0d: of 20 reports with sts_ready low %0d kept and %0d counted as dropped (%0d from the command FIFO), expected 6 and 14",
+                       cycle, reports_seen - kept_from, dropped, fifo_dropped));
     end
     model.check_reports_done(cycle);
     ready_percent = 70;
