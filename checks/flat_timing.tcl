@@ -171,6 +171,35 @@ proc worst_paths {side title report} {
   }
 }
 
+# PORT PATHS
+# Worst setup and hold slack from each input group and to each output group,
+# for the run records. The slack check above judges them with the rest.
+proc port_slack {report} {
+  puts $report [format "%-10s %10s %10s" ports setup hold]
+  foreach {name direction patterns} {
+    cfr in {cfr*} obs in {obs_*} sts_ready in {sts_ready} scan_in in {scan_in*}
+    dac out {dac*} sts out {sts_data* sts_valid} rate_ack out {rate_ack} scan_out out {scan_out*}
+  } {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports]} {
+      continue
+    }
+    set line [format "%-10s" $name]
+    foreach side {max min} {
+      set ends [expr {$direction eq "in" ? "-from" : "-to"}]
+      set worst ""
+      foreach path [find_timing_paths -path_delay $side $ends $ports -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+      append line [format " %10s" [expr {$worst eq "" ? "-" : [ps $worst]}]]
+    }
+    puts $report $line
+  }
+}
+
 if {$check eq "slack"} {
   set file [open $::env(FLAT_REPORT) w]
   puts $file "Flat timing of hawfinch, mode $mode, corner $corner\n"
@@ -180,6 +209,8 @@ if {$check eq "slack"} {
     result $item [expr {$worst >= 0 && !$count}] "worst [ps $worst] ps, $count failing endpoints"
     puts $file "$item: worst slack [ps $worst] ps, total negative [ps [total_negative_slack -$side]] ps, $count failing endpoints"
   }
+  puts $file ""
+  port_slack $file
   puts $file ""
   worst_paths max "Worst setup paths" $file
   worst_paths min "Worst hold paths" $file

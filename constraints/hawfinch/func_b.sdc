@@ -20,31 +20,37 @@ for {set chain 0} {$chain < 19} {incr chain} {
 
 # LANE CLOCK PORTS
 # Budgets count from the mean arrival of clk_b at the top's lane-clock registers, which the tree
-# builds to the lanes' own insertion (about 500 ps at SS). The crest-factor block and the DAC
-# interface must clock their port registers with that same latency behind their clk_b pin.
+# builds to the lanes' own insertion. The crest-factor block, the observation receiver and the DAC
+# interface must clock their port registers at that latency behind their clk_b pin, give or take
+# the tolerance, which the sample ports' delays carry both ways. The port registers of the cfr and
+# dac ports sit in the lanes, up to 26 ps before the reference at SS, and both the views and flat
+# timing time that offset.
+set tolerance 25
 set lane [at_mean_arrival clk_b]
 set samples_in [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg}]
 set observation [get_ports {obs_data[*] obs_valid}]
 set samples_out [get_ports {dac*_data[*] dac*_valid}]
-set_input_delay {*}$lane -max 610.4 $samples_in
-set_input_delay {*}$lane -min 0 $samples_in
-set_input_delay {*}$lane -max 746.0 $observation
-set_input_delay {*}$lane -min 0 $observation
+set_input_delay {*}$lane -max [expr {610.4 + $tolerance}] $samples_in
+set_input_delay {*}$lane -min [expr {-$tolerance}] $samples_in
+set_input_delay {*}$lane -max [expr {746.0 + $tolerance}] $observation
+set_input_delay {*}$lane -min [expr {-$tolerance}] $observation
 set_input_delay {*}$lane -max 610.4 [get_ports $lane_scan_in]
 set_input_delay {*}$lane -min 0 [get_ports $lane_scan_in]
-set_output_delay {*}$lane -max 542.6 $samples_out
-set_output_delay {*}$lane -min 0 $samples_out
+set_output_delay {*}$lane -max [expr {542.6 + $tolerance}] $samples_out
+set_output_delay {*}$lane -min [expr {-$tolerance}] $samples_out
 set_output_delay {*}$lane -max 542.6 [get_ports $lane_scan_out]
 set_output_delay {*}$lane -min 0 [get_ports $lane_scan_out]
 
 # ADAPTATION CLOCK PORTS
+# The status stream's neighbour clocks its registers at the mean arrival of clk_adp, with the same
+# tolerance. The scan ports are the tester's and carry none.
 set adaptation [at_mean_arrival clk_adp]
-set_input_delay {*}$adaptation -max 625 [get_ports sts_ready]
-set_input_delay {*}$adaptation -min 0 [get_ports sts_ready]
-set_output_delay {*}$adaptation -max 625 [get_ports {sts_data[*] sts_valid}]
-set_output_delay {*}$adaptation -min 0 [get_ports {sts_data[*] sts_valid}]
-set_output_delay {*}$adaptation -max 500 [get_ports rate_ack]
-set_output_delay {*}$adaptation -min 0 [get_ports rate_ack]
+set_input_delay {*}$adaptation -max [expr {625 + $tolerance}] [get_ports sts_ready]
+set_input_delay {*}$adaptation -min [expr {-$tolerance}] [get_ports sts_ready]
+set_output_delay {*}$adaptation -max [expr {625 + $tolerance}] [get_ports {sts_data[*] sts_valid}]
+set_output_delay {*}$adaptation -min [expr {-$tolerance}] [get_ports {sts_data[*] sts_valid}]
+set_output_delay {*}$adaptation -max [expr {500 + $tolerance}] [get_ports rate_ack]
+set_output_delay {*}$adaptation -min [expr {-$tolerance}] [get_ports rate_ack]
 set_input_delay {*}$adaptation -max 562.5 [get_ports {scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set_input_delay {*}$adaptation -min 0 [get_ports {scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set_output_delay {*}$adaptation -max 500 [get_ports {scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]

@@ -6,14 +6,14 @@ proc share {period percent} { expr {ceil($period * $percent / 10.0) / 10.0} }
 set outside [at_mean_arrival clk]
 
 # SAMPLE INPUT
-# cfrN_data and cfrN_valid pass straight down from the top's north edge, 4 um above the lane, with
-# one AND gate on in_valid of lane 0. The top's 45% input budget plus 5% for that wire and gate
+# cfrN_data and cfrN_valid pass straight down from the top's north edge across the north channel,
+# with one AND gate on in_valid of lane 0. The top's 45% input budget plus 5% for that wire and gate
 # leaves the lane 50% for pin to stage 1.
 set_input_delay {*}$outside -max [share $period 50] [get_ports {in_data[*] in_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {in_data[*] in_valid}]
 
 # SAMPLE OUTPUT
-# out_data goes straight to the dacN port in the 10 um south channel below the lane. The top's 40%
+# out_data crosses the south channel below the lane straight to the dacN port. The top's 40%
 # output budget plus 5% for the channel wire and port buffer gives 45% outside the lane.
 set_output_delay {*}$outside -max [share $period 45] [get_ports {out_data[*] out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {out_data[*] out_valid}]
@@ -30,8 +30,9 @@ set_input_delay {*}$outside -min 0 $neighbours
 
 # CONFIGURATION AND CONTROL
 # The configuration buses, the apply strobes, the sample-domain reset and mute come from top
-# registers in the middle block, up to about 150 um from lane 0's south pins. Their clock to output
-# and that wire take 50%, and the lane keeps the other half for its wide fan-out.
+# registers in the south channel and the middle block, up to about 155 um from lane 0's pins in the
+# routed top. Their clock to output and that wire take 50%, and the lane keeps the other half for
+# its wide fan-out.
 set control [get_ports {cfg_write cfg_addr[*] cfg_data[*] cfg_apply_tables cfg_apply_coupling mute rst_n}]
 set_input_delay {*}$outside -max [share $period 50] $control
 set_input_delay {*}$outside -min 0 $control
