@@ -1,35 +1,27 @@
 # MEMORY CLOCK PINS
-# The tree builder puts memories on a macro tree of their own, clocked well
-# ahead of the registers around them. Their clock pins come off the root nets
-# here and join the nearest leaf of the register tree once it is built.
+# The memories' Liberty views give no clock-tree path inside the macro, so
+# each clock pin is a sink with no insertion of its own and the tree builder
+# balances it with the registers around it. Every pin must be on its clock
+# net when the tree is built.
 set block [ord::get_db_block]
-set ::memory_clock_pins {}
-set ::root_registers {}
+set memory_pins 0
+set open_pins {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || [$master getName] == "hawfinch_lane"} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0 || [$iterm getNet] == "NULL"} {
+    if {[lsearch -exact {clk wclk rclk} [[$iterm getMTerm] getName]] < 0} {
       continue
     }
-    set root [$iterm getNet]
-    lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$root getName]]
-    if {![dict exists $::root_registers [$root getName]]} {
-      set registers {}
-      foreach load [$root getITerms] {
-        set master [[$load getInst] getMaster]
-        if {![$load isOutputSignal] && [$master isSequential] && ![$master isBlock]} {
-          lappend registers [[$load getInst] getName]
-        }
-      }
-      dict set ::root_registers [$root getName] $registers
+    incr memory_pins
+    if {[$iterm getNet] == "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
-    $iterm disconnect
   }
 }
-puts "clock tree: [llength $::memory_clock_pins] memory clock pins held off the tree"
-if {[llength $::memory_clock_pins] != 16} {
-  error "clock tree: expected 16 memory clock pins, found [llength $::memory_clock_pins]"
+puts "clock tree: $memory_pins memory clock pins are sinks of the tree"
+if {$memory_pins != 16 || [llength $open_pins] > 0} {
+  error "clock tree: expected 16 connected memory clock pins, found $memory_pins, open: $open_pins"
 }
