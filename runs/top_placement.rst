@@ -78,3 +78,71 @@ The channels must be relieved before detailed routing.
 Not run: timing repair at placement, routing, the fast corner, sign-off.
 One cell moved 60 um in legalization, and the ``clk_adp`` scan chain holds
 4,444 flops against about 750 in each lane-clock chain.
+
+Strip at the requirements' outline
+----------------------------------
+
+The strip shrank to 449.28 x 112.32 um (b6f3181) with the lane at 66.96 x
+94.5 um and its pins grouped at the south centre (2840bfa).
+Each trial below is a placement of the top at 8 threads on its own build
+folder, judged by the flow's timer and by the global route that placement
+reports.
+The overflow column counts gcell edges over capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change from the committed floorplan
+     - Lane clock (ps)
+     - ``clk_adp`` (ps)
+     - Hold (ps)
+     - Overflow at placement
+     - Outcome
+   * - fp
+     - none (b6f3181)
+     - +64.3
+     - +10.5
+     - -3.9
+     - 152
+     - routed with no DRC (242 edges after repair, none short of tracks)
+   * - fp2
+     - south channel rows cut under the lanes
+     - -110.2
+     - +20.6
+     - -10.0
+     - 673
+     - west mouth cleared, east mouth worse
+   * - fp3
+     - as fp2, east capture column turned to face the engine
+     - -131.4
+     - +27.5
+     - -6.9
+     - 116
+     - global route after the tree stopped (GRT-0232), 870 edges over at x = 309 um
+   * - fp4
+     - as fp3, engine fenced (inclusive region) above the south channel
+     - -171.7
+     - -90.1
+     - -1.4
+     - 13,650
+     - engine pulled away from its memories
+
+In fp the congestion sits at the two mouths where the lanes' wires enter the
+middle block.
+At the west mouth the placer drew the report mux, the decoder and the command
+FIFO into the south channel under lane 1, which about 280 nets cross there
+(64 capture samples, 63 configuration, 63 neighbour and 31 link wires).
+Cutting the channel's rows under the lanes (fp2) moved that logic back into the
+middle block but pushed it against the east capture column, which 925 nets
+then crossed, 163 of them from the engine's multiply-accumulator.
+Turning the column to face the engine (fp3) brought the placement down to 116
+edges, but the decoder's table buffer moved away from the configuration bus
+(-131 ps), and after the tree and repair the cut rows left no room for the
+buffers at the east mouth, where global routing stopped with 870 edges over.
+Fencing the engine (fp4) made both worse.
+
+We keep the committed floorplan (fp): it routes clean, meets timing after
+repair and keeps every channel under 12 um.
+Its 242 overflowing edges at global route are all cleared by the detailed
+router.
