@@ -155,4 +155,5 @@ Second review
      - A started switch always completes; only both resets reset the gate
        enables and their handshake.
      - clock-mux unit bench (``rst_n`` alone and ``mute`` falling during the
-       break); ``test=rate``; the rate-switch acceptance test
+       break), seeds 1 to 60 at 46edde8 (runs/clock_mux_seeds.rst);
+       ``test=rate``; the rate-switch acceptance test
