@@ -317,10 +317,10 @@ signoff:
 	  own=$$?; test $$levels -eq 0 && test $$own -eq 0
 
 signoff-lane: lane
-	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane
+	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(if $(filter 1,$(RECORD)),--record)
 
-# RECORD=1 has the top's run write its figures to runs/signoff.csv, which is
-# then committed for the record check of later runs.
+# RECORD=1 has each level's run write its figures to runs/signoff.csv, which
+# is then committed for the record check of later runs.
 signoff-top: top signoff-lane
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(if $(filter 1,$(RECORD)),--record)
 
