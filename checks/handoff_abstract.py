@@ -79,46 +79,61 @@ result("ports", not missing and not extra, f"{len(signals)} signal pins for {len
 result("empty_pins", all(pins[name] for name in signals), f"{sum(1 for name in signals if not pins[name])} pins without a shape")
 
 # SIDES
-# The floorplan's pin rules; span is the share of the edge, from its west or
-# south end, that a pin must lie in.
-lanes = [(0.0, 0.25), (0.25, 0.5), (0.5, 0.75), (0.75, 1.0)]
+# The floorplan's pin rules: the edge, the part of it that a pin must lie
+# in, in um from its west or south end, and the layer where the floorplan
+# names one. The lane's spans are given to the pin pitch, so they are held
+# to half of it.
+pitch = 0.288
 if level == "top":
-    rules = [(r"cfr\d_", "north", (0, 1)), (r"dac\d_", "south", (0, 1)), (r"obs_", "east", (0, 1)),
-             (r"(sts_|rate_ack)", "west", (0, 1)),
-             (r"(clk_|scan_clk|rst_n|adp_rst_n|rate_sel|mute)", "south", (1 / 3, 2 / 3)), (r"", "south", (0, 1))]
+    def share(low, high, side):
+        length = width if side in ("north", "south") else height
+        return (low * length, high * length)
+    rules = [(r"cfr\d_", "north", share(0, 1, "north"), None), (r"dac\d_", "south", share(0, 1, "south"), None),
+             (r"obs_", "east", share(0, 1, "east"), None), (r"(sts_|rate_ack)", "west", share(0, 1, "west"), None),
+             (r"(clk_|scan_clk|rst_n|adp_rst_n|rate_sel|mute)", "south", share(1 / 3, 2 / 3, "south"), None),
+             (r"", "south", share(0, 1, "south"), None)]
+    margin = 0.001
 else:
-    rules = [(r"in_", "north", (0, 1)), (r"left_", "south", (0, 1 / 3)), (r"right_", "south", (2 / 3, 1)),
-             (r"(nbr_|clk$|rst_n)", "south", (1 / 3, 2 / 3)), (r"", "south", (0, 1))]
+    rules = [(r"in_", "north", (0.1 * width, 0.9 * width), "M5"), (r"clk$", "south", (width / 2, width / 2), "M5"),
+             (r"(out_|nbr_)", "south", (14.5, 33.2), "M5"), (r"(rst_n|cfg_|mute|scan_)", "south", (33.8, 49.3), "M5"),
+             (r"left_", "west", (1.0, 10.5), "M4"), (r"right_", "east", (1.0, 10.5), "M4")]
+    margin = pitch / 2
 
 
 def edge(shape):
     layer, x0, y0, x1, y1 = shape
     if x0 <= 0.001:
-        return "west", (y0 + y1) / 2 / height
+        return "west", (y0 + y1) / 2
     if x1 >= width - 0.001:
-        return "east", (y0 + y1) / 2 / height
+        return "east", (y0 + y1) / 2
     if y0 <= 0.001:
-        return "south", (x0 + x1) / 2 / width
+        return "south", (x0 + x1) / 2
     if y1 >= height - 0.001:
-        return "north", (x0 + x1) / 2 / width
+        return "north", (x0 + x1) / 2
     return "inside", 0.0
 
 
 wrong_side = []
 wrong_layer = []
+unruled = []
 for name in sorted(signals):
-    side, span = next((side, span) for pattern, side, span in rules if re.match(pattern, name))
+    rule = next((rule for rule in rules if re.match(rule[0], name)), None)
+    if rule is None:
+        unruled.append(name)
+        continue
+    pattern, side, span, wanted = rule
     for shape in pins[name]:
         found, along = edge(shape)
-        if found != side or not span[0] - 0.001 <= along <= span[1] + 0.001:
-            wrong_side.append(f"{name}:{found}")
+        if found != side or not span[0] - margin <= along <= span[1] + margin:
+            wrong_side.append(f"{name}:{found}:{along:.3f}")
             break
     for shape in pins[name]:
         layer = shape[0]
         across = "VERTICAL" if side in ("north", "south") else "HORIZONTAL"
-        if layer not in allowed or directions.get(layer) != across:
+        if layer not in allowed or directions.get(layer) != across or wanted not in (None, layer):
             wrong_layer.append(f"{name}:{layer}")
             break
+wrong_side += [f"{name}:no rule" for name in unruled]
 result("pin_sides", not wrong_side, f"{len(wrong_side)} pins off their side or span {wrong_side[:4]}")
 result("pin_layers", not wrong_layer, f"{len(wrong_layer)} pins above {top_layer} or on a layer that does not leave their edge {wrong_layer[:4]}")
 

@@ -39,6 +39,59 @@ foreach file $::env(HANDOFF_CHECK_SDC) {
 set warnings [lsearch -all -inline -regexp [split $text \n] {not found|match}]
 result unmatched [expr {![llength $warnings]}] "[llength $warnings] searches that match nothing [lrange $warnings 0 2]"
 
+# PLAIN SDC
+# The hand-off file must stand alone in any timer: SDC commands and object
+# searches only, with no variable, source or helper, and a comment in the
+# paragraph of every exception and case analysis.
+if {[info exists ::env(HANDOFF_CHECK_AGAINST)]} {
+  set sdc_commands {
+    create_clock create_generated_clock set_clock_uncertainty set_clock_latency set_clock_transition set_propagated_clock
+    set_clock_groups set_clock_gating_check set_input_delay set_output_delay set_driving_cell set_drive set_input_transition
+    set_load set_fanout_load set_max_transition set_max_capacitance set_max_fanout set_timing_derate set_case_analysis
+    set_false_path set_max_delay set_min_delay set_multicycle_path set_disable_timing set_sense set_ideal_network
+    set_data_check set_max_time_borrow set_units set_operating_conditions set_wire_load_model group_path
+  }
+  set sdc_searches {get_ports get_pins get_cells get_nets get_clocks get_lib_cells get_lib_pins all_inputs all_outputs all_clocks all_registers}
+  set exceptions {set_false_path set_max_delay set_min_delay set_multicycle_path set_case_analysis set_disable_timing set_clock_groups}
+  set foreign {}
+  set unexplained {}
+  foreach file $::env(HANDOFF_CHECK_SDC) {
+    set chunk ""
+    set explained 0
+    set number 0
+    foreach line [split [read [open $file]] \n] {
+      incr number
+      set trimmed [string trim $line]
+      if {$chunk eq ""} {
+        if {$trimmed eq ""} {
+          set explained 0
+          continue
+        }
+        if {[string match #* $trimmed]} {
+          set explained 1
+          continue
+        }
+      }
+      append chunk $line \n
+      if {![info complete $chunk]} {
+        continue
+      }
+      set command [lindex [regexp -inline {^\s*(\S+)} $chunk] 1]
+      set inner [lmap {match space name} [regexp -all -inline {(^|\s)\[([A-Za-z_]+)} $chunk] { set name }]
+      set strange [lsearch -all -inline -not -regexp $inner "^([join $sdc_searches |])$"]
+      if {$command ni $sdc_commands || [llength $strange] || [regexp {[$;]|-reference_pin} $chunk]} {
+        lappend foreign "[file tail $file]:$number:[string range [string trim $chunk] 0 40]"
+      }
+      if {$command in $exceptions && !$explained} {
+        lappend unexplained "[file tail $file]:$number"
+      }
+      set chunk ""
+    }
+  }
+  result plain [expr {![llength $foreign]}] "[llength $foreign] lines that are not plain SDC [lrange $foreign 0 2]"
+  result reasons [expr {![llength $unexplained]}] "[llength $unexplained] exceptions without a comment [lrange $unexplained 0 3]"
+}
+
 # PORT SLACK
 # The worst setup and hold slack of the paths that start at each input port
 # and of those that end at each output port.
