@@ -31,6 +31,36 @@ SIM = poppy
 # checks off, so every cell switches in zero time.
 netlist_sim = $(SIM) sim -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
 
+# $(call timed_netlist_sim,BENCH_TOP,FILE_LIST,LOG,PLUSARGS,SDF,DELAYS,CHECK_REPORT)
+# The same with the delays of an SDF file annotated below the bench's dut, DELAYS (min or max)
+# naming the half of each triple to take. All times, the cell models' included, run on a 1 fs
+# grid, negative limits act, and every timing-check violation is written to CHECK_REPORT. Violations
+# are only reported, so a register that misses a check keeps a known value.
+timed_netlist_sim = rm -f $(7) && $(SIM) sim -f $(2) --top $(1) --timescale-override 1ns/1fs \
+  -sdf $(6):$(1).dut=$(5) -neg_tchk -tchk_report $(7) \
+  --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
+
+# Lines of the simulator's own in a log, which come after the bench's verdict.
+SIM_OWN_LINES = ^\[(sdf|tchk)\]
+
+# $(call sdf_annotation,LOG)
+# One line on how much of the SDF found its place. Fails unless every cell and net was found
+# and every line was read.
+sdf_annotation = awk 'function field(pattern, text) { \
+      if (!match($$0, pattern)) return "-1"; text = substr($$0, RSTART, RLENGTH); gsub(/[^0-9\/]/, "", text); return text } \
+  /^\[sdf\]/ { seen = 1; split(field("cells [0-9]+\/[0-9]+"), count, "/"); \
+    missing = field("[0-9]+ not found") + 0; loose = field("[0-9]+ unresolved") + 0; errors = field("parse errors [0-9]+") + 0; \
+    printf "annotation: %d of %d cells, %d not found, %d nets unresolved, %d lines unread\n", \
+      count[1], count[2], missing, loose, errors; \
+    ok = count[1] == count[2] && count[2] > 0 && !missing && !loose && !errors } \
+  END { if (!seen) print "annotation: no SDF summary in the log"; exit !(seen && ok) }' $(1)
+
+# $(call timing_check_rows,CHECK_REPORT,FROM_FS)
+# The violations from FROM_FS on, one a line: time, instance, check, limit and shortfall, in fs.
+# Fails where the report is missing.
+timing_check_rows = test -f $(1) && awk -F'\t' -v from=$(2) \
+  'NR > 1 && $$1 >= from { printf "%s %s %s %s %s\n", $$1, $$2, $$4, $$7, $$8 }' $(1)
+
 # EQUIVALENCE
 EQUIV = eqcheck
 
