@@ -157,3 +157,82 @@ Second review
      - clock-mux unit bench (``rst_n`` alone and ``mute`` falling during the
        break), seeds 1 to 60 at 46edde8 (runs/clock_mux_seeds.rst);
        ``test=rate``; the rate-switch acceptance test
+
+Floorplan review
+----------------
+
+The floorplan at the requirements' outline (449.28 x 112.32 um strip, lane at
+66.96 x 94.5 um, pins grouped at the lanes' south centre) was reviewed at
+f3584b3 from the requirements, the floorplan and specification documents, the
+RTL port lists and the kit's and macros' LEFs, without layout runs.
+Every figure below is worked by hand from those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The lane's 65.88 x 93.42 um core holds 3,669 um2 at 59.6%, not 58%;
+       the derivation compared the core needed at 58% with the outline, and
+       the core margins take 173 um2.
+     - medium
+     - 58% is held as a floor and the derivation now says so, with the
+       margins; a 58% core would be 67.71 um wide.
+     - utilization check (fails a routed lane below 58.0%)
+   * - F2
+     - The floorplan document still gave one ``clk_adp`` chain of 4,444
+       flops, 4.2 times the lanes' 1,050, with three top scan ports idle.
+     - medium
+     - The document was stale: the top stitches three lane-clock chains and
+       four ``clk_adp`` chains on its seven scan ports since 71142ca. The
+       text now says so.
+     - top floorplan check (chains per tree and balance within 10%)
+   * - F3
+     - The 12 um channel limit held only through an exemption the document
+       did not state: the sample regions are 20.74 um between facing macro
+       columns, and the bands from macro columns to the south edge are 19.4
+       to 70.3 um.
+     - medium
+     - The floorplan document defines a channel as every band between a
+       lane, a macro column or the die edge and the next one, rows or not,
+       and exempts only the middle block's logic regions, which hold its own
+       logic and the memories' hold buffers.
+     - channel check (measures every such band)
+   * - F4
+     - The clock section described the memory clock pins as hung on copies
+       of leaf buffers after the tree, which f3584b3 replaced.
+     - low
+     - The pins are sinks of the tree builder, and the section says so.
+     - lane-clock check (skew and insertion over every lane-clock sink,
+       memory clock pins included)
+   * - F5
+     - The lane's ``clk`` pin was given at 33.48 um, half an M5 pitch off
+       the track grid.
+     - low
+     - The placed pin stands on the nearest M5 track (33.468 um); the
+       document gave the unsnapped figure and now gives the track.
+     - lane floorplan check (pin rules)
+   * - F6
+     - "Link inputs face the lane that drives them" is false for lane 0's
+       left and lane 3's right inputs, which are driven from the centre,
+       about 234 um away, 68 um more than the near edge, on 66 nets.
+     - low
+     - The document states the route and names these links as the top's
+       longest lane-clock wires; they are its worst setup path at placement.
+     - sign-off timing (lane clock)
+
+Cases that held: the south channel's mouths carry 251 to 284 nets against 393
+horizontal tracks on M4 and M6; the link gaps carry 66 nets against 189
+vertical tracks; the edge bands reach the outer link pins; the clock budget
+through the mux adds up to about 500 ps against 595 ps; every macro's pins
+face a logic region; the IR shares add to 2.9% within 3%; and the die is
+exactly 4:1.
+Left open by the review: where along their edges the ``sts`` and ``obs`` pins
+stand, the M6 capacity over the memories' M5 to M6 grid, and the router's
+layer derating of the track counts, none of which could be put into numbers
+without runs.

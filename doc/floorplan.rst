@@ -28,8 +28,10 @@ Strip
    * - Lane
      - 66.96 x 94.5 um, 6,328 um2
      - the routed lane of the first full pass, 3,669 um2 of cells and taps,
-       at 58% of the core needs 6,326 um2; a core of 65.88 x 93.42 um gives
-       59.6%, which leaves 2.7% of cell area in hand above the target
+       at 58% of the core needs 6,326 um2; the 0.54 um core margins take
+       173 um2 of that, so the core of 65.88 x 93.42 um gives 59.6%.
+       58% is held as a floor (the utilization check fails a routed lane
+       below it), and the margin above it is room for growth in repair
    * - Die
      - 449.28 x 112.32 um, 50,463 um2, 4.00:1
      - the lanes' 94.5 um and both channels set the height; the width is
@@ -37,7 +39,8 @@ Strip
    * - Channels
      - 7.02 um north, 10.8 um south, 3.89 um between lanes 0 and 1 and
        between 2 and 3, 1.73 and 2.16 um at the west and east edges
-     - every band beside a lane is under the 12 um limit
+     - every band between a lane, a macro column or the die edge and the
+       next one is under the 12 um limit
    * - Middle block
      - 169.78 um
      - what the lanes leave: macro columns from their LEF sizes (58.52 um in
@@ -108,7 +111,7 @@ The lane's pins, on its 66.96 x 94.5 um outline:
      - spread over the middle 80% of the edge
    * - ``clk``
      - south, M5
-     - exact centre (33.48 um)
+     - the M5 track nearest the centre (33.468 um)
    * - ``out_data``, ``out_valid``, then ``nbr_data``, ``nbr_valid``
      - south, M5
      - west of ``clk`` at a 0.288 um pitch, 14.5 to 33.2 um
@@ -117,10 +120,24 @@ The lane's pins, on its 66.96 x 94.5 um outline:
      - east of ``clk`` at a 0.288 um pitch, 33.8 to 49.3 um
    * - ``left_data``, ``left_valid``
      - west, M4
-     - 1.0 to 10.5 um up the edge, facing the lane that drives them
+     - 1.0 to 10.5 um up the edge; lane 1's face lane 0, and lane 0's are
+       driven from the centre of the strip
    * - ``right_data``, ``right_valid``
      - east, M4
-     - 1.0 to 10.5 um up the edge
+     - 1.0 to 10.5 um up the edge; lane 2's face lane 3, and lane 3's are
+       driven from the centre of the strip
+
+The links between lanes 0 and 3 run about 234 um from the centre to the outer
+edges of lanes 0 and 3, 68 um more than to the near edges, on 66 nets.
+They are the longest lane-clock wires of the top and its worst setup path at
+placement (``link_03_data`` into lane 3's ``right_data``, runs/top_placement.rst).
+
+Channels are measured as every band between a lane, a macro column or the die
+edge and the next one, rows or not.
+Only the middle block's own logic regions are exempt: the two sample regions,
+the engine region and the space under the macro columns, which hold the
+block's logic and its memories' hold buffers rather than wires passing
+through.
 
 Placement rules
 ---------------
@@ -148,12 +165,9 @@ lane-clock registers in one tree: each lane counts with the clock-tree path
 that its routed timing view gives (138.7 ps at SS, 79.5 ps at FF), so the
 lanes' pins are clocked that much ahead of the top's registers.
 No trunk is drawn by hand.
-The memories' clock pins are taken off before the tree is built.
-Afterwards each gets a buffer of its own beside it, a copy of the leaf buffer
-of the nearest register of its own clock, on that leaf buffer's input net, so
-that each memory is clocked with the registers around it.
-Joined to the leaf net itself, the memories were clocked up to 73 ps after the
-lanes' latest register.
+The memories' clock pins stay on their clock nets as sinks of the tree
+builder, which balances them with the registers, since their views give no
+clock path inside.
 The layout's constraints define ``scan_clk`` as well, so that repair leaves
 its wires to the two test selects alone; buffered as data, they started the
 lane-clock tree 300 ps after the ``clk_adp`` tree in shift.
@@ -173,9 +187,11 @@ Scan
 
 Each lane has four chains of about 1,050 flops, stitched by location inside
 the partition.
-The top has three chains on the lane clock (about 750 flops each) and one on
-``clk_adp`` (4,444 flops), every chain inside one clock tree and none ending on
-a synchronizer's first stage.
+The top has three chains on the lane clock (about 750 flops each, on
+``scan_in[18:16]``) and four on ``clk_adp`` (about 1,111 flops each, on
+``scan_in[22:19]``), every chain inside
+one clock tree and none ending on a synchronizer's first stage, so no chain is
+more than 10% longer than the lanes' longest.
 The 20 registers of the clock mux and the reset synchronizers that run on
 ``clk_a`` and ``clk_b`` are not scanned.
 
@@ -184,7 +200,7 @@ Power
 
 The top's grid runs on M8 and M9, with a macro grid from M5 to M6 down to the
 macros' M4 supply pins and the lanes' M6 supply pins joined from M7.
-The M7 straps stand every 5.4 um, so that each 8.36 um memory column has one
+The M7 straps of each net stand every 5.4 um, so that each 8.36 um memory column has one
 of each net over it; at 10.8 um the east capture column had none, and its
 memories dropped 12% of VDD in the first sign-off run.
 The straps on M8 and M9 are 1.6 um wide with 1 um between them, as the
