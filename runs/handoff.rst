@@ -1,0 +1,248 @@
+Hand-off views
+==============
+
+We wrote every hand-off view from the routed layouts of run fp and read each
+one back once:
+
+.. code-block:: sh
+
+   make handoff BUILD=build/fp HANDOFF=build/handoff/fp HANDOFF_LAYOUTS= THREADS=4
+   make handoff-check BUILD=build/fp HANDOFF=build/handoff/fp THREADS=4
+
+``HANDOFF_LAYOUTS`` is left empty so that make takes the layouts as they stand
+and does not start the flow again.
+The views went to ``build/handoff/fp``, and the scripts were those of commit
+bbc5874.
+Writing took 75 s and checking 78 s on four threads.
+
+Run fp holds the 449.28 x 112.32 um top of b6f3181 with the 66.96 x 94.5 um
+lane of 2840bfa.
+The lane's synthesis stamp matches commit 2840bfa.
+The top's stamp matches no commit from 71142ca to f3584b3, so the top was
+synthesized from a working tree.
+The top was routed before the port budgets took their 25 ps tolerance both
+ways (0970d9c), and its lane views were written before they carried the lane's
+derates (d5effaa).
+Every view below is therefore a rehearsal for the final layouts, which the
+same two commands will refresh.
+
+What was written
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+   * - GDS
+     - ``hawfinch.gds`` with the four lanes merged, ``hawfinch_lane.gds``
+   * - Abstracts
+     - ``hawfinch.lef``, ``hawfinch_lane.lef``
+   * - Timing models
+     - ``hawfinch_MODE_CORNER.lib`` for ``func_a``, ``func_b`` and ``scan`` at
+       SS, TT and FF, and ``hawfinch_lane_CORNER.lib``, each from a session
+       of its own without ``set_driving_cell``
+   * - Netlists
+     - ``hawfinch.v`` (the lane module, then the top), ``hawfinch_lane.v``
+   * - Parasitics
+     - ``hawfinch.spef``, ``hawfinch_lane.spef``, one a level, since the
+       kit's extraction rules hold one corner
+   * - Constraints
+     - ``hawfinch_MODE_CORNER.sdc``, nine plain files, and ``latency.txt``
+
+The plain constraints come one a mode and corner, because the virtual I/O
+clocks carry each corner's own latency, which plain SDC cannot switch by
+corner.
+
+First check
+-----------
+
+The first ``make handoff-check`` failed two of its four targets.
+
+.. code-block:: text
+
+   FAIL  lane  pin_sides      66 pins off their side or span ['left_data[0]:west', ...]
+   FAIL  lane  pin_layers     66 pins above M6 or on a layer that does not leave their edge ['left_data[0]:M4', ...]
+   FAIL  func_b slow    worst_setup    97.3 ps at sts_data[16], project 109.2 ps at sts_data[16], tolerance 1 ps
+
+The abstract check still held the lane's link pins to the south edge, as the
+lane had them before 2840bfa.
+The floorplan document's lane pin table now puts ``left_*`` on the west edge
+and ``right_*`` on the east edge on M4, 1.0 to 10.5 um up.
+We gave the check that table, with each span in um and held to half the
+0.288 um pin pitch, and its layer.
+The abstract itself was right.
+
+The constraints miss is not a fault of the hand-off file.
+The project's output budgets refer to a register inside the block, so the
+timer credits each output path with the clock path that its launching
+register shares with that reference, up to 45 ps at SS.
+The neighbour's register shares none of it, and the virtual clock gives no
+such credit.
+In ``func_a`` and ``scan`` an input binds, and the worst slacks agree.
+In ``func_b`` the status outputs bind, and the plain file reads 6 to 12 ps
+lower.
+The fix belongs to the project's constraints (output budgets that take no
+common-path credit), so the miss is listed in signoff/pending under
+``handoff_sdc``.
+
+We also added two items to the constraints check, ``plain`` and ``reasons``,
+which fail a file that sources a helper, uses a variable or a reference pin,
+or leaves an exception without a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - First check
+     - After the fix (5489443)
+   * - ``handoff_gds``
+     - pass
+     - pass
+   * - ``handoff_lef``
+     - fail, lane ``pin_sides`` and ``pin_layers`` (66 pins)
+     - pass
+   * - ``handoff_models``
+     - pass, 12 models
+     - pass, 12 models
+   * - ``handoff_sdc``
+     - fail, ``worst_setup`` in ``func_b`` at SS, TT, FF
+     - the same, listed in signoff/pending
+
+Results
+-------
+
+The GDS check finds the four lanes unrotated in the top's GDS, and the merged
+lane cell identical on every layer to the lane's own file (211 cells, 300,386
+placements).
+The top's abstract has 389 signal pins for 389 port bits and the lane's 220
+for 220, on their edges.
+VDD and VSS are pins on M8 and M9 at the top (46 and 47 straps) and on M6 in
+the lane (22 each), and every routing layer up to M7 (top) or M6 (lane) is
+blocked over the whole outline.
+
+Each model was compared with the full routed design (both netlists and both
+levels' parasitics, flat) on the input and the output port with the worst
+setup slack, for setup and hold.
+The limit is 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Largest difference, SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``hawfinch``, ``func_a``
+     - 0.9
+     - 0.4
+     - 0.5
+   * - ``hawfinch``, ``func_b``
+     - 0.9
+     - 0.2
+     - 0.3
+   * - ``hawfinch``, ``scan``
+     - 1.1
+     - 0.3
+     - 0.3
+   * - ``hawfinch_lane``
+     - 0.2
+     - 0.1
+     - 0.1
+
+The plain constraints, read alone on the routed top, match every object, hold
+only SDC, and keep every input port's slack within 1 ps.
+The worst port slack of each mode and corner, plain file against the
+project's constraints, is this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - ``func_a``, SS
+     - 51.5 / 51.5 (``obs_valid``)
+     - 7.3 / 7.2 (``cfr0_data[12]``)
+   * - ``func_a``, TT
+     - 158.4 / 158.4 (``obs_valid``)
+     - -4.4 / -4.4 (``obs_data[20]``)
+   * - ``func_a``, FF
+     - 213.9 / 213.9 (``obs_valid``)
+     - -17.3 / -17.2 (``obs_data[13]``)
+   * - ``func_b``, SS
+     - 97.3 / 109.2 (``sts_data[16]``)
+     - 9.7 / 9.7 (``cfr0_data[12]``)
+   * - ``func_b``, TT
+     - 246.7 / 254.9 (``sts_data[30]``)
+     - -2.9 / -2.9 (``obs_data[20]``)
+   * - ``func_b``, FF
+     - 328.8 / 334.9 (``sts_data[5]``)
+     - -16.0 / -16.0 (``obs_data[13]``)
+   * - ``scan``, SS
+     - 822.4 / 822.4 (``mute``)
+     - 31.9 / 31.9 (``scan_in[22]``)
+   * - ``scan``, TT
+     - 849.9 / 849.9 (``mute``)
+     - 17.8 / 17.9 (``scan_in[22]``)
+   * - ``scan``, FF
+     - 862.4 / 862.4 (``mute``)
+     - 6.3 / 6.3 (``scan_in[18]``)
+
+The virtual I/O clocks took these latencies from the reference register that
+the project's budgets use (``latency.txt``), with its early and late arrival
+around the midpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_a``, ``func_a``
+     - 409.8 (378.1 to 441.5)
+     - 291.0 (268.5 to 313.6)
+     - 224.5 (207.4 to 241.5)
+   * - ``clk_b``, ``func_b``
+     - 410.8 (380.4 to 441.2)
+     - 291.8 (270.1 to 313.6)
+     - 225.3 (208.9 to 241.8)
+   * - ``clk_adp``, ``func_a`` and ``func_b``
+     - 255.5 (236.3 to 274.7)
+     - 180.3 (167.0 to 193.7)
+     - 137.3 (127.2 to 147.4)
+   * - ``scan_clk``, ``scan``
+     - 357.1 (330.7 to 383.5)
+     - 252.7 (234.2 to 271.1)
+     - 193.1 (179.2 to 206.9)
+
+The scan chains of the run's netlists, traced by ``tests/netlist/scan_chains.py``,
+are 16 lane chains of 1,049 flops (inverted), three top chains of 750 on the
+lane clock (true) and four of 1,111 on ``clk_adp`` (inverted), with all 6,694
+scan flops of the top on a chain.
+The rate-switch acceptance test (``make rate-switch-netlist`` from a clean
+export of bbc5874) passed on the run's netlists and again on the hand-off
+netlist ``hawfinch.v`` alone: 40 switches, shortest lane-clock pulse 452.0 ps,
+relock 4 to 6 lane clocks after the new source's first edge.
+
+Bad inputs
+----------
+
+Two new bad inputs failed the changed checks: the abstract of the earlier
+77.22 um lane (``pin_sides`` 164 pins, ``pin_layers`` 66), and the plain
+``func_a`` file at SS with the sign-off helper sourced and a false path from
+``mute`` without a comment (``plain`` and ``reasons``).
+The bad inputs that earlier failed the GDS, abstract, model and constraints
+checks are listed in the project checks' README.
+
+Open
+----
+
+- ``handoff_sdc`` misses ``worst_setup`` in ``func_b`` by 6 to 12 ps, as above.
+- Both constraint sets give negative hold on ``obs_data`` at TT and FF (down to
+  -17.3 ps at FF in ``func_a``). The top was routed before the obs ports took
+  the 25 ps tolerance on hold, so this layout honours about 7.7 ps of it at FF.
+- The memories have typical views only, so every timing figure through them is
+  an estimate.
+- No power or IR-drop run was made on the top of run fp.
