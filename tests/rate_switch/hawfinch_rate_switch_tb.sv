@@ -1,4 +1,4 @@
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 
 module hawfinch_rate_switch_tb;
 
@@ -8,17 +8,19 @@ module hawfinch_rate_switch_tb;
   localparam int SWITCHES = 20;
   localparam int RELOCK_LIMIT = 64;
 
-  // Half a clk_a period is 452.1 ps. A whole pulse of clk_a lasts 452 ps on a 1 ps grid, so the
-  // limit is lowered by one step of the simulator's resolution.
-  localparam realtime PULSE_LIMIT = 0.4511;
-
   // CLOCKS
   logic clk_a;
   logic clk_b;
   logic clk_adp;
   logic scan_clk;
 
-  hawfinch_tb_clocks u_clocks (
+  // clk_b and clk_adp run slow by 500 and 300 ppm, so their edges slide past those of clk_a by
+  // 0.68 and 0.38 ps a cycle and meet them at every offset in the run. Slow, never fast, so that
+  // no path timed at the nominal periods loses slack.
+  hawfinch_tb_clocks #(
+    .PPM_B(500.0),
+    .PPM_ADP(300.0)
+  ) u_clocks (
     .clk_a,
     .clk_b,
     .clk_adp,
@@ -101,31 +103,65 @@ module hawfinch_rate_switch_tb;
   endfunction
 
   // PULSE WIDTHS
-  bit pulses_judged = 0;
-  bit edge_seen = 0;                    // a width is judged only between two edges seen in the window
-  realtime last_edge = 0;
-  realtime shortest_high = 1.0e9;
-  realtime shortest_low = 1.0e9;
-  int pulses = 0;
+  // The mux's output at the root of the tree, every lane's clock pin, one top lane-clock register
+  // and one capture memory's write clock. The root, register and memory pins are named apart for
+  // the RTL and the netlist.
+  wire root_clock;
+  wire register_clock;
+  wire capture_clock;
 
-  always @(lane_clock) begin : pulse_monitor
-    realtime width;
-    width = $realtime - last_edge;
-    if (pulses_judged && edge_seen && (lane_clock === 1'b0 || lane_clock === 1'b1)) begin
-      if (lane_clock === 1'b0 && width < shortest_high)
-        shortest_high = width;
-      if (lane_clock === 1'b1 && width < shortest_low)
-        shortest_low = width;
-      if (width < PULSE_LIMIT)
-        fail($sformatf("time %0.3f ns cycle %0d: lane clock %s pulse of %0.1f ps, shorter than 452 ps",
-                       $realtime, cycle, lane_clock ? "low" : "high", width * 1000.0));
-      pulses++;
-    end
-    if (pulses_judged && lane_clock !== 1'b0 && lane_clock !== 1'b1)
-      fail($sformatf("time %0.3f ns: lane clock is %b", $realtime, lane_clock));
-    last_edge = $realtime;
-    edge_seen = pulses_judged;
+  hawfinch_watched_pins u_pins (
+    .root_clock,
+    .register_clock,
+    .capture_clock
+  );
+
+  localparam int WATCHED = 7;
+  localparam string WATCHED_PIN [WATCHED] = '{"u_lane_clock_select.u_select/Y", "u_lane0/clk", "u_lane1/clk",
+                                              "u_lane2/clk", "u_lane3/clk", "u_exchange.link_03_valid/CLK",
+                                              "u_capture.buffer[0].u_memory/wclk"};
+  wire [WATCHED-1:0] watched_clock = {capture_clock, register_clock, dut.u_lane3.clk, dut.u_lane2.clk,
+                                      dut.u_lane1.clk, dut.u_lane0.clk, root_clock};
+  bit pulses_judged = 0;
+  bit pulses_steady = 1;
+  bit pulses_done = 0;
+
+  for (genvar pin = 0; pin < WATCHED; pin++) begin : g_watch
+    hawfinch_pulse_monitor #(.PIN(WATCHED_PIN[pin])) u_monitor (
+      .clock(watched_clock[pin]),
+      .judged(pulses_judged),
+      .steady(pulses_steady),
+      .done(pulses_done)
+    );
   end
+
+  // EDGE OFFSETS
+  // The closest that an edge of clk_b came to one of clk_a, either way and of either direction.
+  longint edge_a_fs = -1;
+  longint edge_b_fs = -1;
+  longint closest_edges_fs = 64'h7fff_ffff_ffff_ffff;
+  int near_edges = 0;                   // pairs under 1 ps apart
+
+  function automatic void edge_pair(longint earlier_fs, longint later_fs);
+    if (earlier_fs < 0)
+      return;
+    if (later_fs - earlier_fs < closest_edges_fs)
+      closest_edges_fs = later_fs - earlier_fs;
+    if (later_fs - earlier_fs < 1000)
+      near_edges++;
+  endfunction
+
+  always @(clk_a)
+    if (pulses_judged) begin
+      edge_a_fs = g_watch[0].u_monitor.now_fs();
+      edge_pair(edge_b_fs, edge_a_fs);
+    end
+
+  always @(clk_b)
+    if (pulses_judged) begin
+      edge_b_fs = g_watch[0].u_monitor.now_fs();
+      edge_pair(edge_a_fs, edge_b_fs);
+    end
 
   // LANE CYCLE
   // The bench follows the lane clock itself, so every sample keeps its cycle index through a
@@ -280,6 +316,7 @@ module hawfinch_rate_switch_tb;
     int locked = -1;
     mute = 1;
     ticks(8);
+    pulses_steady = 0;
     rate_sel = target;
     select_cycle = cycle;
     for (int count = 0; count < 400; count++) begin
@@ -350,6 +387,7 @@ module hawfinch_rate_switch_tb;
     rst_n = 1;
     adp_rst_n = 1;
     pulses_judged = 1;
+    $display("FIGURE judged_from_fs %0d", g_watch[0].u_monitor.now_fs());
     tick();
     model.release_reset(release_cycle, 32, 56, -1);
     for (int count = 0; count < 120 && model.reset_waiting; count++)
@@ -384,8 +422,13 @@ module hawfinch_rate_switch_tb;
     $display("FIGURE relock_least_clocks %0d", relock_least);
     $display("FIGURE relock_from_select_clocks %0d", relock_select_worst);
     $display("FIGURE relock_from_select_least_clocks %0d", relock_select_least);
-    $display("FIGURE shortest_high_ps %0.1f", shortest_high * 1000.0);
-    $display("FIGURE shortest_low_ps %0.1f", shortest_low * 1000.0);
+    pulses_done = 1;
+    #0.001;
+    model.failures += g_watch[0].u_monitor.failures + g_watch[1].u_monitor.failures + g_watch[2].u_monitor.failures
+                    + g_watch[3].u_monitor.failures + g_watch[4].u_monitor.failures + g_watch[5].u_monitor.failures
+                    + g_watch[6].u_monitor.failures;
+    $display("FIGURE closest_edges_fs %0d", closest_edges_fs);
+    $display("FIGURE near_edges %0d", near_edges);
     $display("FIGURE switches %0d", switches_done);
     if (switches_done != 2 * SWITCHES)
       fail($sformatf("%0d switches done, expected %0d", switches_done, 2 * SWITCHES));
