@@ -443,7 +443,7 @@ A switch that has started finishes whatever ``mute`` or ``rst_n`` do.
 ``rate_ack`` (on ``clk_adp``) gives the source in use (0 for A, 1 for B) and
 changes once the new gate is open.
 Every lane-clock pulse is a whole pulse of one source, so no pulse is shorter
-than half a ``clk_a`` period (452 ps).
+than half a ``clk_a`` period (452.1 ps).
 
 This holds from any start state once the power-up reset has closed the B
 gate, which is at most 4.5 ``clk_b`` periods (6.1 ns) after both resets are
@@ -466,6 +466,55 @@ reset is still held, so the sample domain is clocked through its reset.
 
 The registers of the mux and of the reset synchronizers that run on ``clk_a``
 and ``clk_b`` stay on those clocks in scan mode and are not scanned.
+
+Pulse width at the clock pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 452.1 ps limit applies to the lane clock as the mux gives it.
+The tree after the mux delays rising and falling edges by different amounts,
+so at any clock pin every pulse of a source is wider or narrower than at the
+mux by a fixed amount, the tree's distortion of that phase at that pin.
+We read the limit at a pin as follows:
+
+- A phase that the tree narrows at the pin is held to the pin's own steady
+  ``clk_a`` pulse of that phase, which is 452.1 ps less the distortion.
+- A phase that the tree widens is held to 452.1 ps, so no pin takes credit
+  for a widening.
+- The steady pulses are those between the end of the power-up reset and the
+  first switch, when only ``clk_a`` has run.
+
+A pulse therefore passes at a pin when it left the mux no shorter than
+452.1 ps.
+The distortion itself does not depend on the switch, and sign-off's
+pulse-width items hold every clock pin to its library minimum with it.
+
+The rate-switch test judges every high and low pulse on a 1 fs grid, from
+the end of the power-up reset to the end of the run, at these pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Why
+   * - ``u_lane_clock_select.u_select/Y``
+     - the root of the tree, where any pulse that the mux makes appears
+   * - ``clk`` of ``u_lane0`` to ``u_lane3``
+     - the end of the trunk at each lane, where the lane's own tree starts
+   * - ``u_exchange.link_03_valid/CLK``
+     - a top lane-clock register, on the branch built to the lanes'
+       insertion
+   * - ``wclk`` of ``u_capture.buffer[0].u_memory``
+     - a capture memory's write clock, on the same branch
+
+Behind the root the tree holds only buffers and inverters, and the test
+select at the root is static in these modes, so a short pulse can only start
+at the mux and reaches every sink along one of these paths.
+The root is watched as well as the ends of the three kinds of branch,
+because the buffers may swallow a short pulse before the ends while a
+register nearer the mux still takes it.
+The same limit holds in the netlist simulation with routed delays at SS and
+FF, where the simulator's own width checks judge every register and memory
+clock pin against the library.
 
 Hold into the rate synchronizer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
