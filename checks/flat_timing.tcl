@@ -329,4 +329,35 @@ set earliest [tcl::mathfunc::min {*}$all]
 set latest [tcl::mathfunc::max {*}$all]
 result insertion [expr {$latest < $insertion_limit}] "[ps $latest] ps, limit $insertion_limit ps"
 result skew [expr {$latest - $earliest < $skew_limit}] "[ps [expr {$latest - $earliest}]] ps, limit $skew_limit ps"
+
+# TIMER SKEW
+# The timer's skew over every pair of lane-clock sinks that a path joins,
+# late against early with the constraints' derates, less common-path
+# pessimism and without the clock uncertainty. The registers that the source
+# clock reaches ahead of the select (the mux's enables, the mux reset and
+# their synchronizers) are disabled in this session, because the timer would
+# otherwise pair them with the lane clock at the source's own latency.
+foreach pin [all_registers -clock $wanted -edge_triggered -clock_pins] {
+  if {![dict exists $sinks [get_full_name $pin]]} {
+    set_disable_timing [get_cells -of_objects $pin]
+  }
+}
+foreach side {setup hold} {
+  with_output_to_variable text { report_clock_skew -$side -clock $wanted -digits 1 }
+  if {![regexp {([-0-9.]+) source latency (\S+)} $text -> source from] ||
+      ![regexp {([-0-9.]+) target latency (\S+)} $text -> target to] ||
+      ![regexp {([-0-9.]+) CRPR} $text -> crpr]} {
+    result timer_$side 0 "no clock skew reported for $wanted"
+    continue
+  }
+  set skew [expr {$source + $target + $crpr}]
+  set strays {}
+  foreach pin [list $from $to] {
+    if {![dict exists $sinks $pin]} {
+      lappend strays $pin
+    }
+  }
+  result timer_$side [expr {abs($skew) < $skew_limit && ![llength $strays]}] \
+    "[ps $skew] ps from $from to $to, CRPR [ps $crpr] ps, outside the sinks: [expr {[llength $strays] ? [join $strays] : "none"}], limit $skew_limit ps"
+}
 finish
