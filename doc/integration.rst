@@ -2,16 +2,24 @@ Integration notes
 =================
 
 Hawfinch-DPD is one hard block per 2x2 patch subarray, placed as a 4:1 strip
-between the crest-factor block (north) and the DAC interface (south).
-These notes give what the chip around it must provide and may expect.
-Ports and formats are in the interface document, behaviour in the
-specification.
+(449.28 x 112.32 um) between the crest-factor block to the north and the DAC
+interface to the south.
+It holds four copies of the lane partition ``hawfinch_lane`` and eleven
+memories, and is delivered as GDS, a LEF abstract, timing models per mode and
+corner, netlists, parasitics and plain constraints.
+Ports and formats are in the Hawfinch-DPD interface document, behaviour in the
+Hawfinch-DPD specification.
+
+Every layout figure below names its run.
+The figures of run fp come from ``make handoff`` and ``make handoff-check``
+on the routed layouts of that run, and both targets write the same figures
+again for a later layout (see Hand-off views).
 
 Clocks
 ------
 
-We take four clocks, all asynchronous to each other, with no phase
-relation assumed.
+We take four clocks, asynchronous to each other, with no phase relation
+assumed.
 
 .. list-table::
    :header-rows: 1
@@ -19,96 +27,206 @@ relation assumed.
    * - Port
      - Frequency
      - Source
-     - Needed in
+     - Clocks
    * - ``clk_a``
      - 1,105.92 MHz
      - converter PLL
-     - mode A, and for the switch into or out of it
+     - the lane clock in mode A
    * - ``clk_b``
      - 737.28 MHz
      - second PLL
-     - mode B, and for the switch into or out of it
+     - the lane clock in mode B
    * - ``clk_adp``
      - 800 MHz
      - system PLL
-     - always (it hosts the switch's target register)
+     - adaptation, status, the rate target and the reset synchronizers
    * - ``scan_clk``
      - 100 MHz
      - tester
-     - scan
+     - every scanned register when ``test_mode`` is high
 
-Both converter clocks must run during a switch between them.
-Outside a switch, the deselected one may stop.
+The lane clock is the output of a glitch-free mux of ``clk_a`` and ``clk_b``.
+What must run, and when:
+
+- During the power-up reset (both resets low), ``clk_a``, ``clk_b`` and
+  ``clk_adp`` must all run. The mux closes its B gate on ``clk_b`` edges and
+  then opens the A gate, so a stopped ``clk_b`` leaves the lane clock off.
+- In mode A, ``clk_a`` and ``clk_adp``. In mode B, ``clk_b`` and ``clk_adp``.
+- Through a rate switch, both converter clocks and ``clk_adp``.
+- Through ``rst_n`` or ``adp_rst_n`` alone, the converter clock in use and
+  ``clk_adp``, because both resets are counted on ``clk_adp`` before they
+  reach the lane clock.
+- ``scan_clk`` only in test.
+
+We time and simulate the block with all three functional clocks running.
+Stopping the deselected converter clock outside a switch has not been
+simulated.
 
 Rate switching
 --------------
 
-1. Raise ``mute``. The lanes stop sending valid samples to the DAC from the
-   next sample that reaches their output register.
+The switch runs only while the radio is muted:
+
+1. Raise ``mute``. Once it has passed its synchronizer, each path sends
+   ``dacN_valid`` low with zero data.
 2. Set ``rate_sel`` (0 for A, 1 for B).
-3. Wait until ``rate_ack`` equals ``rate_sel``.
+3. Wait until ``rate_ack`` equals ``rate_sel``. ``rate_ack`` changes once
+   the new gate is open.
 4. Lower ``mute``.
 
-A switch that has started always completes, even if ``mute`` falls or
-``rst_n`` is asserted during it.
-The lane clock may stop for up to 8 ``clk_b`` periods during the break, and
-no lane-clock pulse is shorter than half a ``clk_a`` period.
-A capture is held off for 64 lane clocks after each switch.
+The mux breaks before it makes.
+The lane clock pauses for up to 8 ``clk_b`` periods, every lane-clock pulse is
+a whole pulse of one source, and none is shorter than half a ``clk_a`` period
+(452 ps).
+The latency of 14 lane clocks is never lost, since the lane clock only pauses.
+A switch that has started completes whatever ``mute`` or ``rst_n`` do.
+A capture is held off while muted and for 64 lane clocks after each switch,
+and a capture that a mute or a switch overtakes is aborted and reported on the
+status stream.
 
 Resets
 ------
 
-``rst_n`` and ``adp_rst_n`` are asynchronous, active low, and each must be held
-for at least 16 ``clk_b`` periods (21.7 ns).
-At power-up both are asserted together, which also resets the clock mux to
-``clk_a``.
-``rst_n`` alone resets the sample domain and leaves the lane clock running, and
-``dacN_valid`` stays low for 32 lane clocks after its synchronized release.
-``adp_rst_n`` alone resets the adaptation side; fits in progress are dropped.
-No port takes a transfer while the logic behind it is in reset, and each
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Resets
+     - Minimum length
+   * - ``rst_n`` alone
+     - the sample domain
+     - 16 ``clk_b`` periods (21.7 ns)
+   * - ``adp_rst_n`` alone
+     - the adaptation domain
+     - 16 ``clk_b`` periods (21.7 ns)
+   * - both (power-up)
+     - both domains and the clock mux, which returns to ``clk_a``
+     - 16 ``clk_b`` periods (21.7 ns)
+
+Both are asynchronous and active low.
+``rst_n`` alone leaves the lane clock running, so the sample domain's
+synchronous resets act.
+The sample domain then stays in reset for 32 lane clocks after the
+synchronized ``rst_n`` rises, with ``dacN_valid`` low.
+``adp_rst_n`` alone drops any fit in progress and the status words held.
+No port takes a transfer while the logic behind it is in reset, and a
 one-sided reset aborts the transfers between the domains on both sides.
+The interface document (Resets at the ports) gives every output during and
+after each reset, with its cycle counts.
 
 Port timing
 -----------
 
-The sample ports are timed from the mean arrival of the lane clock at the port
-registers, not from the clock pins.
-Input delay is 45% of the lane period (407 ps in mode A, 610 ps in mode B),
-55% on ``obs_data`` (497 and 746 ps), output delay 40% (362 and 543 ps), and
-625 ps on ``clk_adp`` for the status stream.
-
-Note that the block's lane-clock tree runs through the glitch-free mux, so its
-port registers are clocked well after the ``clk_a`` or ``clk_b`` pin.
-The crest-factor block and the DAC interface must clock their own port
-registers with the same insertion from the common clock source, at each corner,
-within the port skew that the budgets leave (25 ps in the routed block).
-The status stream's neighbour must do the same on ``clk_adp``.
-The mean arrivals at the block's registers, from the routed top's sign-off
-run (runs/top_route.rst), are these.
+Every clocked port is timed against the mean arrival of its clock at the
+block's own top-level registers, which the lane-clock tree builds to the
+lanes' insertion.
+The budgets are shares of the lane period, or fixed on ``clk_adp``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock, mode
+   * - Ports
+     - Clock
+     - Budget, mode A
+     - Budget, mode B
+   * - ``cfrN_data``, ``cfrN_valid``, ``cfr0_cfg`` (in)
+     - lane clock
+     - 45%, 406.9 ps
+     - 45%, 610.4 ps
+   * - ``obs_data``, ``obs_valid`` (in)
+     - lane clock
+     - 55%, 497.4 ps
+     - 55%, 746.0 ps
+   * - ``dacN_data``, ``dacN_valid`` (out)
+     - lane clock
+     - 40%, 361.7 ps
+     - 40%, 542.6 ps
+   * - ``sts_ready`` (in), ``sts_data``, ``sts_valid`` (out)
+     - ``clk_adp``
+     - 625 ps
+     - 625 ps
+   * - ``rate_ack`` (out)
+     - ``clk_adp``
+     - 500 ps
+     - 500 ps
+
+The crest-factor block, the observation receiver, the DAC interface and the
+status stream's neighbour must clock their port registers at the latency
+below, measured from the same clock port, within 25 ps either way at each
+corner.
+The block is timed with that tolerance on every port above, so each budget
+holds with the neighbour's registers anywhere inside it.
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
+each output.
+
+The latency is the midpoint of the reference register's early and late
+arrival, which differ by the 5% derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode (run fp)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk_a``, mode A
-     - 418.9
-     - 306.3
-     - 241.6
+     - 409.8
+     - 291.0
+     - 224.5
    * - ``clk_b``, mode B
-     - 421.3
-     - 307.9
-     - 242.9
+     - 410.8
+     - 291.8
+     - 225.3
    * - ``clk_adp``, both modes
-     - 244.0
-     - 175.2
-     - 135.7
+     - 255.5
+     - 180.3
+     - 137.3
    * - ``scan_clk``, scan
-     - 366.7
-     - 263.5
-     - 204.2
+     - 357.1
+     - 252.7
+     - 193.1
+
+The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, which the
+tree builds slightly earlier than the top's registers (15 to 26 ps before the
+mean at SS in the top route record, runs/top_route.rst), and every port check
+includes that offset.
+Note that the layout of run fp was routed before the tolerance was timed both
+ways, and keeps only about 7.7 ps of it on ``obs_data`` hold at FF
+(runs/handoff.rst).
+The port slacks against this contract are recorded in runs/port_contract.rst.
+
+In scan mode every port is timed on ``scan_clk`` with 40% of its period each
+way, against the mean over both trees.
+The two trees stand about 175 ps apart at SS, so the tester must launch and
+sample at the ``scan_clk`` latency above, and the 4 ns budgets hold that
+spread.
+The tolerance is not timed on the scan ports.
+
+Plain constraints and models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``hawfinch_MODE_CORNER.sdc`` is plain SDC that a chip timer reads alone.
+It holds the clocks, the derates, the case analysis of the mode, every
+exception with its reason, and the port budgets as numbers on virtual clocks
+(``clk_a_io``, ``clk_b_io``, ``clk_adp_io``, ``scan_clk_io``).
+Each virtual clock carries the early and late latency of the reference
+register at that corner, so there is one file per mode and corner.
+
+The virtual clocks share no clock path with the block's registers.
+The project's own constraints refer the budgets to a register inside the
+block, and so credit an output path with the clock path that it shares with
+that register (up to 45 ps at SS in run fp).
+The plain file gives no such credit, which is right for a neighbour outside
+the block.
+Its worst port slack equals the project's in ``func_a`` and ``scan``, and is
+6 to 12 ps lower on ``sts_data`` in ``func_b``, where the status outputs bind.
+
+``hawfinch_MODE_CORNER.lib`` is the block's timing model for one mode and
+corner.
+Its setup and hold arcs already carry the block's 5% derates, and its delay
+arcs carry none, so the chip's timer must derate the delay arcs as it does its
+own cells.
+On run fp every model gave the flat routed design's port slack within 1.1 ps.
 
 Configuration
 -------------
@@ -128,22 +246,203 @@ at the fixed latency.
   amplifier.
 - Every packet and every adaptation event is reported on the status stream.
 
-Scan
-----
-
-There are 23 chains, four in each lane (``scan_in[4i+3:4i]``) and seven at the
-top, with bits 18:16 on the lane-clock tree and bits 22:19 on the ``clk_adp``
-tree.
-No chain is longer than 1.1 times a lane's longest, so a pattern shifts in
-about as many ``scan_clk`` cycles as a lane alone needs.
-``test_mode`` selects ``scan_clk`` at the root of both trees and must be static
-during a test; ``scan_en`` selects shift.
-The registers of the clock mux and its synchronizers on ``clk_a`` and ``clk_b``
-are not scanned.
-
 Power
 -----
 
-The top's grid is on M8 and M9, fed from the chip's grid above at points on M9,
-every 25 um over the middle block and every 50 um elsewhere.
-The lanes route signals up to M6 and the top up to M7.
+The block has one supply, VDD with VSS.
+The sign-off power run uses the bench's workload in mode A at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Mode A, workload, TT
+   * - The block, all parts
+     - 151.5 mW
+   * - Four lanes
+     - 94.1 mW
+   * - Eleven memories
+     - 40.8 mW
+   * - The top's own cells
+     - 16.6 mW
+
+These figures are the top's sign-off at dee1b69 (runs/top_route.rst), on the
+previous 470.0 x 115.8 um outline, split by its power report's instance table
+(runs/handoff.rst).
+The lane's own sign-off in run fp, on its own bench's workload, gave 14.8 mW
+a lane.
+The top of run fp has had no power run.
+
+Mode B and scan shift have not been measured.
+Mode B runs the lane clock at two thirds of mode A's rate on the same data
+path, so we expect it below mode A's figure.
+
+The IR-drop limit of 3% per rail is shared as 2.3% at the top and 0.6% in a
+lane, and the two levels' drops add.
+In the top route record (dee1b69) the top dropped 1.82% of VDD, and the sum
+was 2.01% on VDD and 1.77% on VSS.
+In run fp the lane dropped 0.28%.
+The top of run fp has had no IR run.
+
+The chip's grid must feed the block at these points on M9, in um from the
+block's lower-left corner.
+The sign-off IR run takes each point as an ideal source, so each needs a
+bump or a grid connection of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Over the middle block (35 points)
+     - Over the lanes (12 points)
+   * - VDD
+     - x = 143.1 to 293.1 every 25, y = 10 to 110 every 25
+     - x = 5.6, 55.6, 105.6, 343.1, 393.1, 443.1, y = 25 and 75
+   * - VSS
+     - x = 140.5 to 290.5 every 25, y = 10 to 110 every 25
+     - x = 3.0, 53.0, 103.0, 340.5, 390.5, 440.5, y = 25 and 75
+
+Abstract
+--------
+
+``hawfinch.lef`` is a block of 449.28 x 112.32 um with 389 signal pins, one
+per port bit.
+Signal pins are on M5 on the north and south edges and on M4 on the east and
+west edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins (run fp)
+     - Edge, layer
+     - Place
+   * - ``cfr0_*`` to ``cfr3_*``
+     - north, M5
+     - above lanes 0 to 3, in path order (9.2 to 439.6 um)
+   * - ``dac0_*`` to ``dac3_*``
+     - south, M5
+     - below lanes 0 to 3, in path order (16.2 to 403.8 um)
+   * - ``obs_data``, ``obs_valid``
+     - east, M4
+     - 1.0 to 8.7 um up
+   * - ``sts_*``, ``rate_ack``
+     - west, M4
+     - 105.7 to 109.0 um up
+   * - clocks, resets, ``rate_sel``, ``mute``, ``test_mode``, ``scan_en``
+     - south, M5
+     - 217.5 to 226.1 um, at the centre
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - each lane's four below that lane, the top's seven at the centre
+       (213.6 to 235.7 um)
+
+VDD and VSS are pins on the grid's straps: 1.6 um wide on M9 (36 vertical
+straps of each) and on M8 (horizontal straps across the block).
+M1 to M7 are blocked over the whole block.
+M8 and M9 hold only the supply straps, so the chip's grid connects to them
+from above.
+
+The lane's abstract, ``hawfinch_lane.lef`` (66.96 x 94.5 um, 220 signal
+pins, supplies on M6, M1 to M6 blocked), is delivered for the top's own use
+and is not needed to place the block.
+
+Scan
+----
+
+There are 23 chains, all shifted on ``scan_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains (run fp)
+     - Ports
+     - Clock tree
+     - Flops each
+     - Polarity
+   * - 16, four in each lane
+     - ``scan_in[4i+3:4i]`` for lane i
+     - lane clock
+     - 1,049
+     - inverted
+   * - 3
+     - ``scan_in[18:16]``
+     - lane clock
+     - 750
+     - true
+   * - 4
+     - ``scan_in[22:19]``
+     - ``clk_adp``
+     - 1,111
+     - inverted
+
+The kit's scan flop has only an inverted output, so a chain inverts where it
+holds an odd number of them.
+The 20 registers of the clock mux and the reset synchronizers on ``clk_a``
+and ``clk_b`` are not scanned.
+
+To shift and capture:
+
+1. Hold ``test_mode`` high for the whole test. It puts ``scan_clk`` on the
+   roots of the lane-clock and ``clk_adp`` trees.
+2. Raise ``scan_en`` and clock 1,111 ``scan_clk`` cycles, so the longest
+   chain is loaded. A shorter chain takes its pattern in its last cycles.
+3. Lower ``scan_en`` for the capture pulses, then raise it and shift out
+   while the next pattern shifts in.
+
+Rate-switch test on the chip's netlist
+--------------------------------------
+
+The acceptance test switches the lane clock twenty times each way under
+traffic on all four paths, and fails on any wrong output, on a lane-clock
+pulse under 452 ps, or on a relock later than 64 lane clocks.
+It runs on any netlist that defines module ``hawfinch`` with its four lanes,
+from the project's checkout, in zero-delay simulation:
+
+.. code-block:: sh
+
+   make rate-switch-netlist TOP_FINAL_NETLIST=path/to/hawfinch.v LANE_FINAL_NETLIST=
+
+Put the chip's netlist of the block in ``TOP_FINAL_NETLIST``, and the lane's
+in ``LANE_FINAL_NETLIST`` where it lies in a file of its own.
+The run passes when its log ends in ``BENCH PASS``.
+On the hand-off netlist of run fp it passed with 40 switches, a shortest
+lane-clock pulse of 452.0 ps and relock within 4 to 6 lane clocks of the new
+source's first edge.
+Pulse widths in a zero-delay run are logical, so they do not show a glitch
+that the routed delays could add.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view into ``$(BUILD)/handoff`` (or
+``HANDOFF``) after the layouts, and ``make handoff-check`` reads each back
+once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``gds``
+     - ``hawfinch.gds`` with the lanes merged, ``hawfinch_lane.gds``
+   * - ``lef``
+     - ``hawfinch.lef``, ``hawfinch_lane.lef``
+   * - ``lib``
+     - ``hawfinch_MODE_CORNER.lib`` for ``func_a``, ``func_b``, ``scan`` at
+       ``slow``, ``typical``, ``fast`` (SS, TT, FF), and
+       ``hawfinch_lane_CORNER.lib``
+   * - ``netlist``
+     - ``hawfinch.v`` (lane module first), ``hawfinch_lane.v``
+   * - ``spef``
+     - ``hawfinch.spef``, ``hawfinch_lane.spef``, one each, since the kit's
+       extraction rules hold one corner
+   * - ``sdc``
+     - ``hawfinch_MODE_CORNER.sdc``, and ``latency.txt`` with the latency of
+       each virtual clock
+
+To refresh these notes for a new layout, take the latency table from
+``latency.txt`` (its mean column), the abstract's pins from the new LEF, the
+scan chains from ``tests/netlist/scan_chains.py``, and the power and IR
+figures from the two levels' sign-off runs, and name the run beside each.
+The memories have typical views only, so every timing figure through them is
+an estimate.

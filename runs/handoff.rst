@@ -226,6 +226,21 @@ export of bbc5874) passed on the run's netlists and again on the hand-off
 netlist ``hawfinch.v`` alone: 40 switches, shortest lane-clock pulse 452.0 ps,
 relock 4 to 6 lane clocks after the new source's first edge.
 
+Power and IR figures
+--------------------
+
+The integration notes take their power and IR figures from two sign-off runs,
+since the top of run fp has had neither.
+
+- The lane's sign-off of run fp: 14.8 mW at TT on the lane bench's workload
+  and a worst static drop of 0.28% (1.96 mV). That run fails
+  ``electrical`` (``scan_out[0]`` and ``scan_out[1]`` meet logic with no port
+  buffer) and ``record`` (the smaller outline against the recorded areas).
+- The top's sign-off at dee1b69 (runs/top_route.rst): 151.5 mW at TT in
+  ``func_a``. Its power report's instance table holds 57.4 mW, of which the
+  eleven memories take 40.8 mW and the top's own cells 16.6 mW. The rest,
+  94.1 mW, is the four lanes on the top's workload (about 23.5 mW each).
+
 Bad inputs
 ----------
 
