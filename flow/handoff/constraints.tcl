@@ -149,6 +149,8 @@ proc virtual_clock {clock} {
       set words [lrange $words 0 end-1]
     }
     lset words [lsearch -exact $words -name]+1 $name
+    emit [format "# The neighbours' port registers on %s, %.1f ps behind its port at the %s corner, with the" $clock $mean $::corner]
+    emit "# early and late arrival of the block's reference register $pin."
     emit "create_clock [join [lmap value $words { word $value }]]"
     emit [format "set_clock_latency -source -early %.1f \[get_clocks %s\]" $early $name]
     emit [format "set_clock_latency -source -late %.1f \[get_clocks %s\]" $late $name]
