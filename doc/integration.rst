@@ -11,9 +11,11 @@ Ports and formats are in the Hawfinch-DPD interface document, behaviour in the
 Hawfinch-DPD specification.
 
 Every layout figure below names its run.
-The figures of run fp come from ``make handoff`` and ``make handoff-check``
-on the routed layouts of that run, and both targets write the same figures
-again for a later layout (see Hand-off views).
+Run fp is the routed layout at the present outline (the top of b6f3181 with
+the lane of 2840bfa), and its hand-off views were written and checked with the
+scripts of 10ce0fc (runs/handoff.rst).
+It is not the final layout, and ``make handoff`` and ``make handoff-check``
+write the same figures again for a later one (see Hand-off views).
 
 Clocks
 ------
