@@ -11,9 +11,10 @@ one back once:
 
 ``HANDOFF_LAYOUTS`` is left empty so that make takes the layouts as they stand
 and does not start the flow again.
-The views went to ``build/handoff/fp``, and the scripts were those of commit
-bbc5874.
-Writing took 75 s and checking 78 s on four threads.
+The views went to ``build/handoff/fp``.
+We wrote and checked them first with the scripts of bbc5874, and again at
+10ce0fc, which adds a comment above each virtual clock, with the same figures.
+Writing takes about 75 s and checking about 78 s on four threads.
 
 Run fp holds the 449.28 x 112.32 um top of b6f3181 with the 66.96 x 94.5 um
 lane of 2840bfa.
