@@ -147,6 +147,24 @@ if level == "top":
         result(f"{group}_order", all(x >= 0 for x in centres) and centres == sorted(centres),
                f"mean x of paths 0 to 3: {', '.join(f'{x:.1f}' for x in centres)} um")
 
+    # Each lane's scan pins stand below it, which the span of its cfr pins
+    # marks, and the top's own chains in the centre third.
+    def xs(prefix, bits=None):
+        return [(shape[1] + shape[3]) / 2 for name in signals for shape in pins[name]
+                if re.match(prefix, name) and (bits is None or int(re.search(r"\[(\d+)\]", name).group(1)) in bits)]
+    misplaced = []
+    for path in range(4):
+        lane = xs(rf"cfr{path}_")
+        for x in xs(r"scan_(in|out)\[", range(4 * path, 4 * path + 4)):
+            if not lane or not min(lane) <= x <= max(lane):
+                misplaced.append(f"lane {path}:{x:.1f}")
+    for x in xs(r"scan_(in|out)\[", range(16, 23)):
+        if not width / 3 <= x <= 2 * width / 3:
+            misplaced.append(f"top:{x:.1f}")
+    count = len(xs(r"scan_(in|out)\["))
+    result("scan_pins", not misplaced and count == 46,
+           f"{count} scan pins, {len(misplaced)} off their lane or the centre {misplaced[:4]}")
+
 # SUPPLIES
 for name, use in (("VDD", "POWER"), ("VSS", "GROUND")):
     shapes = pins.get(name, [])
