@@ -245,10 +245,11 @@ since the top of run fp has had neither.
 Bad inputs
 ----------
 
-Two new bad inputs failed the changed checks: the abstract of the earlier
-77.22 um lane (``pin_sides`` 164 pins, ``pin_layers`` 66), and the plain
-``func_a`` file at SS with the sign-off helper sourced and a false path from
-``mute`` without a comment (``plain`` and ``reasons``).
+Three new bad inputs failed the changed checks: the abstract of the earlier
+77.22 um lane (``pin_sides`` 164 pins, ``pin_layers`` 66), the top's abstract
+with ``scan_in[0]`` moved 150 um east (``scan_pins``, added at 93f10c1), and
+the plain ``func_a`` file at SS with the sign-off helper sourced and a false
+path from ``mute`` without a comment (``plain`` and ``reasons``).
 The bad inputs that earlier failed the GDS, abstract, model and constraints
 checks are listed in the project checks' README.
 
