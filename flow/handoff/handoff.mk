@@ -4,6 +4,8 @@
 # written in a session of its own, with one corner loaded.
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_WORK = $(HANDOFF)/work
+# An empty HANDOFF_LAYOUTS takes the layouts in $(BUILD) as they stand, so
+# that a changed script does not start the flow again.
 HANDOFF_LAYOUTS ?= top-route lane-views
 HANDOFF_MODES = func_a func_b scan
 HANDOFF_CORNERS = $(VIEW_CORNERS)
