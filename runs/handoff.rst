@@ -190,6 +190,12 @@ project's constraints, is this.
      - 862.4 / 862.4 (``mute``)
      - 6.3 / 6.3 (``scan_in[18]``)
 
+We also read the ``func_a`` file at TT alone in the open OpenSTA (``sta``),
+on the routed top with the lanes' typical views and the top's SPEF.
+It warned of nothing but the kit's own Liberty notes, and gave the worst input
+setup slack as 158.3 ps at ``obs_sample_valid`` from ``obs_valid``, against
+158.4 ps in the check.
+
 The virtual I/O clocks took these latencies from the reference register that
 the project's budgets use (``latency.txt``), with its early and late arrival
 around the midpoint.
