@@ -52,8 +52,10 @@ What must run, and when:
 
 - During the power-up reset (both resets low), ``clk_a``, ``clk_b`` and
   ``clk_adp`` must all run. The mux closes its B gate on ``clk_b`` edges and
-  then opens the A gate, so a stopped ``clk_b`` leaves the lane clock off.
-- In mode A, ``clk_a`` and ``clk_adp``. In mode B, ``clk_b`` and ``clk_adp``.
+  only then opens the A gate, so a stopped ``clk_b`` can leave the lane clock
+  off.
+- In mode A the traffic runs on ``clk_a`` and ``clk_adp``, in mode B on
+  ``clk_b`` and ``clk_adp``.
 - Through a rate switch, both converter clocks and ``clk_adp``.
 - Through ``rst_n`` or ``adp_rst_n`` alone, the converter clock in use and
   ``clk_adp``, because both resets are counted on ``clk_adp`` before they
