@@ -81,7 +81,7 @@ The switch runs only while the radio is muted:
 The mux breaks before it makes.
 The lane clock pauses for up to 8 ``clk_b`` periods, every lane-clock pulse is
 a whole pulse of one source, and none is shorter than half a ``clk_a`` period
-(452 ps).
+(452.1 ps).
 The latency of 14 lane clocks is never lost, since the lane clock only pauses.
 A switch that has started completes whatever ``mute`` or ``rst_n`` do.
 A capture is held off while muted and for 64 lane clocks after each switch,
@@ -190,14 +190,19 @@ arrival, which differ by the 5% derates.
      - 252.7
      - 193.1
 
-The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, which the
-tree builds slightly earlier than the top's registers (15 to 26 ps before the
-mean at SS in the top route record, runs/top_route.rst), and every port check
-includes that offset.
-Note that the layout of run fp was routed before the tolerance was timed both
-ways, and keeps only about 7.7 ps of it on ``obs_data`` hold at FF
-(runs/handoff.rst).
-The port slacks against this contract are recorded in runs/port_contract.rst.
+The figures are those that the plain constraints carry.
+The sign-off timer finds the reference 2.4 ps later at SS in mode A
+(412.2 ps, runs/port_contract.rst).
+The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, 5.5 to
+14.1 ps before that reference at SS in run fp, and every port check includes
+that offset.
+
+Run fp was repaired before the tolerance was timed both ways.
+Every setup path meets the contract, and hold misses by up to 20.9 ps on the
+``cfr`` and ``obs`` inputs at TT and FF, so on that layout those neighbours
+may clock their registers only a few ps ahead of the latency above.
+The port slacks of each mode and corner are recorded in
+runs/port_contract.rst.
 
 In scan mode every port is timed on ``scan_clk`` with 40% of its period each
 way, against the mean over both trees.
@@ -398,7 +403,9 @@ Rate-switch test on the chip's netlist
 
 The acceptance test switches the lane clock twenty times each way under
 traffic on all four paths, and fails on any wrong output, on a lane-clock
-pulse under 452 ps, or on a relock later than 64 lane clocks.
+pulse under 452.1 ps at the tree's root, any lane's ``clk`` pin, a top
+lane-clock register or a capture write clock, or on a relock later than 64
+lane clocks.
 It runs on any netlist that defines module ``hawfinch`` with its four lanes,
 from the project's checkout, in zero-delay simulation:
 
@@ -409,9 +416,9 @@ from the project's checkout, in zero-delay simulation:
 Put the chip's netlist of the block in ``TOP_FINAL_NETLIST``, and the lane's
 in ``LANE_FINAL_NETLIST`` where it lies in a file of its own.
 The run passes when its log ends in ``BENCH PASS``.
-On the hand-off netlist of run fp it passed with 40 switches, a shortest
-lane-clock pulse of 452.0 ps and relock within 4 to 6 lane clocks of the new
-source's first edge.
+On the hand-off netlist of run fp (the bench of a624bda) it passed with 40
+switches, a shortest pulse of 452.1 ps at every judged pin and relock within
+4 to 6 lane clocks of the new source's first edge.
 Pulse widths in a zero-delay run are logical, so they do not show a glitch
 that the routed delays could add.
 

@@ -232,6 +232,10 @@ The rate-switch acceptance test (``make rate-switch-netlist`` from a clean
 export of bbc5874) passed on the run's netlists and again on the hand-off
 netlist ``hawfinch.v`` alone: 40 switches, shortest lane-clock pulse 452.0 ps,
 relock 4 to 6 lane clocks after the new source's first edge.
+From a clean export of a624bda, whose bench judges seven clock pins against
+452.1 ps on a 1 fs grid, it passed on the hand-off netlist again, with
+shortest pulses of 452.100 ps at all seven pins (11,272 pulses each) and the
+same relock.
 
 Power and IR figures
 --------------------
@@ -264,8 +268,10 @@ Open
 
 - ``handoff_sdc`` misses ``worst_setup`` in ``func_b`` by 6 to 12 ps, as above.
 - Both constraint sets give negative hold on ``obs_data`` at TT and FF (down to
-  -17.3 ps at FF in ``func_a``). The top was routed before the obs ports took
-  the 25 ps tolerance on hold, so this layout honours about 7.7 ps of it at FF.
+  -17.3 ps at FF in ``func_a`` in this check's timer). The top was repaired
+  before the ports took the 25 ps tolerance on hold. The port contract record
+  (runs/port_contract.rst) gives the misses of both timers on every port
+  group, up to 20.9 ps on ``cfr`` in flat timing.
 - The memories have typical views only, so every timing figure through them is
   an estimate.
 - No power or IR-drop run was made on the top of run fp.
