@@ -175,7 +175,8 @@ At SS the worst setup path of each clock gives ``clk_a`` +20.3 ps in
 
 The top has 48,028 placed cells (31,497 from synthesis, 1,487 hold buffers
 and 333 clock buffers among the rest), 6,513 um2 of cells at 74.2% of the core
-with the macros, 151.5 mW at TT of which the memories take 134.9 mW, a VDD drop
+with the macros, 151.5 mW at TT of which the macros take 134.9 mW (the memories 40.8 mW and
+the four lanes 94.1 mW, from the power report's instance table), a VDD drop
 of 1.82% (12.7 mV) from the M9 feed points, and no router or deck marker.
 
 The project's own checks ran on the sign-off outputs of both levels and all
