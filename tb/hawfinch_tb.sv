@@ -184,6 +184,78 @@ module hawfinch_tb;
     return {saturate16((i * gain) >>> 15), saturate16((q * gain) >>> 15)};
   endfunction
 
+  // LANE-CLOCK EDGES OF A SWITCH
+  // The ports do not show the lane clock, so test=rate finds its edges in a switch from the
+  // outputs. Every rising edge of both sources, every change of the sample inputs and every
+  // output that the bench saw are kept with their times.
+  bit edges_on = 0;
+  realtime rise_a [$];
+  realtime rise_b [$];
+  realtime input_time [$];
+  logic [127:0] input_data [$];
+  logic [3:0] input_valid [$];
+  realtime output_time [$];
+  logic [127:0] output_data [$];
+  logic [3:0] output_valid [$];
+
+  always @(posedge clk_a)
+    if (edges_on)
+      rise_a.push_back($realtime);
+
+  always @(posedge clk_b)
+    if (edges_on)
+      rise_b.push_back($realtime);
+
+  function automatic void note_inputs(logic [31:0] data [LANES], bit valid [LANES], bit cfg);
+    logic [127:0] word;
+    logic [3:0] flags;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word[32 * lane +: 32] = data[lane];
+      flags[lane] = valid[lane] && !(lane == 0 && cfg);
+    end
+    input_time.push_back($realtime);
+    input_data.push_back(word);
+    input_valid.push_back(flags);
+  endfunction
+
+  function automatic void note_outputs(logic [31:0] data [LANES], bit valid [LANES]);
+    logic [127:0] word;
+    logic [3:0] flags;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word[32 * lane +: 32] = data[lane];
+      flags[lane] = valid[lane];
+    end
+    output_time.push_back($realtime);
+    output_data.push_back(word);
+    output_valid.push_back(flags);
+  endfunction
+
+  // From rate_sel until the bench follows the new source, the new source's falling edges change
+  // the inputs too, so that each rising edge of either source takes a sample of its own.
+  bit extra_inputs = 0;
+  bit extra_source = 0;
+
+  task automatic drive_extra();
+    logic [31:0] data [LANES];
+    bit valid [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      data[lane] = random_sample();
+      valid[lane] = 1;
+      cfr_data[lane] = data[lane];
+      cfr_valid[lane] = 1;
+    end
+    cfr0_cfg = 0;
+    note_inputs(data, valid, 1'b0);
+  endtask
+
+  always @(negedge clk_a)
+    if (extra_inputs && extra_source == 0)
+      drive_extra();
+
+  always @(negedge clk_b)
+    if (extra_inputs && extra_source == 1)
+      drive_extra();
+
   // One lane clock: judge the outputs of this cycle, then drive the inputs of this cycle.
   // The bench works on the falling edge of the source in use, away from the lane clock's
   // rising edge, which the design derives from the same source through gates.
@@ -219,6 +291,8 @@ module hawfinch_tb;
     if (trace && (out_valid[1] != trace_valid || rst_n != trace_rst || adp_rst_n != trace_adp || mute != trace_mute))
       $display("cycle %0d: dac1_valid %0d rst_n %0d adp_rst_n %0d mute %0d rate_ack %0d",
                cycle, out_valid[1], rst_n, adp_rst_n, mute, rate_ack);
+    if (edges_on)
+      note_outputs(out_data, out_valid);
     trace_valid = out_valid[1];
     trace_rst = rst_n;
     trace_adp = adp_rst_n;
@@ -286,6 +360,8 @@ module hawfinch_tb;
       cfr_valid[lane] = valid[lane];
     end
     cfr0_cfg = cfg;
+    if (edges_on)
+      note_inputs(data, valid, cfg);
     model.record(cycle, data, valid, cfg, mute, void_now);
     -> cycle_done;
   end
@@ -719,6 +795,221 @@ module hawfinch_tb;
       relock_worst = relock;
   endtask
 
+  // RELOCK FROM THE FIRST EDGE OF THE NEW SOURCE
+  // The lane clock in a switch is every rising edge of the old source up to a last one and every
+  // rising edge of the new source from a first one. The bench tries each such pair and keeps those
+  // under which every output that it saw is idle or equal to the model's, and from one lane clock
+  // on, to the end of the window, valid and equal on every path. A pair off by one edge shifts
+  // the samples, which differ at every edge. The relock is counted in lane clocks from the first
+  // edge of the new source, and from the lane cycle in which rate_sel moved, as in the
+  // rate-switch test. The window runs 64 lane clocks past the first new edge and more.
+  localparam int SWITCH_WINDOW = 100;   // bench cycles after rate_ack that the pairs judge
+  int relock_least = 1 << 30;
+  int relock_select_least = 1 << 30;
+  int relock_select_worst = 0;
+  int switches_counted = 0;
+  int first_edges_open = 0;             // switches whose first new edge the outputs left open
+
+  function automatic int last_before(const ref realtime times [$], input realtime at);
+    int low = 0;
+    int high = times.size() - 1;
+    int found = -1;
+    while (low <= high) begin
+      int middle = (low + high) / 2;
+      if (times[middle] < at) begin
+        found = middle;
+        low = middle + 1;
+      end else
+        high = middle - 1;
+    end
+    return found;
+  endfunction
+
+  // The output seen at 'look' under the pair (last_old, first): 0 idle, 1 valid and equal to the
+  // model on every path, 2 anything else.
+  function automatic int judge_output(const ref realtime old_rises [$], const ref realtime new_rises [$],
+                                      input int last_old, input int first, input int look,
+                                      output int lane_edge);
+    int first_index = last_old + 1;
+    int old_edge = last_before(old_rises, output_time[look]);
+    int new_edge = last_before(new_rises, output_time[look]);
+    bit idle = 1;
+    bit full = 1;
+    logic [31:0] data [LANES];
+    bit valid [LANES];
+    bit known [LANES];
+    logic [31:0] z [LANES];
+    logic [31:0] taps [TAPS][LANES];
+    bit present [TAPS][LANES];
+    if (new_edge >= first)
+      lane_edge = first_index + new_edge - first;
+    else
+      lane_edge = (old_edge < last_old) ? old_edge : last_old;
+    for (int lane = 0; lane < LANES; lane++)
+      idle &= !output_valid[look][lane] && output_data[look][32 * lane +: 32] == 32'h0;
+    if (idle)
+      return 0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      int source_edge = lane_edge - (LATENCY - 1) - tap;
+      realtime at;
+      int drive;
+      if (source_edge < 0)
+        return 2;
+      at = (source_edge <= last_old) ? old_rises[source_edge] : new_rises[first + source_edge - first_index];
+      drive = last_before(input_time, at);
+      if (drive < 0)
+        return 2;
+      for (int lane = 0; lane < LANES; lane++) begin
+        present[tap][lane] = input_valid[drive][lane];
+        taps[tap][lane] = present[tap][lane] ? input_data[drive][32 * lane +: 32] : 32'h0;
+      end
+    end
+    model.outputs_of(taps, present, data, valid, known, z);
+    for (int lane = 0; lane < LANES; lane++)
+      full &= output_valid[look][lane] && valid[lane] && known[lane] && output_data[look][32 * lane +: 32] == data[lane];
+    return full ? 1 : 2;
+  endfunction
+
+  // 1 when a pair holds, with its relock and first new edge
+  function automatic bit solve_switch(const ref realtime old_rises [$], const ref realtime new_rises [$],
+                                      input realtime select_time, input realtime ack_time,
+                                      output int relock_edge, output int relock_select,
+                                      output realtime first_new, output bit open_first,
+                                      output string why);
+    int best_reach = -1;
+    int select_index = last_before(old_rises, select_time);
+    int old_last = last_before(old_rises, ack_time);
+    int look_from = last_before(output_time, select_time);
+    int old_first = select_index - 4;
+    int holding = 0;
+    why = "no pair of edges to try";
+    relock_edge = -1;
+    relock_select = -1;
+    first_new = 0;
+    open_first = 0;
+    if (old_first < 0)
+      old_first = 0;
+    if (look_from < 0)
+      look_from = 0;
+    for (int last_old = old_first; last_old <= old_last; last_old++)
+      for (int first = last_before(new_rises, old_rises[last_old]) + 1;
+           first < new_rises.size() && new_rises[first] < ack_time + 8.0; first++) begin
+        int first_index = last_old + 1;
+        int locked = -1;
+        int lane_edge = 0;
+        int look = look_from;
+        string fault = "";
+        for (; look < output_time.size(); look++) begin
+          int verdict = judge_output(old_rises, new_rises, last_old, first, look, lane_edge);
+          if (verdict == 1 && locked < 0 && lane_edge >= first_index)
+            locked = lane_edge;
+          if (locked >= 0 && verdict != 1) begin
+            fault = $sformatf("the output at %0.3f ns, lane clock %0d of the new source, is not valid and equal after the relock at %0d",
+                              output_time[look], lane_edge - first_index, locked - first_index);
+            break;
+          end
+          if (verdict == 2) begin
+            fault = $sformatf("the output at %0.3f ns, lane clock %0d of the new source, is neither idle nor equal to the model",
+                              output_time[look], lane_edge - first_index);
+            break;
+          end
+        end
+        if (fault == "" && locked < 0)
+          fault = "no relock in the window";
+        else if (fault == "" && lane_edge < first_index + 64)
+          fault = "the window ends before 64 lane clocks of the new source";
+        if (fault == "") begin
+          // Where muted outputs leave the first edge open, the earliest that holds is kept,
+          // which gives the longest relock.
+          if (holding == 0 || new_rises[first] < first_new) begin
+            relock_edge = locked - first_index;
+            relock_select = locked - select_index;
+            first_new = new_rises[first];
+          end
+          if (holding > 0 && new_rises[first] != first_new)
+            open_first = 1;
+          holding++;
+          continue;
+        end
+        if (look - look_from > best_reach) begin
+          best_reach = look - look_from;
+          why = fault;
+        end
+      end
+    return holding > 0;
+  endfunction
+
+  task automatic switch_rate_counted(bit target);
+    realtime select_time;
+    realtime ack_time;
+    realtime first_new;
+    int relock_edge;
+    int relock_select;
+    int window_from;
+    string why;
+    realtime old_rises [$];
+    realtime new_rises [$];
+    bit open_first;
+    rise_a.delete();
+    rise_b.delete();
+    input_time.delete();
+    input_data.delete();
+    input_valid.delete();
+    output_time.delete();
+    output_data.delete();
+    output_valid.delete();
+    edges_on = 1;
+    ticks(24);
+    window_from = cycle + 1;
+    model.skip_outputs(window_from, 1 << 30);
+    mute = 1;
+    ticks(8);
+    rate_sel = target;
+    select_time = $realtime;
+    extra_source = target;
+    extra_inputs = 1;
+    for (int count = 0; count < 400 && rate_ack !== target; count++)
+      tick();
+    ack_time = $realtime;
+    extra_inputs = 0;
+    bench_rate = target;
+    if (rate_ack !== target) begin
+      fail($sformatf("cycle %0d: rate_ack stays %b after rate_sel went to %0d", cycle, rate_ack, target));
+      edges_on = 0;
+      return;
+    end
+    ticks(2);
+    mute = 0;
+    ticks(SWITCH_WINDOW);
+    edges_on = 0;
+    model.skip_until[model.skip_until.size() - 1] = cycle + 1;
+    if (target) begin
+      old_rises = rise_a;
+      new_rises = rise_b;
+    end else begin
+      old_rises = rise_b;
+      new_rises = rise_a;
+    end
+    if (!solve_switch(old_rises, new_rises, select_time, ack_time, relock_edge, relock_select, first_new,
+                      open_first, why)) begin
+      fail($sformatf("cycle %0d: switch to %s, no lane-clock edges explain the outputs (%s)",
+                     cycle, target ? "B" : "A", why));
+      return;
+    end
+    if (trace)
+      $display("switch to %s: first new edge %0.3f ns%0s, relock %0d lane clocks from it, %0d from rate_sel",
+               target ? "B" : "A", first_new, open_first ? " (earliest that holds)" : "", relock_edge, relock_select);
+    first_edges_open += open_first;
+    if (relock_edge > 64)
+      fail($sformatf("cycle %0d: fixed latency not back within 64 lane clocks of the first edge of %s (%0d)",
+                     cycle, target ? "clk_b" : "clk_a", relock_edge));
+    relock_least = (relock_edge < relock_least) ? relock_edge : relock_least;
+    relock_worst = (relock_edge > relock_worst) ? relock_edge : relock_worst;
+    relock_select_least = (relock_select < relock_select_least) ? relock_select : relock_select_least;
+    relock_select_worst = (relock_select > relock_select_worst) ? relock_select : relock_select_worst;
+    switches_counted++;
+  endtask
+
   task automatic expect_rate_word(bit rate);
     expect_event({EV_RATE_CHANGED, 27'h0, rate}, 32'hf000_0001, 120, "rate in use changed");
   endtask
@@ -1128,7 +1419,7 @@ module hawfinch_tb;
     ticks(20);
 
     for (int round = 0; round < 20; round++) begin
-      switch_rate(1, relock);
+      switch_rate_counted(1);
       expect_rate_word(1);
       if (round == 5) begin
         // capture asked for within the settle count, tagged with the new rate
@@ -1139,11 +1430,17 @@ module hawfinch_tb;
                      "capture complete in mode B");
       end
       ticks(40 + $urandom_range(30));
-      switch_rate(0, relock);
+      switch_rate_counted(0);
       expect_rate_word(0);
       ticks(40 + $urandom_range(30));
     end
+    if (switches_counted != 40)
+      fail($sformatf("%0d of 40 switches counted", switches_counted));
     $display("FIGURE relock_clocks %0d", relock_worst);
+    $display("FIGURE relock_least_clocks %0d", relock_least);
+    $display("FIGURE relock_from_select_clocks %0d", relock_select_worst);
+    $display("FIGURE relock_from_select_least_clocks %0d", relock_select_least);
+    $display("FIGURE relock_first_edges_open %0d", first_edges_open);
 
     // capture asked for while muted waits for the mute to end
     mute = 1;

@@ -1088,6 +1088,18 @@ package hawfinch_tb_pkg;
     function void expected_outputs(int sample, output logic [31:0] data [LANES],
                                    output bit valid [LANES], output bit known [LANES],
                                    output logic [31:0] z [LANES]);
+      logic [31:0] taps [TAPS][LANES];
+      bit present [TAPS][LANES];
+      for (int lane = 0; lane < LANES; lane++)
+        for (int tap = 0; tap < TAPS; tap++)
+          taps[tap][lane] = taken(sample - tap, lane, present[tap][lane]);
+      outputs_of(taps, present, data, valid, known, z);
+    endfunction
+
+    // The outputs of one lane cycle from the samples in its taps, newest first.
+    function void outputs_of(logic [31:0] taps [TAPS][LANES], bit taken_valid [TAPS][LANES],
+                             output logic [31:0] data [LANES], output bit valid [LANES],
+                             output bit known [LANES], output logic [31:0] z [LANES]);
       bit z_known [LANES];
       longint tap_real [LANES];
       longint tap_imag [LANES];
@@ -1102,7 +1114,8 @@ package hawfinch_tb_pkg;
         tap_imag[lane] = 0;
         tap_known[lane] = 1;
         for (int tap = 0; tap < TAPS; tap++) begin
-          x = taken(sample - tap, lane, present);
+          x = taps[tap][lane];
+          present = taken_valid[tap][lane];
           if (tap == 0)
             valid[lane] = present;
           index = table_index(x);
