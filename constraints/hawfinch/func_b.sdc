@@ -19,12 +19,13 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 
 # LANE CLOCK PORTS
-# Budgets count from the mean arrival of clk_b at the top's lane-clock registers, which the tree
-# builds to the lanes' own insertion. The crest-factor block, the observation receiver and the DAC
-# interface must clock their port registers at that latency behind their clk_b pin, give or take
-# the tolerance, which the sample ports' delays carry both ways. The port registers of the cfr and
-# dac ports sit in the lanes, up to 26 ps before the reference at SS, and both the views and flat
-# timing time that offset.
+# Budgets count from the mean arrival of clk_b at the lane-clock registers that the timer sees. With
+# the lanes as timing views those are the top's own, which the tree builds to the lanes' insertion.
+# Timed flat, the lanes' registers join the mean and move it about 9 ps earlier at SS. The
+# crest-factor block, the observation receiver and the DAC interface must clock their port
+# registers at that latency behind their clk_b pin, give or take the tolerance, which the sample
+# ports' delays carry both ways. The port registers of the cfr and dac ports sit in the lanes, up
+# to about 15 ps before the top's mean at SS, and both the views and flat timing time that offset.
 set tolerance 25
 set lane [at_mean_arrival clk_b]
 set samples_in [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg}]
