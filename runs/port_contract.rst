@@ -34,6 +34,10 @@ The ``cfr`` and ``dac`` port registers sit in the lanes at 398.1 to 406.7 ps
 at SS, so the flat reference lies among them, while sign-off's lies 5.5 to
 14.1 ps after them.
 At FF the two means are 228.8 ps (flat) and 226.6 ps (sign-off).
+In ``scan`` sign-off's reference is ``u_engine.kalman_real[4][4]`` at
+359.2 ps at SS, and the registers of both of the top's trees lie between
+348.7 and 380.5 ps, so the two trees that the scan ports' mean covers are no
+longer far apart.
 
 Slack by port group
 -------------------

@@ -13,9 +13,10 @@ source /opt/signoff/sdc.tcl
 
 # PORTS
 # Every port but the clocks and the asynchronous inputs is timed on scan_clk in this mode. The
-# reference is the mean over both trees, whose registers stand about 175 ps apart at SS, so the
-# clk_adp tree's port registers sit about 120 ps before it. The tester must launch and sample at
-# the published mean arrival, and the 40% budgets of the 10 ns period hold that spread many times.
+# reference is the mean over the registers of both trees, which lay within 32 ps of each other at
+# SS in run fp, and the lanes' registers join it when timed flat. The tester must launch
+# and sample at the published mean arrival, and the 40% budgets of the 10 ns period hold any
+# spread between the trees many times.
 set shift [at_mean_arrival scan_clk]
 set inputs [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg obs_data[*] obs_valid sts_ready scan_in[*]}]
 set outputs [get_ports {dac*_data[*] dac*_valid sts_data[*] sts_valid rate_ack scan_out[*]}]
