@@ -26,11 +26,12 @@ sdc = ["constraints/hawfinch/clocks.sdc", "constraints/hawfinch/environment.sdc"
 # The chip's grid above feeds the top's M9 straps at points every 25 um over
 # the middle block, which holds the memories and the engine, and every 50 um
 # over the lanes, on the straps nearest to that pitch (VSS at 3 + 12.5k um,
-# VDD 2.6 um east of each), and inside both nets' straps (y 4.8 to 111.8 um).
+# VDD 2.6 um east of each), in rows at y 10 to 100 um, inside both nets'
+# straps (VDD y 4.8 to 103.6 um, VSS 2.2 to 111.8 um).
 [power]
-sources.VDD = [["M9", 143.1, 10], ["M9", 143.1, 35], ["M9", 143.1, 60], ["M9", 143.1, 85], ["M9", 143.1, 110], ["M9", 168.1, 10], ["M9", 168.1, 35], ["M9", 168.1, 60], ["M9", 168.1, 85], ["M9", 168.1, 110], ["M9", 193.1, 10], ["M9", 193.1, 35], ["M9", 193.1, 60], ["M9", 193.1, 85], ["M9", 193.1, 110], ["M9", 218.1, 10], ["M9", 218.1, 35], ["M9", 218.1, 60], ["M9", 218.1, 85], ["M9", 218.1, 110], ["M9", 243.1, 10], ["M9", 243.1, 35], ["M9", 243.1, 60], ["M9", 243.1, 85], ["M9", 243.1, 110], ["M9", 268.1, 10], ["M9", 268.1, 35], ["M9", 268.1, 60], ["M9", 268.1, 85], ["M9", 268.1, 110], ["M9", 293.1, 10], ["M9", 293.1, 35], ["M9", 293.1, 60], ["M9", 293.1, 85], ["M9", 293.1, 110],
+sources.VDD = [["M9", 143.1, 10], ["M9", 143.1, 35], ["M9", 143.1, 60], ["M9", 143.1, 85], ["M9", 143.1, 100], ["M9", 168.1, 10], ["M9", 168.1, 35], ["M9", 168.1, 60], ["M9", 168.1, 85], ["M9", 168.1, 100], ["M9", 193.1, 10], ["M9", 193.1, 35], ["M9", 193.1, 60], ["M9", 193.1, 85], ["M9", 193.1, 100], ["M9", 218.1, 10], ["M9", 218.1, 35], ["M9", 218.1, 60], ["M9", 218.1, 85], ["M9", 218.1, 100], ["M9", 243.1, 10], ["M9", 243.1, 35], ["M9", 243.1, 60], ["M9", 243.1, 85], ["M9", 243.1, 100], ["M9", 268.1, 10], ["M9", 268.1, 35], ["M9", 268.1, 60], ["M9", 268.1, 85], ["M9", 268.1, 100], ["M9", 293.1, 10], ["M9", 293.1, 35], ["M9", 293.1, 60], ["M9", 293.1, 85], ["M9", 293.1, 100],
   ["M9", 5.6, 25], ["M9", 5.6, 75], ["M9", 55.6, 25], ["M9", 55.6, 75], ["M9", 105.6, 25], ["M9", 105.6, 75], ["M9", 343.1, 25], ["M9", 343.1, 75], ["M9", 393.1, 25], ["M9", 393.1, 75], ["M9", 443.1, 25], ["M9", 443.1, 75]]
-sources.VSS = [["M9", 140.5, 10], ["M9", 140.5, 35], ["M9", 140.5, 60], ["M9", 140.5, 85], ["M9", 140.5, 110], ["M9", 165.5, 10], ["M9", 165.5, 35], ["M9", 165.5, 60], ["M9", 165.5, 85], ["M9", 165.5, 110], ["M9", 190.5, 10], ["M9", 190.5, 35], ["M9", 190.5, 60], ["M9", 190.5, 85], ["M9", 190.5, 110], ["M9", 215.5, 10], ["M9", 215.5, 35], ["M9", 215.5, 60], ["M9", 215.5, 85], ["M9", 215.5, 110], ["M9", 240.5, 10], ["M9", 240.5, 35], ["M9", 240.5, 60], ["M9", 240.5, 85], ["M9", 240.5, 110], ["M9", 265.5, 10], ["M9", 265.5, 35], ["M9", 265.5, 60], ["M9", 265.5, 85], ["M9", 265.5, 110], ["M9", 290.5, 10], ["M9", 290.5, 35], ["M9", 290.5, 60], ["M9", 290.5, 85], ["M9", 290.5, 110],
+sources.VSS = [["M9", 140.5, 10], ["M9", 140.5, 35], ["M9", 140.5, 60], ["M9", 140.5, 85], ["M9", 140.5, 100], ["M9", 165.5, 10], ["M9", 165.5, 35], ["M9", 165.5, 60], ["M9", 165.5, 85], ["M9", 165.5, 100], ["M9", 190.5, 10], ["M9", 190.5, 35], ["M9", 190.5, 60], ["M9", 190.5, 85], ["M9", 190.5, 100], ["M9", 215.5, 10], ["M9", 215.5, 35], ["M9", 215.5, 60], ["M9", 215.5, 85], ["M9", 215.5, 100], ["M9", 240.5, 10], ["M9", 240.5, 35], ["M9", 240.5, 60], ["M9", 240.5, 85], ["M9", 240.5, 100], ["M9", 265.5, 10], ["M9", 265.5, 35], ["M9", 265.5, 60], ["M9", 265.5, 85], ["M9", 265.5, 100], ["M9", 290.5, 10], ["M9", 290.5, 35], ["M9", 290.5, 60], ["M9", 290.5, 85], ["M9", 290.5, 100],
   ["M9", 3.0, 25], ["M9", 3.0, 75], ["M9", 53.0, 25], ["M9", 53.0, 75], ["M9", 103.0, 25], ["M9", 103.0, 75], ["M9", 340.5, 25], ["M9", 340.5, 75], ["M9", 390.5, 25], ["M9", 390.5, 75], ["M9", 440.5, 25], ["M9", 440.5, 75]]
 
 # MACROS
