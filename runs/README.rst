@@ -150,6 +150,17 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0 after detailed route
      - 0 (router and deck)
      - 6,513 (top), 3,634 (lane)
+   * - rate_switch_timed, run fp with routed delays at SS and FF
+     - e68fad9
+     - both
+     - timed netlist simulation: bench passes, every pulse within its limit,
+       timing checks fail at ``u_status.engine_cmd`` (1 at SS, 10 at FF)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.
