@@ -309,7 +309,7 @@ test: model units bench flow-check equivalence early floorplan-lane clocked-chec
 # The own checks run whatever the levels' verdicts, and the target fails if
 # either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
-  floorplan-top scan-shift reset-x rate-switch-netlist
+  floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates
 signoff:
 	@$(MAKE) --no-print-directory signoff-top; levels=$$?; \
 	  $(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
