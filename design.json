@@ -91,7 +91,8 @@
       "+test=reset_sample",
       "+test=reset_adapt",
       "+test=sweep_capture",
-      "+test=sweep_switch"
+      "+test=sweep_switch",
+      "+test=first_access"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1723,6 +1723,226 @@ module hawfinch_tb;
     end
   endtask
 
+  // FIRST ACCESS AFTER EACH RESET
+  // The counts of the interface document, in edges of the named clock after the reset input
+  // changes. The bench drives its inputs on falling edges, so a value seen at the falling edge
+  // after rising edge N is the value after edge N.
+  localparam int SAMPLE_RELEASE_ADP = 3;    // clk_adp edges after rst_n rises
+  localparam int SAMPLE_RELEASE_LANE = 34;  // then lane-clock edges, to leave reset
+  localparam int STATUS_OFF_EDGE = 4;       // clk_adp edge after the fall from which sts_valid is low
+  localparam int STATUS_FIRST_EDGE = 5;     // clk_adp edge after adp_rst_n rises with the first word
+  localparam int RATE_OFF_EDGE = 4;         // clk_adp edge after both fall from which rate_ack is 0
+  int exact_first = -1;
+
+  // sts_valid (0) or rate_ack (1) after each of the next 'last' clk_adp edges, bit N after edge N.
+  task automatic adp_values(int port, int last, output logic [15:0] values);
+    values = '0;
+    for (int index = 1; index <= last; index++) begin
+      @(posedge clk_adp);
+      @(negedge clk_adp);
+      values[index] = port ? rate_ack : sts_valid;
+    end
+  endtask
+
+  // Counts the edges from the rise of rst_n to the lane clock before the domain leaves reset,
+  // then presents a SELECT_SET in the last cycle of the reset, which must be ignored, and a
+  // WRITE_TABLE and an APPLY_TABLES from the first cycle that the domain takes.
+  task automatic schedule_first_access(bit lane_on_a, int set_number, int lane);
+    logic [31:0] words [$];
+    repeat (SAMPLE_RELEASE_ADP)
+      @(posedge clk_adp);
+    if (lane_on_a)
+      repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_a);
+    else
+      repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_b);
+    exact_first = cycle + 2;
+    model.reset_expected = exact_first;
+    random_tables();
+    words.push_back(header(OP_SELECT_SET, 0, 24'(set_number)));
+    words.push_back(header(OP_WRITE_TABLE, 8, 24'(lane)));
+    for (int k = 0; k < 8; k++)
+      words.push_back({8'h0, bench_table[lane][0][k]});
+    words.push_back(header(OP_APPLY_TABLES, 0, 24'h0));
+    foreach (words[index]) begin
+      cfg_at_cycle.push_back(exact_first - 1 + index);
+      cfg_at_word.push_back(words[index]);
+    end
+  endtask
+
+  // rst_n alone, or both resets, at the minimum length. The first sample taken must be the one
+  // presented in the lane cycle after edge 34, and the first packet word the one of that cycle.
+  task automatic first_access_reset(bit both, int set_number, int lane);
+    bit lane_on_a = both || !bench_rate;
+    string name = both ? "both" : (bench_rate ? "sample_b" : "sample_a");
+    int reports_before;
+    exact_first = -1;
+    model.begin_reset(cycle + 1, both);
+    tick();
+    rst_n = 0;
+    if (both) begin
+      adp_rst_n = 0;
+      adp_fall_ns = $realtime;
+      rate_sel = 0;
+    end
+    fork
+      begin
+        #(RESET_NS);
+        rst_n = 1;
+        if (both)
+          adp_rst_n = 1;
+        schedule_first_access(lane_on_a, set_number, lane);
+      end
+    join_none
+    while (!rst_n)
+      tick();
+    if (both) begin
+      engine.reset();
+      bench_rate = 0;
+      void_now = 1;
+      tick();
+      void_now = 0;
+    end
+    model.release_reset(release_cycle, 0, 1 << 20, -1);
+    reports_before = reports_seen;
+    for (int count = 0; count < 200 && model.reset_waiting; count++)
+      tick();
+    if (model.reset_waiting || exact_first < 0)
+      fail($sformatf("cycle %0d: no valid output after %s", cycle, both ? "both resets" : "rst_n alone"));
+    else
+      $display("FIGURE first_sample_%0s_clocks %0d", name, model.reset_first - release_cycle);
+    ticks(LATENCY + 20);
+    drain_reports(200);
+    if (reports_seen - reports_before < 2)
+      fail($sformatf("cycle %0d: %0d reports of the first packets after %s, expected those of WRITE_TABLE and APPLY_TABLES",
+                     cycle, reports_seen - reports_before, both ? "both resets" : "rst_n alone"));
+  endtask
+
+  task automatic test_first_access();
+    logic [15:0] values;
+    logic [15:0] data_values;
+    int relock;
+    stimulus = 1;
+    ready_percent = 100;
+    new_tables(1);
+    write_set(70, 1);
+    write_set(71, 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd70);
+    ticks(40);
+
+    // rst_n alone in mode A, then in mode B
+    first_access_reset(0, 71, 1);
+    ticks(20);
+    switch_rate(1, relock);
+    expect_rate_word(1);
+    send_header(OP_SELECT_SET, 24'd70);
+    ticks(30);
+    first_access_reset(0, 71, 2);
+    if (rate_ack !== 1'b1)
+      fail($sformatf("cycle %0d: rate_ack %b after rst_n alone in mode B", cycle, rate_ack));
+    ticks(20);
+
+    // adp_rst_n alone during a switch to A. A report held with sts_ready low stays on the port
+    // until edge 4 after the fall. The switch completes in the reset, so the rate word is the
+    // first word, offered in the cycle after edge 3 from the rise and on the port from edge 5.
+    ready_percent = 0;
+    send_header(OP_SET_PARAM, 24'h806);
+    ticks(40);
+    if (sts_valid !== 1'b1)
+      fail($sformatf("cycle %0d: no status word held with sts_ready low", cycle));
+    mute = 1;
+    void_now = 1;
+    ticks(8);
+    model.reports_lost_from(cycle - 100);
+    model.reports_optional = 1;
+    rate_sel = 0;
+    adp_rst_n = 0;
+    adp_fall_ns = $realtime;
+    engine.reset();
+    adp_values(0, STATUS_OFF_EDGE + 1, values);
+    if (values[STATUS_OFF_EDGE - 1] !== 1'b1 || values[STATUS_OFF_EDGE] !== 1'b0)
+      fail($sformatf("cycle %0d: sts_valid after clk_adp edges 5 down to 1 from the fall of adp_rst_n %b, expected low from edge %0d",
+                     cycle, values[5:1], STATUS_OFF_EDGE));
+    fork
+      begin
+        #(RESET_NS);
+      end
+      begin
+        while (rate_ack !== 1'b0)
+          @(negedge clk_adp);
+        repeat (4)
+          @(negedge clk_adp);
+      end
+    join
+    ready_percent = 100;
+    adp_rst_n = 1;
+    for (int index = 1; index <= STATUS_FIRST_EDGE; index++) begin
+      @(posedge clk_adp);
+      @(negedge clk_adp);
+      values[index] = sts_valid;
+      if (index == STATUS_FIRST_EDGE && sts_valid === 1'b1 && sts_data !== {EV_RATE_CHANGED, 27'h0, 1'b0})
+        fail($sformatf("cycle %0d: first status word after adp_rst_n %08h, expected the rate word %08h",
+                       cycle, sts_data, {EV_RATE_CHANGED, 27'h0, 1'b0}));
+    end
+    if (values[STATUS_FIRST_EDGE - 1:1] !== '0 || values[STATUS_FIRST_EDGE] !== 1'b1)
+      fail($sformatf("cycle %0d: sts_valid after clk_adp edges 5 down to 1 from the rise of adp_rst_n %b, expected high from edge %0d",
+                     cycle, values[5:1], STATUS_FIRST_EDGE));
+    bench_rate = 0;
+    tick();
+    tick();
+    void_now = 0;
+    mute = 0;
+    model.reports_optional = 0;
+    ticks(50);
+    void'(take_event({EV_RATE_CHANGED, 27'h0, 1'b0}, 32'hf000_0001));
+    settle_drops();
+
+    // The first lane cycle after adp_rst_n rises takes a set change at its count.
+    adp_first_word = header(OP_SELECT_SET, 0, 24'd71);
+    adp_first_pending = 1;
+    adaptation_reset();
+    settle_drops();
+    if (adp_first_pending)
+      fail("no cycle after adp_rst_n rose was seen");
+    ticks(20);
+
+    // Both resets from mode B with a word held: rate_ack is 0 from edge 4 after the fall, the
+    // port is empty from edge 4, and no word follows the release.
+    switch_rate(1, relock);
+    expect_rate_word(1);
+    send_header(OP_SELECT_SET, 24'd70);
+    ticks(30);
+    ready_percent = 0;
+    send_header(OP_SET_PARAM, 24'h805);
+    ticks(40);
+    model.reports_lost_from(cycle - 100);
+    fork
+      first_access_reset(1, 70, 3);
+      begin
+        @(negedge rst_n);
+        fork
+          adp_values(1, RATE_OFF_EDGE + 1, values);
+          adp_values(0, STATUS_OFF_EDGE + 1, data_values);
+        join
+        if (values[RATE_OFF_EDGE - 1] !== 1'b1 || values[RATE_OFF_EDGE] !== 1'b0)
+          fail($sformatf("cycle %0d: rate_ack after clk_adp edges 5 down to 1 from the fall of both resets %b, expected 0 from edge %0d",
+                         cycle, values[5:1], RATE_OFF_EDGE));
+        if (data_values[STATUS_OFF_EDGE - 1] !== 1'b1 || data_values[STATUS_OFF_EDGE] !== 1'b0)
+          fail($sformatf("cycle %0d: sts_valid after clk_adp edges 5 down to 1 from the fall of both resets %b, expected low from edge %0d",
+                         cycle, data_values[5:1], STATUS_OFF_EDGE));
+        @(posedge rst_n);
+        ready_percent = 100;
+        adp_values(0, 12, values);
+        if (values !== '0)
+          fail($sformatf("cycle %0d: sts_valid %b after clk_adp edges 12 down to 1 from the release of both resets, expected no word",
+                         cycle, values[12:1]));
+      end
+    join
+    if (rate_ack !== 1'b0)
+      fail($sformatf("cycle %0d: rate_ack %b after both resets", cycle, rate_ack));
+    ticks(40);
+  endtask
+
   // RESET SWEEPS
   // Each point starts one reset of the given kind at a later cycle of a transfer between clocks,
   // at the minimum length, and judges what the specification gives for that point.
@@ -1904,7 +2124,7 @@ module hawfinch_tb;
     engine = new();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch"})
+    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access"})
       watchdog_ns = 900000.0;
     fork
       begin
@@ -1929,6 +2149,7 @@ module hawfinch_tb;
       "reset_adapt": test_reset_adapt();
       "sweep_capture": test_sweep_capture();
       "sweep_switch": test_sweep_switch();
+      "first_access": test_first_access();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
