@@ -31,6 +31,12 @@ SIM = poppy
 # checks off, so every cell switches in zero time.
 netlist_sim = $(SIM) sim -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
 
+# $(call random_start_sim,BENCH_TOP,FILE_LIST,LOG,SEED,MODULE,PLUSARGS)
+# RTL in which every register and memory word of MODULE's instances starts from a value drawn
+# from SEED, in two states, while the bench runs in four.
+random_start_sim = $(SIM) sim -f $(2) --top $(1) --timescale 1ns/1ps --two-state=random:$(4) --two-state-module $(5) \
+  --threads $(THREADS) --build-threads $(THREADS) $(6) > $(3) 2>&1
+
 # $(call timed_netlist_sim,BENCH_TOP,FILE_LIST,LOG,PLUSARGS,SDF,DELAYS,CHECK_REPORT)
 # The same with the delays of an SDF file annotated below the bench's dut, DELAYS (min or max)
 # naming the half of each triple to take. All times, the cell models' included, run on a 1 fs
