@@ -301,17 +301,19 @@ early-top: top-place
 early: early-lane early-top-synth
 
 # Everything that CI runs.
-test: model units bench flow-check equivalence early floorplan-lane clocked-check
+test: model units bench flow-check equivalence early floorplan-lane floorplan-top clocked-check
 
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks on what the sign-off runs leave. The top's levels check reads the
-# lane's run, so the lane goes first.
+# lane's run, so the lane goes first, and the top runs whatever the lane's
+# verdict, so that one run shows both.
 # The own checks run whatever the levels' verdicts, and the target fails if
 # either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
   floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates
 signoff:
-	@$(MAKE) --no-print-directory signoff-top; levels=$$?; \
+	@$(MAKE) --no-print-directory signoff-lane; lane=$$?; \
+	  $(MAKE) --no-print-directory signoff-top; levels=$$?; test $$lane -eq 0 || levels=1; \
 	  $(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
 	    TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v; \
 	  own=$$?; test $$levels -eq 0 && test $$own -eq 0
@@ -321,7 +323,7 @@ signoff-lane: lane
 
 # RECORD=1 has each level's run write its figures to runs/signoff.csv, which
 # is then committed for the record check of later runs.
-signoff-top: top signoff-lane
+signoff-top: top
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(if $(filter 1,$(RECORD)),--record)
 
 clean:
