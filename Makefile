@@ -268,6 +268,33 @@ rate-switch:
 
 units: unit-lane unit-clocking unit-control unit-engine rate-switch
 
+# RANDOM START STATES
+# The top bench's reset runs on the RTL with the design's registers and
+# memories started from values drawn from each seed. The output registers
+# before the first clock edge must differ from seed to seed and hold no X,
+# or the start was not random.
+RANDOM_SEEDS ?= 1 2 3 4 5 6
+RANDOM_TESTS = reset_sample reset_adapt first_access
+RANDOM_OUT = $(BUILD)/random_start
+RANDOM_FILES = $(sort $(wildcard sim/macros/*.v sim/cells/*.v)) $(TOP_RTL) tb/hawfinch_tb_pkg.sv tb/hawfinch_tb_clocks.sv tb/hawfinch_tb.sv
+.PHONY: reset-random
+reset-random:
+	@mkdir -p $(RANDOM_OUT) && rm -f $(RANDOM_OUT)/*.log
+	@printf '%s\n' $(RANDOM_FILES) > $(RANDOM_OUT)/files.f
+	@$(call own_check,reset_random, \
+	  failed=0; \
+	  for seed in $(RANDOM_SEEDS); do for test in $(RANDOM_TESTS); do \
+	    log=$(RANDOM_OUT)/$$test.$$seed.log; \
+	    $(call random_start_sim,hawfinch_tb,$(RANDOM_OUT)/files.f,$$log,$$seed,hawfinch,+test=$$test +period_ns=0.9042); \
+	    status=$$?; last=$$(grep -v '^-' $$log | tail -n 1); \
+	    echo "seed $$seed test=$$test: $$last"; \
+	    if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ]; then failed=1; grep '^BENCH FAIL' $$log | head -5; fi; \
+	  done; done; \
+	  starts=$$(for seed in $(RANDOM_SEEDS); do grep -h '^start state' $(RANDOM_OUT)/first_access.$$seed.log; done | sort -u | grep -vc '[xXzZ]'); \
+	  echo "start states: $$starts different and known over $(words $(RANDOM_SEEDS)) seeds"; \
+	  [ "$$starts" -eq $(words $(RANDOM_SEEDS)) ] || failed=1; \
+	  test $$failed -eq 0)
+
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
 # The bench passes, so its runs include the mutants and the line and branch

@@ -2116,6 +2116,15 @@ module hawfinch_tb;
     $display("FIGURE switch_sweep_words_discarded %0d", switch_words_lost);
   endtask
 
+  // START STATE
+  // The output registers before the first clock edge, which show whether the design started
+  // from drawn values.
+  initial begin
+    #0.1;
+    $display("start state: dac0_data %h dac1_data %h dac2_data %h dac3_data %h sts_data %h",
+             dac_data[0], dac_data[1], dac_data[2], dac_data[3], sts_data);
+  end
+
   // MAIN
   real watchdog_ns = 60000.0;
 
