@@ -32,8 +32,8 @@ SIM = poppy
 netlist_sim = $(SIM) sim -f $(2) --top $(1) -nospecify --threads $(THREADS) --build-threads $(THREADS) $(4) > $(3) 2>&1
 
 # $(call random_start_sim,BENCH_TOP,FILE_LIST,LOG,SEED,MODULE,PLUSARGS)
-# RTL in which every register and memory word of MODULE's instances starts from a value drawn
-# from SEED, in two states, while the bench runs in four.
+# RTL in which every variable of MODULE's instances starts from a value drawn from SEED, in two
+# states, while the bench runs in four.
 random_start_sim = $(SIM) sim -f $(2) --top $(1) --timescale 1ns/1ps --two-state=random:$(4) --two-state-module $(5) \
   --threads $(THREADS) --build-threads $(THREADS) $(6) > $(3) 2>&1
 
