@@ -218,5 +218,8 @@ Not checked
   instances, could not meet about 23,200 pairs, and loosened 139,814 check
   limits at SS and 92,143 at FF by sharing, so a miss close to a negative
   limit can go unreported.
+- Of the SDF's 431,413 interconnect delays the simulator applied 431,224
+  and left none unresolved, and it does not say why it skipped the other
+  189.
 - Run fp is a rehearsal: the test must run again on the final layouts with
   the same command.
