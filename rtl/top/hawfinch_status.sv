@@ -39,8 +39,12 @@ module hawfinch_status (
     end
   end
 
+  // The word is taken only while the FIFO offers it. With the FIFO empty, the
+  // read slot is the one that the lane side may be writing.
   always_ff @(posedge adp_clk) begin
-    engine_cmd <= cmd_data[31:0];
+    if (cmd_valid) begin
+      engine_cmd <= cmd_data[31:0];
+    end
   end
 
   // RATE CHANGE WORD
