@@ -1031,7 +1031,7 @@ zero) after ``adp_rst_n``; coupling sets are undefined until written.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ca03160: every file under ``rtl/``, the package
+The RTL is frozen at commit ef79334: every file under ``rtl/``, the package
 and the memory wrappers.
 The freeze was first declared at commit 929f048, after the first full pass of
 both levels to GDS, whose runs called for no RTL change.
@@ -1047,6 +1047,11 @@ The top's scan ports were widened to 23 bits in the same period (commit
 71142ca), so that no scan chain is much longer than the lanes' own.
 A start with both clock gates open is settled by the window stated under
 Clocking, with no RTL change.
+The timed rate-switch run reopened it once more: ``engine_cmd`` took the
+command FIFO's read word on every ``clk_adp`` edge, and with the FIFO empty
+that slot can be written from the lane side at any time, so the register's
+setup and hold checks failed (1 miss at SS, 10 at FF, run fp).
+Commit ef79334 loads it only while the FIFO offers a word (Status).
 
 The lane's outline is sized at freeze from the routed lane, since the 58%
 target is for the routed lane: its 3,669 um2 of cells and taps (first full
