@@ -295,6 +295,21 @@ reset-random:
 	  [ "$$starts" -eq $(words $(RANDOM_SEEDS)) ] || failed=1; \
 	  test $$failed -eq 0)
 
+# RESET SWEEP OF A FRAME TRANSFER
+# The top bench's sweep of rst_n alone over every cycle of a fitted frame's
+# transfer runs here, outside the sign-off runs, while signoff/pending lists
+# it as a miss.
+FRAME_SWEEP_OUT = $(BUILD)/frame_sweep
+.PHONY: reset-sweep-frame
+reset-sweep-frame:
+	@mkdir -p $(FRAME_SWEEP_OUT)
+	@$(call own_check,reset_sweep_frame, \
+	  { $(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
+	      > $(FRAME_SWEEP_OUT)/build.log 2>&1 || echo "BENCH FAIL: the top bench did not build" > $(FRAME_SWEEP_OUT)/sweep_frame.log; } && \
+	  { $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb +test=sweep_frame +period_ns=0.9042 > $(FRAME_SWEEP_OUT)/sweep_frame.log 2>&1; true; }; \
+	  grep -E '^(BENCH FAIL|FIGURE frame|frame sweep)' $(FRAME_SWEEP_OUT)/sweep_frame.log | head -8; \
+	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame.log | tail -n 1 | grep -qx 'BENCH PASS')
+
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
 # The bench passes, so its runs include the mutants and the line and branch

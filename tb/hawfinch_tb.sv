@@ -2116,6 +2116,126 @@ module hawfinch_tb;
     $display("FIGURE switch_sweep_words_discarded %0d", switch_words_lost);
   endtask
 
+  // Frame transfer. rst_n alone aborts the transfer on both sides, and the loader sends the frame
+  // again from its header, so one fit feeds every point: each point starts one lane clock later
+  // after the sample domain left reset than the point before, and so meets the restarted
+  // transfer one cycle further on. No point may apply part of a frame (the model judges every
+  // output against the reset image or the fit), and the frame is reported applied at most once.
+  // The points go on past the end of a whole transfer. The first point after the frame's end
+  // comes within a few cycles of it, so the reset takes back the apply and loses the report
+  // with the command FIFO. The fitted set has then reached the coupling memory, which no reset
+  // clears, and a SELECT_SET of it must give the fit's coefficients.
+  localparam int FRAME_WORDS = 4 * TAPS * 16 + 8 + 1;
+  localparam int FRAME_POINTS = 900;
+  bit point_released = 0;
+
+  // Counts the edges from the rise of rst_n, tells the model the first sample, and returns at
+  // the lane-clock edge at which the sample domain leaves reset.
+  task automatic count_release(bit lane_on_a);
+    repeat (SAMPLE_RELEASE_ADP)
+      @(posedge clk_adp);
+    if (lane_on_a)
+      repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_a);
+    else
+      repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_b);
+    exact_first = cycle + 2;
+    model.reset_expected = exact_first;
+    if (lane_on_a)
+      @(posedge clk_a);
+    else
+      @(posedge clk_b);
+    point_released = 1;
+  endtask
+
+  int frame_words_applied = 0;
+
+  task automatic frame_tick(int set_number);
+    tick();
+    if (take_event({EV_FRAME_APPLIED, 19'h0, 7'(set_number), 2'd0}, 32'hf000_01fd)) begin
+      frame_words_applied++;
+      if (frame_words_applied == 1)
+        model.frame_applied(cycle, set_number);
+      else
+        fail($sformatf("cycle %0d: frame of set %0d reported applied %0d times", cycle, set_number, frame_words_applied));
+    end
+  endtask
+
+  task automatic test_sweep_frame();
+    int which;
+    logic [31:0] seen;
+    int points = 0;
+    int shown_at = -1;
+    stimulus = 1;
+    ready_percent = 100;
+    new_tables(1);
+    write_set(80, 1);
+    write_set(82, 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'd80);
+    ticks(30);
+
+    obs_path = 1;
+    obs_delay = 4;
+    send_header(OP_ADAPT, 24'h200 | 24'(82 << 2) | 24'd1);
+    send_header(OP_CAPTURE, 24'h104);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h04, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
+                 "capture complete");
+    fit_capture(1, 4, 1);
+    await_event('{{EV_FIT_DONE, 19'h0, 7'd82, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+    if (which < 0) begin
+      fail($sformatf("cycle %0d: no fit done status word", cycle));
+      return;
+    end
+    model.frame_coming();
+    model.set_unknown(82);
+    model.fit_shown = 0;
+
+    for (int point = 0; point < FRAME_POINTS && frame_words_applied == 0 && !model.fit_shown; point++) begin
+      for (int count = 0; count < point && frame_words_applied == 0 && !model.fit_shown; count++)
+        frame_tick(82);
+      if (frame_words_applied > 0 || model.fit_shown)
+        break;
+      points++;
+      model.begin_reset(cycle + 1, 0);
+      tick();
+      rst_n = 0;
+      point_released = 0;
+      fork
+        begin
+          #(RESET_NS);
+          rst_n = 1;
+          count_release(!bench_rate);
+        end
+      join_none
+      while (!rst_high_seen || release_cycle <= model.reset_fall)
+        frame_tick(82);
+      model.release_reset(release_cycle, 0, 1 << 20, -1);
+      model.frame_coming();
+      while (!point_released)
+        frame_tick(82);
+    end
+    for (int count = 0; count < 2000 && frame_words_applied == 0; count++)
+      frame_tick(82);
+    $display("FIGURE frame_sweep_points %0d", points);
+    if (points < FRAME_WORDS)
+      fail($sformatf("cycle %0d: the frame was applied after %0d points, fewer than its %0d words", cycle, points,
+                     FRAME_WORDS));
+    if (model.fit_shown && frame_words_applied == 0)
+      fail($sformatf("cycle %0d: the frame's tables are in use but it was never reported applied", cycle));
+    if (frame_words_applied == 0 && !model.fit_shown) begin
+      $display("frame sweep: no apply seen after %0d points, so set 82 must hold the fit", points);
+      $display("FIGURE frame_sweep_applied 0");
+      model.set_known[82] = 1;
+      model.set_fitted[82] = 1;
+    end else
+      $display("FIGURE frame_sweep_applied 1");
+    ticks(60);
+    send_header(OP_SELECT_SET, 24'd82);
+    ticks(60);
+    keep_fit();
+    ticks(40);
+  endtask
+
   // START STATE
   // The output registers before the first clock edge, which show whether the design started
   // from drawn values.
@@ -2133,7 +2253,7 @@ module hawfinch_tb;
     engine = new();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access"})
+    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame"})
       watchdog_ns = 900000.0;
     fork
       begin
@@ -2159,6 +2279,7 @@ module hawfinch_tb;
       "sweep_capture": test_sweep_capture();
       "sweep_switch": test_sweep_switch();
       "first_access": test_first_access();
+      "sweep_frame": test_sweep_frame();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

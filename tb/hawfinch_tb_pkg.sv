@@ -477,6 +477,7 @@ package hawfinch_tb_pkg;
     bit fit_coef_on;
     bit fit_failed;
     bit fit_switch;                       // a frame is on its way, so the tables may change once
+    bit fit_shown;                        // the outputs have used a frame's tables since the bench cleared it
 
     // outputs and neighbour terms as predicted, for rebuilding a capture
     logic [31:0] predicted_y [HISTORY][LANES];
@@ -564,6 +565,7 @@ package hawfinch_tb_pkg;
       fit_coef_on = 0;
       fit_failed = 0;
       fit_switch = 0;
+      fit_shown = 0;
       decoder_on = 0;
       packet_open = 0;
       packet_header = '0;
@@ -982,6 +984,14 @@ package hawfinch_tb_pkg;
     // left reset. With both resets the lane clock stops, so outputs are not judged until 20
     // cycles after the release.
     function void begin_reset(int fall, bit blind);
+      // A reset that starts before the last one's first output closes that one at the first
+      // sample that the bench counted for it.
+      if (reset_waiting && reset_from.size() > 0) begin
+        if (reset_expected >= 0 && reset_expected < fall)
+          reset_until[reset_until.size() - 1] = reset_expected;
+        else if (reset_expected < 0)
+          fail($sformatf("cycle %0d: bench started a reset before the first sample of the last one was known", fall));
+      end
       if (event_order.size() > 0)
         foreach (event_order[index])
           if (event_cycle[event_order[index]] >= fall - 4)
@@ -1004,6 +1014,10 @@ package hawfinch_tb_pkg;
       reset_expected = -1;
       reset_first = -1;
       reset_blind = blind;
+      while (reset_from.size() > 0 && reset_until[0] < fall - HISTORY) begin
+        void'(reset_from.pop_front());
+        void'(reset_until.pop_front());
+      end
       reset_from.push_back(fall - 1);
       reset_until.push_back(1 << 30);
     endfunction
@@ -1209,6 +1223,7 @@ package hawfinch_tb_pkg;
           if (out_valid[lane] != valid[lane] || (known[lane] && out_data[lane] != data[lane]))
             fit_tables_on = 1;
         if (fit_tables_on) begin
+          fit_shown = 1;
           fit_switch = 0;
           install_candidate(first_candidate());
         end
