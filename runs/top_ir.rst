@@ -67,3 +67,8 @@ seven points moved to y 100 um, and the VDD figure above comes from that run.
 Either the feed points or the VDD straps must change before the next top
 sign-off, so the VDD figure stands as an estimate until the project's own
 configuration reads it.
+
+Commit 6991175 moved the top row of both nets' feed points to y 100 um.
+With it the top's sign-off of run f1 (runs/outline_signoff.rst) measured
+VDD 1.79% (12.5 mV) and VSS 1.48% (10.4 mV), both worst at ``u_lane3``,
+so the figure no longer rests on the scratch copy.
