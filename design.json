@@ -92,7 +92,8 @@
       "+test=reset_adapt",
       "+test=sweep_capture",
       "+test=sweep_switch",
-      "+test=first_access"
+      "+test=first_access",
+      "+test=status_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -2236,6 +2236,100 @@ module hawfinch_tb;
     ticks(40);
   endtask
 
+  // STATUS WORD ORDER AT THE PORTS
+  // The rate word is offered in the clk_adp cycle that starts at the edge at which rate_ack
+  // changes, so with sts_ready high and no word ahead of it, it is on sts_data after the second
+  // edge after that one. A burst of one-word malformed packets keeps the command FIFO offering
+  // a report in every cycle, and the bench moves the burst against the switch from point to
+  // point. A report offered in the same cycle goes ahead of the rate word, which is then on the
+  // port after the third edge, with the report after the second. The command FIFO's words pass
+  // straight through an empty queue, so no other word can stand there.
+  localparam int ORDER_POINTS = 48;
+  localparam int ORDER_BURST = 24;
+  bit order_on = 0;
+  logic order_valid [$];
+  logic [31:0] order_data [$];
+  logic order_rate [$];
+
+  always @(negedge clk_adp)
+    if (order_on) begin
+      order_valid.push_back(sts_valid);
+      order_data.push_back(sts_data);
+      order_rate.push_back(rate_ack);
+    end
+
+  function automatic bit fifo_word(logic [31:0] word);
+    return word[31:28] == EV_ERROR || word[31:24] == {EV_DROPPED, 4'd1};
+  endfunction
+
+  task automatic test_status_order();
+    int relock;
+    int together = 0;
+    int alone = 0;
+    stimulus = 1;
+    ready_percent = 100;
+    new_tables(1);
+    ticks(30);
+    for (int point = 0; point < ORDER_POINTS; point++) begin
+      int change = -1;
+      int rate_word = -1;
+      mute = 1;
+      void_now = 1;
+      ticks(8);
+      order_valid.delete();
+      order_data.delete();
+      order_rate.delete();
+      order_on = 1;
+      model.reports_optional = 1;
+      for (int count = 0; count < ORDER_BURST; count++) begin
+        cfg_queue.push_back(header(4'h0, 0, 24'h0));
+        cfg_gap.push_back(0);
+      end
+      ticks(point);
+      rate_sel = 1;
+      for (int count = 0; count < 400 && rate_ack !== 1'b1; count++)
+        tick();
+      bench_rate = 1;
+      tick();
+      tick();
+      void_now = 0;
+      mute = 0;
+      while (cfg_queue.size() > 0)
+        tick();
+      ticks(60);
+      order_on = 0;
+      model.reports_optional = 0;
+      foreach (order_rate[index])
+        if (change < 0 && order_rate[index] === 1'b1)
+          change = index;
+      for (int index = (change < 0) ? 0 : change; index < order_valid.size(); index++)
+        if (rate_word < 0 && order_valid[index] && order_data[index] == {EV_RATE_CHANGED, 27'h0, 1'b1})
+          rate_word = index;
+      if (change < 0 || rate_word < 0)
+        fail($sformatf("cycle %0d: point %0d, no rate_ack change or no rate word at the port", cycle, point));
+      else if (rate_word - change == 3 && order_valid[change + 2] && fifo_word(order_data[change + 2]))
+        together++;
+      else if (rate_word - change == 2)
+        alone++;
+      else
+        fail($sformatf("cycle %0d: point %0d, rate word on the port %0d clk_adp edges after rate_ack changed, after %08h",
+                       cycle, point, rate_word - change, order_data[rate_word - 1]));
+      flush_events(EV_RATE_CHANGED);
+      flush_events(EV_DROPPED);
+      drain_reports(100);
+      ticks(20);
+      switch_rate(0, relock);
+      expect_rate_word(0);
+      ticks(20);
+    end
+    $display("FIGURE status_order_together %0d", together);
+    $display("FIGURE status_order_alone %0d", alone);
+    if (together == 0)
+      fail("no point showed a command-FIFO word queued ahead of a rate word offered in the same clk_adp cycle");
+    if (alone == 0)
+      fail("no point offered the rate word alone");
+  endtask
+
   // START STATE
   // The output registers before the first clock edge, which show whether the design started
   // from drawn values.
@@ -2280,6 +2374,7 @@ module hawfinch_tb;
       "sweep_switch": test_sweep_switch();
       "first_access": test_first_access();
       "sweep_frame": test_sweep_frame();
+      "status_order": test_status_order();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
