@@ -13,6 +13,8 @@ PHYSICAL_OUT = $(BUILD)/checks
 SLVT_LIMIT_PCT = 25.0
 LANE_UTILIZATION_PCT = 58.0
 CHANNEL_LIMIT_UM = 12.0
+STRIP_ASPECT = 4.0
+STRIP_ASPECT_TOLERANCE_PCT = 2.0
 IR_SUM_LIMIT_PCT = 3.0
 
 .PHONY: physical-checks slvt-check utilization-check channel-check ir-sum-check
@@ -39,6 +41,7 @@ utilization-check:
 channel-check:
 	@mkdir -p $(PHYSICAL_OUT) && $(call own_check,channels, \
 	  PHYSICAL_CHECK=channels CHANNEL_DB=$(TOP_FINAL_DB) CHANNEL_LIMIT=$(CHANNEL_LIMIT_UM) CHANNEL_BLOCKS=15 \
+	    CHANNEL_ASPECT=$(STRIP_ASPECT) CHANNEL_ASPECT_TOLERANCE=$(STRIP_ASPECT_TOLERANCE_PCT) \
 	  $(call pnr_script,checks/physical.tcl,$(PHYSICAL_OUT)/channels.log); status=$$?; \
 	  grep -E '^(pass|FAIL|CHANNEL CHECK)' $(PHYSICAL_OUT)/channels.log || tail -5 $(PHYSICAL_OUT)/channels.log; \
 	  test $$status -eq 0)

@@ -208,6 +208,15 @@ if {$check == "channels"} {
     set block [ord::get_db_block]
     lassign [microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 
+    # ASPECT
+    set width [expr {$die_x1 - $die_x0}]
+    set height [expr {$die_y1 - $die_y0}]
+    set ratio [expr {$height > 0 ? $width / $height : 0.0}]
+    set off [expr {100.0 * abs($ratio - $::env(CHANNEL_ASPECT)) / $::env(CHANNEL_ASPECT)}]
+    result aspect [expr {$off <= $::env(CHANNEL_ASPECT_TOLERANCE)}] \
+      [format "%.3f x %.3f um, %.3f:1, %.2f%% from %.1f:1 (at most %.1f%%)" $width $height $ratio $off \
+        $::env(CHANNEL_ASPECT) $::env(CHANNEL_ASPECT_TOLERANCE)]
+
     set boxes {}
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
