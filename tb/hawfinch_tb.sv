@@ -574,7 +574,12 @@ module hawfinch_tb;
       status_word(sts_data);
   end
 
+  bit taken_on = 0;
+  logic [31:0] taken_words [$];
+
   function automatic void status_word(logic [31:0] word);
+    if (taken_on)
+      taken_words.push_back(word);
     if (trace)
       $display("cycle %0d: status word %08h", cycle, word);
     if (probe_from >= 0 && word[31:24] == {EV_ACCEPTED, OP_SET_PARAM}
@@ -2328,6 +2333,49 @@ module hawfinch_tb;
       fail("no point showed a command-FIFO word queued ahead of a rate word offered in the same clk_adp cycle");
     if (alone == 0)
       fail("no point offered the rate word alone");
+
+    // The words-dropped report against the command FIFO. With sts_ready low from an empty
+    // stream, a burst fills the six places and the rest are dropped. Once sts_ready rises, one
+    // place frees in each cycle while the command FIFO still offers a word in every cycle, and
+    // the report must take each place ahead of that word, which is dropped and counted in the
+    // next report. So after the six words held, the port gives reports alone, each after the
+    // first with a count of one, for as long as the burst lasts.
+    ticks(40);
+    ready_percent = 0;
+    ticks(8);
+    taken_words.delete();
+    taken_on = 1;
+    model.reports_optional = 1;
+    for (int count = 0; count < 64; count++) begin
+      cfg_queue.push_back(header(4'h0, 0, 24'h0));
+      cfg_gap.push_back(0);
+    end
+    ticks(24);
+    ready_percent = 100;
+    while (cfg_queue.size() > 0)
+      tick();
+    ticks(80);
+    taken_on = 0;
+    model.reports_optional = 0;
+    begin
+      int run = 0;
+      for (int index = 0; index < 6 && index < taken_words.size(); index++)
+        if (!fifo_word(taken_words[index]))
+          fail($sformatf("cycle %0d: word %0d taken after sts_ready rose is %08h, expected a held command-FIFO word",
+                         cycle, index, taken_words[index]));
+      for (int index = 6; index < taken_words.size() && taken_words[index][31:24] == {EV_DROPPED, 4'd2}; index++) begin
+        if (index > 6 && taken_words[index][15:0] != 16'd1)
+          fail($sformatf("cycle %0d: report %0d after the six held counts %0d dropped words, expected 1",
+                         cycle, run, taken_words[index][15:0]));
+        run++;
+      end
+      $display("FIGURE status_order_reports %0d", run);
+      if (run < 10)
+        fail($sformatf("cycle %0d: %0d words-dropped reports in a row after the six held (next %08h), expected one a cycle while the burst lasts",
+                       cycle, run, (taken_words.size() > 6 + run) ? taken_words[6 + run] : 32'h0));
+    end
+    flush_events(EV_DROPPED);
+    drain_reports(200);
   endtask
 
   // START STATE
