@@ -1,3 +1,18 @@
+# ROW AREA
+# Area of the rows {x0 y0 x1 y1} inside a box, in um2.
+proc row_area {rows x0 y0 x1 y1} {
+  set area 0.0
+  foreach row $rows {
+    lassign $row rx0 ry0 rx1 ry1
+    set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
+    set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
+    if {$dx > 0 && $dy > 0} {
+      set area [expr {$area + $dx * $dy}]
+    }
+  }
+  return $area
+}
+
 # CHANNELS
 # For each side of every lane and memory, the band to the die edge or to the
 # nearest lane or memory that it faces, with rows in it or not.

@@ -72,6 +72,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $bterm connect $port_net
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm VDD] connect [$block findNet VDD]
+    [$buffer findITerm VSS] connect [$block findNet VSS]
     lassign [$bterm getFirstPinLocation] found px py
     set core [$block getCoreArea]
     set px [expr {max([$core xMin], min($px, [$core xMax] - [[$buffer getMaster] getWidth]))}]
