@@ -223,3 +223,72 @@ Not checked
   189.
 - Run fp is a rehearsal: the test must run again on the final layouts with
   the same command.
+
+Run f2
+------
+
+``make signoff THREADS=8`` in a clean checkout of 26e950f, whose RTL loads
+``engine_cmd`` only while the command FIFO offers a word (ef79334), ran the
+test on that run's routed levels, with the sign-off command's netlists and
+the flow's parasitics.
+Both corners pass: the bench passes, every cell and macro of the SDF is
+matched (145,948 cells), and the timing-check report holds no violation
+besides those at synchronizer first stages (20 at SS, 6 at FF) and before
+the power-up reset's release (1,832 at SS, none at FF), which the test
+excuses with its reasons.
+
+.. code-block:: text
+
+   timing checks SS: 0 violations, besides 20 at synchronizer first stages and 1832 before the release
+   timing checks FF: 0 violations, besides 6 at synchronizer first stages and 0 before the release
+   RATE SWITCH TIMED PASS (SS FF)
+
+.. list-table:: Shortest pulse after the first switch, run f2 (ps)
+   :header-rows: 1
+
+   * - Pin
+     - SS high
+     - SS low
+     - FF high
+     - FF low
+   * - ``u_lane_clock_select.u_select/Y`` (root)
+     - 455.346
+     - 445.054
+     - 453.254
+     - 448.797
+   * - ``u_lane0/clk``
+     - 464.803
+     - 435.597
+     - 457.058
+     - 444.993
+   * - ``u_lane1/clk``
+     - 464.651
+     - 435.749
+     - 456.723
+     - 445.328
+   * - ``u_lane2/clk``
+     - 463.463
+     - 436.937
+     - 456.607
+     - 445.444
+   * - ``u_lane3/clk``
+     - 464.663
+     - 435.737
+     - 457.015
+     - 445.036
+   * - ``u_exchange.link_03_valid/CLK``
+     - 475.958
+     - 424.442
+     - 458.275
+     - 443.776
+   * - ``u_capture.buffer[0].u_memory/wclk``
+     - 478.148
+     - 422.252
+     - 458.321
+     - 443.730
+
+At every pin and corner the shortest pulse equals the pin's steady ``clk_a``
+pulse, so the switches add no shortening.
+Relock is 4 to 7 lane clocks from the first edge of the new source and 11 to
+14 from the move of ``rate_sel``.
+The points under Not checked above hold for this run as well.
