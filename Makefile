@@ -310,6 +310,18 @@ reset-sweep-frame:
 	  grep -E '^(BENCH FAIL|FIGURE frame|frame sweep)' $(FRAME_SWEEP_OUT)/sweep_frame.log | head -8; \
 	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame.log | tail -n 1 | grep -qx 'BENCH PASS')
 
+# The same over the frame with adp_rst_n alone, which needs a fit for each
+# point, so it takes about ten minutes and stays out of CI.
+.PHONY: reset-sweep-frame-adapt
+reset-sweep-frame-adapt:
+	@mkdir -p $(FRAME_SWEEP_OUT)
+	@$(call own_check,reset_sweep_frame_adapt, \
+	  { $(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
+	      > $(FRAME_SWEEP_OUT)/build.log 2>&1 || echo "BENCH FAIL: the top bench did not build" > $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log; } && \
+	  { $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb +test=sweep_frame_adapt +period_ns=0.9042 > $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log 2>&1; true; }; \
+	  grep -E '^(BENCH FAIL|FIGURE adapt_frame)' $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log | head -8; \
+	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log | tail -n 1 | grep -qx 'BENCH PASS')
+
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
 # The bench passes, so its runs include the mutants and the line and branch

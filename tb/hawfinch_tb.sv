@@ -2241,6 +2241,92 @@ module hawfinch_tb;
     ticks(40);
   endtask
 
+  // Frame transfer under adp_rst_n alone. The reset takes the engine and the loader with it, so
+  // each point needs a fit of its own. The inputs are idle while the capture records, so every
+  // fit sees the same capture and gives the same frame, which the bench rebuilds once. Each
+  // point restores the same tables, fits, and starts the reset one lane clock later after the
+  // fit-done word than the point before. A reset before the frame's end drops the frame with no
+  // apply, and one after it leaves the frame applied: the model judges every output against the
+  // tables in use or the fit's, so part of a frame cannot pass, and over the points the outcome
+  // must step once from dropped to applied, with either allowed within HANDOVER_SPREAD lane
+  // clocks of the first applied point.
+  int adapt_frame_points = 900;
+  int adapt_frame_from = 0;
+
+  task automatic frame_adapt_point(int offset, bit rebuild, output bit applied);
+    int which;
+    logic [31:0] seen;
+    int fifo_dropped = 0;
+    load_tables(0);
+    send_header(OP_APPLY_TABLES, 0);
+    ticks(LATENCY + 4);
+    stimulus = 0;
+    ticks(LATENCY + 4);
+    send_header(OP_ADAPT, 24'h200 | 24'(84 << 2) | 24'd2);
+    send_header(OP_CAPTURE, 24'h203);
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h03, 3'h0, 1'b0, 2'h0, 2'd2}, 32'hf000_ff13, 700,
+                 "capture complete");
+    if (rebuild)
+      fit_capture(2, 3, 1);
+    else
+      while (cycle <= model.capture_end + START_LATEST + CAPTURE_SAMPLES + LATENCY + 3)
+        tick();
+    stimulus = 1;
+    await_event('{{EV_FIT_DONE, 19'h0, 7'd84, 2'd2}}, '{32'hf000_01ff}, 400000, which, seen);
+    if (which < 0) begin
+      fail($sformatf("cycle %0d: no fit done status word at point %0d", cycle, offset));
+      applied = 0;
+      return;
+    end
+    model.frame_coming();
+    model.set_unknown(84);
+    model.fit_shown = 0;
+    frame_words_applied = 0;
+    for (int count = 0; count < offset; count++)
+      frame_tick(84);
+    adaptation_reset();
+    for (int count = 0; count < 1500; count++)
+      frame_tick(84);
+    settle_drops();
+    applied = frame_words_applied > 0 || model.fit_shown;
+  endtask
+
+  task automatic test_sweep_frame_adapt();
+    int first_applied = -1;
+    int dropped = 0;
+    int kept = 0;
+    void'($value$plusargs("points=%d", adapt_frame_points));
+    void'($value$plusargs("from=%d", adapt_frame_from));
+    stimulus = 1;
+    ready_percent = 100;
+    random_tables();
+    obs_path = 2;
+    obs_delay = 3;
+    for (int offset = adapt_frame_from; offset < adapt_frame_from + adapt_frame_points; offset++) begin
+      bit applied;
+      frame_adapt_point(offset, offset == adapt_frame_from, applied);
+      if (applied) begin
+        kept++;
+        if (first_applied < 0)
+          first_applied = offset;
+      end else begin
+        dropped++;
+        if (first_applied >= 0 && offset >= first_applied + HANDOVER_SPREAD)
+          fail($sformatf("cycle %0d: adp_rst_n at point %0d dropped a frame that point %0d applied", cycle, offset,
+                         first_applied));
+      end
+      if (trace)
+        $display("frame sweep point %0d: %s", offset, applied ? "applied" : "dropped");
+    end
+    $display("FIGURE adapt_frame_dropped %0d", dropped);
+    $display("FIGURE adapt_frame_applied %0d", kept);
+    $display("FIGURE adapt_frame_step %0d", first_applied);
+    if (first_applied < 0)
+      fail("no point of the adp_rst_n frame sweep applied its frame");
+    else if (first_applied == adapt_frame_from)
+      fail("the first point of the adp_rst_n frame sweep already applied its frame");
+  endtask
+
   // STATUS WORD ORDER AT THE PORTS
   // The rate word is offered in the clk_adp cycle that starts at the edge at which rate_ack
   // changes, so with sts_ready high and no word ahead of it, it is on sts_data after the second
@@ -2397,6 +2483,8 @@ module hawfinch_tb;
     trace = $test$plusargs("trace");
     if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame"})
       watchdog_ns = 900000.0;
+    if (test_name == "sweep_frame_adapt")
+      watchdog_ns = 200000000.0;
     fork
       begin
         #(watchdog_ns);
@@ -2423,6 +2511,7 @@ module hawfinch_tb;
       "first_access": test_first_access();
       "sweep_frame": test_sweep_frame();
       "status_order": test_status_order();
+      "sweep_frame_adapt": test_sweep_frame_adapt();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
