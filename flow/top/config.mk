@@ -45,7 +45,13 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/../common/parasitics.tcl
 
 # REPAIR
+# Repair aims past zero, since extraction after routing moved the top's
+# worst port path by a few picoseconds and one long wire's slew past the
+# limit. Margins in ps and in percent of the limits.
 export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # ROUTING
 # Over a lane only M7 is left to the top, so its signals stop there.
