@@ -297,8 +297,8 @@ reset-random:
 
 # RESET SWEEP OF A FRAME TRANSFER
 # The top bench's sweep of rst_n alone over every cycle of a fitted frame's
-# transfer runs here, outside the sign-off runs, while signoff/pending lists
-# it as a miss.
+# transfer runs among make signoff's own checks, outside the sign-off
+# command's bench runs. It fails on the lost frame that signoff/pending lists.
 FRAME_SWEEP_OUT = $(BUILD)/frame_sweep
 .PHONY: reset-sweep-frame
 reset-sweep-frame:
@@ -355,7 +355,7 @@ early-top: top-place
 early: early-lane early-top-synth
 
 # Everything that CI runs.
-test: model units bench flow-check equivalence early floorplan-lane floorplan-top clocked-check
+test: model units bench reset-random flow-check equivalence early floorplan-lane floorplan-top clocked-check
 
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks on what the sign-off runs leave. The top's levels check reads the
@@ -364,7 +364,8 @@ test: model units bench flow-check equivalence early floorplan-lane floorplan-to
 # The own checks run whatever the levels' verdicts, and the target fails if
 # either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
-  floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates
+  floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
+  reset-sweep-frame reset-sweep-frame-adapt
 signoff:
 	@$(MAKE) --no-print-directory signoff-lane; lane=$$?; \
 	  $(MAKE) --no-print-directory signoff-top; levels=$$?; test $$lane -eq 0 || levels=1; \
