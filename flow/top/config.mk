@@ -46,9 +46,10 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/../common/parasitics.tcl
 
 # REPAIR
 # Repair aims past zero, since extraction after routing moved the top's
-# worst port path by a few picoseconds and one long wire's slew past the
-# limit. Margins in ps and in percent of the limits.
-export HOLD_SLACK_MARGIN = 5
+# worst port paths by a few picoseconds (setup at SS, hold at FF with the
+# neighbours' 25 ps tolerance) and one long wire's slew past the limit.
+# Margins in ps and in percent of the limits.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 export SLEW_MARGIN = 10
 export CAP_MARGIN = 10
