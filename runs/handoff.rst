@@ -275,3 +275,39 @@ Open
 - The memories have typical views only, so every timing figure through them is
   an estimate.
 - No power or IR-drop run was made on the top of run fp.
+
+Run fin2
+--------
+
+The views of the final layouts were written and checked in the build of run
+fin2 (runs/outline_signoff.rst, commit 2eb94ca) with
+``make handoff handoff-check HANDOFF=build/handoff HANDOFF_LAYOUTS= THREADS=4``,
+in 2 minutes 51 seconds.
+
+- GDS: passes. Four lanes placed unrotated; the merged lane cell matches the
+  lane's own GDS (221 cells, 300,591 placements).
+- Abstracts: pass at both levels. The top is 449.28 x 112.32 um with 389
+  signal pins, every pin on its side and span, the 46 scan pins below their
+  lanes or at the centre, supplies on M8 and M9 and M1 to M7 blocked; the
+  lane is 66.96 x 94.5 um with 220 pins, supplies on M6 and M1 to M6 blocked.
+- Timing models: all 12 pass (the top in three modes at SS, TT and FF, the
+  lane at each corner). The largest difference from the flat routed design is
+  -4.1 ps, on ``dac2_data[24]`` output setup in ``func_a`` at SS, against the
+  stated 5 ps.
+- Plain constraints: every file reads with no unmatched search, no helper
+  and a reason on every exception; worst hold equals the project's in every
+  mode and corner. Worst setup differs in three of the nine files:
+
+.. code-block:: text
+
+   FAIL  func_a slow    worst_setup    21.2 ps at dac2_data[24], project 23.3 ps at obs_data[13], tolerance 1 ps
+   FAIL  func_b slow    worst_setup    122.8 ps at sts_data[8], project 136.1 ps at sts_data[8], tolerance 1 ps
+   FAIL  func_b typical worst_setup    266.3 ps at sts_data[8], project 267.9 ps at sts_ready, tolerance 1 ps
+
+Each is an output port, where the project's budgets take credit for clock
+path shared with the reference register inside the block, which a
+neighbour's register does not share.
+The miss stays listed as ``handoff_sdc`` in signoff/pending.
+The hold misses of run fp no longer stand: run fin2 was repaired with the
+25 ps tolerance in its constraints, and every port meets hold at every corner
+in both timers.
