@@ -163,9 +163,23 @@ module hawfinch_rate_switch_tb;
       edge_pair(edge_a_fs, edge_b_fs);
     end
 
+  // OUTPUT SAMPLES
+  // The outputs are taken as the DAC interface's registers take them, at the next rising edge of
+  // the lane clock, so that a routed output may settle anywhere within its budget. Sampled at the
+  // falling edge, the dac outputs of a layout with more hold delay on them were read a cycle late.
+  logic [31:0] sampled_data [LANES];
+  bit sampled_valid [LANES];
+
+  always @(posedge lane_clock)
+    for (int lane = 0; lane < LANES; lane++) begin
+      sampled_data[lane] = dac_data[lane];
+      sampled_valid[lane] = dac_valid[lane];
+    end
+
   // LANE CYCLE
   // The bench follows the lane clock itself, so every sample keeps its cycle index through a
-  // switch and the model judges the latency across it.
+  // switch and the model judges the latency across it. The outputs taken at the rising edge that
+  // began this cycle belong to the cycle before.
   event cycle_done;
 
   always begin : lane_cycle
@@ -186,10 +200,11 @@ module hawfinch_rate_switch_tb;
     if (!rst_n)
       rst_high_seen = 0;
     for (int lane = 0; lane < LANES; lane++) begin
-      out_data[lane] = dac_data[lane];
-      out_valid[lane] = dac_valid[lane];
+      out_data[lane] = sampled_data[lane];
+      out_valid[lane] = sampled_valid[lane];
     end
-    model.check(cycle, out_data, out_valid);
+    if (cycle > 0)
+      model.check(cycle - 1, out_data, out_valid);
     for (int lane = 0; lane < LANES; lane++) begin
       i = $urandom_range(40000);
       q = $urandom_range(40000);
@@ -343,13 +358,13 @@ module hawfinch_rate_switch_tb;
       end
       if (model.verified) begin
         if (locked < 0)
-          locked = cycle;
+          locked = model.judged_cycle;
       end else if (locked >= 0) begin
         fail($sformatf("cycle %0d: output not valid and correct on every path after the relock in cycle %0d (switch to %s)",
-                       cycle, locked, target ? "B" : "A"));
+                       model.judged_cycle, locked, target ? "B" : "A"));
         locked = -1;
       end
-      if (cycle >= first_edge + RELOCK_LIMIT)
+      if (model.judged_cycle >= first_edge + RELOCK_LIMIT)
         break;
     end
     if (first_edge < 0) begin
