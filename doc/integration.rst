@@ -11,11 +11,14 @@ Ports and formats are in the Hawfinch-DPD interface document, behaviour in the
 Hawfinch-DPD specification.
 
 Every layout figure below names its run.
-Run fp is the routed layout at the present outline (the top of b6f3181 with
-the lane of 2840bfa), and its hand-off views were written and checked with the
-scripts of 10ce0fc (runs/handoff.rst).
-It is not the final layout, and ``make handoff`` and ``make handoff-check``
-write the same figures again for a later one (see Hand-off views).
+Run fin2 is the final routed layout, built and signed off by
+``make signoff`` in a clean checkout of 2eb94ca (runs/outline_signoff.rst),
+and its hand-off views were written and checked in the same build
+(runs/handoff.rst).
+Run fp is an earlier layout at the same outline, and some figures below still
+name it.
+``make handoff`` and ``make handoff-check`` write the figures again for a
+later layout (see Hand-off views).
 
 Clocks
 ------
@@ -169,38 +172,41 @@ arrival, which differ by the 5% derates.
 .. list-table::
    :header-rows: 1
 
-   * - Clock, mode (run fp)
+   * - Clock, mode (run fin2)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk_a``, mode A
-     - 409.8
-     - 291.0
-     - 224.5
+     - 403.6
+     - 297.7
+     - 236.3
    * - ``clk_b``, mode B
-     - 410.8
-     - 291.8
-     - 225.3
+     - 406.3
+     - 299.5
+     - 237.8
    * - ``clk_adp``, both modes
-     - 255.5
-     - 180.3
-     - 137.3
+     - 238.9
+     - 173.2
+     - 135.9
    * - ``scan_clk``, scan
-     - 357.1
-     - 252.7
-     - 193.1
+     - 345.9
+     - 251.3
+     - 196.9
 
 The figures are those that the plain constraints carry.
-The sign-off timer finds the reference 2.4 ps later at SS in mode A
-(412.2 ps, runs/port_contract.rst).
-The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, 5.5 to
-14.1 ps before that reference at SS in run fp, and every port check includes
-that offset.
+The sign-off timer finds the reference at 409.3 ps at SS in mode A in run
+fin2, 5.7 ps after the plain constraints' midpoint.
+The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
+before that reference (5.5 to 14.1 ps at SS in run fp), and every port check
+includes that offset.
 
-Run fp was repaired before the tolerance was timed both ways.
-Every setup path meets the contract, and hold misses by up to 20.9 ps on the
-``cfr`` and ``obs`` inputs at TT and FF, so on that layout those neighbours
-may clock their registers only a few ps ahead of the latency above.
+Run fin2 was repaired with the tolerance timed both ways, and every port
+meets setup and hold in every mode at SS, TT and FF in sign-off.
+Flat timing, which refers the budgets to the mean over the lanes' and the
+top's registers, about 9 ps earlier, finds hold short by up to 7.0 ps at FF
+on ``cfr0_data`` and ``obs_data`` (signoff/pending).
+A neighbour that clocks its registers earlier than the latency above by more
+than the tolerance is not covered.
 The port slacks of each mode and corner are recorded in
 runs/port_contract.rst.
 
@@ -227,15 +233,18 @@ block, and so credit an output path with the clock path that it shares with
 that register (up to 45 ps at SS in run fp).
 The plain file gives no such credit, which is right for a neighbour outside
 the block.
-Its worst port slack equals the project's in ``func_a`` and ``scan``, and is
-6 to 12 ps lower on ``sts_data`` in ``func_b``, where the status outputs bind.
+In run fin2 its worst hold slack equals the project's in every mode and
+corner, and its worst setup slack is lower on output ports: 2.1 ps in
+``func_a`` at SS (``dac2_data``) and 13.3 ps in ``func_b`` at SS
+(``sts_data``).
 
 ``hawfinch_MODE_CORNER.lib`` is the block's timing model for one mode and
 corner.
 Its setup and hold arcs already carry the block's 5% derates, and its delay
 arcs carry none, so the chip's timer must derate the delay arcs as it does its
 own cells.
-On run fp every model gave the flat routed design's port slack within 1.1 ps.
+On run fin2 every model gave the flat routed design's port slack within
+4.1 ps.
 
 Configuration
 -------------
@@ -267,20 +276,18 @@ The sign-off power run uses the bench's workload in mode A at TT.
    * - Part
      - Mode A, workload, TT
    * - The block, all parts
-     - 151.5 mW
-   * - Four lanes
-     - 94.1 mW
-   * - Eleven memories
-     - 40.8 mW
+     - 152.0 mW
+   * - Four lanes and eleven memories
+     - 135.5 mW
    * - The top's own cells
-     - 16.6 mW
+     - 16.5 mW
 
-These figures are the top's sign-off at dee1b69 (runs/top_route.rst), on the
-previous 470.0 x 115.8 um outline, split by its power report's instance table
-(runs/handoff.rst).
-The lane's own sign-off in run fp, on its own bench's workload, gave 14.8 mW
-a lane.
-The top of run fp has had no power run.
+These figures are the top's sign-off in run fin2 (runs/outline_signoff.rst).
+The split between lanes and memories was last taken from the power report's
+instance table at dee1b69 on the previous outline, 94.1 mW and 40.8 mW
+(runs/top_route.rst).
+The lane's own sign-off in run fin2, on its own bench's workload, gave
+14.9 mW a lane.
 
 Mode B and scan shift have not been measured.
 Mode B runs the lane clock at two thirds of mode A's rate on the same data
@@ -288,10 +295,10 @@ path, so we expect it below mode A's figure.
 
 The IR-drop limit of 3% per rail is shared as 2.3% at the top and 0.6% in a
 lane, and the two levels' drops add.
-In the top route record (dee1b69) the top dropped 1.82% of VDD, and the sum
-was 2.01% on VDD and 1.77% on VSS.
-In run fp the lane dropped 0.28%.
-The top of run fp has had no IR run.
+In run fin2 the top dropped 1.79% of VDD and 1.49% of VSS, worst at
+``u_lane3``, with the lanes' current drawn through the top's grid
+(runs/top_ir.rst), and the lane 0.32% and 0.33%, so the sums are 2.11% on
+VDD and 1.81% on VSS.
 
 The chip's grid must feed the block at these points on M9, in um from the
 block's lower-left corner.
@@ -305,10 +312,10 @@ bump or a grid connection of its own.
      - Over the middle block (35 points)
      - Over the lanes (12 points)
    * - VDD
-     - x = 143.1 to 293.1 every 25, y = 10 to 110 every 25
+     - x = 143.1 to 293.1 every 25, y = 10, 35, 60, 85 and 100
      - x = 5.6, 55.6, 105.6, 343.1, 393.1, 443.1, y = 25 and 75
    * - VSS
-     - x = 140.5 to 290.5 every 25, y = 10 to 110 every 25
+     - x = 140.5 to 290.5 every 25, y = 10, 35, 60, 85 and 100
      - x = 3.0, 53.0, 103.0, 340.5, 390.5, 440.5, y = 25 and 75
 
 Abstract
@@ -322,7 +329,7 @@ west edges.
 .. list-table::
    :header-rows: 1
 
-   * - Pins (run fp)
+   * - Pins (run fin2)
      - Edge, layer
      - Place
    * - ``cfr0_*`` to ``cfr3_*``
@@ -363,7 +370,7 @@ There are 23 chains, all shifted on ``scan_clk``.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (run fp)
+   * - Chains (run fin2)
      - Ports
      - Clock tree
      - Flops each

@@ -161,6 +161,89 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      -
      -
      -
+   * - top_placement, strip at the requirements' outline (fp, fp2 to fp4)
+     - b6f3181
+     - top
+     - placement; fp to GDS
+     - +64.3 / +10.5 (fp)
+     -
+     - -3.9 (fp, before the tree)
+     - 152 edges at placement (fp); 116 to 13,650 in the trials
+     - 0 (fp, router)
+     -
+   * - outline_signoff f1, both levels from a clean checkout
+     - f3584b3, 740c26a
+     - both
+     - GDS, whole sign-off: all but the record of the old outline pass
+     - +42.0 / top, +19.5 / lane
+     - 0
+     - +5.4 (FF)
+     - 379 edges at placement, 0 after detailed route
+     - 0 (router and deck)
+     - 6,477 (top), 3,638 (lane)
+   * - outline_signoff f2, with the engine_cmd load enable
+     - 26e950f
+     - both
+     - GDS, whole sign-off: top misses setup by 1.5 ps and one slew
+     - -1.5 (top), +19.5 (lane)
+     - -2.7
+     - +5.6 (FF)
+     - 511 edges at placement
+     - 0 (router and deck)
+     - 6,722 (top), 3,638 (lane)
+   * - outline_signoff f3, repair margins
+     - 5b7a6d1
+     - top
+     - GDS, sign-off: slack met, one scan_out without a port buffer
+     - met
+     - 0
+     - met
+     - 194 edges at placement
+     -
+     -
+   * - outline_signoff fin, top scan_out buffers
+     - b58fa68
+     - both
+     - GDS, whole sign-off: lane SIGNOFF PASS, top misses hold at FF on a
+       port path
+     -
+     -
+     - -4.7 (FF, ``cfr0_data[3]``)
+     - 192 edges at placement
+     -
+     -
+   * - rate_switch_timed, run f2 with routed delays at SS and FF
+     - 26e950f
+     - both
+     - timed netlist simulation: passes, no timing-check violation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - outline_signoff fin2, ``make signoff RECORD=1`` from a clean checkout
+     - 2eb94ca
+     - both
+     - GDS, SIGNOFF PASS at both levels; own checks pass but three listed
+       misses, and the timed test's bench fault, mended in ec1310c
+     - +21.6 / top, +19.5 / lane
+     - 0
+     - +4.3 (FF)
+     - 192 edges at placement, 0 after detailed route
+     - 0 (router and deck)
+     - 6,380 (top), 3,638 (lane)
+   * - handoff, views of run fin2
+     - 2eb94ca
+     - both
+     - every view written; GDS, abstracts and 12 models pass, plain
+       constraints miss worst setup on three output-port files
+     -
+     -
+     -
+     -
+     -
+     -
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.
