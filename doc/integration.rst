@@ -423,9 +423,10 @@ from the project's checkout, in zero-delay simulation:
 Put the chip's netlist of the block in ``TOP_FINAL_NETLIST``, and the lane's
 in ``LANE_FINAL_NETLIST`` where it lies in a file of its own.
 The run passes when its log ends in ``BENCH PASS``.
-On the hand-off netlist of run fp (the bench of a624bda) it passed with 40
-switches, a shortest pulse of 452.1 ps at every judged pin and relock within
-4 to 6 lane clocks of the new source's first edge.
+On the routed netlists of run fin2 it passed with 40 switches in zero
+delay, and with the routed delays at SS and FF with no timing-check
+violation, relock 4 to 7 lane clocks after the new source's first edge
+(runs/rate_switch_timed.rst).
 Pulse widths in a zero-delay run are logical, so they do not show a glitch
 that the routed delays could add.
 

@@ -244,6 +244,17 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      -
      -
      -
+   * - rate_switch_timed, run fin2 with the mended bench
+     - ec1310c
+     - both
+     - timed netlist simulation at SS and FF: passes, no timing-check
+       violation
+     -
+     -
+     -
+     -
+     -
+     -
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

@@ -292,3 +292,77 @@ pulse, so the switches add no shortening.
 Relock is 4 to 7 lane clocks from the first edge of the new source and 11 to
 14 from the move of ``rate_sel``.
 The points under Not checked above hold for this run as well.
+
+Run fin2
+--------
+
+Inside ``make signoff`` of run fin2 (2eb94ca) the test failed at SS with
+9,597 mismatches, every output a cycle late, and passed at FF.
+The bench read the DAC outputs at the falling edge of ``u_lane0/clk``; the
+top of run fin2 has 15 ps of hold margin, and the delay that repair put on
+the dac outputs made them settle after that edge at SS, though within their
+output budget.
+With the bench taking the outputs at the next rising edge (ec1310c), the
+test was run again on the same layout::
+
+   make rate-switch-timed THREADS=8 TOP_FINAL_NETLIST=build/signoff/hawfinch/layout/final.v \
+     LANE_FINAL_NETLIST=build/signoff/hawfinch_lane/layout/final.v
+
+.. code-block:: text
+
+   timing checks SS: 0 violations, besides 21 at synchronizer first stages and 1240 before the release
+   timing checks FF: 0 violations, besides 15 at synchronizer first stages and 0 before the release
+   RATE SWITCH TIMED PASS (SS FF)
+
+Every cell of the SDF was annotated (141,358), and relock was 4 to 7 lane
+clocks from the first edge of the new source (11 to 14 from ``rate_sel``).
+The RTL run and the zero-delay netlist run gave the same relock figures as
+before the bench change (4 to 6, and 11 to 13).
+
+.. list-table:: Shortest pulse after the first switch, run fin2 (ps)
+   :header-rows: 1
+
+   * - Pin
+     - SS high
+     - SS low
+     - FF high
+     - FF low
+   * - ``u_lane_clock_select.u_select/Y`` (root)
+     - 454.507
+     - 445.615
+     - 453.065
+     - 448.841
+   * - ``u_lane0/clk``
+     - 464.148
+     - 435.974
+     - 457.555
+     - 444.351
+   * - ``u_lane1/clk``
+     - 468.356
+     - 431.766
+     - 457.726
+     - 444.180
+   * - ``u_lane2/clk``
+     - 464.174
+     - 435.948
+     - 457.313
+     - 444.593
+   * - ``u_lane3/clk``
+     - 465.402
+     - 434.720
+     - 457.996
+     - 443.910
+   * - ``u_exchange.link_03_valid/CLK``
+     - 478.074
+     - 422.048
+     - 460.638
+     - 441.268
+   * - ``u_capture.buffer[0].u_memory/wclk``
+     - 480.316
+     - 419.806
+     - 461.484
+     - 440.422
+
+At every pin and corner the shortest pulse equals the pin's steady ``clk_a``
+pulse.
+The points under Not checked above hold for this run as well.
