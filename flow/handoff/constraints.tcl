@@ -191,25 +191,33 @@ proc skip_helper {path} {
 emit "set_units -time ps -capacitance fF"
 emit ""
 
-# Comments and blank lines pass through as they stand. A command that
-# prints nothing, such as a variable or a loop, leaves its comments to the
-# next command that does.
+# Comments and blank lines pass through as they stand. A comment goes out
+# with the first command of its paragraph that prints something, and a
+# paragraph that prints nothing, such as variables or a helper procedure,
+# leaves its comments out.
 foreach file $sources {
   set chunk ""
+  set comments {}
   foreach line [split [read [open $file]] \n] {
     if {$chunk eq ""} {
       if {[string trim $line] eq ""} {
+        set comments {}
         emit ""
         continue
       }
       if {[string match #* [string trim $line]]} {
-        emit [string trim $line]
+        lappend comments [string trim $line]
         continue
       }
     }
     append chunk $line \n
     if {[info complete $chunk]} {
+      set start [llength $output]
       $flat eval $chunk
+      if {[llength $output] > $start && [llength $comments]} {
+        set output [linsert $output $start {*}$comments]
+        set comments {}
+      }
       set chunk ""
     }
   }
