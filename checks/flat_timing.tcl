@@ -127,9 +127,101 @@ foreach line [split $annotation \n] {
 result parasitics [expr {![llength $missing]}] \
   "[llength $missing] loaded nets without parasitics [lrange $missing 0 4]"
 
+# PUBLISHED LATENCY
+# The integration notes give each clock's reference latency in a table
+# whose header names the corners, one row a clock.
+proc published {clock} {
+  set path $::env(FLAT_PUBLISHED)
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  set header {}
+  set rows {}
+  set row {}
+  foreach line [split [read [open $path]] \n] {
+    if {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+      lappend rows $row
+      set row [list [string trim $cell]]
+    } elseif {[llength $row] && [regexp {^\s+- (.*)$} $line -> cell]} {
+      lappend row [string trim $cell]
+    } elseif {[llength $row] && [regexp {^\s+(\S.*)$} $line -> more]} {
+      lset row end "[lindex $row end] $more"
+    } elseif {[regexp {^\S} $line]} {
+      lappend rows $row
+      set row {}
+    }
+    if {[string match ".. list-table::*" $line]} {
+      lappend rows table
+    }
+  }
+  lappend rows $row
+  foreach row $rows {
+    if {$row eq "table"} {
+      set header {}
+    } elseif {[string match "Clock*" [lindex $row 0]] && [lsearch -glob $row "$::corner (ps)"] > 0} {
+      set header $row
+      continue
+    }
+    if {[llength $header] && [string match "``$clock``*" [lindex $row 0]]} {
+      set value [lindex $row [lsearch -glob $header "$::corner (ps)"]]
+      if {![string is double -strict $value]} {
+        error "$clock at $::corner reads '$value' in $path"
+      }
+      return $value
+    }
+  }
+  error "no $::corner latency of $clock in $path"
+}
+
+# PORT REFERENCE
+# The mode's constraints call this in place of the sign-off helper. The
+# lanes are linked as modules here, so the helper would put their registers
+# into the mean and take the reference about 9 ps earlier than sign-off,
+# which times the lanes as views. The same rule is applied to the top's own
+# registers alone: rising-edge registers of the clock outside the lanes, no
+# memories, and no register that drives a clock. The register nearest
+# their mean is the reference, and its latency must be the published one.
+set referenced {}
+proc hawfinch_port_reference {clock} {
+  foreach other [all_clocks] {
+    set_propagated_clock $other
+  }
+  set edge [sta::time_sta_ui [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[lindex [split $name /] 0] in $::lanes || [get_property $cell is_macro] || [get_property $cell is_memory]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} {
+      continue
+    }
+    with_output_to_variable text { report_arrival -digits 3 $pin }
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [list $name [expr {($early + $late) / 2.0 - $edge}]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no top-level register has a rising arrival of $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals { lindex $item 1 }]] / [llength $arrivals]}]
+  set ranked [lmap item $arrivals { list [expr {abs([lindex $item 1] - $mean)}] {*}$item }]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name latency
+  set tolerance $::env(FLAT_REFERENCE_TOLERANCE)
+  if {[catch {published $clock} expected]} {
+    result reference 0 "$clock at $name, [ps $latency] ps: $expected"
+  } else {
+    set inside [expr {[lindex [split $name /] 0] in $::lanes}]
+    result reference [expr {!$inside && abs($latency - $expected) <= $tolerance}] \
+      [format "%s at %s, %.1f ps (mean %.1f ps over %d top registers), published %s ps, tolerance %s ps%s" \
+         $clock $name $latency $mean [llength $arrivals] $expected $tolerance [expr {$inside ? ", inside a lane" : ""}]]
+  }
+  lappend ::referenced $clock
+  return [list -clock $clock -reference_pin [get_pins $name]]
+}
+
 # CONSTRAINTS
-# The constraints propagate every clock once the tree is built, when the
-# mode's port delays look for the mean arrival.
 set ::clock_tree_built 1
 if {[catch {
   foreach sdc $::env(FLAT_SDC) {
@@ -138,6 +230,9 @@ if {[catch {
 } message]} {
   stop constraints $message
 }
+set unasked [lmap clock $::env(FLAT_REFERENCE_CLOCKS) { expr {$clock in $referenced ? [continue] : $clock} }]
+result references [expr {![llength $unasked]}] \
+  "port budgets referred through the flat reference: [join $referenced], not: [expr {[llength $unasked] ? [join $unasked] : "none"}]"
 set ideal {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {

@@ -177,21 +177,21 @@ arrival, which differ by the 5% derates.
      - TT (ps)
      - FF (ps)
    * - ``clk_a``, mode A
-     - 403.6
-     - 297.7
-     - 236.3
+     - 409.1
+     - 302.7
+     - 240.9
    * - ``clk_b``, mode B
-     - 406.3
-     - 299.5
-     - 237.8
+     - 412.3
+     - 304.9
+     - 242.6
    * - ``clk_adp``, both modes
-     - 238.9
-     - 173.2
+     - 238.3
+     - 173.0
      - 135.9
    * - ``scan_clk``, scan
-     - 345.9
-     - 251.3
-     - 196.9
+     - 347.5
+     - 252.9
+     - 198.4
 
 The figures are those that the plain constraints carry.
 The sign-off timer finds the reference at 409.3 ps at SS in mode A in run

@@ -10,6 +10,16 @@ set_case_analysis 0 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
+# The budgets refer to the top-level register nearest the mean arrival of their clock over the top's
+# own registers. A session that links the lanes as modules names that register through
+# hawfinch_port_reference, because the helper would count the lanes' registers as well.
+proc port_reference {clock} {
+  if {[info commands ::hawfinch_port_reference] ne ""} {
+    return [::hawfinch_port_reference $clock]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # Chains 0 to 18 run on the lane clock and chains 19 to 22 on clk_adp.
 set lane_scan_in {}
 set lane_scan_out {}
@@ -19,15 +29,14 @@ for {set chain 0} {$chain < 19} {incr chain} {
 }
 
 # LANE CLOCK PORTS
-# Budgets count from the mean arrival of clk_a at the lane-clock registers that the timer sees. With
-# the lanes as timing views those are the top's own, which the tree builds to the lanes' insertion.
-# Timed flat, the lanes' registers join the mean and move it about 9 ps earlier at SS. The
-# crest-factor block, the observation receiver and the DAC interface must clock their port
-# registers at that latency behind their clk_a pin, give or take the tolerance, which the sample
-# ports' delays carry both ways. The port registers of the cfr and dac ports sit in the lanes, up
-# to about 15 ps before the top's mean at SS, and both the views and flat timing time that offset.
+# Budgets count from the latency of clk_a at the top's own lane-clock registers, which the tree
+# builds to the lanes' insertion. The crest-factor block, the observation receiver and the DAC
+# interface must clock their port registers at that latency behind their clk_a pin, give or take
+# the tolerance, which the sample ports' delays carry both ways. The port registers of the cfr and
+# dac ports sit in the lanes, up to about 15 ps before the reference at SS, and both the views and
+# flat timing time that offset.
 set tolerance 25
-set lane [at_mean_arrival clk_a]
+set lane [port_reference clk_a]
 set samples_in [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg}]
 set observation [get_ports {obs_data[*] obs_valid}]
 set samples_out [get_ports {dac*_data[*] dac*_valid}]
@@ -43,9 +52,9 @@ set_output_delay {*}$lane -max 361.7 [get_ports $lane_scan_out]
 set_output_delay {*}$lane -min 0 [get_ports $lane_scan_out]
 
 # ADAPTATION CLOCK PORTS
-# The status stream's neighbour clocks its registers at the mean arrival of clk_adp, with the same
-# tolerance. The scan ports are the tester's and carry none.
-set adaptation [at_mean_arrival clk_adp]
+# The status stream's neighbour clocks its registers at the latency of clk_adp at the top's
+# reference register, with the same tolerance. The scan ports are the tester's and carry none.
+set adaptation [port_reference clk_adp]
 set_input_delay {*}$adaptation -max [expr {625 + $tolerance}] [get_ports sts_ready]
 set_input_delay {*}$adaptation -min [expr {-$tolerance}] [get_ports sts_ready]
 set_output_delay {*}$adaptation -max [expr {625 + $tolerance}] [get_ports {sts_data[*] sts_valid}]

@@ -11,13 +11,22 @@ set_case_analysis 1 [get_ports scan_en]
 
 source /opt/signoff/sdc.tcl
 
+# The budgets refer to the top-level register nearest the mean arrival of scan_clk over the top's
+# own registers. A session that links the lanes as modules names that register through
+# hawfinch_port_reference, because the helper would count the lanes' registers as well.
+proc port_reference {clock} {
+  if {[info commands ::hawfinch_port_reference] ne ""} {
+    return [::hawfinch_port_reference $clock]
+  }
+  return [at_mean_arrival $clock]
+}
+
 # PORTS
-# Every port but the clocks and the asynchronous inputs is timed on scan_clk in this mode. The
-# reference is the mean over the registers of both trees, which lay within 32 ps of each other at
-# SS in run fp, and the lanes' registers join it when timed flat. The tester must launch
-# and sample at the published mean arrival, and the 40% budgets of the 10 ns period hold any
-# spread between the trees many times.
-set shift [at_mean_arrival scan_clk]
+# Every port but the clocks and the asynchronous inputs is timed on scan_clk in this mode. The top's
+# registers of both trees lay within 34 ps of each other at SS in run fin2. The tester must launch
+# and sample at the published latency, and the 40% budgets of the 10 ns period hold any spread
+# between the trees many times.
+set shift [port_reference scan_clk]
 set inputs [get_ports {cfr*_data[*] cfr*_valid cfr0_cfg obs_data[*] obs_valid sts_ready scan_in[*]}]
 set outputs [get_ports {dac*_data[*] dac*_valid sts_data[*] sts_valid rate_ack scan_out[*]}]
 set_input_delay {*}$shift -max 4000 $inputs
