@@ -136,52 +136,69 @@ if {![file readable $::env(HANDOFF_CHECK_AGAINST)]} {
 }
 set reference [read [open $::env(HANDOFF_CHECK_AGAINST)]]
 set tolerance $::env(HANDOFF_CHECK_TOLERANCE)
-# Every input must keep the project's slack. The virtual clocks get no
-# credit for the clock path that a port register shares with the project's
-# reference register, so an output may come out lower by up to that
-# register's spread of early and late arrival, never higher. The worst port
-# slack of each check must be the project's.
-set spread 0.0
-foreach line [split [read [open $::env(HANDOFF_LATENCY)]] \n] {
-  if {[llength $line] >= 6 && [lindex $line 0] eq $mode && [lindex $line 1] eq $corner} {
-    set spread [expr {max($spread, [lindex $line 5] - [lindex $line 4])}]
-  }
-}
+
+# NO EASIER THAN THE PROJECT'S
+# The project's budgets refer to a register inside the block and take credit
+# for the clock path that a port register shares with it, which the virtual
+# clocks cannot give. A port may therefore have less slack in the plain file,
+# but never more than the tolerance above the project's, and a port that
+# only one of the two times fails.
 foreach {side kind} {max setup min hold} {
-  set worst_mine {}
-  set worst_theirs {}
   foreach group {inputs outputs} {
-    set lowest [expr {$group eq "inputs" ? -$tolerance : -$spread - $tolerance}]
     set mine [expr {[dict exists $figures $side $group] ? [dict get $figures $side $group] : {}}]
     set theirs [expr {[dict exists $reference $side $group] ? [dict get $reference $side $group] : {}}]
-    set outside {}
-    set largest 0.0
+    set easier {}
+    set gains {}
     foreach port [lsort -unique [concat [dict keys $mine] [dict keys $theirs]]] {
       if {![dict exists $mine $port] || ![dict exists $theirs $port]} {
-        lappend outside "$port:unpaired"
+        lappend easier "$port:unpaired"
         continue
       }
-      set difference [expr {[dict get $mine $port] - [dict get $theirs $port]}]
-      if {abs($difference) > abs($largest)} {
-        set largest $difference
+      set gain [expr {[dict get $mine $port] - [dict get $theirs $port]}]
+      lappend gains [list $gain $port]
+      if {$gain > $tolerance} {
+        lappend easier [format "%s:+%.1f" $port $gain]
       }
-      if {$difference < $lowest || $difference > $tolerance} {
-        lappend outside [format "%s:%.1f" $port $difference]
-      }
-      lappend worst_mine [list [dict get $mine $port] $port]
-      lappend worst_theirs [list [dict get $theirs $port] $port]
     }
-    result ${kind}_$group [expr {[dict size $theirs] && ![llength $outside]}] \
-      [format "%d ports, largest difference %.1f ps, allowed %.1f to %.1f ps, outside %d %s" \
-         [dict size $theirs] $largest $lowest $tolerance [llength $outside] [lrange $outside 0 3]]
+    set range "no pairs"
+    if {[llength $gains]} {
+      set gains [lsort -real -index 0 $gains]
+      set range [format "slack changes from %.1f ps at %s to %.1f ps at %s" {*}[lindex $gains 0] {*}[lindex $gains end]]
+    }
+    result ${kind}_$group [expr {[dict size $theirs] && ![llength $easier]}] \
+      "[dict size $theirs] ports, $range, allowed up to $tolerance ps, easier [llength $easier] [lrange $easier 0 3]"
   }
-  if {![llength $worst_theirs]} {
-    result worst_$kind 0 "no port paths"
+}
+
+# MET
+# The plain file is what the chip times the block with, so every path must
+# meet it in every mode and corner, the port paths and the block's own.
+foreach {side kind} {max setup min hold} {
+  set slacks {}
+  foreach group {inputs outputs} {
+    if {[dict exists $figures $side $group]} {
+      dict for {port slack} [dict get $figures $side $group] {
+        lappend slacks [list $slack $port]
+      }
+    }
+  }
+  set project {}
+  foreach group {inputs outputs} {
+    if {[dict exists $reference $side $group]} {
+      dict for {port slack} [dict get $reference $side $group] {
+        lappend project [list $slack $port]
+      }
+    }
+  }
+  if {![llength $slacks] || ![llength $project]} {
+    result met_$kind 0 "no port paths"
     continue
   }
-  lassign [lindex [lsort -real -index 0 $worst_mine] 0] mine at
-  lassign [lindex [lsort -real -index 0 $worst_theirs] 0] theirs where
-  result worst_$kind [expr {abs($mine - $theirs) <= $tolerance}] \
-    [format "%.1f ps at %s, project %.1f ps at %s, tolerance %s ps" $mine $at $theirs $where $tolerance]
+  set slacks [lsort -real -index 0 $slacks]
+  set negative [lmap item $slacks { expr {[lindex $item 0] < 0 ? [lindex $item 1] : [continue]} }]
+  set design [worst_slack -$side]
+  result met_$kind [expr {![llength $negative] && $design >= 0}] \
+    [format "worst port %.1f ps at %s, project %.1f ps at %s, %d ports negative %s, whole block %.1f ps" \
+       {*}[lindex $slacks 0] {*}[lindex [lsort -real -index 0 $project] 0] [llength $negative] [lrange $negative 0 3] $design]
 }
 finish

@@ -158,7 +158,9 @@ handoff-check-lib:
 	  test $$failed -eq 0)
 
 # The hand-off constraints against the project's on the routed top: the
-# project's run writes its port slacks, and the hand-off run compares.
+# project's run writes its port slacks, and the hand-off run compares. Each
+# port's slack under the plain file may not exceed the project's by more
+# than the tolerance, and may not be negative.
 # $(call handoff_sdc_pair,MODE,CORNER)
 handoff_sdc_pair = \
   $(call handoff_top,$(2)) HANDOFF_LOAD=flow/handoff/load.tcl HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
@@ -167,7 +169,7 @@ handoff_sdc_pair = \
     { grep -E '^(FAIL|HANDOFF) ' $(HANDOFF_CHECK_WORK)/sdc_$(1)_$(2)_project.log; tail -3 $(HANDOFF_CHECK_WORK)/sdc_$(1)_$(2)_project.log; failed=1; }; \
   $(call handoff_top,$(2)) HANDOFF_LOAD=flow/handoff/load.tcl HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) \
     HANDOFF_CHECK_SDC=$(HANDOFF)/sdc/hawfinch_$(1)_$(2).sdc HANDOFF_CHECK_AGAINST=$(HANDOFF_CHECK_WORK)/slack_$(1)_$(2).txt \
-    HANDOFF_CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE_PS) HANDOFF_LATENCY=$(HANDOFF)/sdc/latency.txt \
+    HANDOFF_CHECK_TOLERANCE=$(HANDOFF_SDC_TOLERANCE_PS) \
     $(call pnr_script,checks/handoff_constraints.tcl,$(HANDOFF_CHECK_WORK)/sdc_$(1)_$(2).log); \
   $(call handoff_verdict,$(HANDOFF_CHECK_WORK)/sdc_$(1)_$(2).log,SDC) || failed=1;
 
@@ -176,3 +178,9 @@ handoff-check-sdc:
 	  failed=0; \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc_pair,$(mode),$(corner)))) \
 	  test $$failed -eq 0)
+
+# The plain constraints written afresh from the routed levels and judged in
+# every mode at every corner, for make signoff.
+.PHONY: handoff-timing
+handoff-timing: handoff-sdc
+	@$(MAKE) --no-print-directory handoff-check-sdc
