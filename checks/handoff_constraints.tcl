@@ -198,7 +198,8 @@ foreach {side kind} {max setup min hold} {
   set negative [lmap item $slacks { expr {[lindex $item 0] < 0 ? [lindex $item 1] : [continue]} }]
   set design [worst_slack -$side]
   result met_$kind [expr {![llength $negative] && $design >= 0}] \
-    [format "worst port %.1f ps at %s, project %.1f ps at %s, %d ports negative %s, whole block %.1f ps" \
-       {*}[lindex $slacks 0] {*}[lindex [lsort -real -index 0 $project] 0] [llength $negative] [lrange $negative 0 3] $design]
+    [format "worst port %.1f ps at %s, project %.1f ps at %s, whole block %.1f ps, %d ports negative%s" \
+       {*}[lindex $slacks 0] {*}[lindex [lsort -real -index 0 $project] 0] $design [llength $negative] \
+       [expr {[llength $negative] ? " [lrange $negative 0 3]" : ""}]]
 }
 finish

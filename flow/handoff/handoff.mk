@@ -1,6 +1,6 @@
 # HAND-OFF VIEWS
 # Everything that the chip's integration takes, written from the routed
-# levels and their sign-off runs into $(HANDOFF). Each timing view and each
+# levels and the top's sign-off run into $(HANDOFF). Each timing view and each
 # constraint file is written in a session of its own, with one corner
 # loaded.
 HANDOFF ?= $(BUILD)/handoff
@@ -24,16 +24,18 @@ handoff_top_sdc = $(addprefix constraints/hawfinch/,clocks.sdc environment.sdc c
 handoff_lane_sdc = $(addprefix constraints/hawfinch_lane/,$(HANDOFF_LANE_MODE).sdc environment.sdc ports.sdc)
 
 # $(call handoff_top,CORNER) and $(call handoff_lane,CORNER): the session's design
-# The parasitics and netlists are those of the levels' sign-off runs, so
-# that the views and the plain constraints' latencies rest on the same
-# extraction as sign-off, which adds the via resistance that the flow's own
-# leaves out (5.5 ps later on the lane clock at SS in run fin2). The place-and-route
+# The top's netlist and parasitics are those of its sign-off run, so that
+# the plain constraints' latencies rest on the extraction that sign-off
+# times against. It adds the via resistance that the flow's own leaves out,
+# which put the lane clock 5.5 ps later at SS in run fin2. The place-and-route
 # tool cannot read sign-off's database, so it reads the flow's, whose names
-# are the same.
+# are the same. The lane's stay the flow's, from which its timing views
+# were written, since the top's sign-off and its models time the lanes
+# through those views.
 handoff_top = HANDOFF_LIBS="$(call cell_libs,$(CORNER_$(1))) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_$(1).lib" \
   HANDOFF_DB=$(TOP_RESULTS)/6_final.odb HANDOFF_SPEF=$(TOP_SIGNOFF_OUT)/parasitics/$(CORNER_$(1)).spef
 handoff_lane = HANDOFF_LIBS="$(call cell_libs,$(CORNER_$(1)))" \
-  HANDOFF_DB=$(LANE_RESULTS)/6_final.odb HANDOFF_SPEF=$(LANE_SIGNOFF_OUT)/parasitics/$(CORNER_$(1)).spef
+  HANDOFF_DB=$(LANE_RESULTS)/6_final.odb HANDOFF_SPEF=$(LANE_RESULTS)/6_final.spef
 
 # $(call handoff_session,TITLE,SETTINGS,SCRIPT,LOG)
 handoff_session = echo "hand-off: $(1)" && { $(2) $(call pnr_script,$(3),$(4)) || { tail -5 $(4); false; }; }
@@ -93,15 +95,15 @@ handoff-gds: $(HANDOFF_LAYOUTS)
 
 handoff-netlist: $(HANDOFF_LAYOUTS)
 	@mkdir -p $(HANDOFF)/netlist && echo "hand-off: netlists" && \
-	cat $(LANE_SIGNOFF_OUT)/layout/final.v $(TOP_SIGNOFF_OUT)/layout/final.v > $(HANDOFF)/netlist/hawfinch.v && \
-	cp $(LANE_SIGNOFF_OUT)/layout/final.v $(HANDOFF)/netlist/hawfinch_lane.v
+	cat $(LANE_RESULTS)/6_final.v $(TOP_SIGNOFF_OUT)/layout/final.v > $(HANDOFF)/netlist/hawfinch.v && \
+	cp $(LANE_RESULTS)/6_final.v $(HANDOFF)/netlist/hawfinch_lane.v
 
 handoff-spef: $(HANDOFF_LAYOUTS)
 	@mkdir -p $(HANDOFF)/spef && echo "hand-off: parasitics" && \
-	$(foreach level,$(TOP_SIGNOFF_OUT) $(LANE_SIGNOFF_OUT),$(foreach corner,$(HANDOFF_CORNERS),\
-	  cmp $(level)/parasitics/SS.spef $(level)/parasitics/$(CORNER_$(corner)).spef &&)) \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	  cmp $(TOP_SIGNOFF_OUT)/parasitics/SS.spef $(TOP_SIGNOFF_OUT)/parasitics/$(CORNER_$(corner)).spef &&) \
 	cp $(TOP_SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF)/spef/hawfinch.spef && \
-	cp $(LANE_SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF)/spef/hawfinch_lane.spef
+	cp $(LANE_RESULTS)/6_final.spef $(HANDOFF)/spef/hawfinch_lane.spef
 
 # CHECKS
 # Each view read back once. They judge the files in $(HANDOFF) as they
