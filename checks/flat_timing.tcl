@@ -232,7 +232,7 @@ if {[catch {
 }
 set unasked [lmap clock $::env(FLAT_REFERENCE_CLOCKS) { expr {$clock in $referenced ? [continue] : $clock} }]
 result references [expr {![llength $unasked]}] \
-  "port budgets referred through the flat reference: [join $referenced], not: [expr {[llength $unasked] ? [join $unasked] : "none"}]"
+  "port budgets referred through the flat reference: [expr {[llength $referenced] ? [join $referenced] : "none"}], not: [expr {[llength $unasked] ? [join $unasked] : "none"}]"
 set ideal {}
 foreach clock [all_clocks] {
   if {![get_property $clock is_propagated]} {
