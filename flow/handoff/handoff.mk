@@ -26,8 +26,8 @@ handoff_lane_sdc = $(addprefix constraints/hawfinch_lane/,$(HANDOFF_LANE_MODE).s
 # $(call handoff_top,CORNER) and $(call handoff_lane,CORNER): the session's design
 # The top's netlist and parasitics are those of its sign-off run, so that
 # the plain constraints' latencies rest on the extraction that sign-off
-# times against. It adds the via resistance that the flow's own leaves out,
-# which put the lane clock 5.5 ps later at SS in run fin2. The place-and-route
+# times against. Sign-off sets the via resistance itself, and its extraction
+# put the lane clock 5.5 ps later at SS than the flow's in run fin2. The place-and-route
 # tool cannot read sign-off's database, so it reads the flow's, whose names
 # are the same. The lane's stay the flow's, from which its timing views
 # were written, since the top's sign-off and its models time the lanes
