@@ -13,8 +13,8 @@ Hawfinch-DPD specification.
 Every layout figure below names its run.
 Run fin2 is the final routed layout, built and signed off by
 ``make signoff`` in a clean checkout of 2eb94ca (runs/outline_signoff.rst),
-and its hand-off views were written and checked in the same build
-(runs/handoff.rst).
+and its hand-off views were written and checked from the same build, last
+with the scripts of 335a0e3 (runs/handoff.rst).
 Run fp is an earlier layout at the same outline, and some figures below still
 name it.
 ``make handoff`` and ``make handoff-check`` write the figures again for a
@@ -124,9 +124,12 @@ after each reset, with its cycle counts.
 Port timing
 -----------
 
-Every clocked port is timed against the mean arrival of its clock at the
-block's own top-level registers, which the lane-clock tree builds to the
-lanes' insertion.
+Every clocked port is timed against one reference latency of its clock for
+each mode and corner: the mean arrival of the clock at the block's own
+top-level registers, which the lane-clock tree builds to the lanes' insertion.
+The lanes' registers and the memories are not counted.
+Sign-off, flat timing and the plain constraints all count from it, and the
+specification (Port timing reference) gives the reason for the choice.
 The budgets are shares of the lane period, or fixed on ``clk_adp``.
 
 .. list-table::
@@ -166,8 +169,10 @@ holds with the neighbour's registers anywhere inside it.
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on
 each output.
 
-The latency is the midpoint of the reference register's early and late
-arrival, which differ by the 5% derates.
+The latencies come from the top's sign-off extraction, and the plain
+constraints carry them.
+The reference register's early and late arrival, which differ by the 5%
+derates, lie either side.
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +198,31 @@ arrival, which differ by the 5% derates.
      - 252.9
      - 198.4
 
-The figures are those that the plain constraints carry.
-The sign-off timer finds the reference at 409.3 ps at SS in mode A in run
-fin2, 5.7 ps after the plain constraints' midpoint.
+In run fin2 the sign-off timer's own reference lies within 0.4 ps of every
+figure above (409.3 ps against 409.1 ps at SS in mode A), and flat timing,
+which links the lanes as modules, finds its reference at the published figure
+to 0.1 ps.
+Flat timing fails where the two differ by more than 1 ps.
 The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
 before that reference (5.5 to 14.1 ps at SS in run fp), and every port check
 includes that offset.
 
-Run fin2 was repaired with the tolerance timed both ways, and every port
-meets setup and hold in every mode at SS, TT and FF in sign-off.
-Flat timing, which refers the budgets to the mean over the lanes' and the
-top's registers, about 9 ps earlier, finds hold short by up to 7.0 ps at FF
-on ``cfr0_data`` and ``obs_data`` (signoff/pending).
+Run fin2 was repaired with the tolerance timed both ways.
+Against this reference every port meets setup and hold in every mode at SS,
+TT and FF in sign-off, and at SS and FF in flat timing.
+The closest is hold at FF from ``cfr0_data`` into the packet decoder, with
+4.2 ps beyond the tolerance in mode A and 5.4 ps in mode B, alike in flat
+timing and with the lanes as views.
 A neighbour that clocks its registers earlier than the latency above by more
 than the tolerance is not covered.
 The port slacks of each mode and corner are recorded in
 runs/port_contract.rst.
 
 In scan mode every port is timed on ``scan_clk`` with 40% of its period each
-way, against the mean over both trees.
-The two trees stand about 175 ps apart at SS, so the tester must launch and
-sample at the ``scan_clk`` latency above, and the 4 ns budgets hold that
-spread.
+way, against the mean over the top's registers of both trees, which lie within
+34 ps of each other at SS in run fin2.
+The tester must launch and sample at the ``scan_clk`` latency above, and the
+4 ns budgets hold any spread between the trees.
 The tolerance is not timed on the scan ports.
 
 Plain constraints and models
@@ -229,14 +237,50 @@ register at that corner, so there is one file per mode and corner.
 
 The virtual clocks share no clock path with the block's registers.
 The project's own constraints refer the budgets to a register inside the
-block, and so credit an output path with the clock path that it shares with
-that register (up to 45 ps at SS in run fp).
-The plain file gives no such credit, which is right for a neighbour outside
-the block.
-In run fin2 its worst hold slack equals the project's in every mode and
-corner, and its worst setup slack is lower on output ports: 2.1 ps in
-``func_a`` at SS (``dac2_data``) and 13.3 ps in ``func_b`` at SS
-(``sts_data``).
+block, so the timer gives an output path back the derate on the clock path
+that its launching register shares with that register (common-path
+pessimism removal).
+A neighbour's register shares none of that path, and the plain file gives no
+such credit.
+Every output port therefore has less setup and hold slack under the plain
+file than under the project's constraints, by the credit below, while every
+input keeps the project's slack within 0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs, mode A (run fin2)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``dacN_data``, ``dacN_valid``
+     - 32.6
+     - 23.4
+     - 18.2
+   * - ``scan_out`` on the lane clock
+     - 55.1
+     - 33.9
+     - 26.8
+   * - ``sts_data``, ``sts_valid``, ``rate_ack``
+     - 13.3
+     - 9.4
+     - 7.2
+
+The credit grows with the path that the launching register shares with the
+reference, so it is largest for the top's own scan chains on the lane clock
+and smallest on the short ``clk_adp`` tree.
+In mode B the lane-clock figures are smaller (30.6 ps on ``dacN`` and 44.2 ps
+on ``scan_out`` at SS).
+
+The plain files are what the chip times the block with, so ``make signoff``
+times the routed top with them in every mode at SS, TT and FF
+(checks/README.rst, Hand-off views).
+Every path must meet them, and no port may have more slack under them than
+under the project's constraints.
+In run fin2 they pass: the worst setup slack at a port is 22.0 ps in mode A
+at SS (``obs_data``, equal to the project's) and 119.9 ps in mode B at SS
+(``sts_data``, 133.1 ps in the project's), and the worst hold slack 4.2 ps at
+FF (``cfr0_data``).
 
 ``hawfinch_MODE_CORNER.lib`` is the block's timing model for one mode and
 corner.
@@ -434,8 +478,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes every view into ``$(BUILD)/handoff`` (or
-``HANDOFF``) after the layouts, and ``make handoff-check`` reads each back
-once.
+``HANDOFF``) after the layouts and the top's sign-off run, and ``make
+handoff-check`` reads each back once.
+The top's netlist and parasitics are those of its sign-off run, on which the
+reference latencies above were measured.
+The lane's are the flow's, from which its timing views were written, since
+the top's sign-off and its models time the lanes through those views.
 
 .. list-table::
    :header-rows: 1

@@ -549,6 +549,40 @@ The clock mux's unit bench asserts that at every edge that the gate passes
 over its 40 switches (1,809 edges at seed 1), and the assertion fails with
 the gate's test enable tied high.
 
+Port timing reference
+~~~~~~~~~~~~~~~~~~~~~
+
+Each clocked port's budget counts from one reference latency of its clock in
+each mode and corner.
+It is the mean arrival of the clock's rising edge at the top's own registers
+on that clock, with the lanes' registers, the memories' clock pins and any
+register that drives a clock left out.
+The mode constraints refer the budgets to the top-level register nearest that
+mean, and the integration notes publish its latency for the neighbours.
+Sign-off times the lanes as views, so its helper sees the top's registers
+alone.
+Flat timing links the lanes as modules and names the same register through a
+hook in the mode constraints, and it fails where that register's latency is
+more than 1 ps from the published figure.
+The plain hand-off constraints carry the register's early and late arrival on
+virtual clocks.
+
+We chose the top's registers over the mean of every register on the clock for
+these reasons:
+
+- The top's lane-clock branch is built to the lanes' insertion, so the top's
+  registers already stand at the tree's latency, and the figure follows from
+  the top's layout and its sign-off extraction alone.
+- Sign-off cannot see the lanes' registers through their views. A mean that
+  took in the 16,784 lane registers would move with the way the lanes are
+  linked (12.8 ps earlier at SS and 11.0 ps earlier at FF in mode A, run
+  fin2), and the block would carry two latencies for one contract.
+- The top was laid out and repaired against the same constraints, so the
+  reference that the flow closed is the one that every timer judges.
+
+The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
+before the reference, and every port check times that offset.
+
 Resets
 ------
 

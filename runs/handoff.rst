@@ -311,3 +311,129 @@ The miss stays listed as ``handoff_sdc`` in signoff/pending.
 The hold misses of run fp no longer stand: run fin2 was repaired with the
 25 ps tolerance in its constraints, and every port meets hold at every corner
 in both timers.
+
+Run fin2, one reference
+-----------------------
+
+The views of run fin2 were written again from the same build with the scripts
+of 335a0e3, and the plain constraints were judged by the check of the same
+commit:
+
+.. code-block:: sh
+
+   make handoff handoff-check HANDOFF_LAYOUTS= THREADS=3
+   make handoff-timing HANDOFF_LAYOUTS= THREADS=3
+
+The first took 3 minutes 9 seconds and the second 61 seconds.
+
+Two things changed.
+The first views took the top's parasitics from the flow's own extraction.
+Sign-off extracts again and sets the via resistance itself, and its top SPEF
+holds 1.7% more resistance.
+The first lane-clock latencies therefore sat 4.7 to 6.3 ps before the
+reference that sign-off times against (403.6 ps against 409.3 ps for
+``clk_a`` at SS), and the integration notes published the earlier figures.
+The top's netlist and parasitics now come from its sign-off run, and the
+published latencies moved with them.
+The lane's stay the flow's, from which its timing views were written.
+With the lane's sign-off parasitics as well, the top's ``func_a`` model read
+``dac2_data[24]`` 8.2 ps off the flat design at SS, against the 5 ps limit,
+because the model times the lanes through views of the flow's extraction.
+
+The constraints check no longer asks the plain files to equal the project's.
+It fails a port that has more slack under the plain file than under the
+project's constraints by over 1 ps, and any negative slack under the plain
+file, at a port or inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mode
+     - SS before / after (ps)
+     - TT before / after (ps)
+     - FF before / after (ps)
+   * - ``clk_a``, ``func_a``
+     - 403.6 / 409.1
+     - 297.7 / 302.7
+     - 236.3 / 240.9
+   * - ``clk_b``, ``func_b``
+     - 406.3 / 412.3
+     - 299.5 / 304.9
+     - 237.8 / 242.6
+   * - ``clk_adp``, both
+     - 238.9 / 238.3
+     - 173.2 / 173.0
+     - 135.9 / 135.9
+   * - ``scan_clk``, ``scan``
+     - 345.9 / 347.5
+     - 251.3 / 252.9
+     - 196.9 / 198.4
+
+OpenROAD with the sign-off helper, on the top's sign-off database,
+parasitics and libraries, finds its reference 0.0 to 0.3 ps after each new
+figure, as the sign-off timer does.
+
+Every view passes: GDS, both abstracts, all 12 models (largest difference
+4.1 ps, ``dac2_data[24]`` output setup in ``func_a`` at TT) and the plain
+constraints in all nine modes and corners.
+The worst port slack of each file, plain and then the project's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - ``func_a``, SS
+     - 22.0 / 22.0 (``obs_data[13]``)
+     - 49.6 / 49.6 (``cfr0_data[5]``)
+   * - ``func_a``, TT
+     - 128.7 / 128.7 (``obs_data[21]``)
+     - 21.5 / 21.5 (``cfr0_data[5]``)
+   * - ``func_a``, FF
+     - 183.4 / 183.4 (``obs_data[21]``)
+     - 4.2 / 4.2 (``cfr0_data[5]``)
+   * - ``func_b``, SS
+     - 119.9 / 133.1 (``sts_data[8]``)
+     - 52.4 / 52.4 (``cfr0_data[5]``)
+   * - ``func_b``, TT
+     - 263.6 (``sts_data[8]``) / 272.4 (``sts_ready``)
+     - 22.9 / 23.0 (``cfr0_data[5]``)
+   * - ``func_b``, FF
+     - 336.6 / 336.6 (``sts_ready``)
+     - 5.5 / 5.4 (``cfr0_data[5]``)
+   * - ``scan``, SS
+     - 827.1 / 827.1 (``adp_rst_n``)
+     - 51.2 / 51.2 (``scan_in[2]``)
+   * - ``scan``, TT
+     - 853.0 / 853.0 (``adp_rst_n``)
+     - 25.4 / 25.3 (``scan_in[18]``)
+   * - ``scan``, FF
+     - 863.8 / 863.8 (``adp_rst_n``)
+     - 7.0 / 7.0 (``scan_in[16]``)
+
+.. code-block:: text
+
+   pass  func_b slow    setup_outputs  189 ports, slack changes from -44.2 ps at scan_out[16] to -13.2 ps at sts_data[0], allowed up to 1 ps, easier 0
+   pass  func_b slow    met_setup      worst port 119.9 ps at sts_data[8], project 133.1 ps at sts_data[8], whole block 85.6 ps, 0 ports negative
+   HANDOFF SDC PASS func_b slow
+
+Every output loses between 7.2 ps (``clk_adp`` at FF) and 55.1 ps (the top's
+lane-clock scan outputs at SS in ``func_a``), the credit that the integration
+notes give, and every input keeps the project's slack to 0.1 ps.
+The three worst-setup misses that signoff/pending listed under
+``handoff_sdc`` were this credit, and the row is gone.
+Against the first views the worst hold at FF fell from 8.1 ps to 4.2 ps,
+because the top's sign-off extraction puts the lanes' clock pins later than
+the flow's did. Sign-off itself gave the top 4.3 ps at FF on this layout.
+
+In a scratch copy of the plain ``func_a`` file at SS, the check failed with the
+latency of ``clk_a_io`` dropped (185 inputs easier by up to 441.5 ps, 151
+outputs by up to 418.9 ps, and setup and hold negative), with the ``dacN``
+output budget cut by 50 ps (132 ports 17.4 ps easier, still met), and with
+the ``dacN`` output delay raised to 1,000 ps (132 ports negative, down to
+-588.1 ps).
+
+Not checked: the lane's hand-off parasitics and timing views rest on the
+flow's extraction, which the lane's sign-off does not use. No plain constraint
+file is handed off for the lane.

@@ -342,3 +342,89 @@ Open points
   ``func_a`` for sign-off's reference against 403.7 ps for the flat mean.
 - Sign-off judges hold at TT as well, so the TT misses count with the
   others.
+
+Run fin2, one reference
+-----------------------
+
+Run fin2 (layout of 2eb94ca) was repaired with the tolerance in its
+constraints, and sign-off passed every port in every mode at SS, TT and FF.
+Flat timing still missed hold at FF by up to 7.0 ps, because it referred the
+budgets to the mean over the lanes' and the top's registers, 12.8 ps earlier
+than sign-off's reference at SS and 11.0 ps earlier at FF in ``func_a``.
+The hand-off constraints carried a third figure, 4.7 to 6.3 ps before
+sign-off's, taken from the flow's own extraction (runs/handoff.rst).
+
+We kept sign-off's reference, the top-level register nearest the mean over the
+top's own registers (specification, Port timing reference).
+Flat timing now names that register through a hook in the mode constraints
+and fails when its latency is more than 1 ps from the figure that the
+integration notes publish, and the hand-off takes the top's latencies from
+its sign-off extraction.
+All three then count from one latency a mode and corner, 409.1 ps for
+``clk_a`` at SS (sign-off's timer 409.3 ps).
+
+Each cell gives the worst slack in ps in ``func_a`` on run fin2: flat timing
+with the old reference, flat timing with the top's reference (``make
+flat-timing`` at 9734368), and the top with the lanes as views under the
+project's constraints, from the hand-off check's own session (335a0e3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - ``cfr*``
+     - 45.6 / 32.3 / 35.8
+     - 37.3 / 49.6 / 49.6
+     - 237.2 / 226.3 / 228.9
+     - -7.0 / 4.2 / 4.2
+   * - ``obs_*``
+     - 35.2 / 22.0 / 22.0
+     - 68.8 / 81.1 / 81.1
+     - 194.4 / 183.5 / 183.4
+     - 6.2 / 17.4 / 17.4
+   * - ``sts_ready``
+     - 149.8 / 149.8 / 149.8
+     - 104.2 / 104.2 / 104.2
+     - 336.6 / 336.7 / 336.6
+     - 43.0 / 43.2 / 43.0
+   * - ``scan_in``
+     - 204.9 / 191.6 / 186.6
+     - 39.6 / 52.0 / 51.2
+     - 325.5 / 314.5 / 312.9
+     - 5.5 / 16.6 / 16.6
+   * - ``dac*``
+     - 43.0 / 55.4 / 47.9
+     - 213.6 / 200.3 / 206.2
+     - 285.4 / 296.6 / 292.0
+     - 80.1 / 66.1 / 70.2
+   * - ``sts_data``, ``sts_valid``
+     - 133.1 / 133.1 / 133.1
+     - 155.1 / 155.1 / 155.1
+     - 350.1 / 350.3 / 350.1
+     - 71.4 / 71.5 / 71.4
+   * - ``rate_ack``
+     - 199.9 / 199.9 / 199.9
+     - 341.4 / 341.4 / 341.4
+     - 446.3 / 446.5 / 446.3
+     - 150.3 / 150.5 / 150.3
+   * - ``scan_out``
+     - 141.8 / 154.1 / 146.0
+     - 115.0 / 115.0 / 115.0
+     - 338.4 / 349.6 / 345.4
+     - 42.1 / 45.9 / 42.1
+
+The top's own port paths (``obs``, ``sts``, ``rate_ack`` and ``cfr0_data``
+into the packet decoder) now read the same in both timers to 0.2 ps.
+Paths through the lanes (the other ``cfr`` paths, ``dac`` and ``scan``)
+differ by up to 7.5 ps, since flat timing reads the lane's sign-off
+parasitics and the views rest on the flow's extraction of the lane.
+``func_b`` gives the same picture, with hold at FF 5.4 ps on ``cfr0_data`` in
+both.
+Hold at FF is met against the reference with the 25 ps tolerance and 4.2 ps
+to spare in ``func_a``, so the layout needed no change.
+TT was timed flat once as well (``FLAT_CORNERS=TT``), with worst hold 11.1 ps
+and setup 128.7 ps in ``func_a``.
