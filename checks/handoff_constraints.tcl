@@ -166,7 +166,7 @@ foreach {side kind} {max setup min hold} {
       set range [format "slack changes from %.1f ps at %s to %.1f ps at %s" {*}[lindex $gains 0] {*}[lindex $gains end]]
     }
     result ${kind}_$group [expr {[dict size $theirs] && ![llength $easier]}] \
-      "[dict size $theirs] ports, $range, allowed up to $tolerance ps, easier [llength $easier] [lrange $easier 0 3]"
+      "[dict size $theirs] ports, $range, allowed up to $tolerance ps, [llength $easier] easier[expr {[llength $easier] ? " [lrange $easier 0 3]" : ""}]"
   }
 }
 

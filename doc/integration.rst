@@ -125,7 +125,7 @@ Port timing
 -----------
 
 Every clocked port is timed against one reference latency of its clock for
-each mode and corner: the mean arrival of the clock at the block's own
+each mode and corner, the mean arrival of the clock at the block's own
 top-level registers, which the lane-clock tree builds to the lanes' insertion.
 The lanes' registers and the memories are not counted.
 Sign-off, flat timing and the plain constraints all count from it, and the
@@ -277,10 +277,10 @@ times the routed top with them in every mode at SS, TT and FF
 (checks/README.rst, Hand-off views).
 Every path must meet them, and no port may have more slack under them than
 under the project's constraints.
-In run fin2 they pass: the worst setup slack at a port is 22.0 ps in mode A
-at SS (``obs_data``, equal to the project's) and 119.9 ps in mode B at SS
-(``sts_data``, 133.1 ps in the project's), and the worst hold slack 4.2 ps at
-FF (``cfr0_data``).
+They pass in run fin2.
+The worst setup slack at a port is 22.0 ps in mode A at SS (``obs_data``,
+equal to the project's) and 119.9 ps in mode B at SS (``sts_data``, 133.1 ps
+in the project's), and the worst hold slack is 4.2 ps at FF (``cfr0_data``).
 
 ``hawfinch_MODE_CORNER.lib`` is the block's timing model for one mode and
 corner.
