@@ -316,15 +316,16 @@ Run fin2, one reference
 -----------------------
 
 The views of run fin2 were written again from the same build with the scripts
-of 335a0e3, and the plain constraints were judged by the check of the same
-commit:
+of 335a0e3, and the plain constraints were judged again by the check of
+5d652c3, whose lines differ only in wording:
 
 .. code-block:: sh
 
    make handoff handoff-check HANDOFF_LAYOUTS= THREADS=3
    make handoff-timing HANDOFF_LAYOUTS= THREADS=3
 
-The first took 3 minutes 9 seconds and the second 61 seconds.
+The first took 3 minutes 9 seconds and the second 76 seconds, on three
+threads.
 
 Two things changed.
 The first views took the top's parasitics from the flow's own extraction.
@@ -414,7 +415,7 @@ The worst port slack of each file, plain and then the project's:
 
 .. code-block:: text
 
-   pass  func_b slow    setup_outputs  189 ports, slack changes from -44.2 ps at scan_out[16] to -13.2 ps at sts_data[0], allowed up to 1 ps, easier 0
+   pass  func_b slow    setup_outputs  189 ports, slack changes from -44.2 ps at scan_out[16] to -13.2 ps at sts_data[0], allowed up to 1 ps, 0 easier
    pass  func_b slow    met_setup      worst port 119.9 ps at sts_data[8], project 133.1 ps at sts_data[8], whole block 85.6 ps, 0 ports negative
    HANDOFF SDC PASS func_b slow
 
@@ -430,10 +431,18 @@ the flow's did. Sign-off itself gave the top 4.3 ps at FF on this layout.
 In a scratch copy of the plain ``func_a`` file at SS, the check failed with the
 latency of ``clk_a_io`` dropped (185 inputs easier by up to 441.5 ps, 151
 outputs by up to 418.9 ps, and setup and hold negative), with the ``dacN``
-output budget cut by 50 ps (132 ports 17.4 ps easier, still met), and with
+output budget cut by 50 ps (132 ports up to 27.4 ps easier, still met), and with
 the ``dacN`` output delay raised to 1,000 ps (132 ports negative, down to
 -588.1 ps).
 
+The mode constraints now call the sign-off helper through a small procedure
+that flat timing can take over.
+The sign-off command's timing checks on the top (``--only
+slack,sdc,exceptions,constrained,clocks`` into a scratch folder, at e2964d4)
+pass with them, at setup +21.6 ps and hold +4.3 ps as in run fin2.
+
 Not checked: the lane's hand-off parasitics and timing views rest on the
-flow's extraction, which the lane's sign-off does not use. No plain constraint
-file is handed off for the lane.
+flow's extraction, which the lane's sign-off does not use, and no plain
+constraint file is handed off for the lane.
+``make handoff-timing`` was run on its own here, not as part of a
+``make signoff`` run.
