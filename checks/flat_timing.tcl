@@ -176,11 +176,12 @@ proc published {clock} {
 # PORT REFERENCE
 # The mode's constraints call this in place of the sign-off helper. The
 # lanes are linked as modules here, so the helper would put their registers
-# into the mean and take the reference about 9 ps earlier than sign-off,
-# which times the lanes as views. The same rule is applied to the top's own
-# registers alone: rising-edge registers of the clock outside the lanes, no
-# memories, and no register that drives a clock. The register nearest
-# their mean is the reference, and its latency must be the published one.
+# into the mean and take the reference more than 10 ps before sign-off's in
+# the functional modes, since sign-off times the lanes as views. The same
+# rule is applied to the top's own registers alone, those on the clock's
+# rising edge outside the lanes, with no memory and no register that drives
+# a clock. The register nearest their mean is the reference, and its
+# latency must be the published one.
 set referenced {}
 proc hawfinch_port_reference {clock} {
   foreach other [all_clocks] {
