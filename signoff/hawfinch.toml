@@ -104,6 +104,11 @@ from = ["u_capture.owned", "u_engine.release_level"]
 reason = "capture hand-over levels, four-phase"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_engine.u_loader.frame_request", "u_update_receiver.frame_done"]
+reason = "fitted frame's request and the receiver's answer, levels, four-phase; a request is raised only once the last answer has fallen"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_update_fifo.storage", "u_command_fifo.storage"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"

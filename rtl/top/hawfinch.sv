@@ -405,6 +405,10 @@ module hawfinch (
   logic [33:0] update_fifo_data;
   logic        receiver_report_valid;
   logic [31:0] receiver_report;
+  logic        frame_request;
+  logic        frame_done;
+  logic        frame_done_adp;
+  logic        frame_request_lane;
 
   hawfinch_async_fifo #(.WIDTH(34), .DEPTH(8)) u_update_fifo (
     .wr_clk   (adp_clk),
@@ -438,7 +442,22 @@ module hawfinch (
     .fit_write_ready (fit_write_ready),
     .apply_tables    (receiver_apply_tables),
     .report_valid    (receiver_report_valid),
-    .report          (receiver_report)
+    .report          (receiver_report),
+    .frame_request   (frame_request_lane),
+    .frame_done      (frame_done)
+  );
+
+  // FRAME HANDSHAKE
+  hawfinch_sync u_frame_request_sync (
+    .clk (lane_clk),
+    .d   (frame_request),
+    .q   (frame_request_lane)
+  );
+
+  hawfinch_sync u_frame_done_sync (
+    .clk (adp_clk),
+    .d   (frame_done),
+    .q   (frame_done_adp)
   );
 
   // COMMAND FIFO
@@ -546,7 +565,9 @@ module hawfinch (
     .engine_event         (engine_event),
     .update_valid         (loader_valid),
     .update_ready         (loader_ready),
-    .update_data          (loader_data)
+    .update_data          (loader_data),
+    .frame_request        (frame_request),
+    .frame_done           (frame_done_adp)
   );
 
 endmodule

@@ -21,7 +21,9 @@ module hawfinch_engine
 
   output logic             update_valid,
   input  logic             update_ready,
-  output logic [33:0]      update_data
+  output logic [33:0]      update_data,
+  output logic             frame_request,
+  input  logic             frame_done
 );
 
   // SIZES AND SCHEDULE
@@ -1329,7 +1331,9 @@ module hawfinch_engine
     .table_read_data (table_read_data),
     .fifo_valid      (update_valid),
     .fifo_ready      (update_ready),
-    .fifo_data       (update_data)
+    .fifo_data       (update_data),
+    .frame_request   (frame_request),
+    .frame_done      (frame_done)
   );
 
 endmodule

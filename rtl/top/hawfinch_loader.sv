@@ -16,7 +16,10 @@ module hawfinch_loader
 
   output logic        fifo_valid,
   input  logic        fifo_ready,
-  output logic [33:0] fifo_data       // first, last, word
+  output logic [33:0] fifo_data,      // first, last, word
+
+  output logic        frame_request,  // level to the lane clock, high while the frame is open
+  input  logic        frame_done      // the receiver's answer, synchronized
 );
 
   localparam int TABLE_WORDS = 4 * MEM_TAPS * 16;
@@ -24,6 +27,7 @@ module hawfinch_loader
   localparam logic [1:0] COEFFICIENT_TAP = 2'd3;
 
   logic       pending;
+  logic       sent;               // every word is in the FIFO, the answer is awaited
   logic [6:0] frame_set;
   logic       frame_rate;
   logic [8:0] index;              // 0 is the header
@@ -32,6 +36,7 @@ module hawfinch_loader
   logic [31:0] word;
   logic        word_first;
   logic        word_last;
+  logic        sending;
 
   // ADDRESS OF A WORD
   logic [8:0] table_index;
@@ -53,27 +58,43 @@ module hawfinch_loader
     end
   end
 
-  assign table_read = pending && !clear && !word_valid && !fetching && index != 9'd0;
+  assign sending    = pending && frame_request && !sent;
+  assign table_read = sending && !clear && !word_valid && !fetching && index != 9'd0;
   assign busy       = pending;
 
   // FRAME
+  // The frame stays pending until the receiver answers that it has applied or
+  // discarded it, and a clear before the answer sends it again from the header.
+  // The request is raised only once the answer to the last one has fallen, so
+  // an answer is never taken for the wrong frame.
   always_ff @(posedge clk) begin
     if (!srst_n) begin
-      pending    <= 1'b0;
-      index      <= 9'd0;
-      fetching   <= 1'b0;
-      word_valid <= 1'b0;
-    end else if (start) begin
-      pending    <= 1'b1;
-      frame_set  <= start_set;
-      frame_rate <= start_rate;
-      index      <= 9'd0;
-      fetching   <= 1'b0;
-      word_valid <= 1'b0;
+      pending       <= 1'b0;
+      frame_request <= 1'b0;
+      sent          <= 1'b0;
+      index         <= 9'd0;
+      fetching      <= 1'b0;
+      word_valid    <= 1'b0;
+    end else if (start && !pending) begin
+      pending       <= 1'b1;
+      frame_request <= !frame_done;
+      frame_set     <= start_set;
+      frame_rate    <= start_rate;
+      index         <= 9'd0;
     end else if (clear) begin
-      index      <= 9'd0;
-      fetching   <= 1'b0;
-      word_valid <= 1'b0;
+      frame_request <= 1'b0;
+      sent          <= 1'b0;
+      index         <= 9'd0;
+      fetching      <= 1'b0;
+      word_valid    <= 1'b0;
+    end else if (pending && !frame_request) begin
+      frame_request <= !frame_done;
+    end else if (pending && sent) begin
+      if (frame_done) begin
+        pending       <= 1'b0;
+        frame_request <= 1'b0;
+        sent          <= 1'b0;
+      end
     end else if (pending) begin
       if (!word_valid && !fetching) begin
         if (index == 9'd0) begin
@@ -95,8 +116,8 @@ module hawfinch_loader
       if (word_valid && fifo_ready) begin
         word_valid <= 1'b0;
         if (word_last) begin
-          pending <= 1'b0;
-          index   <= 9'd0;
+          sent  <= 1'b1;
+          index <= 9'd0;
         end else begin
           index <= index + 9'd1;
         end

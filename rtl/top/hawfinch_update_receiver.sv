@@ -24,7 +24,10 @@ module hawfinch_update_receiver
 
   output logic         apply_tables,
   output logic         report_valid,
-  output logic [31:0]  report
+  output logic [31:0]  report,
+
+  input  logic         frame_request,   // the loader's level, synchronized
+  output logic         frame_done       // level back to the loader
 );
 
   localparam logic [15:0] FRAME_WORDS = 16'(4 * MEM_TAPS * 16 + 8);
@@ -178,6 +181,18 @@ module hawfinch_update_receiver
       report <= {4'h7, 19'h00000, frame_set, rate_lane, frame_rate};
     end else if (fit_write_valid) begin
       report <= {4'h8, 19'h00000, frame_set, 1'b0, frame_rate};
+    end
+  end
+
+  // ANSWER TO THE LOADER
+  // Raised when a frame is applied or discarded, and held until the loader
+  // lowers its request. A clear drops it, and the loader, cleared with this
+  // side, then sends the frame again.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= frame_request && (frame_done || (fit_write_valid && fit_write_ready) || frame_rejected);
     end
   end
 

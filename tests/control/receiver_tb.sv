@@ -44,6 +44,8 @@ module receiver_tb;
   logic [3:0][7:0]  lane_address;
   logic [3:0][31:0] lane_data;
   logic             table_ready;
+  logic             frame_request;
+  logic             frame_done;
 
   hawfinch_update_receiver u_update_receiver (
     .clk             (clk),
@@ -64,7 +66,9 @@ module receiver_tb;
     .fit_write_ready (fit_write_ready),
     .apply_tables    (apply_tables),
     .report_valid    (report_valid),
-    .report          (report)
+    .report          (report),
+    .frame_request   (frame_request),
+    .frame_done      (frame_done)
   );
 
   hawfinch_coupling_control u_coupling_control (
@@ -261,6 +265,17 @@ module receiver_tb;
     end
   endtask
 
+  // The answer must stand after a frame's outcome, and fall once the request does.
+  task automatic answer(input string message);
+    check(frame_done === 1'b1, $sformatf("%s: no answer", message));
+    frame_request = 1'b0;
+    step();
+    check(frame_done === 1'b0, $sformatf("%s: answer held after the request fell", message));
+    frame_request = 1'b1;
+    idle(2);
+    check(frame_done === 1'b0, $sformatf("%s: answer raised again", message));
+  endtask
+
   // TESTS
   initial begin
     rst_n = 1'b0;
@@ -270,6 +285,7 @@ module receiver_tb;
     fifo_data = '0;
     select_valid = 1'b0;
     select_set = '0;
+    frame_request = 1'b1;
     cycle = 0;
     errors = 0;
     table_applies = 0;
@@ -285,6 +301,7 @@ module receiver_tb;
     check(table_applies == 1, "frame 1: one table apply");
     check_tables(1, "frame 1");
     expect_report({4'h8, 19'd0, 7'd9, 1'b0, 1'b0}, "frame 1 applied");
+    answer("frame 1");
     select(9);
     check(coupling_applies == 1, "frame 1: set change");
     check_coupling(1, "frame 1 set");
@@ -296,6 +313,7 @@ module receiver_tb;
     check(table_applies == 1, "mismatch: no apply");
     check(lane_writes == 0, "mismatch: tables written");
     expect_report({4'h7, 19'd0, 7'd9, 1'b0, 1'b1}, "mismatch discarded");
+    answer("mismatch");
     select(9);
     check_coupling(1, "mismatch set");
 
@@ -308,11 +326,21 @@ module receiver_tb;
     send(1'b0, 1'b1, 32'h5678, 0);
     idle(6);
     check(table_applies == 1 && reports.size() == 0, "cleared frame applied");
+    check(frame_done === 1'b0, "cleared frame answered");
     send_frame(10, 1'b0, 4, -1, 1'b0);
     idle(6);
     check(table_applies == 2, "frame 4: apply");
     check_tables(4, "frame 4");
     expect_report({4'h8, 19'd0, 7'd10, 1'b0, 1'b0}, "frame 4 applied");
+
+    // A clear drops the answer
+    check(frame_done === 1'b1, "frame 4: no answer");
+    clear = 1'b1;
+    step();
+    clear = 1'b0;
+    check(frame_done === 1'b0, "frame 4: answer kept through a clear");
+    idle(2);
+    check(frame_done === 1'b0, "frame 4: answer back after a clear");
 
     // New header in mid-frame restarts it
     send_frame(11, 1'b0, 5, 100, 1'b0);
@@ -321,19 +349,34 @@ module receiver_tb;
     check(table_applies == 3, "restart: one apply");
     check_tables(6, "restart");
     expect_report({4'h8, 19'd0, 7'd11, 1'b0, 1'b0}, "restart applied");
+    answer("restart");
 
     // Misplaced last mark drops the frame
     send_frame(11, 1'b0, 7, -1, 1'b1);
     idle(6);
     check(table_applies == 3 && reports.size() == 0, "bad last mark applied");
+    check(frame_done === 1'b0, "bad last mark answered");
+
+    // No answer without a request, though the frame is applied
+    frame_request = 1'b0;
+    send_frame(13, 1'b0, 9, -1, 1'b0);
+    idle(6);
+    check(table_applies == 4, "no request: apply");
+    check_tables(9, "no request");
+    expect_report({4'h8, 19'd0, 7'd13, 1'b0, 1'b0}, "no request applied");
+    check(frame_done === 1'b0, "no request: answered");
+    frame_request = 1'b1;
+    idle(2);
+    check(frame_done === 1'b0, "no request: answered late");
 
     // Rate B in use
     rate_lane = 1'b1;
     send_frame(12, 1'b1, 8, -1, 1'b0);
     idle(6);
-    check(table_applies == 4, "rate B: apply");
+    check(table_applies == 5, "rate B: apply");
     check_tables(8, "rate B");
     expect_report({4'h8, 19'd0, 7'd12, 1'b0, 1'b1}, "rate B applied");
+    answer("rate B");
     select(12);
     check_coupling(8, "rate B set");
     select(11);

@@ -32,6 +32,8 @@ module hawfinch_engine_tb;
   logic             update_valid;
   logic             update_ready = 1'b0;
   logic [33:0]      update_data;
+  logic             frame_request;
+  logic             frame_done = 1'b0;
 
   hawfinch_engine dut (
     .adp_clk              (adp_clk),
@@ -49,7 +51,9 @@ module hawfinch_engine_tb;
     .engine_event         (engine_event),
     .update_valid         (update_valid),
     .update_ready         (update_ready),
-    .update_data          (update_data)
+    .update_data          (update_data),
+    .frame_request        (frame_request),
+    .frame_done           (frame_done)
   );
 
   // VECTORS
@@ -98,6 +102,15 @@ module hawfinch_engine_tb;
     end
     update_ready <= ($urandom(seed) % 4) != 0;
     seed = seed + 1;
+  end
+
+  // The receiver answers once the last word is taken, until the request falls.
+  always @(posedge adp_clk) begin
+    if (!frame_request) begin
+      frame_done <= 1'b0;
+    end else if (update_valid && update_ready && update_data[32]) begin
+      frame_done <= 1'b1;
+    end
   end
 
   task automatic command(input logic [31:0] word);
