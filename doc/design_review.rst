@@ -236,3 +236,34 @@ Left open by the review: where along their edges the ``sts`` and ``obs`` pins
 stand, the M6 capacity over the memories' M5 to M6 grid, and the router's
 layer derating of the track counts, none of which could be put into numbers
 without runs.
+
+Reset sweep of a frame transfer
+-------------------------------
+
+The sweep of ``rst_n`` alone over every cycle of a fitted frame's transfer
+found a fault after release 1.0, and the RTL was reopened for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - ``rst_n`` alone that falls 4.8 ns before the loader's last word enters
+       the update FIFO (point 827) loses the fitted frame with no report. The
+       loader counted the frame as sent there, so the clear restarted nothing,
+       while the receiver dropped the words in flight. Neither the tables nor
+       the fitted set changed.
+     - high
+     - The frame stays open until the receiver answers that it applied or
+       discarded it, in a four-phase handshake through two-stage
+       synchronizers, and a clear before the answer sends it again from the
+       header. A frame applied twice carries the same tables and set, since
+       the table memory does not change while the frame is open.
+     - ``make reset-sweep-frame`` and ``make reset-sweep-frame-adapt``
+       (900 points each); the receiver's unit bench (the answer);
+       ``test=reset_sample`` (``rst_n`` during a frame)

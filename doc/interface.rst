@@ -460,9 +460,18 @@ Requests that meet
    * - Command FIFO full
      - The new entry is dropped and counted.
    * - ``rst_n`` alone during a frame transfer
-     - The loader restarts the frame, and the receiver drops what it had.
+     - Until the receiver's answer has reached the loader, the frame is sent
+       again, and it is applied and reported after the reset, 604 to 606
+       ``clk_adp`` cycles (836 to 837 lane clocks in mode A) after the sample
+       domain leaves reset (``make reset-sweep-frame`` at a62d9ec). A frame
+       applied a few cycles before the reset is applied again and can be
+       reported twice. Once the answer has reached the loader, the tables
+       return to the reset image as after any ``rst_n``, a ``SELECT_SET`` of
+       the fitted set gives the fitted coefficients, and the frame's report
+       can be lost with the command FIFO.
    * - ``adp_rst_n`` alone during a frame transfer
-     - The receiver drops the partial frame. No apply follows.
+     - The fit is lost with the engine. The receiver drops the partial frame,
+       and no apply and no report follow.
    * - Either reset during a capture or its read
      - The buffers return to free, a started capture is aborted and the
        engine skips the fit.

@@ -356,6 +356,20 @@ On the lane clock side the receiver:
 - takes a first mark in the middle of a frame as the start of a new frame,
   dropping the old one without a report.
 
+The frame stays open in the loader until the receiver answers it, in a
+four-phase handshake of two levels that cross through two-stage
+synchronizers:
+
+1. The loader raises its request and sends the frame.
+2. The receiver raises its answer once it has written the pair and issued
+   ``cfg_apply_tables``, or has discarded the frame for its rate. It gives no
+   answer for a frame that a clear cuts or a misplaced mark drops.
+3. The loader lowers its request and is free.
+4. The receiver lowers its answer.
+
+The loader raises a request only while the answer is low, so an answer is
+never taken for another frame.
+
 A fitted pair waits while a ``WRITE_SET`` is being received, so the packet's
 own pair is never held off; a long run of ``WRITE_SET`` packets therefore
 stalls the update FIFO.
@@ -600,11 +614,39 @@ synchronizer and the flush of each transfer between the domains:
   Entries for the command FIFO are then dropped and counted, and a
   ``CAPTURE`` is dropped; the reset has already discarded any ``ADAPT`` that
   the capture would have served.
-- The loader sees the synchronized flush and restarts its frame from the
-  header; the receiver drops a partial frame.
+- A frame transfer ends as the table below gives.
 - The capture buffers return to free on either reset.
   An engine that sees the capture's hand-over fall while it reads abandons the
   fit and reports it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset during a frame transfer
+     - Outcome
+   * - ``rst_n`` alone, before the receiver's answer reaches the loader
+     - The receiver drops the words that it had and lowers its answer. The
+       loader sends the whole frame again from its header once the clears
+       end, and the receiver applies and reports it after the sample domain
+       leaves reset.
+   * - ``rst_n`` alone, after the answer reaches the loader
+     - The frame was applied, and the lanes' reset returns their tables to the
+       reset image as after any ``rst_n``. The fitted set stays in the
+       coupling memory. A report still in the command FIFO is lost with it.
+   * - ``adp_rst_n`` alone
+     - The loader is reset with the engine, so the fit is lost. The receiver
+       drops a partial frame and nothing is applied. A frame that the receiver
+       applied before the clear reached it stays in use.
+   * - both together
+     - The fit is lost, and the lanes return to the reset image.
+
+When ``rst_n`` falls between the receiver's apply and the arrival of its
+answer at the loader, the frame is applied twice and can be reported twice.
+The window is five lane clocks wide in mode A (``make reset-sweep-frame`` at
+a62d9ec).
+Both applies write the same tables and the same set, because the table memory
+does not change while the frame is open, so the second apply only restores
+the tables that the reset took back.
 
 RLS engine arithmetic and schedule
 ----------------------------------
@@ -971,8 +1013,10 @@ step in which it fell, reports fit skipped with reason 2 and writes no image.
 P and the weights then keep the steps that completed, so the next fit of that
 path should restart it.
 
-The loader starts only on a fit's images, and the engine waits for a frame in
-progress to end before it writes the table memory.
+The loader starts only on a fit's images, and only while it is free.
+The engine waits until the loader is free before it writes the table memory,
+so the memory holds the open frame's image, and a frame that is sent again
+carries the same words.
 
 After ``adp_rst_n``
 ~~~~~~~~~~~~~~~~~~~
@@ -981,8 +1025,9 @@ The engine writes the reset image into all 256 words of the table memory
 (tap 0 entries at ``0x400000``, every other word zero) and sets P, w and sp of
 every path as for a restart with E = 8.
 This takes 256 cycles, during which commands are taken and a hand-over waits.
-The loader sends nothing after a reset, since the lanes reset to the same
-image.
+The loader sends nothing after a reset.
+After both resets the lanes hold the same image, and after ``adp_rst_n`` alone
+they keep the tables in use.
 
 Memories
 --------
@@ -1031,7 +1076,7 @@ zero) after ``adp_rst_n``; coupling sets are undefined until written.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ef79334: every file under ``rtl/``, the package
+The RTL is frozen at commit a62d9ec: every file under ``rtl/``, the package
 and the memory wrappers.
 The freeze was first declared at commit 929f048, after the first full pass of
 both levels to GDS, whose runs called for no RTL change.
@@ -1052,6 +1097,13 @@ command FIFO's read word on every ``clk_adp`` edge, and with the FIFO empty
 that slot can be written from the lane side at any time, so the register's
 setup and hold checks failed (1 miss at SS, 10 at FF, run fp).
 Commit ef79334 loads it only while the FIFO offers a word (Status).
+The reset sweep of a frame transfer (``make reset-sweep-frame``) reopened it
+after release 1.0: ``rst_n`` alone that fell 4.8 ns before the loader's last
+word entered the update FIFO (point 827) lost the fitted frame with no report,
+because the loader counted the frame as sent there while the receiver dropped
+the words in flight.
+Commit a62d9ec keeps the frame open until the receiver answers it and sends it
+again when a clear comes first (Loader and update FIFO, Resets).
 
 The lane's outline is sized at freeze from the routed lane, since the 58%
 target is for the routed lane: its 3,669 um2 of cells and taps (first full
