@@ -104,7 +104,7 @@ top-synth:
 	  $(call synthesize,hawfinch,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),$(TOP_BOXES),$(MACRO_LIBS)) && \
 	  $(call record,top-synth,$(RULES) design.json $(TOP_RTL) $(TOP_SDC)); }
 
-TOP_PLACE_INPUTS = $(RULES) $(STAMPS)/top-synth $(STAMPS)/lane-views $(wildcard flow/top/*) $(wildcard constraints/hawfinch/*)
+TOP_PLACE_INPUTS = $(RULES) $(STAMPS)/top-synth $(STAMPS)/lane-views $(wildcard flow/top/* flow/common/*) $(wildcard constraints/hawfinch/*)
 top-place: top-synth lane-views
 	@$(call unchanged,top-place,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/3_place.odb) || { \
 	  echo "layout: hawfinch to placement" && rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects && \

@@ -2,6 +2,7 @@
 # snake is cut into four bands of equal length, so that each link runs to a near neighbour.
 set block [ord::get_db_block]
 set chains 4
+source [file join [file dirname [info script]] .. common scan_ports.tcl]
 
 # The net that a port reaches through the input or output buffer that placement put at it.
 proc inside_net {bterm} {
@@ -60,26 +61,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   odb::dbNet_destroy $out_net
 
-  # Timing-driven placement's repair may take a tie's port buffer out, and the
-  # chain's last flop would then drive the port and its own logic on one net.
-  # Such a port gets a buffer of its own again, and every scan_out buffer is
-  # kept from later repair.
+  # Port buffer, kept from later repair
   set bterm [$block findBTerm "scan_out\[$chain\]"]
   if {[[$bterm getNet] getId] == [$feed getId]} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
-    set port_net [odb::dbNet_create $block scan_out_net_$chain]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $port_net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    lassign [$bterm getFirstPinLocation] found px py
-    set core [$block getCoreArea]
-    set px [expr {max([$core xMin], min($px, [$core xMax] - [[$buffer getMaster] getWidth]))}]
-    set py [expr {max([$core yMin], min($py, [$core yMax] - [[$buffer getMaster] getHeight]))}]
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
+    scan_port_buffer $bterm $feed scan_out_buffer_$chain scan_out_net_$chain
   }
   foreach iterm [[$bterm getNet] getITerms] {
     if {[$iterm isOutputSignal]} {

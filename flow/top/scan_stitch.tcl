@@ -4,6 +4,7 @@
 # and cut into chains of equal length. The lanes stitch their own chains.
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] scan_clocks.tcl]
+source [file join [file dirname [info script]] .. common scan_ports.tcl]
 
 proc scan_net {iterm name} {
   set net [$iterm getNet]
@@ -46,26 +47,9 @@ proc scan_drive_port {bterm feed} {
     $input disconnect
     $input connect $feed
   } else {
-    # Timing-driven placement's repair may have taken the port buffer out.
-    # The chain's last flop would then drive the port and its own logic on
-    # one net, so the port gets a buffer of its own again.
-    set block [ord::get_db_block]
     set tie_net $net
     set name [string map {[ _ ] {}} [$bterm getName]]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
-    set port_net [odb::dbNet_create $block ${name}_port]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $port_net
-    [$buffer findITerm VDD] connect [$block findNet VDD]
-    [$buffer findITerm VSS] connect [$block findNet VSS]
-    lassign [$bterm getFirstPinLocation] found px py
-    set core [$block getCoreArea]
-    set px [expr {max([$core xMin], min($px, [$core xMax] - [[$buffer getMaster] getWidth]))}]
-    set py [expr {max([$core yMin], min($py, [$core yMax] - [[$buffer getMaster] getHeight]))}]
-    $buffer setLocation $px $py
-    $buffer setPlacementStatus PLACED
+    set buffer [scan_port_buffer $bterm $feed ${name}_buffer ${name}_port]
   }
   # Later repair must not take the port's buffer out again.
   $buffer setDoNotTouch 1
