@@ -295,32 +295,30 @@ reset-random:
 	  [ "$$starts" -eq $(words $(RANDOM_SEEDS)) ] || failed=1; \
 	  test $$failed -eq 0)
 
-# RESET SWEEP OF A FRAME TRANSFER
-# The top bench's sweep of rst_n alone over every cycle of a fitted frame's
-# transfer runs among make signoff's own checks, outside the sign-off
-# command's bench runs. It fails on the lost frame that signoff/pending lists.
+# RESET SWEEPS OF A FRAME TRANSFER
+# The top bench sweeps rst_n alone, adp_rst_n alone and both together over every lane clock of a
+# fitted frame's transfer. The sweeps run among make signoff's own checks, outside the sign-off
+# command's bench runs, since those that reset adp_rst_n need a fit for each point and take minutes.
+# The rst_n sweep fails on the lost frame that signoff/pending lists.
 FRAME_SWEEP_OUT = $(BUILD)/frame_sweep
-.PHONY: reset-sweep-frame
-reset-sweep-frame:
-	@mkdir -p $(FRAME_SWEEP_OUT)
-	@$(call own_check,reset_sweep_frame, \
-	  { $(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
-	      > $(FRAME_SWEEP_OUT)/build.log 2>&1 || echo "BENCH FAIL: the top bench did not build" > $(FRAME_SWEEP_OUT)/sweep_frame.log; } && \
-	  { $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb +test=sweep_frame +period_ns=0.9042 > $(FRAME_SWEEP_OUT)/sweep_frame.log 2>&1; true; }; \
-	  grep -E '^(BENCH FAIL|FIGURE frame|frame sweep)' $(FRAME_SWEEP_OUT)/sweep_frame.log | head -8; \
-	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame.log | tail -n 1 | grep -qx 'BENCH PASS')
+FRAME_SWEEP_BENCH = $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb
+FRAME_SWEEPS = reset-sweep-frame reset-sweep-frame-adapt reset-sweep-frame-both
 
-# The same over the frame with adp_rst_n alone, which needs a fit for each
-# point, so it takes about ten minutes and stays out of CI.
-.PHONY: reset-sweep-frame-adapt
-reset-sweep-frame-adapt:
+# The sweeps share one build of the bench, which the simulator skips while its inputs are unchanged.
+# A bench that does not build fails every sweep, listed or not.
+.PHONY: frame-sweep-bench $(FRAME_SWEEPS)
+frame-sweep-bench:
 	@mkdir -p $(FRAME_SWEEP_OUT)
-	@$(call own_check,reset_sweep_frame_adapt, \
-	  { $(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
-	      > $(FRAME_SWEEP_OUT)/build.log 2>&1 || echo "BENCH FAIL: the top bench did not build" > $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log; } && \
-	  { $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb +test=sweep_frame_adapt +period_ns=0.9042 > $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log 2>&1; true; }; \
-	  grep -E '^(BENCH FAIL|FIGURE adapt_frame)' $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log | head -8; \
-	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log | tail -n 1 | grep -qx 'BENCH PASS')
+	@$(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
+	  > $(FRAME_SWEEP_OUT)/build.log 2>&1 || { tail -20 $(FRAME_SWEEP_OUT)/build.log; exit 1; }
+
+# reset-sweep-frame-adapt runs +test=sweep_frame_adapt under the own_check key reset_sweep_frame_adapt.
+$(FRAME_SWEEPS): reset-sweep-%: frame-sweep-bench
+	@$(call own_check,reset_sweep_$(subst -,_,$*), \
+	  log=$(FRAME_SWEEP_OUT)/sweep_$(subst -,_,$*).log; \
+	  $(FRAME_SWEEP_BENCH) +test=sweep_$(subst -,_,$*) +period_ns=0.9042 > $$log 2>&1; \
+	  grep -E '^(BENCH FAIL|FIGURE|frame sweep:)' $$log | head -8; \
+	  grep -v '^-' $$log | tail -n 1 | grep -qx 'BENCH PASS')
 
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
@@ -365,7 +363,7 @@ test: model units bench reset-random flow-check equivalence early floorplan-lane
 # either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
   floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
-  reset-sweep-frame reset-sweep-frame-adapt
+  $(FRAME_SWEEPS)
 signoff:
 	@$(MAKE) --no-print-directory signoff-lane; lane=$$?; \
 	  $(MAKE) --no-print-directory signoff-top; levels=$$?; test $$lane -eq 0 || levels=1; \
