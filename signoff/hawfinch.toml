@@ -1,9 +1,11 @@
 include = "signoff/hawfinch.limits.toml"
 design = "design.json"
 
-# Make gives its own build folder with -D build=...
+# Make gives its own build folder with -D build=..., and CI the placed lane's
+# views with -D lane_views=...
 [vars]
 build = "build"
+lane_views = "$build/lane/views"
 
 [files]
 synth = "$build/synth/hawfinch/hawfinch.v"
@@ -53,9 +55,9 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "hawfinch_lane"
-lef = "$build/lane/views/hawfinch_lane.lef"
+lef = "$lane_views/hawfinch_lane.lef"
 gds = "$build/lane/results/asap7/hawfinch_lane/base/6_final.gds"
-lib = { slow = "$build/lane/views/hawfinch_lane_slow.lib", typical = "$build/lane/views/hawfinch_lane_typical.lib", fast = "$build/lane/views/hawfinch_lane_fast.lib" }
+lib = { slow = "$lane_views/hawfinch_lane_slow.lib", typical = "$lane_views/hawfinch_lane_typical.lib", fast = "$lane_views/hawfinch_lane_fast.lib" }
 report = "$build/signoff/hawfinch_lane/report.json"
 
 # SCAN
