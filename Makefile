@@ -49,16 +49,30 @@ lane-place: lane-synth
 	  PLACED_DB=$(LANE_RESULTS)/3_place.odb $(call pnr_script,flow/common/write_def.tcl,$(LANE_WORK)/write_def.log) && \
 	  $(call record,lane-place,$(LANE_PLACE_INPUTS)); } || { tail -20 $(LANE_WORK).log; exit 1; }
 
-# One session a corner, so that no view takes another corner's clock to output.
+# $(call lane_views,OUT_DIR,DB,SPEF)
+# One session a corner, so that no view takes another corner's clock to output. Without a SPEF the
+# views come from the placed lane (flow/lane/views.tcl).
+lane_views = mkdir -p $(1) && \
+  $(foreach corner,$(VIEW_CORNERS),echo "views: hawfinch_lane $(corner) in $(notdir $(1))" && \
+    VIEW_CORNER=$(corner) VIEW_MODE=func_a VIEW_OUT=$(1) VIEW_DB=$(2) $(if $(3),VIEW_SPEF=$(3)) \
+    VIEW_LIBS="$(call cell_libs,$(CORNER_$(corner)))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    TECH_LEF=$(word 1,$(SYNTH_LEFS)) SC_LEFS="$(wordlist 2,4,$(SYNTH_LEFS))" \
+    $(call pnr_script,flow/lane/views.tcl,$(1)/$(corner).log) &&) true
+
+LANE_VIEWS_INPUTS = $(RULES) $(STAMPS)/lane-route flow/lane/views.tcl
 lane-views: lane-route
-	@$(call unchanged,lane-views,$(RULES) $(STAMPS)/lane-route flow/lane/views.tcl,$(LANE_VIEWS)/hawfinch_lane.lef) || { \
-	  mkdir -p $(LANE_VIEWS) && \
-	  $(foreach corner,$(VIEW_CORNERS),echo "views: hawfinch_lane $(corner)" && \
-	    VIEW_CORNER=$(corner) VIEW_MODE=func_a VIEW_OUT=$(LANE_VIEWS) VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
-	    VIEW_LIBS="$(call cell_libs,$(CORNER_$(corner)))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    TECH_LEF=$(word 1,$(SYNTH_LEFS)) SC_LEFS="$(wordlist 2,4,$(SYNTH_LEFS))" \
-	    $(call pnr_script,flow/lane/views.tcl,$(LANE_VIEWS)/$(corner).log) &&) \
-	  $(call record,lane-views,$(RULES) $(STAMPS)/lane-route flow/lane/views.tcl); }
+	@$(call unchanged,lane-views,$(LANE_VIEWS_INPUTS),$(LANE_VIEWS)/hawfinch_lane.lef) || { \
+	  $(call lane_views,$(LANE_VIEWS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef) && \
+	  $(call record,lane-views,$(LANE_VIEWS_INPUTS)); }
+
+# Views of the placed lane let CI judge the top's constraints without routing the lane.
+LANE_EARLY_VIEWS = $(LANE_WORK)/early_views
+LANE_EARLY_VIEWS_INPUTS = $(RULES) $(STAMPS)/lane-place flow/lane/views.tcl flow/common/parasitics.tcl
+.PHONY: lane-early-views
+lane-early-views: lane-place
+	@$(call unchanged,lane-early-views,$(LANE_EARLY_VIEWS_INPUTS),$(LANE_EARLY_VIEWS)/hawfinch_lane.lef) || { \
+	  $(call lane_views,$(LANE_EARLY_VIEWS),$(LANE_RESULTS)/3_place.odb,) && \
+	  $(call record,lane-early-views,$(LANE_EARLY_VIEWS_INPUTS)); }
 
 # The route starts from the stamped placement, so the flow is told that its
 # netlist and constraints are older than the placed database.
@@ -342,18 +356,19 @@ bench-top:
 early-lane: lane-place
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-lane
 
-# The top's placement takes too long for every landing, so CI judges the
-# top's constraints on its synthesized netlist, with the lane's views.
-early-top-synth: top-synth lane-views
-	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_SYNTH)/hawfinch.v --out $(SIGNOFF_OUT)/early-top-synth
+# CI places only the lane, so it judges the top's constraints on the top's
+# synthesized netlist, with the placed lane's views.
+early-top-synth: top-synth lane-early-views
+	$(SIGNOFF_RUN) signoff/hawfinch.toml -D lane_views=$(LANE_EARLY_VIEWS) --early $(TOP_SYNTH)/hawfinch.v \
+	  --out $(SIGNOFF_OUT)/early-top-synth
 
 early-top: top-place
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-top
 
 early: early-lane early-top-synth
 
-# Everything that CI runs.
-test: model units bench reset-random flow-check equivalence early floorplan-lane floorplan-top clocked-check
+# Everything that CI runs. It places the lane and routes nothing.
+test: model units bench reset-random flow-check equivalence early floorplan-lane
 
 # Both levels to GDS, the whole sign-off of each, then the project's own
 # checks on what the sign-off runs leave. The top's levels check reads the
@@ -362,7 +377,7 @@ test: model units bench reset-random flow-check equivalence early floorplan-lane
 # The own checks run whatever the levels' verdicts, and the target fails if
 # either level or any check fails.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
-  floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
+  floorplan-top clocked-check scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
   $(FRAME_SWEEPS)
 signoff:
 	@$(MAKE) --no-print-directory signoff-lane; lane=$$?; \

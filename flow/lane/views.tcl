@@ -6,10 +6,18 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEFS) { read_lef $lef }
 foreach lib $::env(VIEW_LIBS) { read_liberty $lib }
 read_db $::env(VIEW_DB)
-read_spef $::env(VIEW_SPEF)
 
-# The port budgets count from the routed tree's mean arrival, as at sign-off.
-set ::clock_tree_built 1
+# A routed lane comes with its SPEF, and the port budgets count from the built tree's mean arrival,
+# as at sign-off. A placed lane has no tree, so its views take an ideal clock and wires estimated
+# from placement. They serve the top's early check of its constraints in CI, and no timing figure.
+set routed [info exists ::env(VIEW_SPEF)]
+if {$routed} {
+  read_spef $::env(VIEW_SPEF)
+  set ::clock_tree_built 1
+} else {
+  source $::env(HAWFINCH_ROOT)/flow/common/parasitics.tcl
+  estimate_parasitics -placement
+}
 
 # The views leave out the drivers and loads, since write_timing_model would count the clock port's
 # driving cell into every arc.
@@ -18,9 +26,11 @@ foreach name [list $::env(VIEW_MODE) ports] {
 }
 
 # The top builds its own lane-clock branch to this mean arrival.
-set insertion [open $::env(VIEW_OUT)/hawfinch_lane_$corner.insertion w]
-puts $insertion [format %.1f [mean_clock_arrival clk]]
-close $insertion
+if {$routed} {
+  set insertion [open $::env(VIEW_OUT)/hawfinch_lane_$corner.insertion w]
+  puts $insertion [format %.1f [mean_clock_arrival clk]]
+  close $insertion
+}
 
 # The setup and hold arcs take the lane's derates, late data against early clock and the reverse,
 # because the top's cell derate scales only delay arcs. The clock-to-output arcs stay underated,
