@@ -370,29 +370,77 @@ early: early-lane early-top-synth
 # Everything that CI runs. It places the lane and routes nothing.
 test: model units bench reset-random flow-check equivalence early floorplan-lane
 
-# Both levels to GDS, the whole sign-off of each, then the project's own
-# checks on what the sign-off runs leave. The top's levels check reads the
-# lane's run, so the lane goes first, and the top runs whatever the lane's
-# verdict, so that one run shows both.
-# The own checks run whatever the levels' verdicts, and the target fails if
-# either level or any check fails.
-OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
-  floorplan-top clocked-check scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
-  $(FRAME_SWEEPS)
+# Both levels to GDS, the whole sign-off of each, then the project's own checks on what the
+# sign-off runs leave. The top's levels check reads the lane's run, so the lane goes first. The top
+# and the own checks run whatever the verdicts before them, so that one run shows all. The last two
+# lines give the levels' verdicts and the own checks' verdict, and the target fails if either level
+# or any own check fails.
+# RELEASE=1 holds both levels to the release bars, under which nothing may stay open. RECORD=1 has
+# each level's run write its figures to runs/signoff.csv, which is then committed for the record
+# check of later runs.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+LEVELS_OUT = $(SIGNOFF_OUT)/levels
+FINAL_NETLISTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v \
+  LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
+
 signoff:
-	@$(MAKE) --no-print-directory signoff-lane; lane=$$?; \
-	  $(MAKE) --no-print-directory signoff-top; levels=$$?; test $$lane -eq 0 || levels=1; \
-	  $(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
-	    TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v; \
-	  own=$$?; test $$levels -eq 0 && test $$own -eq 0
+	@for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(call defined_target,$$check) || echo "own check $$check: no makefile defines it, so make signoff will fail"; \
+	done
+	@mkdir -p $(LEVELS_OUT); \
+	  for level in lane top; do \
+	    { $(MAKE) --no-print-directory signoff-$$level 2>&1; echo $$? > $(LEVELS_OUT)/$$level.status; } | tee $(LEVELS_OUT)/$$level.log; \
+	  done; \
+	  $(MAKE) --no-print-directory own-checks $(FINAL_NETLISTS); own=$$?; \
+	  levels=0; verdicts=""; \
+	  for level in lane top; do \
+	    test "$$(cat $(LEVELS_OUT)/$$level.status)" = 0 || levels=1; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LEVELS_OUT)/$$level.log | tail -n 1); \
+	    verdicts="$$verdicts$${verdicts:+, }$${verdict:-signoff-$$level gave no verdict}"; \
+	  done; \
+	  echo "LEVELS: $$verdicts"; cat $(OWN_CHECKS_OUT)/verdict; \
+	  test $$levels -eq 0 && test $$own -eq 0
 
 signoff-lane: lane
-	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(if $(filter 1,$(RECORD)),--record)
+	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(SIGNOFF_FLAGS)
 
-# RECORD=1 has each level's run write its figures to runs/signoff.csv, which
-# is then committed for the record check of later runs.
 signoff-top: top
-	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(if $(filter 1,$(RECORD)),--record)
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(SIGNOFF_FLAGS)
+
+# OWN CHECKS
+# Each check runs in a make of its own, so that every one runs and reports. A check that misses on
+# a row of signoff/pending passes with a notice, as the sign-off command's SIGNOFF OPEN does, and
+# the verdict names such checks by their keys.
+OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
+  floorplan-top clocked-check scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
+  $(FRAME_SWEEPS) $(OWN_SIGNOFF_EXTRA)
+
+# Own checks that the included makefiles define join here, or by OWN_SIGNOFF_EXTRA += TARGET in
+# their own makefile. A name that no makefile defines fails the own checks.
+OWN_SIGNOFF_EXTRA += handoff-timing
+
+# $(call defined_target,TARGET)
+# Fails unless a makefile gives TARGET a rule. The database is printed with nothing built.
+defined_target = $(MAKE) --no-print-directory -pq .DEFAULT 2>/dev/null | awk -v name=$(1) \
+  '/^\# Not a target:/ { skip = 1; next } !skip && index($$0, name ":") == 1 && substr($$0, length(name) + 2, 1) != "=" { found = 1 } \
+  { skip = 0 } END { exit !found }'
+
+OWN_CHECKS_OUT = $(SIGNOFF_OUT)/own_checks
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_CHECKS_OUT) && rm -f $(OWN_CHECKS_OUT)/*; failed=""; \
+	  for check in $(OWN_SIGNOFF_CHECKS); do \
+	    if ! $(call defined_target,$$check); then \
+	      echo "$$check: no makefile defines this own check"; failed="$$failed $$check"; continue; \
+	    fi; \
+	    { $(MAKE) --no-print-directory $$check 2>&1; echo $$? > $(OWN_CHECKS_OUT)/$$check.status; } | tee $(OWN_CHECKS_OUT)/$$check.log; \
+	    test "$$(cat $(OWN_CHECKS_OUT)/$$check.status)" = 0 || failed="$$failed $$check"; \
+	  done; \
+	  misses=$$(cat $(OWN_CHECKS_OUT)/*.log /dev/null | sed -n 's/^\([^ :]*\): known miss, listed in signoff\/pending$$/\1/p' | sort -u | xargs); \
+	  if [ -n "$$failed" ]; then verdict="OWN CHECKS FAIL:$$failed$${misses:+ (listed misses: $$misses)}"; \
+	  elif [ -n "$$misses" ]; then verdict="OWN CHECKS PASS WITH LISTED MISSES: $$misses"; \
+	  else verdict="OWN CHECKS PASS"; fi; \
+	  echo "$$verdict" | tee $(OWN_CHECKS_OUT)/verdict; test -z "$$failed"
 
 clean:
 	rm -rf $(STAMPS) $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_WORK) $(TOP_WORK) $(LANE_WORK).log $(TOP_WORK).log $(SIGNOFF_OUT)
