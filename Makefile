@@ -207,9 +207,10 @@ floorplan-check: floorplan-lane floorplan-top
 
 # Every lane-clock register must see a rising edge of the selected source in
 # each functional mode. The open OpenROAD runs it, since it times clock gates
-# as sign-off does.
-CHECK_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
-CHECK_LIBS = $(call cell_libs,SS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
+# as sign-off does. It walks the top's synthesized netlist, in which a lane is
+# only a clock pin, so the placed lane's views serve and CI can run it.
+CHECK_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_EARLY_VIEWS)/hawfinch_lane.lef
+CHECK_LIBS = $(call cell_libs,SS) $(MACRO_LIBS) $(LANE_EARLY_VIEWS)/hawfinch_lane_slow.lib
 CHECK_SDC = $(addprefix constraints/hawfinch/,clocks.sdc environment.sdc crossings.sdc)
 CHECK_ROOT = u_lane_clock_select.u_select/Y
 CHECK_CLOCK_func_a = clk_a
@@ -217,7 +218,7 @@ CHECK_CLOCK_func_b = clk_b
 CLOCKED_CHECKS = $(addprefix clocked-,func_a func_b)
 .PHONY: $(CLOCKED_CHECKS)
 clocked-check: $(CLOCKED_CHECKS)
-$(CLOCKED_CHECKS): clocked-%: top-synth lane-views
+$(CLOCKED_CHECKS): clocked-%: top-synth lane-early-views
 	@mkdir -p $(TOP_WORK) && $(call own_check,clocked_registers, \
 	  CHECK_TOP=hawfinch CHECK_NETLIST=$(TOP_SYNTH)/hawfinch.v CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
 	  CHECK_SDC="$(CHECK_SDC) constraints/hawfinch/$*.sdc" CHECK_MODE=$* CHECK_CLOCK=$(CHECK_CLOCK_$*) \
@@ -368,7 +369,7 @@ early-top: top-place
 early: early-lane early-top-synth
 
 # Everything that CI runs. It places the lane and routes nothing.
-test: model units bench reset-random flow-check equivalence early floorplan-lane
+test: model units bench reset-random flow-check equivalence early floorplan-lane clocked-check
 
 # Both levels to GDS, the whole sign-off of each, then the project's own checks on what the
 # sign-off runs leave. The top's levels check reads the lane's run, so the lane goes first. The top
