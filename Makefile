@@ -368,8 +368,19 @@ early-top: top-place
 
 early: early-lane early-top-synth
 
-# Everything that CI runs. It places the lane and routes nothing.
-test: model units bench reset-random flow-check equivalence early floorplan-lane clocked-check
+# Everything that CI runs. It places the lane and routes nothing. The top's bench run, the longest
+# part, goes beside the others with half the threads, because a level's bench run keeps fewer
+# threads busy than it is given (about 1.6 of 2 at the top). Its output follows the others'.
+# The two sides are separate makes, since the layout flow's own makefile fails when run in parallel.
+CI_PARTS = bench-lane model units reset-random flow-check equivalence early floorplan-lane clocked-check
+CI_OUT = $(BUILD)/ci
+test:
+	@mkdir -p $(CI_OUT); side=$$(( $(THREADS) / 2 )); [ $$side -ge 1 ] || side=1; \
+	  { $(MAKE) --no-print-directory bench-top THREADS=$$side > $(CI_OUT)/bench-top.log 2>&1; \
+	    echo $$? > $(CI_OUT)/bench-top.status; } & \
+	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$(( $(THREADS) - side > 0 ? $(THREADS) - side : 1 )); parts=$$?; \
+	  wait; cat $(CI_OUT)/bench-top.log; \
+	  test $$parts -eq 0 && test "$$(cat $(CI_OUT)/bench-top.status)" = 0
 
 # Both levels to GDS, the whole sign-off of each, then the project's own checks on what the
 # sign-off runs leave. The top's levels check reads the lane's run, so the lane goes first. The top
