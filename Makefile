@@ -16,8 +16,9 @@ all: top
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs differs from that of
 # its last good run, whatever the files' dates say. Each stage lists the
-# stamps of the stages before it among its inputs.
-digest = sha256sum $(sort $(1)) | sha256sum | cut -d' ' -f1
+# stamps of the stages before it among its inputs. The thread count counts
+# as an input, since the layout depends on it.
+digest = { sha256sum $(sort $(1)); echo THREADS=$(THREADS); } | sha256sum | cut -d' ' -f1
 unchanged = test -f $(STAMPS)/$(1) && test -e $(3) && test "$$(cat $(STAMPS)/$(1))" = "$$($(call digest,$(2)))"
 record = mkdir -p $(STAMPS) && $(call digest,$(2)) > $(STAMPS)/$(1)
 RULES = Makefile tools/tools.mk tools/synth.tcl flow/common/platform.mk
