@@ -9,7 +9,7 @@ read_db $::env(VIEW_DB)
 
 # A routed lane comes with its SPEF, and the port budgets count from the built tree's mean arrival,
 # as at sign-off. A placed lane has no tree, so its views take an ideal clock and wires estimated
-# from placement. They serve the top's early check of its constraints in CI, and no timing figure.
+# from placement. They serve CI's checks of the top's constraints and clocks, and no timing figure.
 set routed [info exists ::env(VIEW_SPEF)]
 if {$routed} {
   read_spef $::env(VIEW_SPEF)
