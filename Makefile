@@ -16,8 +16,9 @@ all: top
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs differs from that of
 # its last good run, whatever the files' dates say. Each stage lists the
-# stamps of the stages before it among its inputs.
-digest = sha256sum $(sort $(1)) | sha256sum | cut -d' ' -f1
+# stamps of the stages before it among its inputs. The thread count counts
+# as an input, since the layout depends on it.
+digest = { sha256sum $(sort $(1)); echo THREADS=$(THREADS); } | sha256sum | cut -d' ' -f1
 unchanged = test -f $(STAMPS)/$(1) && test -e $(3) && test "$$(cat $(STAMPS)/$(1))" = "$$($(call digest,$(2)))"
 record = mkdir -p $(STAMPS) && $(call digest,$(2)) > $(STAMPS)/$(1)
 RULES = Makefile tools/tools.mk tools/synth.tcl flow/common/platform.mk
@@ -49,16 +50,30 @@ lane-place: lane-synth
 	  PLACED_DB=$(LANE_RESULTS)/3_place.odb $(call pnr_script,flow/common/write_def.tcl,$(LANE_WORK)/write_def.log) && \
 	  $(call record,lane-place,$(LANE_PLACE_INPUTS)); } || { tail -20 $(LANE_WORK).log; exit 1; }
 
-# One session a corner, so that no view takes another corner's clock to output.
+# $(call lane_views,OUT_DIR,DB,SPEF)
+# One session a corner, so that no view takes another corner's clock to output. Without a SPEF the
+# views come from the placed lane (flow/lane/views.tcl).
+lane_views = mkdir -p $(1) && \
+  $(foreach corner,$(VIEW_CORNERS),echo "views: hawfinch_lane $(corner) in $(notdir $(1))" && \
+    VIEW_CORNER=$(corner) VIEW_MODE=func_a VIEW_OUT=$(1) VIEW_DB=$(2) $(if $(3),VIEW_SPEF=$(3)) \
+    VIEW_LIBS="$(call cell_libs,$(CORNER_$(corner)))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+    TECH_LEF=$(word 1,$(SYNTH_LEFS)) SC_LEFS="$(wordlist 2,4,$(SYNTH_LEFS))" \
+    $(call pnr_script,flow/lane/views.tcl,$(1)/$(corner).log) &&) true
+
+LANE_VIEWS_INPUTS = $(RULES) $(STAMPS)/lane-route flow/lane/views.tcl
 lane-views: lane-route
-	@$(call unchanged,lane-views,$(RULES) $(STAMPS)/lane-route flow/lane/views.tcl,$(LANE_VIEWS)/hawfinch_lane.lef) || { \
-	  mkdir -p $(LANE_VIEWS) && \
-	  $(foreach corner,$(VIEW_CORNERS),echo "views: hawfinch_lane $(corner)" && \
-	    VIEW_CORNER=$(corner) VIEW_MODE=func_a VIEW_OUT=$(LANE_VIEWS) VIEW_DB=$(LANE_RESULTS)/6_final.odb VIEW_SPEF=$(LANE_RESULTS)/6_final.spef \
-	    VIEW_LIBS="$(call cell_libs,$(CORNER_$(corner)))" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	    TECH_LEF=$(word 1,$(SYNTH_LEFS)) SC_LEFS="$(wordlist 2,4,$(SYNTH_LEFS))" \
-	    $(call pnr_script,flow/lane/views.tcl,$(LANE_VIEWS)/$(corner).log) &&) \
-	  $(call record,lane-views,$(RULES) $(STAMPS)/lane-route flow/lane/views.tcl); }
+	@$(call unchanged,lane-views,$(LANE_VIEWS_INPUTS),$(LANE_VIEWS)/hawfinch_lane.lef) || { \
+	  $(call lane_views,$(LANE_VIEWS),$(LANE_RESULTS)/6_final.odb,$(LANE_RESULTS)/6_final.spef) && \
+	  $(call record,lane-views,$(LANE_VIEWS_INPUTS)); }
+
+# Views of the placed lane let CI judge the top's constraints without routing the lane.
+LANE_EARLY_VIEWS = $(LANE_WORK)/early_views
+LANE_EARLY_VIEWS_INPUTS = $(RULES) $(STAMPS)/lane-place flow/lane/views.tcl flow/common/parasitics.tcl
+.PHONY: lane-early-views
+lane-early-views: lane-place
+	@$(call unchanged,lane-early-views,$(LANE_EARLY_VIEWS_INPUTS),$(LANE_EARLY_VIEWS)/hawfinch_lane.lef) || { \
+	  $(call lane_views,$(LANE_EARLY_VIEWS),$(LANE_RESULTS)/3_place.odb,) && \
+	  $(call record,lane-early-views,$(LANE_EARLY_VIEWS_INPUTS)); }
 
 # The route starts from the stamped placement, so the flow is told that its
 # netlist and constraints are older than the placed database.
@@ -104,7 +119,7 @@ top-synth:
 	  $(call synthesize,hawfinch,$(TOP_SYNTH),$(TOP_RTL),$(TOP_SDC),$(TOP_BOXES),$(MACRO_LIBS)) && \
 	  $(call record,top-synth,$(RULES) design.json $(TOP_RTL) $(TOP_SDC)); }
 
-TOP_PLACE_INPUTS = $(RULES) $(STAMPS)/top-synth $(STAMPS)/lane-views $(wildcard flow/top/*) $(wildcard constraints/hawfinch/*)
+TOP_PLACE_INPUTS = $(RULES) $(STAMPS)/top-synth $(STAMPS)/lane-views $(wildcard flow/top/* flow/common/*) $(wildcard constraints/hawfinch/*)
 top-place: top-synth lane-views
 	@$(call unchanged,top-place,$(TOP_PLACE_INPUTS),$(TOP_RESULTS)/3_place.odb) || { \
 	  echo "layout: hawfinch to placement" && rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/objects && \
@@ -193,9 +208,10 @@ floorplan-check: floorplan-lane floorplan-top
 
 # Every lane-clock register must see a rising edge of the selected source in
 # each functional mode. The open OpenROAD runs it, since it times clock gates
-# as sign-off does.
-CHECK_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
-CHECK_LIBS = $(call cell_libs,SS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
+# as sign-off does. It walks the top's synthesized netlist, in which a lane is
+# only a clock pin, so the placed lane's views serve and CI can run it.
+CHECK_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_EARLY_VIEWS)/hawfinch_lane.lef
+CHECK_LIBS = $(call cell_libs,SS) $(MACRO_LIBS) $(LANE_EARLY_VIEWS)/hawfinch_lane_slow.lib
 CHECK_SDC = $(addprefix constraints/hawfinch/,clocks.sdc environment.sdc crossings.sdc)
 CHECK_ROOT = u_lane_clock_select.u_select/Y
 CHECK_CLOCK_func_a = clk_a
@@ -203,7 +219,7 @@ CHECK_CLOCK_func_b = clk_b
 CLOCKED_CHECKS = $(addprefix clocked-,func_a func_b)
 .PHONY: $(CLOCKED_CHECKS)
 clocked-check: $(CLOCKED_CHECKS)
-$(CLOCKED_CHECKS): clocked-%: top-synth lane-views
+$(CLOCKED_CHECKS): clocked-%: top-synth lane-early-views
 	@mkdir -p $(TOP_WORK) && $(call own_check,clocked_registers, \
 	  CHECK_TOP=hawfinch CHECK_NETLIST=$(TOP_SYNTH)/hawfinch.v CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
 	  CHECK_SDC="$(CHECK_SDC) constraints/hawfinch/$*.sdc" CHECK_MODE=$* CHECK_CLOCK=$(CHECK_CLOCK_$*) \
@@ -295,32 +311,30 @@ reset-random:
 	  [ "$$starts" -eq $(words $(RANDOM_SEEDS)) ] || failed=1; \
 	  test $$failed -eq 0)
 
-# RESET SWEEP OF A FRAME TRANSFER
-# The top bench's sweep of rst_n alone over every cycle of a fitted frame's
-# transfer runs among make signoff's own checks, outside the sign-off
-# command's bench runs. It fails on the lost frame that signoff/pending lists.
+# RESET SWEEPS OF A FRAME TRANSFER
+# The top bench sweeps rst_n alone, adp_rst_n alone and both together over every lane clock of a
+# fitted frame's transfer. The sweeps run among make signoff's own checks, outside the sign-off
+# command's bench runs, since those that reset adp_rst_n need a fit for each point and take minutes.
+# The rst_n sweep fails on the lost frame that signoff/pending lists.
 FRAME_SWEEP_OUT = $(BUILD)/frame_sweep
-.PHONY: reset-sweep-frame
-reset-sweep-frame:
-	@mkdir -p $(FRAME_SWEEP_OUT)
-	@$(call own_check,reset_sweep_frame, \
-	  { $(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
-	      > $(FRAME_SWEEP_OUT)/build.log 2>&1 || echo "BENCH FAIL: the top bench did not build" > $(FRAME_SWEEP_OUT)/sweep_frame.log; } && \
-	  { $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb +test=sweep_frame +period_ns=0.9042 > $(FRAME_SWEEP_OUT)/sweep_frame.log 2>&1; true; }; \
-	  grep -E '^(BENCH FAIL|FIGURE frame|frame sweep)' $(FRAME_SWEEP_OUT)/sweep_frame.log | head -8; \
-	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame.log | tail -n 1 | grep -qx 'BENCH PASS')
+FRAME_SWEEP_BENCH = $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb
+FRAME_SWEEPS = reset-sweep-frame reset-sweep-frame-adapt reset-sweep-frame-both
 
-# The same over the frame with adp_rst_n alone, which needs a fit for each
-# point, so it takes about ten minutes and stays out of CI.
-.PHONY: reset-sweep-frame-adapt
-reset-sweep-frame-adapt:
+# The sweeps share one build of the bench, which the simulator skips while its inputs are unchanged.
+# A bench that does not build fails every sweep, listed or not.
+.PHONY: frame-sweep-bench $(FRAME_SWEEPS)
+frame-sweep-bench:
 	@mkdir -p $(FRAME_SWEEP_OUT)
-	@$(call own_check,reset_sweep_frame_adapt, \
-	  { $(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
-	      > $(FRAME_SWEEP_OUT)/build.log 2>&1 || echo "BENCH FAIL: the top bench did not build" > $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log; } && \
-	  { $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb +test=sweep_frame_adapt +period_ns=0.9042 > $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log 2>&1; true; }; \
-	  grep -E '^(BENCH FAIL|FIGURE adapt_frame)' $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log | head -8; \
-	  grep -v '^-' $(FRAME_SWEEP_OUT)/sweep_frame_adapt.log | tail -n 1 | grep -qx 'BENCH PASS')
+	@$(VERILATE) --timescale 1ns/1ps --top-module hawfinch_tb --Mdir $(FRAME_SWEEP_OUT)/obj $(RANDOM_FILES) \
+	  > $(FRAME_SWEEP_OUT)/build.log 2>&1 || { tail -20 $(FRAME_SWEEP_OUT)/build.log; exit 1; }
+
+# reset-sweep-frame-adapt runs +test=sweep_frame_adapt under the own_check key reset_sweep_frame_adapt.
+$(FRAME_SWEEPS): reset-sweep-%: frame-sweep-bench
+	@$(call own_check,reset_sweep_$(subst -,_,$*), \
+	  log=$(FRAME_SWEEP_OUT)/sweep_$(subst -,_,$*).log; \
+	  $(FRAME_SWEEP_BENCH) +test=sweep_$(subst -,_,$*) +period_ns=0.9042 > $$log 2>&1; \
+	  grep -E '^(BENCH FAIL|FIGURE|frame sweep:)' $$log | head -8; \
+	  grep -v '^-' $$log | tail -n 1 | grep -qx 'BENCH PASS')
 
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
@@ -344,42 +358,102 @@ bench-top:
 early-lane: lane-place
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --early $(LANE_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-lane
 
-# The top's placement takes too long for every landing, so CI judges the
-# top's constraints on its synthesized netlist, with the lane's views.
-early-top-synth: top-synth lane-views
-	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_SYNTH)/hawfinch.v --out $(SIGNOFF_OUT)/early-top-synth
+# CI places only the lane, so it judges the top's constraints on the top's
+# synthesized netlist, with the placed lane's views.
+early-top-synth: top-synth lane-early-views
+	$(SIGNOFF_RUN) signoff/hawfinch.toml -D lane_views=$(LANE_EARLY_VIEWS) --early $(TOP_SYNTH)/hawfinch.v \
+	  --out $(SIGNOFF_OUT)/early-top-synth
 
 early-top: top-place
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-top
 
 early: early-lane early-top-synth
 
-# Everything that CI runs.
-test: model units bench reset-random flow-check equivalence early floorplan-lane floorplan-top clocked-check
+# Everything that CI runs. It places the lane and routes nothing. The top's bench run, the longest
+# part, goes beside the others with half the threads, because a level's bench run keeps fewer
+# threads busy than it is given (about 1.6 of 2 at the top). Its output follows the others'.
+# The two sides are separate makes, since the layout flow's own makefile fails when run in parallel.
+CI_PARTS = bench-lane model units reset-random flow-check equivalence early floorplan-lane clocked-check
+CI_OUT = $(BUILD)/ci
+test:
+	@mkdir -p $(CI_OUT); side=$$(( $(THREADS) / 2 )); [ $$side -ge 1 ] || side=1; \
+	  { $(MAKE) --no-print-directory bench-top THREADS=$$side > $(CI_OUT)/bench-top.log 2>&1; \
+	    echo $$? > $(CI_OUT)/bench-top.status; } & \
+	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$(( $(THREADS) - side > 0 ? $(THREADS) - side : 1 )); parts=$$?; \
+	  wait; cat $(CI_OUT)/bench-top.log; \
+	  test $$parts -eq 0 && test "$$(cat $(CI_OUT)/bench-top.status)" = 0
 
-# Both levels to GDS, the whole sign-off of each, then the project's own
-# checks on what the sign-off runs leave. The top's levels check reads the
-# lane's run, so the lane goes first, and the top runs whatever the lane's
-# verdict, so that one run shows both.
-# The own checks run whatever the levels' verdicts, and the target fails if
-# either level or any check fails.
-OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
-  floorplan-top scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
-  reset-sweep-frame reset-sweep-frame-adapt
+# Both levels to GDS, the whole sign-off of each, then the project's own checks on what the
+# sign-off runs leave. The top's levels check reads the lane's run, so the lane goes first. The top
+# and the own checks run whatever the verdicts before them, so that one run shows all. The last two
+# lines give the levels' verdicts and the own checks' verdict, and the target fails if either level
+# or any own check fails.
+# RELEASE=1 holds both levels to the release bars, under which nothing may stay open. RECORD=1 has
+# each level's run write its figures to runs/signoff.csv, which is then committed for the record
+# check of later runs.
+SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
+LEVELS_OUT = $(SIGNOFF_OUT)/levels
+FINAL_NETLISTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v \
+  LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
+
 signoff:
-	@$(MAKE) --no-print-directory signoff-lane; lane=$$?; \
-	  $(MAKE) --no-print-directory signoff-top; levels=$$?; test $$lane -eq 0 || levels=1; \
-	  $(MAKE) --no-print-directory -k $(OWN_SIGNOFF_CHECKS) \
-	    TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v; \
-	  own=$$?; test $$levels -eq 0 && test $$own -eq 0
+	@for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(call defined_target,$$check) || echo "own check $$check: no makefile defines it, so make signoff will fail"; \
+	done
+	@mkdir -p $(LEVELS_OUT); \
+	  for level in lane top; do \
+	    { $(MAKE) --no-print-directory signoff-$$level 2>&1; echo $$? > $(LEVELS_OUT)/$$level.status; } | tee $(LEVELS_OUT)/$$level.log; \
+	  done; \
+	  $(MAKE) --no-print-directory own-checks $(FINAL_NETLISTS); own=$$?; \
+	  levels=0; verdicts=""; \
+	  for level in lane top; do \
+	    test "$$(cat $(LEVELS_OUT)/$$level.status)" = 0 || levels=1; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LEVELS_OUT)/$$level.log | tail -n 1); \
+	    verdicts="$$verdicts$${verdicts:+, }$${verdict:-signoff-$$level gave no verdict}"; \
+	  done; \
+	  echo "LEVELS: $$verdicts"; cat $(OWN_CHECKS_OUT)/verdict; \
+	  test $$levels -eq 0 && test $$own -eq 0
 
 signoff-lane: lane
-	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(if $(filter 1,$(RECORD)),--record)
+	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(SIGNOFF_FLAGS)
 
-# RECORD=1 has each level's run write its figures to runs/signoff.csv, which
-# is then committed for the record check of later runs.
 signoff-top: top
-	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(if $(filter 1,$(RECORD)),--record)
+	$(SIGNOFF_RUN) signoff/hawfinch.toml --out $(SIGNOFF_OUT)/hawfinch $(SIGNOFF_FLAGS)
+
+# OWN CHECKS
+# Each check runs in a make of its own, so that every one runs and reports. A check that misses on
+# a row of signoff/pending passes with a notice, as the sign-off command's SIGNOFF OPEN does, and
+# the verdict names such checks by their keys.
+OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
+  floorplan-top clocked-check scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
+  $(FRAME_SWEEPS) $(OWN_SIGNOFF_EXTRA)
+
+# Own checks that the included makefiles define join here, or by OWN_SIGNOFF_EXTRA += TARGET in
+# their own makefile. A name that no makefile defines fails the own checks.
+OWN_SIGNOFF_EXTRA += handoff-timing
+
+# $(call defined_target,TARGET)
+# Fails unless a makefile gives TARGET a rule. The database is printed with nothing built.
+defined_target = $(MAKE) --no-print-directory -pq .DEFAULT 2>/dev/null | awk -v name=$(1) \
+  '/^\# Not a target:/ { skip = 1; next } !skip && index($$0, name ":") == 1 && substr($$0, length(name) + 2, 1) != "=" { found = 1 } \
+  { skip = 0 } END { exit !found }'
+
+OWN_CHECKS_OUT = $(SIGNOFF_OUT)/own_checks
+.PHONY: own-checks
+own-checks:
+	@mkdir -p $(OWN_CHECKS_OUT) && rm -f $(OWN_CHECKS_OUT)/*; failed=""; \
+	  for check in $(OWN_SIGNOFF_CHECKS); do \
+	    if ! $(call defined_target,$$check); then \
+	      echo "$$check: no makefile defines this own check"; failed="$$failed $$check"; continue; \
+	    fi; \
+	    { $(MAKE) --no-print-directory $$check 2>&1; echo $$? > $(OWN_CHECKS_OUT)/$$check.status; } | tee $(OWN_CHECKS_OUT)/$$check.log; \
+	    test "$$(cat $(OWN_CHECKS_OUT)/$$check.status)" = 0 || failed="$$failed $$check"; \
+	  done; \
+	  misses=$$(cat $(OWN_CHECKS_OUT)/*.log /dev/null | sed -n 's/^\([^ :]*\): known miss, listed in signoff\/pending$$/\1/p' | sort -u | xargs); \
+	  if [ -n "$$failed" ]; then verdict="OWN CHECKS FAIL:$$failed$${misses:+ (listed misses: $$misses)}"; \
+	  elif [ -n "$$misses" ]; then verdict="OWN CHECKS PASS WITH LISTED MISSES: $$misses"; \
+	  else verdict="OWN CHECKS PASS"; fi; \
+	  echo "$$verdict" | tee $(OWN_CHECKS_OUT)/verdict; test -z "$$failed"
 
 clean:
 	rm -rf $(STAMPS) $(LANE_SYNTH) $(TOP_SYNTH) $(LANE_WORK) $(TOP_WORK) $(LANE_WORK).log $(TOP_WORK).log $(SIGNOFF_OUT)
