@@ -166,12 +166,15 @@ synth: lane-synth top-synth
 # CHECKS
 # $(call own_check,KEY,COMMAND)
 # A failing check passes only while signoff/pending lists its key as a known
-# miss, and a listed check that passes fails until its row is removed.
+# miss, and a listed check that passes fails until its row is removed. With
+# RELEASE=1 nothing may stay open, so a listed miss fails as well.
 pending_row = awk -v key=$(1) '$$1 == key { found = 1 } END { exit !found }' signoff/pending
 own_check = if $(2); then \
     if $(call pending_row,$(1)); then echo "$(1): passes, remove its row from signoff/pending"; exit 1; fi; \
   else \
-    if $(call pending_row,$(1)); then echo "$(1): known miss, listed in signoff/pending"; else exit 1; fi; \
+    if $(call pending_row,$(1)); then \
+      echo "$(1): known miss, listed in signoff/pending"; $(if $(filter 1,$(RELEASE)),echo "$(1): a release allows no listed miss"; exit 1,true); \
+    else exit 1; fi; \
   fi
 
 # The placed lane in each mode: searches in the SDC that find nothing,
