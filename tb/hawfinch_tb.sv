@@ -511,6 +511,55 @@ module hawfinch_tb;
     engine = trials[chosen];
   endfunction
 
+  // An ADAPT of 'path' into set 'set_number' from the initial state, and a capture with the
+  // observation 'delay' lane clocks behind the path, reported complete at 'rate'.
+  task automatic request_fit(int path, int delay, int set_number, bit rate = 0);
+    obs_path = path;
+    obs_delay = delay;
+    send_header(OP_ADAPT, 24'h200 | 24'(set_number << 2) | 24'(path));
+    send_header(OP_CAPTURE, 24'(path << 8) | 24'(delay));
+    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'(delay), 3'h0, rate, 2'h0, 2'(path)}, 32'hf000_ff13, 700,
+                 rate ? "capture complete in mode B" : "capture complete");
+  endtask
+
+  task automatic await_fit(int path, int set_number, output bit done, output logic [31:0] seen);
+    int which;
+    await_event('{{EV_FIT_DONE, 19'h0, 7'(set_number), 2'(path)}}, '{32'hf000_01ff}, 400000, which, seen);
+    done = which >= 0;
+    if (!done)
+      fail($sformatf("cycle %0d: no fit done status word for set %0d on path %0d", cycle, set_number, path));
+  endtask
+
+  task automatic await_frame_applied(int set_number);
+    int which;
+    logic [31:0] seen;
+    await_event('{{EV_FRAME_APPLIED, 19'h0, 7'(set_number), 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
+    if (which < 0)
+      fail($sformatf("cycle %0d: no frame applied status word for set %0d", cycle, set_number));
+    else
+      model.frame_applied(cycle, set_number);
+  endtask
+
+  // The fitted set goes live, and the engine model keeps the trial that the outputs confirm.
+  task automatic select_fit(int set_number);
+    ticks(60);
+    send_header(OP_SELECT_SET, 24'(set_number));
+    ticks(60);
+    keep_fit();
+  endtask
+
+  // Traffic on every path, new tables, the sets written and the first of them selected.
+  task automatic start_traffic(int ready, int sets [$], int settle);
+    stimulus = 1;
+    ready_percent = ready;
+    new_tables(1);
+    foreach (sets[index])
+      write_set(sets[index], 1);
+    ticks(4);
+    send_header(OP_SELECT_SET, 24'(sets[0]));
+    ticks(settle);
+  endtask
+
   // STATUS STREAM
   int ready_percent = 100;
   bit status_judged = 0;
@@ -640,18 +689,42 @@ module hawfinch_tb;
   endtask
 
   // RESETS
-  // rst_n alone, asserted at a falling edge of the source in use; returns the first cycle
-  // whose sample the lanes took.
-  task automatic sample_reset(int lowest, int highest, int expected, output int first);
-    model.begin_reset(cycle + 1, 0);
+  // rst_n, or both resets, fall at the next falling edge of the source in use and rise after the
+  // minimum length. At the rise the bench can count the release edges (RELEASE_COUNTED), and
+  // schedule the first packets as well (RELEASE_FIRST_ACCESS).
+  localparam int RELEASE_PLAIN = 0;
+  localparam int RELEASE_COUNTED = 1;
+  localparam int RELEASE_FIRST_ACCESS = 2;
+  bit point_released = 0;
+
+  task automatic fall_resets(bit both, int on_release = RELEASE_PLAIN, int set_number = 0, int lane = 0);
+    model.begin_reset(cycle + 1, both);
     tick();
     rst_n = 0;
+    if (both) begin
+      adp_rst_n = 0;
+      adp_fall_ns = $realtime;
+      rate_sel = 0;
+    end
+    point_released = 0;
     fork
       begin
         #(RESET_NS);
         rst_n = 1;
+        if (both)
+          adp_rst_n = 1;
+        case (on_release)
+          RELEASE_COUNTED: count_release(both || !bench_rate);
+          RELEASE_FIRST_ACCESS: schedule_first_access(both || !bench_rate, set_number, lane);
+          default: ;
+        endcase
       end
     join_none
+  endtask
+
+  // rst_n alone; returns the first cycle whose sample the lanes took.
+  task automatic sample_reset(int lowest, int highest, int expected, output int first);
+    fall_resets(0);
     while (release_cycle < 0 || !rst_high_seen || release_cycle <= model.reset_fall)
       tick();
     model.release_reset(release_cycle, lowest, highest, expected);
@@ -664,19 +737,7 @@ module hawfinch_tb;
   endtask
 
   task automatic both_resets(output int first);
-    model.begin_reset(cycle + 1, 1);
-    tick();
-    rst_n = 0;
-    adp_rst_n = 0;
-    adp_fall_ns = $realtime;
-    rate_sel = 0;
-    fork
-      begin
-        #(RESET_NS);
-        rst_n = 1;
-        adp_rst_n = 1;
-      end
-    join_none
+    fall_resets(1);
     while (!rst_n)
       tick();
     engine.reset();
@@ -1285,6 +1346,7 @@ module hawfinch_tb;
   task automatic test_adapt();
     int which;
     logic [31:0] seen;
+    bit done;
     int relock;
     realtime fit_start_ns;
     realtime fit_ns;
@@ -1304,19 +1366,12 @@ module hawfinch_tb;
     // restarts the same path and rewrites all of its image.
     switch_rate(1, relock);
     expect_rate_word(1);
-    obs_path = 1;
-    obs_delay = 5;
-    send_header(OP_ADAPT, 24'h200 | 24'(21 << 2) | 24'd1);
-    send_header(OP_CAPTURE, 24'h105);
-    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b1, 2'h0, 2'd1}, 32'hf000_ff13, 700,
-                 "capture complete in mode B");
+    request_fit(1, 5, 21, 1);
     fit_start_ns = $realtime;
     switch_rate(0, relock);
     expect_rate_word(0);
-    await_event('{{EV_FIT_DONE, 19'h0, 7'd21, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+    await_fit(1, 21, done, seen);
     fit_ns = $realtime - fit_start_ns;
-    if (which < 0)
-      fail($sformatf("cycle %0d: no fit done status word for the fit made in mode B", cycle));
     expect_event({EV_FRAME_DISCARDED, 19'h0, 7'd21, 1'b0, 1'b1}, 32'hf000_01ff, 20000, "frame discarded");
     ticks(20);
     send_header(OP_SELECT_SET, 24'd21);
@@ -1324,12 +1379,7 @@ module hawfinch_tb;
     ticks(80);
 
     // a complete fit on path 1 with a loop delay of 7, judged by its tables and coefficients
-    obs_path = 1;
-    obs_delay = 7;
-    send_header(OP_ADAPT, 24'h200 | 24'(20 << 2) | 24'd1);
-    send_header(OP_CAPTURE, 24'h107);
-    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h07, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
-                 "capture complete");
+    request_fit(1, 7, 20);
     fit_start_ns = $realtime;
     fit_capture(1, 7, 1);
 
@@ -1342,7 +1392,7 @@ module hawfinch_tb;
     fork
       stream_reset_image(0);
     join_none
-    await_event('{{EV_FIT_DONE, 19'h0, 7'd20, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+    await_fit(1, 20, done, seen);
     model.frame_coming();
     model.set_unknown(20);
     fork
@@ -1351,10 +1401,7 @@ module hawfinch_tb;
         send_header(OP_SELECT_SET, 24'd8);
       end
     join_none
-    if (which < 0)
-      fail($sformatf("cycle %0d: no fit done status word for path 1", cycle));
-    else
-    begin
+    if (done) begin
       int size = 3 * TAPS + 2;
       int triangle = size * (size + 1) / 2;
       int gain_start = (size + 17 > 2 * size + 5) ? size + 17 : 2 * size + 5;
@@ -1363,16 +1410,9 @@ module hawfinch_tb;
         fail($sformatf("cycle %0d: fit done reports %0d cycles a step, the schedule gives %0d",
                        cycle, seen[27:12], gain_start + size + 3 * triangle + 9));
     end
-    await_event('{{EV_FRAME_APPLIED, 19'h0, 7'd20, 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
+    await_frame_applied(20);
     table_stream = 0;
-    if (which < 0)
-      fail($sformatf("cycle %0d: no frame applied status word for set 20", cycle));
-    else
-      model.frame_applied(cycle, 20);
-    ticks(60);
-    send_header(OP_SELECT_SET, 24'd20);
-    ticks(60);
-    keep_fit();
+    select_fit(20);
     ticks(20);
     new_tables(1);
     ticks(40);
@@ -1407,13 +1447,7 @@ module hawfinch_tb;
 
   task automatic test_rate();
     int relock;
-    stimulus = 1;
-    ready_percent = 90;
-    new_tables(1);
-    write_set(40, 1);
-    ticks(4);
-    send_header(OP_SELECT_SET, 24'd40);
-    ticks(30);
+    start_traffic(90, '{40}, 30);
 
     // rate_sel alone, with mute low, must not move the clock
     rate_sel = 1;
@@ -1465,15 +1499,7 @@ module hawfinch_tb;
     int offset;
     int expected;
     int relock;
-    stimulus = 1;
-    ready_percent = 90;
-    new_tables(1);
-    write_set(50, 1);
-    write_set(51, 1);
-    write_set(52, 1);
-    ticks(4);
-    send_header(OP_SELECT_SET, 24'd50);
-    ticks(40);
+    start_traffic(90, '{50, 51, 52}, 40);
 
     // rst_n alone in mode A, at its minimum length
     sample_reset(32, 40, -1, first);
@@ -1486,15 +1512,7 @@ module hawfinch_tb;
 
     // A one-word packet in every cycle around the end of the reset: the first packet taken must
     // be in the same cycle as the first sample taken, and every later one must be taken too.
-    model.begin_reset(cycle + 1, 0);
-    tick();
-    rst_n = 0;
-    fork
-      begin
-        #(RESET_NS);
-        rst_n = 1;
-      end
-    join_none
+    fall_resets(0);
     while (!rst_high_seen || release_cycle <= model.reset_fall)
       tick();
     model.release_reset(release_cycle, 32, 40, -1);
@@ -1602,32 +1620,18 @@ module hawfinch_tb;
 
     // reset during a frame transfer: the loader sends the frame again
     begin
-      int which;
       logic [31:0] seen;
-      obs_path = 1;
-      obs_delay = 4;
-      send_header(OP_ADAPT, 24'h200 | 24'(52 << 2) | 24'd1);
-      send_header(OP_CAPTURE, 24'h104);
-      expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h04, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
-                   "capture complete");
+      bit done;
+      request_fit(1, 4, 52);
       fit_capture(1, 4, 1);
-      await_event('{{EV_FIT_DONE, 19'h0, 7'd52, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
+      await_fit(1, 52, done, seen);
       model.frame_coming();
       model.set_unknown(52);
-      if (which < 0)
-        fail($sformatf("cycle %0d: no fit done status word", cycle));
       ticks(30);
       sample_reset(32, 40, -1, first);
       model.frame_coming();
-      await_event('{{EV_FRAME_APPLIED, 19'h0, 7'd52, 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
-      if (which < 0)
-        fail($sformatf("cycle %0d: no frame applied status word after the reset", cycle));
-      else
-        model.frame_applied(cycle, 52);
-      ticks(60);
-      send_header(OP_SELECT_SET, 24'd52);
-      ticks(60);
-      keep_fit();
+      await_frame_applied(52);
+      select_fit(52);
       new_tables(1);
       ticks(40);
     end
@@ -1635,15 +1639,7 @@ module hawfinch_tb;
 
   task automatic test_reset_adapt();
     int relock;
-    stimulus = 1;
-    ready_percent = 100;
-    new_tables(1);
-    write_set(60, 1);
-    write_set(61, 1);
-    write_set(62, 1);
-    ticks(4);
-    send_header(OP_SELECT_SET, 24'd60);
-    ticks(40);
+    start_traffic(100, '{60, 61, 62}, 40);
 
     // adp_rst_n alone in mid-traffic; the sample path must not notice, and set changes during
     // the reset and in the first cycle after it land at their count
@@ -1706,17 +1702,10 @@ module hawfinch_tb;
 
     // reset during a frame transfer: the receiver drops the frame, nothing is applied
     begin
-      int which;
       logic [31:0] seen;
-      obs_path = 2;
-      obs_delay = 5;
-      send_header(OP_ADAPT, 24'h200 | 24'(61 << 2) | 24'd2);
-      send_header(OP_CAPTURE, 24'h205);
-      expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h05, 3'h0, 1'b0, 2'h0, 2'd2}, 32'hf000_ff13, 700,
-                   "capture complete");
-      await_event('{{EV_FIT_DONE, 19'h0, 7'd61, 2'd2}}, '{32'hf000_01ff}, 400000, which, seen);
-      if (which < 0)
-        fail($sformatf("cycle %0d: no fit done status word", cycle));
+      bit done;
+      request_fit(2, 5, 61);
+      await_fit(2, 61, done, seen);
       model.shadows_unknown();
       ticks(30);
       adaptation_reset();
@@ -1749,11 +1738,9 @@ module hawfinch_tb;
     end
   endtask
 
-  // Counts the edges from the rise of rst_n to the lane clock before the domain leaves reset,
-  // then presents a SELECT_SET in the last cycle of the reset, which must be ignored, and a
-  // WRITE_TABLE and an APPLY_TABLES from the first cycle that the domain takes.
-  task automatic schedule_first_access(bit lane_on_a, int set_number, int lane);
-    logic [31:0] words [$];
+  // Counts the edges from the rise of rst_n to the lane clock before the domain leaves reset and
+  // tells the model the first sample.
+  task automatic expect_release(bit lane_on_a);
     repeat (SAMPLE_RELEASE_ADP)
       @(posedge clk_adp);
     if (lane_on_a)
@@ -1762,6 +1749,14 @@ module hawfinch_tb;
       repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_b);
     exact_first = cycle + 2;
     model.reset_expected = exact_first;
+  endtask
+
+  // Counts the release edges, then presents a SELECT_SET in the last cycle of the reset, which
+  // must be ignored, and a WRITE_TABLE and an APPLY_TABLES from the first cycle that the domain
+  // takes.
+  task automatic schedule_first_access(bit lane_on_a, int set_number, int lane);
+    logic [31:0] words [$];
+    expect_release(lane_on_a);
     random_tables();
     words.push_back(header(OP_SELECT_SET, 0, 24'(set_number)));
     words.push_back(header(OP_WRITE_TABLE, 8, 24'(lane)));
@@ -1777,27 +1772,10 @@ module hawfinch_tb;
   // rst_n alone, or both resets, at the minimum length. The first sample taken must be the one
   // presented in the lane cycle after edge 34, and the first packet word the one of that cycle.
   task automatic first_access_reset(bit both, int set_number, int lane);
-    bit lane_on_a = both || !bench_rate;
     string name = both ? "both" : (bench_rate ? "sample_b" : "sample_a");
     int reports_before;
     exact_first = -1;
-    model.begin_reset(cycle + 1, both);
-    tick();
-    rst_n = 0;
-    if (both) begin
-      adp_rst_n = 0;
-      adp_fall_ns = $realtime;
-      rate_sel = 0;
-    end
-    fork
-      begin
-        #(RESET_NS);
-        rst_n = 1;
-        if (both)
-          adp_rst_n = 1;
-        schedule_first_access(lane_on_a, set_number, lane);
-      end
-    join_none
+    fall_resets(both, RELEASE_FIRST_ACCESS, set_number, lane);
     while (!rst_n)
       tick();
     if (both) begin
@@ -1826,14 +1804,7 @@ module hawfinch_tb;
     logic [15:0] values;
     logic [15:0] data_values;
     int relock;
-    stimulus = 1;
-    ready_percent = 100;
-    new_tables(1);
-    write_set(70, 1);
-    write_set(71, 1);
-    ticks(4);
-    send_header(OP_SELECT_SET, 24'd70);
-    ticks(40);
+    start_traffic(100, '{70, 71}, 40);
 
     // rst_n alone in mode A, then in mode B
     first_access_reset(0, 71, 1);
@@ -2132,19 +2103,11 @@ module hawfinch_tb;
   // clears, and a SELECT_SET of it must give the fit's coefficients.
   localparam int FRAME_WORDS = 4 * TAPS * 16 + 8 + 1;
   localparam int FRAME_POINTS = 900;
-  bit point_released = 0;
 
-  // Counts the edges from the rise of rst_n, tells the model the first sample, and returns at
-  // the lane-clock edge at which the sample domain leaves reset.
+  // Counts the release edges and marks the lane-clock edge at which the sample domain leaves
+  // reset.
   task automatic count_release(bit lane_on_a);
-    repeat (SAMPLE_RELEASE_ADP)
-      @(posedge clk_adp);
-    if (lane_on_a)
-      repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_a);
-    else
-      repeat (SAMPLE_RELEASE_LANE - 1) @(posedge clk_b);
-    exact_first = cycle + 2;
-    model.reset_expected = exact_first;
+    expect_release(lane_on_a);
     if (lane_on_a)
       @(posedge clk_a);
     else
@@ -2166,31 +2129,17 @@ module hawfinch_tb;
   endtask
 
   task automatic test_sweep_frame();
-    int which;
     logic [31:0] seen;
+    bit done;
     int points = 0;
     int shown_at = -1;
-    stimulus = 1;
-    ready_percent = 100;
-    new_tables(1);
-    write_set(80, 1);
-    write_set(82, 1);
-    ticks(4);
-    send_header(OP_SELECT_SET, 24'd80);
-    ticks(30);
+    start_traffic(100, '{80, 82}, 30);
 
-    obs_path = 1;
-    obs_delay = 4;
-    send_header(OP_ADAPT, 24'h200 | 24'(82 << 2) | 24'd1);
-    send_header(OP_CAPTURE, 24'h104);
-    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h04, 3'h0, 1'b0, 2'h0, 2'd1}, 32'hf000_ff13, 700,
-                 "capture complete");
+    request_fit(1, 4, 82);
     fit_capture(1, 4, 1);
-    await_event('{{EV_FIT_DONE, 19'h0, 7'd82, 2'd1}}, '{32'hf000_01ff}, 400000, which, seen);
-    if (which < 0) begin
-      fail($sformatf("cycle %0d: no fit done status word", cycle));
+    await_fit(1, 82, done, seen);
+    if (!done)
       return;
-    end
     model.frame_coming();
     model.set_unknown(82);
     model.fit_shown = 0;
@@ -2201,17 +2150,7 @@ module hawfinch_tb;
       if (frame_words_applied > 0 || model.fit_shown)
         break;
       points++;
-      model.begin_reset(cycle + 1, 0);
-      tick();
-      rst_n = 0;
-      point_released = 0;
-      fork
-        begin
-          #(RESET_NS);
-          rst_n = 1;
-          count_release(!bench_rate);
-        end
-      join_none
+      fall_resets(0, RELEASE_COUNTED);
       while (!rst_high_seen || release_cycle <= model.reset_fall)
         frame_tick(82);
       model.release_reset(release_cycle, 0, 1 << 20, -1);
@@ -2234,10 +2173,7 @@ module hawfinch_tb;
       model.set_fitted[82] = 1;
     end else
       $display("FIGURE frame_sweep_applied 1");
-    ticks(60);
-    send_header(OP_SELECT_SET, 24'd82);
-    ticks(60);
-    keep_fit();
+    select_fit(82);
     ticks(40);
   endtask
 
@@ -2254,27 +2190,22 @@ module hawfinch_tb;
   int adapt_frame_from = 0;
 
   task automatic frame_adapt_point(int offset, bit rebuild, output bit applied);
-    int which;
     logic [31:0] seen;
-    int fifo_dropped = 0;
+    bit done;
     load_tables(0);
     send_header(OP_APPLY_TABLES, 0);
     ticks(LATENCY + 4);
     stimulus = 0;
     ticks(LATENCY + 4);
-    send_header(OP_ADAPT, 24'h200 | 24'(84 << 2) | 24'd2);
-    send_header(OP_CAPTURE, 24'h203);
-    expect_event({EV_CAPTURE_COMPLETE, 12'h0, 8'h03, 3'h0, 1'b0, 2'h0, 2'd2}, 32'hf000_ff13, 700,
-                 "capture complete");
+    request_fit(2, 3, 84);
     if (rebuild)
       fit_capture(2, 3, 1);
     else
       while (cycle <= model.capture_end + START_LATEST + CAPTURE_SAMPLES + LATENCY + 3)
         tick();
     stimulus = 1;
-    await_event('{{EV_FIT_DONE, 19'h0, 7'd84, 2'd2}}, '{32'hf000_01ff}, 400000, which, seen);
-    if (which < 0) begin
-      fail($sformatf("cycle %0d: no fit done status word at point %0d", cycle, offset));
+    await_fit(2, 84, done, seen);
+    if (!done) begin
       applied = 0;
       return;
     end

@@ -603,19 +603,17 @@ package hawfinch_tb_pkg;
 
     // LANE STATE
     function void reset_lanes_now();
-      for (int lane = 0; lane < LANES; lane++) begin
+      reset_lanes_active();
+      reset_shadows();
+    endfunction
+
+    function void reset_shadows();
+      for (int lane = 0; lane < LANES; lane++)
         for (int tap = 0; tap < TAPS; tap++)
           for (int entry = 0; entry < 16; entry++) begin
-            table_active[lane][tap][entry] = (tap == 0) ? UNITY : 24'h0;
-            table_known[lane][tap][entry] = 1;
             table_shadow[lane][tap][entry] = (tap == 0) ? UNITY : 24'h0;
             shadow_known[lane][tap][entry] = 1;
           end
-        for (int side = 0; side < 2; side++) begin
-          coef_active[lane][side] = '0;
-          coef_known[lane][side] = 1;
-        end
-      end
     endfunction
 
     function int new_event(int cycle, byte kind);
@@ -998,12 +996,7 @@ package hawfinch_tb_pkg;
             fail($sformatf("cycle %0d: bench put an apply in cycle %0d too close to a reset",
                            fall, event_cycle[event_order[index]]));
       void'(new_event(fall, LANE_RESET));
-      for (int lane = 0; lane < LANES; lane++)
-        for (int tap = 0; tap < TAPS; tap++)
-          for (int entry = 0; entry < 16; entry++) begin
-            table_shadow[lane][tap][entry] = (tap == 0) ? UNITY : 24'h0;
-            shadow_known[lane][tap][entry] = 1;
-          end
+      reset_shadows();
       decoder_on = 0;
       packet_open = 0;
       select_seen = 0;
