@@ -58,9 +58,13 @@ module hawfinch_engine_tb;
   int          fit;
   int          errors = 0;
 
+  // +cases=DIR reads vectors made for another MEM_TAPS
+  string cases = "tests/cases/engine";
+
   initial begin
-    $readmemh("tests/cases/engine/fits.hex", records);
-    $readmemh("tests/cases/engine/captures.hex", captures);
+    void'($value$plusargs("cases=%s", cases));
+    $readmemh({cases, "/fits.hex"}, records);
+    $readmemh({cases, "/captures.hex"}, captures);
   end
 
   function automatic logic [31:0] field(int index);
