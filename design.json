@@ -93,7 +93,8 @@
       "+test=sweep_capture",
       "+test=sweep_switch",
       "+test=first_access",
-      "+test=status_order"
+      "+test=status_order",
+      "+test=frame_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -700,6 +700,11 @@ module hawfinch_tb;
   task automatic fall_resets(bit both, int on_release = RELEASE_PLAIN, int set_number = 0, int lane = 0);
     model.begin_reset(cycle + 1, both);
     tick();
+    drop_resets(both, on_release, set_number, lane);
+  endtask
+
+  // The same in the lane cycle that has just begun, once the model knows of the reset.
+  task automatic drop_resets(bit both, int on_release, int set_number, int lane);
     rst_n = 0;
     if (both) begin
       adp_rst_n = 0;
@@ -2116,6 +2121,24 @@ module hawfinch_tb;
   endtask
 
   int frame_words_applied = 0;
+  int release_adp_edge = 0;             // clk_adp edges counted when the sample domain left reset
+
+  // rst_n alone from the next lane cycle, or from this one, which aborts the frame in flight; the
+  // model takes the frame as coming again. Returns at the lane-clock edge at which the sample domain leaves reset.
+  task automatic restart_frame(int set_number, bit at_once = 0);
+    if (at_once) begin
+      model.begin_reset(cycle, 0);
+      drop_resets(0, RELEASE_COUNTED, 0, 0);
+    end else
+      fall_resets(0, RELEASE_COUNTED);
+    while (!rst_high_seen || release_cycle <= model.reset_fall)
+      frame_tick(set_number);
+    model.release_reset(release_cycle, 0, 1 << 20, -1);
+    model.frame_coming();
+    while (!point_released)
+      frame_tick(set_number);
+    release_adp_edge = adp_edges;
+  endtask
 
   task automatic frame_tick(int set_number);
     tick();
@@ -2150,13 +2173,7 @@ module hawfinch_tb;
       if (frame_words_applied > 0 || model.fit_shown)
         break;
       points++;
-      fall_resets(0, RELEASE_COUNTED);
-      while (!rst_high_seen || release_cycle <= model.reset_fall)
-        frame_tick(82);
-      model.release_reset(release_cycle, 0, 1 << 20, -1);
-      model.frame_coming();
-      while (!point_released)
-        frame_tick(82);
+      restart_frame(82);
     end
     for (int count = 0; count < 2000 && frame_words_applied == 0; count++)
       frame_tick(82);
@@ -2174,6 +2191,66 @@ module hawfinch_tb;
     end else
       $display("FIGURE frame_sweep_applied 1");
     select_fit(82);
+    ticks(40);
+  endtask
+
+  // Frame reset at the end of its transfer. test=sweep_frame loses the frame at the first point
+  // whose rst_n meets the loader's last word on its way into the update FIFO (point 827 on the
+  // RTL of ef79334). The loader puts that word in at the clk_adp edge 3 FRAME_WORDS after the
+  // sample domain leaves reset, since the write side sees the lane side's clear end two edges
+  // after the release and each word takes three edges. rst_n reaches the loader's clear at the
+  // fourth clk_adp edge after it falls. So a first reset restarts the frame from a release edge
+  // that the bench sees, and the second falls in the first lane cycle after clk_adp edge
+  // 3 FRAME_WORDS - 4 from that edge: the last word still goes in, and the lane side's clear
+  // follows it. The frame must then be applied after the reset, sent again, or be reported
+  // discarded; it must not be lost. +adp_edges=N moves the second reset to edge N.
+  task automatic test_frame_reset();
+    logic [31:0] seen;
+    bit done;
+    int fall_edge = 3 * FRAME_WORDS - 4;
+    int point;
+    int discarded = 0;
+    void'($value$plusargs("adp_edges=%d", fall_edge));
+    start_traffic(100, '{80, 82}, 30);
+    request_fit(1, 4, 82);
+    fit_capture(1, 4, 1);
+    await_fit(1, 82, done, seen);
+    if (!done)
+      return;
+    model.frame_coming();
+    model.set_unknown(82);
+    model.fit_shown = 0;
+    frame_words_applied = 0;
+
+    restart_frame(82);
+    point = cycle;
+    while (adp_edges - release_adp_edge < fall_edge)
+      frame_tick(82);
+    point = cycle - point - 1;
+    $display("FIGURE frame_reset_point %0d", point);
+    restart_frame(82, 1);
+
+    for (int count = 0; count < 2000 && frame_words_applied == 0 && discarded == 0; count++) begin
+      frame_tick(82);
+      if (take_event({EV_FRAME_DISCARDED, 19'h0, 7'd82, 2'd0}, 32'hf000_01fc))
+        discarded++;
+    end
+    ticks(40);
+    if (frame_words_applied == 0 && discarded == 0)
+      fail($sformatf("cycle %0d: rst_n at lane clock %0d of the restarted transfer (clk_adp edge %0d) lost the frame of set 82: neither applied nor reported discarded",
+                     cycle, point, fall_edge));
+    if (model.fit_shown && frame_words_applied == 0)
+      fail($sformatf("cycle %0d: the frame's tables are in use but it was never reported applied", cycle));
+    $display("FIGURE frame_reset_applied %0d", frame_words_applied);
+    $display("FIGURE frame_reset_discarded %0d", discarded);
+    if (discarded > 0) begin
+      // a discarded frame changes neither the tables nor the set
+      model.set_known[82] = 1;
+      ticks(60);
+      send_header(OP_SELECT_SET, 24'd82);
+      ticks(60);
+    end else if (frame_words_applied > 0)
+      select_fit(82);
     ticks(40);
   endtask
 
@@ -2412,7 +2489,8 @@ module hawfinch_tb;
     engine = new();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame"})
+    if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame",
+                                "frame_reset"})
       watchdog_ns = 900000.0;
     if (test_name == "sweep_frame_adapt")
       watchdog_ns = 200000000.0;
@@ -2441,6 +2519,7 @@ module hawfinch_tb;
       "sweep_switch": test_sweep_switch();
       "first_access": test_first_access();
       "sweep_frame": test_sweep_frame();
+      "frame_reset": test_frame_reset();
       "status_order": test_status_order();
       "sweep_frame_adapt": test_sweep_frame_adapt();
       default: fail($sformatf("unknown test %s", test_name));
