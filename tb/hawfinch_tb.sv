@@ -2188,6 +2188,7 @@ module hawfinch_tb;
       $display("FIGURE frame_sweep_applied 0");
       model.set_known[82] = 1;
       model.set_fitted[82] = 1;
+      model.fit_switch = 0;
     end else
       $display("FIGURE frame_sweep_applied 1");
     select_fit(82);
@@ -2266,7 +2267,7 @@ module hawfinch_tb;
   int adapt_frame_points = 900;
   int adapt_frame_from = 0;
 
-  task automatic frame_adapt_point(int offset, bit rebuild, output bit applied);
+  task automatic frame_adapt_point(int offset, bit rebuild, output bit applied, input bit both = 0);
     logic [31:0] seen;
     bit done;
     load_tables(0);
@@ -2292,9 +2293,20 @@ module hawfinch_tb;
     frame_words_applied = 0;
     for (int count = 0; count < offset; count++)
       frame_tick(84);
-    adaptation_reset();
-    for (int count = 0; count < 1500; count++)
-      frame_tick(84);
+    if (both) begin
+      int first;
+      int applied_earlier = frame_words_applied;
+      both_resets(first);
+      for (int count = 0; count < 1500; count++)
+        frame_tick(84);
+      if (frame_words_applied > applied_earlier)
+        fail($sformatf("cycle %0d: both resets at point %0d, and a frame of set 84 was applied after them", cycle,
+                       offset));
+    end else begin
+      adaptation_reset();
+      for (int count = 0; count < 1500; count++)
+        frame_tick(84);
+    end
     settle_drops();
     applied = frame_words_applied > 0 || model.fit_shown;
   endtask
@@ -2333,6 +2345,30 @@ module hawfinch_tb;
       fail("no point of the adp_rst_n frame sweep applied its frame");
     else if (first_applied == adapt_frame_from)
       fail("the first point of the adp_rst_n frame sweep already applied its frame");
+  endtask
+
+  // Frame transfer under both resets together. The loader goes with the engine and the lanes
+  // return to their reset image, so no point may apply the frame after the resets, and the model
+  // judges the reset image at the outputs of every point.
+  task automatic test_sweep_frame_both();
+    int applied_before = 0;
+    void'($value$plusargs("points=%d", adapt_frame_points));
+    void'($value$plusargs("from=%d", adapt_frame_from));
+    stimulus = 1;
+    ready_percent = 100;
+    random_tables();
+    obs_path = 2;
+    obs_delay = 3;
+    for (int offset = adapt_frame_from; offset < adapt_frame_from + adapt_frame_points; offset++) begin
+      bit applied;
+      frame_adapt_point(offset, offset == adapt_frame_from, applied, 1);
+      if (applied)
+        applied_before++;
+      if (trace)
+        $display("frame sweep point %0d: %s", offset, applied ? "applied before the resets" : "dropped");
+    end
+    $display("FIGURE both_frame_points %0d", adapt_frame_points);
+    $display("FIGURE both_frame_applied_before %0d", applied_before);
   endtask
 
   // STATUS WORD ORDER AT THE PORTS
@@ -2492,7 +2528,7 @@ module hawfinch_tb;
     if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame",
                                 "frame_reset"})
       watchdog_ns = 900000.0;
-    if (test_name == "sweep_frame_adapt")
+    if (test_name inside {"sweep_frame_adapt", "sweep_frame_both"})
       watchdog_ns = 200000000.0;
     fork
       begin
@@ -2522,6 +2558,7 @@ module hawfinch_tb;
       "frame_reset": test_frame_reset();
       "status_order": test_status_order();
       "sweep_frame_adapt": test_sweep_frame_adapt();
+      "sweep_frame_both": test_sweep_frame_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
