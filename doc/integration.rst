@@ -177,31 +177,32 @@ derates, lie either side.
 .. list-table::
    :header-rows: 1
 
-   * - Clock, mode (run fin2)
+   * - Clock, mode (run rc1)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk_a``, mode A
-     - 409.1
-     - 302.7
-     - 240.9
+     - 432.6
+     - 314.6
+     - 246.6
    * - ``clk_b``, mode B
-     - 412.3
-     - 304.9
-     - 242.6
+     - 436.8
+     - 317.2
+     - 248.4
    * - ``clk_adp``, both modes
-     - 238.3
-     - 173.0
-     - 135.9
+     - 253.0
+     - 184.2
+     - 145.2
    * - ``scan_clk``, scan
-     - 347.5
-     - 252.9
-     - 198.4
+     - 384.2
+     - 277.0
+     - 215.8
 
-In run fin2 the sign-off timer's own reference lies within 0.4 ps of every
-figure above (409.3 ps against 409.1 ps at SS in mode A), and flat timing,
-which links the lanes as modules, finds its reference at the published figure
-to 0.1 ps.
+The figures are those of the hand-off constraints written from the top's
+sign-off extraction in run rc1, and flat timing, which links the lanes as
+modules, finds its reference at the published figure to 0.1 ps there.
+The layout of the handshake RTL (a62d9ec) moved them from run fin2's
+(409.1 ps for ``clk_a`` at SS), so each new layout must publish its own.
 Flat timing fails where the two differ by more than 1 ps.
 The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
 before that reference (5.5 to 14.1 ps at SS in run fp), and every port check
