@@ -9,6 +9,9 @@ hawfinch,bench_first_sample_sample_a_clocks,37
 hawfinch,bench_first_sample_sample_b_clocks,35
 hawfinch,bench_fit_candidates_matched,1
 hawfinch,bench_fit_capture_start,-6
+hawfinch,bench_frame_reset_applied,1
+hawfinch,bench_frame_reset_discarded,0
+hawfinch,bench_frame_reset_point,827
 hawfinch,bench_judged_samples,20183
 hawfinch,bench_latency_clocks,14
 hawfinch,bench_relock_clocks,8
@@ -26,19 +29,19 @@ hawfinch,bench_switch_sweep_words_discarded,1
 hawfinch,bench_update_cycles,246
 hawfinch,bench_workload_end_ns,4664.9
 hawfinch,bench_workload_start_ns,2843.8
-hawfinch,cell_area_um2,6379.6
+hawfinch,cell_area_um2,6658.12
 hawfinch,core_area_um2,50463.1
 hawfinch,die_area_um2,50463.1
-hawfinch,excepted_endpoints,3102
+hawfinch,excepted_endpoints,3118
 hawfinch,exceptions,18
-hawfinch,hold_slack_ns,0.004311
+hawfinch,hold_slack_ns,0.009454
 hawfinch,max_delays_ns,0.9
 hawfinch,period_ns,0.9042
-hawfinch,power_mw,151.976
-hawfinch,setup_slack_ns,0.021599
-hawfinch,synth_cells,31269
-hawfinch,timed_endpoints,46132
-hawfinch,wire_length_um,385948
+hawfinch,power_mw,152.404
+hawfinch,setup_slack_ns,0.027088
+hawfinch,synth_cells,31322
+hawfinch,timed_endpoints,46174
+hawfinch,wire_length_um,449881
 hawfinch_lane,bench_cycles,5235
 hawfinch_lane,bench_fit_candidates_matched,1
 hawfinch_lane,bench_fit_capture_start,-6
