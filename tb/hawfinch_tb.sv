@@ -96,7 +96,8 @@ module hawfinch_tb;
   int cycle = -1;
   bit bench_rate = 0;                   // source whose edges the bench drives on
   bit void_now = 0;
-  int stimulus = 0;                     // 0 idle, 1 every sample valid, 2 a few invalid, 3 vector
+  int stimulus = 0;                     // 0 idle, 1 every sample valid, 2 a few invalid, 3 vector, 4 bins
+  int sample_bin [LANES];               // table index of every sample of a lane, with stimulus 4
   int relock_worst = 0;
   bit rst_high_seen = 0;
   int release_cycle = -1;
@@ -177,6 +178,14 @@ module hawfinch_tb;
     return {i, q};
   endfunction
 
+  function automatic logic [31:0] sample_in_bin(int bin);
+    logic [31:0] sample;
+    do
+      sample = $urandom;
+    while (table_index(sample) != bin);
+    return sample;
+  endfunction
+
   function automatic logic [31:0] amplifier(logic [31:0] y);
     longint i = part16(y[31:16]);
     longint q = part16(y[15:0]);
@@ -191,6 +200,7 @@ module hawfinch_tb;
   bit edges_on = 0;
   realtime rise_a [$];
   realtime rise_b [$];
+  realtime rise_adp [$];
   realtime input_time [$];
   logic [127:0] input_data [$];
   logic [3:0] input_valid [$];
@@ -205,6 +215,10 @@ module hawfinch_tb;
   always @(posedge clk_b)
     if (edges_on)
       rise_b.push_back($realtime);
+
+  always @(posedge clk_adp)
+    if (edges_on)
+      rise_adp.push_back($realtime);
 
   function automatic void note_inputs(logic [31:0] data [LANES], bit valid [LANES], bit cfg);
     logic [127:0] word;
@@ -323,6 +337,10 @@ module hawfinch_tb;
         2: begin
           data[lane] = random_sample();
           valid[lane] = $urandom_range(99) >= 5;
+        end
+        4: begin
+          data[lane] = sample_in_bin(sample_bin[lane]);
+          valid[lane] = 1;
         end
         default: ;
       endcase
@@ -945,8 +963,8 @@ module hawfinch_tb;
   function automatic bit solve_switch(const ref realtime old_rises [$], const ref realtime new_rises [$],
                                       input realtime select_time, input realtime ack_time,
                                       output int relock_edge, output int relock_select,
-                                      output realtime first_new, output bit open_first,
-                                      output string why);
+                                      output realtime first_new, output realtime last_old_time,
+                                      output bit open_first, output string why);
     int best_reach = -1;
     int select_index = last_before(old_rises, select_time);
     int old_last = last_before(old_rises, ack_time);
@@ -957,6 +975,7 @@ module hawfinch_tb;
     relock_edge = -1;
     relock_select = -1;
     first_new = 0;
+    last_old_time = 0;
     open_first = 0;
     if (old_first < 0)
       old_first = 0;
@@ -996,6 +1015,7 @@ module hawfinch_tb;
             relock_edge = locked - first_index;
             relock_select = locked - select_index;
             first_new = new_rises[first];
+            last_old_time = old_rises[last_old];
           end
           if (holding > 0 && new_rises[first] != first_new)
             open_first = 1;
@@ -1010,10 +1030,53 @@ module hawfinch_tb;
     return holding > 0;
   endfunction
 
+  // BREAK BEFORE MAKE IN SOURCE EDGES
+  // The target takes rate_sel at the third clk_adp edge after it moves (two synchronizer stages,
+  // then the target register). The old gate's enable sees the target through its own two-stage
+  // synchronizer and falls at the third edge of its source after that, which is the last edge the
+  // gate passes. The new gate's enable sees that fall through its two stages and rises at the
+  // third edge of the new source, and the gate passes the fourth. A rise within a picosecond of
+  // the edge that it counts from may be taken either way, so such a switch is not counted.
+  localparam int TARGET_EDGE = 3;
+  localparam int LAST_OLD_EDGE = 3;
+  localparam int FIRST_NEW_EDGE = 4;
+  int switch_counts_judged = 0;
+
+  // The n-th rise after 'at', or 0 with 'tied' set when a rise lies within 1 ps of 'at'.
+  function automatic realtime rise_after(const ref realtime rises [$], input realtime at, input int n,
+                                         inout bit tied);
+    int index = last_before(rises, at + 0.001);
+    if (index >= 0 && rises[index] > at - 0.001)
+      tied = 1;
+    if (index + n >= rises.size())
+      return 0;
+    return rises[index + n];
+  endfunction
+
+  function automatic void judge_switch_edges(bit target, realtime select_time, realtime last_old, realtime first_new,
+                                             const ref realtime old_rises [$], const ref realtime new_rises [$]);
+    bit tied = 0;
+    realtime target_time = rise_after(rise_adp, select_time, TARGET_EDGE, tied);
+    realtime last_expected = rise_after(old_rises, target_time, LAST_OLD_EDGE, tied);
+    realtime first_expected = rise_after(new_rises, last_old, FIRST_NEW_EDGE, tied);
+    if (tied)
+      return;
+    switch_counts_judged++;
+    if (last_old != last_expected)
+      fail($sformatf("cycle %0d: switch to %s, the last edge of %s at %0.3f ns, expected edge %0d after the target's clk_adp edge at %0.3f ns (%0.3f ns)",
+                     cycle, target ? "B" : "A", target ? "clk_a" : "clk_b", last_old, LAST_OLD_EDGE, target_time,
+                     last_expected));
+    if (first_new != first_expected)
+      fail($sformatf("cycle %0d: switch to %s, the first edge of %s at %0.3f ns, expected edge %0d after the last old edge (%0.3f ns)",
+                     cycle, target ? "B" : "A", target ? "clk_b" : "clk_a", first_new, FIRST_NEW_EDGE,
+                     first_expected));
+  endfunction
+
   task automatic switch_rate_counted(bit target);
     realtime select_time;
     realtime ack_time;
     realtime first_new;
+    realtime last_old;
     int relock_edge;
     int relock_select;
     int window_from;
@@ -1023,6 +1086,7 @@ module hawfinch_tb;
     bit open_first;
     rise_a.delete();
     rise_b.delete();
+    rise_adp.delete();
     input_time.delete();
     input_data.delete();
     input_valid.delete();
@@ -1062,7 +1126,7 @@ module hawfinch_tb;
       new_rises = rise_a;
     end
     if (!solve_switch(old_rises, new_rises, select_time, ack_time, relock_edge, relock_select, first_new,
-                      open_first, why)) begin
+                      last_old, open_first, why)) begin
       fail($sformatf("cycle %0d: switch to %s, no lane-clock edges explain the outputs (%s)",
                      cycle, target ? "B" : "A", why));
       return;
@@ -1071,6 +1135,7 @@ module hawfinch_tb;
       $display("switch to %s: first new edge %0.3f ns%0s, relock %0d lane clocks from it, %0d from rate_sel",
                target ? "B" : "A", first_new, open_first ? " (earliest that holds)" : "", relock_edge, relock_select);
     first_edges_open += open_first;
+    judge_switch_edges(target, select_time, last_old, first_new, old_rises, new_rises);
     if (relock_edge > 64)
       fail($sformatf("cycle %0d: fixed latency not back within 64 lane clocks of the first edge of %s (%0d)",
                      cycle, target ? "clk_b" : "clk_a", relock_edge));
@@ -1448,6 +1513,31 @@ module hawfinch_tb;
       fail($sformatf("cycle %0d: no capture aborted status word for the capture overtaken by the switch", cycle));
     expect_event({EV_FIT_SKIPPED, 4'd1, 22'h0, 2'd3}, 32'hff00_0003, 2000, "fit skipped");
     ticks(400);
+
+    // A frame cut by adp_rst_n just after its header leaves that header in the update FIFO, whose
+    // storage keeps its words through a clear, and the receiver of the next frame passes it while
+    // it waits for the word that overwrites it. The next frame must still be judged by its own
+    // header: the cut frame is tagged B and the next one A, and that one must be applied. The two
+    // frames above left the write pointer off zero, so the old header is not where the new one
+    // goes. Set 8 replaces the fitted set 20 first, since the bench keeps the candidates of one
+    // fit at a time.
+    send_header(OP_SELECT_SET, 24'd8);
+    ticks(20);
+    request_fit(3, 2, 23, 1);
+    await_fit(3, 23, done, seen);
+    model.shadows_unknown();
+    adaptation_reset();
+    settle_drops();
+    switch_rate(0, relock);
+    expect_rate_word(0);
+    request_fit(3, 2, 24);
+    fit_capture(3, 2, 1);
+    await_fit(3, 24, done, seen);
+    model.frame_coming();
+    model.set_unknown(24);
+    await_frame_applied(24);
+    select_fit(24);
+    ticks(40);
   endtask
 
   task automatic test_rate();
@@ -1485,6 +1575,9 @@ module hawfinch_tb;
     $display("FIGURE relock_from_select_clocks %0d", relock_select_worst);
     $display("FIGURE relock_from_select_least_clocks %0d", relock_select_least);
     $display("FIGURE relock_first_edges_open %0d", first_edges_open);
+    $display("FIGURE switch_edges_judged %0d", switch_counts_judged);
+    if (switch_counts_judged < 30)
+      fail($sformatf("%0d of 40 switches judged in source edges, expected at least 30", switch_counts_judged));
 
     // capture asked for while muted waits for the mute to end
     mute = 1;
@@ -1640,6 +1733,31 @@ module hawfinch_tb;
       new_tables(1);
       ticks(40);
     end
+
+    // The lanes' configuration buses keep their last address and data through rst_n, and the
+    // reset must still leave the reset image in every shadow entry. A WRITE_TABLE cut short after
+    // one entry leaves that entry on a lane's bus, each lane with another entry, so that every
+    // entry of every lane is left on its bus once. After the reset an APPLY_TABLES alone must put
+    // the reset image in use, which samples in that entry's bin show.
+    for (int step = 0; step < TAPS * 16; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        int place = (step + 12 * lane) % (TAPS * 16);
+        logic [31:0] words [$];
+        words.push_back(header(OP_WRITE_TABLE, 8, 24'(lane | (place / 16) << 2 | (place % 16 / 8) << 4)));
+        for (int k = 0; k <= place % 8; k++)
+          words.push_back({8'h0, 12'(1 + $urandom_range(1022)), 12'($urandom)});
+        send(words, 0);
+        ticks(PAYLOAD_GAP + 2);
+        sample_bin[lane] = place % 16;
+      end
+      sample_reset(32, 40, -1, first);
+      send_header(OP_APPLY_TABLES, 0);
+      stimulus = 4;
+      ticks(16);
+      stimulus = 1;
+      ticks(LATENCY);
+    end
+    ticks(20);
   endtask
 
   task automatic test_reset_adapt();
