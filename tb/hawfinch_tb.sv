@@ -2385,8 +2385,20 @@ module hawfinch_tb;
   int adapt_frame_from = 0;
 
   task automatic frame_adapt_point(int offset, bit rebuild, output bit applied);
+    int outcome;
+    frame_fit_point(KIND_ADAPT, offset, rebuild, applied, outcome);
+  endtask
+
+  // One fit of path 2 into set 84 and one reset of 'kind' 'offset' lane clocks after its fit-done
+  // word. With both resets, set 84 is written before the fit, and 'outcome' tells what it holds
+  // after the reset (classify_set).
+  task automatic frame_fit_point(int kind, int offset, bit rebuild, output bit applied, output int outcome);
     logic [31:0] seen;
     bit done;
+    int first;
+    outcome = -1;
+    if (kind == KIND_BOTH)
+      write_set(84, 0);
     load_tables(0);
     send_header(OP_APPLY_TABLES, 0);
     ticks(LATENCY + 4);
@@ -2410,11 +2422,79 @@ module hawfinch_tb;
     frame_words_applied = 0;
     for (int count = 0; count < offset; count++)
       frame_tick(84);
-    adaptation_reset();
-    for (int count = 0; count < 1500; count++)
-      frame_tick(84);
+    if (kind == KIND_BOTH) begin
+      // The engine and the loader go with both resets, so nothing of the frame may come after
+      // them, and the lanes start again from the reset image.
+      both_resets(first);
+      model.fit_switch = 0;
+      for (int count = 0; count < 1500; count++) begin
+        tick();
+        if (take_event({EV_FRAME_APPLIED, 28'h0}, 32'hf000_0000))
+          fail($sformatf("cycle %0d: a frame reported applied after both resets at point %0d", cycle, offset));
+      end
+    end else begin
+      adaptation_reset();
+      for (int count = 0; count < 1500; count++)
+        frame_tick(84);
+    end
     settle_drops();
     applied = frame_words_applied > 0 || model.fit_shown;
+    if (kind == KIND_BOTH)
+      classify_set(84, outcome);
+  endtask
+
+  // Selects set 'number', which the model takes as unknown, and tells from the outputs whether it
+  // holds the words written last (0) or a fit candidate's coefficients (1), or neither (-1), which
+  // would be part of a set. Set 85 then takes over again.
+  function automatic bit outputs_under(logic [31:0] coefficients [LANES][2]);
+    logic [31:0] data [LANES];
+    logic [31:0] z [LANES];
+    bit valid [LANES];
+    bit known [LANES];
+    logic [31:0] kept [LANES][2];
+    bit kept_known [LANES][2];
+    bit same = 1;
+    kept = model.coef_active;
+    kept_known = model.coef_known;
+    model.coef_active = coefficients;
+    foreach (kept_known[lane, side])
+      model.coef_known[lane][side] = 1;
+    model.expected_outputs(cycle - LATENCY, data, valid, known, z);
+    model.coef_active = kept;
+    model.coef_known = kept_known;
+    for (int lane = 0; lane < LANES; lane++)
+      if (known[lane] && dac_seen[lane][cycle % 256] != (valid[lane] ? data[lane] : 32'h0))
+        same = 0;
+    return same;
+  endfunction
+
+  task automatic classify_set(int number, output int outcome);
+    logic [31:0] written [LANES][2];
+    logic [31:0] fitted [LANES][2];
+    bit written_holds = 1;
+    bit fit_holds [CANDIDATES];
+    for (int k = 0; k < 8; k++)
+      written[k / 2][k % 2] = model.set_coef[number][k];
+    for (int candidate = 0; candidate < CANDIDATES; candidate++)
+      fit_holds[candidate] = candidate < model.fit_count && model.fit_live[candidate];
+    model.set_known[number] = 0;
+    send_header(OP_SELECT_SET, 24'(number));
+    ticks(LATENCY + 12);
+    for (int count = 0; count < 64; count++) begin
+      tick();
+      written_holds &= outputs_under(written);
+      for (int candidate = 0; candidate < model.fit_count; candidate++)
+        if (fit_holds[candidate]) begin
+          fitted = model.fit_coef[candidate];
+          fit_holds[candidate] &= outputs_under(fitted);
+        end
+    end
+    outcome = written_holds ? 0 : -1;
+    for (int candidate = 0; candidate < model.fit_count; candidate++)
+      if (fit_holds[candidate] && !written_holds)
+        outcome = 1;
+    send_header(OP_SELECT_SET, 24'd85);
+    ticks(LATENCY + 12);
   endtask
 
   task automatic test_sweep_frame_adapt();
@@ -2451,6 +2531,59 @@ module hawfinch_tb;
       fail("no point of the adp_rst_n frame sweep applied its frame");
     else if (first_applied == adapt_frame_from)
       fail("the first point of the adp_rst_n frame sweep already applied its frame");
+  endtask
+
+  // Frame transfer under both resets together. They take the engine and the loader, and the
+  // lanes' tables, so each point needs a fit of its own, and no apply may follow the reset. What
+  // lasts is the fitted set, which the receiver writes into the coupling memory at the frame's
+  // end and which no reset clears. Each point writes set 84 first, fits into it and starts both
+  // resets one lane clock later after the fit-done word than the point before. A SELECT_SET of
+  // set 84 after the reset must then show it whole, as written or as fitted, and over the points
+  // the outcome must step once from written to fitted, with either allowed within
+  // HANDOVER_SPREAD lane clocks of the first fitted point.
+  int both_frame_points = 900;
+  int both_frame_from = 0;
+
+  task automatic test_sweep_frame_both();
+    int first_fitted = -1;
+    int kept = 0;
+    int fitted = 0;
+    void'($value$plusargs("points=%d", both_frame_points));
+    void'($value$plusargs("from=%d", both_frame_from));
+    stimulus = 1;
+    ready_percent = 100;
+    random_tables();
+    write_set(85, 0);
+    send_header(OP_SELECT_SET, 24'd85);
+    obs_path = 2;
+    obs_delay = 3;
+    for (int offset = both_frame_from; offset < both_frame_from + both_frame_points; offset++) begin
+      bit applied;
+      int outcome;
+      frame_fit_point(KIND_BOTH, offset, offset == both_frame_from, applied, outcome);
+      if (outcome < 0)
+        fail($sformatf("cycle %0d: after both resets at point %0d set 84 holds neither its written nor its fitted coefficients",
+                       cycle, offset));
+      else if (outcome == 1) begin
+        fitted++;
+        if (first_fitted < 0)
+          first_fitted = offset;
+      end else begin
+        kept++;
+        if (first_fitted >= 0 && offset >= first_fitted + HANDOVER_SPREAD)
+          fail($sformatf("cycle %0d: both resets at point %0d kept the written set 84 where point %0d left the fit",
+                         cycle, offset, first_fitted));
+      end
+      if (trace)
+        $display("frame sweep point %0d: set 84 outcome %0d (0 written, 1 fitted)", offset, outcome);
+    end
+    $display("FIGURE both_frame_written %0d", kept);
+    $display("FIGURE both_frame_fitted %0d", fitted);
+    $display("FIGURE both_frame_step %0d", first_fitted);
+    if (first_fitted < 0)
+      fail("no point of the both-reset frame sweep left the fitted set");
+    else if (first_fitted == both_frame_from)
+      fail("the first point of the both-reset frame sweep already left the fitted set");
   endtask
 
   // STATUS WORD ORDER AT THE PORTS
@@ -2610,7 +2743,7 @@ module hawfinch_tb;
     if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame",
                                 "frame_reset"})
       watchdog_ns = 900000.0;
-    if (test_name == "sweep_frame_adapt")
+    if (test_name inside {"sweep_frame_adapt", "sweep_frame_both"})
       watchdog_ns = 200000000.0;
     fork
       begin
@@ -2640,6 +2773,7 @@ module hawfinch_tb;
       "frame_reset": test_frame_reset();
       "status_order": test_status_order();
       "sweep_frame_adapt": test_sweep_frame_adapt();
+      "sweep_frame_both": test_sweep_frame_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
