@@ -2269,13 +2269,10 @@ module hawfinch_tb;
     end
   endtask
 
-  task automatic test_sweep_frame();
+  // Traffic, sets 80 and 82, and one fit on path 1 into set 82 whose frame is on its way.
+  task automatic start_frame_fit(output bit done);
     logic [31:0] seen;
-    bit done;
-    int points = 0;
-    int shown_at = -1;
     start_traffic(100, '{80, 82}, 30);
-
     request_fit(1, 4, 82);
     fit_capture(1, 4, 1);
     await_fit(1, 82, done, seen);
@@ -2284,6 +2281,16 @@ module hawfinch_tb;
     model.frame_coming();
     model.set_unknown(82);
     model.fit_shown = 0;
+    frame_words_applied = 0;
+  endtask
+
+  task automatic test_sweep_frame();
+    bit done;
+    int points = 0;
+    int shown_at = -1;
+    start_frame_fit(done);
+    if (!done)
+      return;
 
     for (int point = 0; point < FRAME_POINTS && frame_words_applied == 0 && !model.fit_shown; point++) begin
       for (int count = 0; count < point && frame_words_applied == 0 && !model.fit_shown; count++)
@@ -2323,22 +2330,14 @@ module hawfinch_tb;
   // follows it. The frame must then be applied after the reset, sent again, or be reported
   // discarded; it must not be lost. +adp_edges=N moves the second reset to edge N.
   task automatic test_frame_reset();
-    logic [31:0] seen;
     bit done;
     int fall_edge = 3 * FRAME_WORDS - 4;
     int point;
     int discarded = 0;
     void'($value$plusargs("adp_edges=%d", fall_edge));
-    start_traffic(100, '{80, 82}, 30);
-    request_fit(1, 4, 82);
-    fit_capture(1, 4, 1);
-    await_fit(1, 82, done, seen);
+    start_frame_fit(done);
     if (!done)
       return;
-    model.frame_coming();
-    model.set_unknown(82);
-    model.fit_shown = 0;
-    frame_words_applied = 0;
 
     restart_frame(82);
     point = cycle;
