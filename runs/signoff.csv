@@ -8,7 +8,7 @@ hawfinch,bench_first_sample_both_clocks,36
 hawfinch,bench_first_sample_sample_a_clocks,37
 hawfinch,bench_first_sample_sample_b_clocks,35
 hawfinch,bench_fit_candidates_matched,1
-hawfinch,bench_fit_capture_start,-6
+hawfinch,bench_fit_capture_start,33
 hawfinch,bench_frame_reset_applied,1
 hawfinch,bench_frame_reset_discarded,0
 hawfinch,bench_frame_reset_point,827
@@ -24,6 +24,7 @@ hawfinch,bench_samples_per_clock,4
 hawfinch,bench_status_order_alone,22
 hawfinch,bench_status_order_reports,42
 hawfinch,bench_status_order_together,26
+hawfinch,bench_switch_edges_judged,40
 hawfinch,bench_switch_sweep_points,144
 hawfinch,bench_switch_sweep_words_discarded,1
 hawfinch,bench_update_cycles,246
@@ -44,7 +45,7 @@ hawfinch,timed_endpoints,46174
 hawfinch,wire_length_um,449881
 hawfinch_lane,bench_cycles,5235
 hawfinch_lane,bench_fit_candidates_matched,1
-hawfinch_lane,bench_fit_capture_start,-6
+hawfinch_lane,bench_fit_capture_start,33
 hawfinch_lane,bench_judged_samples,20183
 hawfinch_lane,bench_latency_clocks,14
 hawfinch_lane,bench_relock_clocks,8
@@ -54,6 +55,7 @@ hawfinch_lane,bench_relock_from_select_least_clocks,12
 hawfinch_lane,bench_relock_least_clocks,5
 hawfinch_lane,bench_reset_release_clocks,36
 hawfinch_lane,bench_samples_per_clock,4
+hawfinch_lane,bench_switch_edges_judged,40
 hawfinch_lane,bench_update_cycles,246
 hawfinch_lane,bench_workload_end_ns,4664.9
 hawfinch_lane,bench_workload_start_ns,2843.8
