@@ -11,10 +11,16 @@ Ports and formats are in the Hawfinch-DPD interface document, behaviour in the
 Hawfinch-DPD specification.
 
 Every layout figure below names its run.
-Run fin2 is the final routed layout, built and signed off by
-``make signoff`` in a clean checkout of 2eb94ca (runs/outline_signoff.rst),
-and its hand-off views were written and checked from the same build, last
-with the scripts of 335a0e3 (runs/handoff.rst).
+Run rel1 is the best layout, built by ``make signoff RELEASE=1`` in a clean
+checkout of 18e79e4, in which both levels passed the sign-off command under
+its release bars and one own check, the sweep of both resets over a frame
+transfer, failed (runs/release.rst).
+Its hand-off views were written and checked from the same build.
+Its lane is the same layout as run fin2's, and its top was laid out again for
+the loader's frame handshake at the same outline, floorplan and grid.
+The reference latencies and port margins below are rel1's (equal to run
+rc1's); figures that still name run fin2 come from the earlier top layout and
+are not yet redone for rel1.
 Run fp is an earlier layout at the same outline, and some figures below still
 name it.
 ``make handoff`` and ``make handoff-check`` write the figures again for a
@@ -208,12 +214,13 @@ The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
 before that reference (5.5 to 14.1 ps at SS in run fp), and every port check
 includes that offset.
 
-Run fin2 was repaired with the tolerance timed both ways.
+The layout was repaired with the tolerance timed both ways.
 Against this reference every port meets setup and hold in every mode at SS,
-TT and FF in sign-off, and at SS and FF in flat timing.
-The closest is hold at FF from ``cfr0_data`` into the packet decoder, with
-4.2 ps beyond the tolerance in mode A and 5.4 ps in mode B, alike in flat
-timing and with the lanes as views.
+TT and FF in sign-off and with the plain constraints, and at SS and FF in
+flat timing (runs rc1 and rel1).
+With the plain constraints the closest port hold at FF is 10.6 ps beyond the
+tolerance on ``scan_in[20]`` in scan mode and 12.4 ps on ``cfr3_valid`` in
+mode A, and the closest port setup at SS 25.5 ps on ``scan_out[18]``.
 A neighbour that clocks its registers earlier than the latency above by more
 than the tolerance is not covered.
 The port slacks of each mode and corner are recorded in

@@ -255,6 +255,38 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      -
      -
      -
+   * - release rc1, ``make signoff RELEASE=1`` from a clean checkout
+     - d7a9097
+     - both
+     - GDS, lane SIGNOFF PASS, top fails only ``record``; own checks fail
+       on the published latencies and the missing both-resets test
+     - +27.1 / top, +19.5 / lane
+     - 0
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,658 (top), 3,638 (lane)
+   * - release rec, the top's record on rc1's layout
+     - 8dce256
+     - top
+     - whole sign-off with ``--record``: SIGNOFF PASS
+     - +27.1
+     - 0
+     - +9.5 (FF)
+     -
+     - 0
+     - 6,658
+   * - release rel1, ``make signoff RELEASE=1`` from a clean checkout
+     - 18e79e4
+     - both
+     - GDS, SIGNOFF PASS at both levels under the release bars; own checks
+       fail only ``reset-sweep-frame-both`` (points 838 to 842)
+     - +27.1 / top, +19.5 / lane
+     - 0
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,658 (top), 3,638 (lane)
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

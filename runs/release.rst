@@ -110,3 +110,68 @@ So the top's record was written by ``signoff run -j 9 signoff/hawfinch.toml
 frame cases (run rec).
 The lane's rows stand as run fin2 wrote them, since rc1's lane passed
 ``record`` against them under the release bars.
+
+Run rel1
+--------
+
+``make signoff THREADS=8 RELEASE=1`` in a clean checkout of 18e79e4 beside
+the locked limits, as CI's checkout stands, then ``make handoff
+handoff-check THREADS=8``; 92 minutes for the sign-off target and 2.5 for
+the hand-off.
+The layouts came out equal to rc1's in every recorded figure, and the
+record check passed against run rec's rows.
+
+.. code-block:: text
+
+   SIGNOFF PASS hawfinch_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hawfinch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   BENCH FAIL cycle 75205942: both resets at point 838, and a frame of set 84 was applied after them
+   BENCH FAIL cycle 75386057: both resets at point 840, and a frame of set 84 was applied after them
+   BENCH FAIL cycle 75474541: bench put an apply in cycle 75474540 too close to a reset
+   OWN CHECKS FAIL: reset-sweep-frame-both
+   HANDOFF SDC PASS scan fast    (36 hand-off items pass, none fails)
+
+.. image:: release_top_route.png
+   :alt: routed top of run rel1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - fin2 (2eb94ca)
+     - rel1 (18e79e4)
+   * - Verdicts
+     - PASS at both levels, three listed misses
+     - PASS at both levels under the release bars; own checks pass but
+       ``reset-sweep-frame-both``, so not signed off
+   * - A: ``rst_n`` frame sweep, directed case at point 827
+     - frame lost, listed
+     - frame sent again and applied; ``test=frame_reset`` in every bench run
+   * - A: ``adp_rst_n`` and both-resets sweeps
+     - ``adp_rst_n`` passes; both not run
+     - ``adp_rst_n`` passes (826 dropped, 74 applied); both resets fail at
+       points 838 to 842
+   * - B: flat timing, worst hold at FF
+     - -7.0 ps against its own mean, listed
+     - +5.6 ps against the published reference
+   * - C: plain constraints
+     - worst setup below the project's, listed
+     - no easier than the project's and met in every mode at SS, TT and FF
+   * - Top setup, SS, ``func_a`` / ``func_b``; hold, FF
+     - +21.6 / +87.9 ps; +4.3 ps
+     - +27.1 / +36.8 ps; +9.5 ps
+
+The both-resets sweep had been tried only over points 820 to 831 before the
+run, and failed further on, near the frame's end.
+At 838 and 840 a frame of set 84 was reported applied after both resets,
+and at 841 and 842 the model stopped on its own check of an apply too close
+to a reset.
+The bench takes the status events from its queue only once the resets are
+over, so a report issued as the resets fell may be counted after them; this
+was not analysed, and the design is not signed off.
+This was the first attempt at the miss.
+
+Not checked in rel1: the bench commits that follow it (tb/README.rst,
+Mutants) ran only in the sign-off command's bench, coverage and mutant
+checks, and the fuller both-resets sweep among them fails in the same place,
+as signoff/pending lists.
