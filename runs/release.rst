@@ -1,5 +1,5 @@
-Release 1.0 on the handshake RTL
-================================
+Release attempt on the handshake RTL
+====================================
 
 Run fin2 left three listed misses in signoff/pending: a fitted frame lost
 under ``rst_n`` alone, flat timing's hold at FF against a port reference of
