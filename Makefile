@@ -318,7 +318,6 @@ reset-random:
 # The top bench sweeps rst_n alone, adp_rst_n alone and both together over every lane clock of a
 # fitted frame's transfer. The sweeps run among make signoff's own checks, outside the sign-off
 # command's bench runs, since those that reset adp_rst_n need a fit for each point and take minutes.
-# The rst_n sweep fails on the lost frame that signoff/pending lists.
 FRAME_SWEEP_OUT = $(BUILD)/frame_sweep
 FRAME_SWEEP_BENCH = $(FRAME_SWEEP_OUT)/obj/Vhawfinch_tb
 FRAME_SWEEPS = reset-sweep-frame reset-sweep-frame-adapt reset-sweep-frame-both
