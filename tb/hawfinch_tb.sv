@@ -663,8 +663,16 @@ module hawfinch_tb;
   endfunction
 
   function automatic bit take_event(logic [31:0] word, logic [31:0] mask);
+    int arrived;
+    return take_event_at(word, mask, arrived);
+  endfunction
+
+  // The same, with the lane cycle in which the word arrived.
+  function automatic bit take_event_at(logic [31:0] word, logic [31:0] mask, output int arrived);
+    arrived = -1;
     foreach (event_word[index])
       if ((event_word[index] & mask) == (word & mask)) begin
+        arrived = event_cycle[index];
         event_word.delete(index);
         event_cycle.delete(index);
         return 1;
@@ -2424,14 +2432,26 @@ module hawfinch_tb;
       frame_tick(84);
     if (kind == KIND_BOTH) begin
       // The engine and the loader go with both resets, so nothing of the frame may come after
-      // them, and the lanes start again from the reset image.
+      // them, and the lanes start again from the reset image. The status monitor takes no word
+      // from the fall of adp_rst_n until after its release, so a report that arrived up to the
+      // cycle of the fall, while the bench was starting the resets, is the frame applied before
+      // them: it counts as applied, and the reset image replaces it in the model. A report that
+      // arrives after the fall fails.
       both_resets(first);
       model.fit_switch = 0;
       for (int count = 0; count < 1500; count++) begin
+        int arrived;
         tick();
-        if (take_event({EV_FRAME_APPLIED, 28'h0}, 32'hf000_0000))
-          fail($sformatf("cycle %0d: a frame reported applied after both resets at point %0d", cycle, offset));
+        while (take_event_at({EV_FRAME_APPLIED, 28'h0}, 32'hf000_0000, arrived))
+          if (arrived <= model.reset_fall)
+            frame_words_applied++;
+          else
+            fail($sformatf("cycle %0d: a frame reported applied in cycle %0d, after both resets fell in cycle %0d at point %0d",
+                           cycle, arrived, model.reset_fall, offset));
       end
+      if (frame_words_applied > 1)
+        fail($sformatf("cycle %0d: frame of set 84 reported applied %0d times at point %0d", cycle, frame_words_applied,
+                       offset));
     end else begin
       adaptation_reset();
       for (int count = 0; count < 1500; count++)

@@ -990,9 +990,14 @@ package hawfinch_tb_pkg;
         else if (reset_expected < 0)
           fail($sformatf("cycle %0d: bench started a reset before the first sample of the last one was known", fall));
       end
+      // An apply that the bench schedules must keep clear of a reset, since the reset may meet it
+      // in the decoder. A frame's apply that its status word has reported already happened, in
+      // the cycle of that word or before, so it stands ahead of the reset in the model's order
+      // too, however close; one reported at or after the fall would not.
       if (event_order.size() > 0)
         foreach (event_order[index])
-          if (event_cycle[event_order[index]] >= fall - 4)
+          if (event_kind[event_order[index]] == FIT_TABLES ? event_cycle[event_order[index]] >= fall
+                                                           : event_cycle[event_order[index]] >= fall - 4)
             fail($sformatf("cycle %0d: bench put an apply in cycle %0d too close to a reset",
                            fall, event_cycle[event_order[index]]));
       void'(new_event(fall, LANE_RESET));
