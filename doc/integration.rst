@@ -18,11 +18,17 @@ transfer, failed (runs/release.rst).
 Its hand-off views were written and checked from the same build.
 Its lane is the same layout as run fin2's, and its top was laid out again for
 the loader's frame handshake at the same outline, floorplan and grid.
-The reference latencies and port margins below are rel1's (equal to run
-rc1's); figures that still name run fin2 come from the earlier top layout and
-are not yet redone for rel1.
-Run fp is an earlier layout at the same outline, and some figures below still
-name it.
+The layout figures below are rel1's, with these exceptions:
+
+- The reference latencies are run rc1's, which rel1 gave again.
+- The plain constraints' credit on the ``dacN`` outputs is run fin2's, since
+  rel1's hand-off check does not report it port by port (see Plain
+  constraints and models).
+- The split of power between the lanes and the memories is from an earlier
+  outline (see Power).
+- Port timing quotes one reference latency of run fin2, to show how far the
+  new top layout moved it.
+
 ``make handoff`` and ``make handoff-check`` write the figures again for a
 later layout (see Hand-off views).
 
@@ -211,8 +217,9 @@ The layout of the handshake RTL (a62d9ec) moved them from run fin2's
 (409.1 ps for ``clk_a`` at SS), so each new layout must publish its own.
 Flat timing fails where the two differ by more than 1 ps.
 The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
-before that reference (5.5 to 14.1 ps at SS in run fp), and every port check
-includes that offset.
+before that reference, and every port check includes that offset.
+In run rel1 the lanes' registers, the port registers among them, arrive 3.6
+to 14.8 ps before it at SS in mode A.
 
 The layout was repaired with the tolerance timed both ways.
 Against this reference every port meets setup and hold in every mode at SS,
@@ -228,7 +235,7 @@ runs/port_contract.rst.
 
 In scan mode every port is timed on ``scan_clk`` with 40% of its period each
 way, against the mean over the top's registers of both trees, which lie within
-34 ps of each other at SS in run fin2.
+67 ps of each other at SS in run rel1 (372.1 to 438.7 ps).
 The tester must launch and sample at the ``scan_clk`` latency above, and the
 4 ns budgets hold any spread between the trees.
 The tolerance is not timed on the scan ports.
@@ -257,46 +264,51 @@ input keeps the project's slack within 0.1 ps.
 .. list-table::
    :header-rows: 1
 
-   * - Outputs, mode A (run fin2)
+   * - Outputs, mode A
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - ``dacN_data``, ``dacN_valid``
+   * - ``scan_out`` on the lane clock, the largest (``scan_out[16]``, run
+       rel1)
+     - 40.7
+     - 29.2
+     - 32.2
+   * - ``dacN_data``, ``dacN_valid`` (run fin2)
      - 32.6
      - 23.4
      - 18.2
-   * - ``scan_out`` on the lane clock
-     - 55.1
-     - 33.9
-     - 26.8
-   * - ``sts_data``, ``sts_valid``, ``rate_ack``
-     - 13.3
-     - 9.4
-     - 7.2
+   * - ``sts_data``, ``sts_valid`` on ``clk_adp``, the smallest (run rel1)
+     - 13.8
+     - 9.7
+     - 7.6
 
 The credit grows with the path that the launching register shares with the
 reference, so it is largest for the top's own scan chains on the lane clock
 and smallest on the short ``clk_adp`` tree.
-In mode B the lane-clock figures are smaller (30.6 ps on ``dacN`` and 44.2 ps
-on ``scan_out`` at SS).
+In mode B the lane-clock figures are smaller, 38.6 ps on ``scan_out[16]`` at
+SS in run rel1 and 30.6 ps on ``dacN`` in run fin2.
+The check of the plain files logs only the largest and the smallest credit
+over the outputs of each mode and corner, not each port's, so the ``dacN``
+figures were not measured again on rel1 and are those of run fin2's earlier
+top layout.
 
 The plain files are what the chip times the block with, so ``make signoff``
 times the routed top with them in every mode at SS, TT and FF
 (checks/README.rst, Hand-off views).
 Every path must meet them, and no port may have more slack under them than
 under the project's constraints.
-They pass in run fin2.
-The worst setup slack at a port is 22.0 ps in mode A at SS (``obs_data``,
-equal to the project's) and 119.9 ps in mode B at SS (``sts_data``, 133.1 ps
-in the project's), and the worst hold slack is 4.2 ps at FF (``cfr0_data``).
+They pass in run rel1.
+In mode A the closest ports are those given under Port timing, and in mode B
+the worst setup slack at a port is 111.8 ps at SS (``sts_data[15]``,
+125.6 ps under the project's constraints).
 
 ``hawfinch_MODE_CORNER.lib`` is the block's timing model for one mode and
 corner.
 Its setup and hold arcs already carry the block's 5% derates, and its delay
 arcs carry none, so the chip's timer must derate the delay arcs as it does its
 own cells.
-On run fin2 every model gave the flat routed design's port slack within
-4.1 ps.
+On run rel1 every model gave the flat routed design's port slack within
+0.9 ps (``scan_out[18]`` output setup in mode A at TT).
 
 Configuration
 -------------
@@ -328,17 +340,20 @@ The sign-off power run uses the bench's workload in mode A at TT.
    * - Part
      - Mode A, workload, TT
    * - The block, all parts
-     - 152.0 mW
+     - 152.4 mW
    * - Four lanes and eleven memories
      - 135.5 mW
    * - The top's own cells
-     - 16.5 mW
+     - 16.9 mW
 
-These figures are the top's sign-off in run fin2 (runs/outline_signoff.rst).
+These figures are the top's sign-off in run rel1, and the top's own cells are
+the total less the lanes and memories (runs/release.rst).
+The memories count only with the power that their models state, so the
+figures are estimates.
 The split between lanes and memories was last taken from the power report's
 instance table at dee1b69 on the previous outline, 94.1 mW and 40.8 mW
 (runs/top_route.rst).
-The lane's own sign-off in run fin2, on its own bench's workload, gave
+The lane's own sign-off in run rel1, on its own bench's workload, gave
 14.9 mW a lane.
 
 Mode B and scan shift have not been measured.
@@ -347,7 +362,7 @@ path, so we expect it below mode A's figure.
 
 The IR-drop limit of 3% per rail is shared as 2.3% at the top and 0.6% in a
 lane, and the two levels' drops add.
-In run fin2 the top dropped 1.79% of VDD and 1.49% of VSS, worst at
+In run rel1 the top dropped 1.79% of VDD and 1.48% of VSS, worst at
 ``u_lane3``, with the lanes' current drawn through the top's grid
 (runs/top_ir.rst), and the lane 0.32% and 0.33%, so the sums are 2.11% on
 VDD and 1.81% on VSS.
@@ -381,7 +396,7 @@ west edges.
 .. list-table::
    :header-rows: 1
 
-   * - Pins (run fin2)
+   * - Pins (run rel1)
      - Edge, layer
      - Place
    * - ``cfr0_*`` to ``cfr3_*``
@@ -422,7 +437,7 @@ There are 23 chains, all shifted on ``scan_clk``.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (run fin2)
+   * - Chains (run rel1)
      - Ports
      - Clock tree
      - Flops each
@@ -435,13 +450,13 @@ There are 23 chains, all shifted on ``scan_clk``.
    * - 3
      - ``scan_in[18:16]``
      - lane clock
-     - 750
-     - true
+     - 751
+     - inverted
    * - 4
      - ``scan_in[22:19]``
      - ``clk_adp``
-     - 1,111
-     - inverted
+     - 1,112
+     - true
 
 The kit's scan flop has only an inverted output, so a chain inverts where it
 holds an odd number of them.
@@ -452,7 +467,7 @@ To shift and capture:
 
 1. Hold ``test_mode`` high for the whole test. It puts ``scan_clk`` on the
    roots of the lane-clock and ``clk_adp`` trees.
-2. Raise ``scan_en`` and clock 1,111 ``scan_clk`` cycles, so the longest
+2. Raise ``scan_en`` and clock 1,112 ``scan_clk`` cycles, so the longest
    chain is loaded. A shorter chain takes its pattern in its last cycles.
 3. Lower ``scan_en`` for the capture pulses, then raise it and shift out
    while the next pattern shifts in.
@@ -475,10 +490,11 @@ from the project's checkout, in zero-delay simulation:
 Put the chip's netlist of the block in ``TOP_FINAL_NETLIST``, and the lane's
 in ``LANE_FINAL_NETLIST`` where it lies in a file of its own.
 The run passes when its log ends in ``BENCH PASS``.
-On the routed netlists of run fin2 it passed with 40 switches in zero
+On the routed netlists of run rel1 it passed with 40 switches in zero
 delay, and with the routed delays at SS and FF with no timing-check
-violation, relock 4 to 7 lane clocks after the new source's first edge
-(runs/rate_switch_timed.rst).
+violation besides those at synchronizer first stages and before the reset
+release, relock 4 to 7 lane clocks after the new source's first edge
+(runs/release.rst, and runs/rate_switch_timed.rst for the test).
 Pulse widths in a zero-delay run are logical, so they do not show a glitch
 that the routed delays could add.
 
