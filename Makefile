@@ -338,6 +338,24 @@ $(FRAME_SWEEPS): reset-sweep-%: frame-sweep-bench
 	  grep -E '^(BENCH FAIL|FIGURE|frame sweep:)' $$log | head -8; \
 	  grep -v '^-' $$log | tail -n 1 | grep -qx 'BENCH PASS')
 
+# PROOFS BEHIND THE SURVIVING MUTANTS
+# Each task must end in PASS. A task that gives no status, or an undecided one, fails.
+PROOF_OUT = $(BUILD)/proof
+PROOF_TASKS = exchange_valid engine_engine engine_alpha engine_mac
+.PHONY: proofs
+proofs:
+	@rm -rf $(PROOF_OUT) && mkdir -p $(PROOF_OUT)
+	@$(call own_check,proofs, \
+	  sby -f -d $(PROOF_OUT)/exchange_valid tb/proof/exchange_valid.sby > $(PROOF_OUT)/exchange_valid.log 2>&1; \
+	  sby -f --prefix $(PROOF_OUT)/engine tb/proof/engine.sby > $(PROOF_OUT)/engine.log 2>&1; \
+	  failed=0; \
+	  for task in $(PROOF_TASKS); do \
+	    status=$$(cat $(PROOF_OUT)/$$task/status 2>/dev/null | head -n 1); \
+	    echo "proof $$task: $${status:-no status}"; \
+	    echo "$$status" | grep -q '^PASS' || failed=1; \
+	  done; \
+	  test $$failed -eq 0)
+
 # SIGN-OFF
 # Each run has a folder of its own, since a run empties its folder first.
 # The bench passes, so its runs include the mutants and the line and branch
@@ -428,7 +446,7 @@ signoff-top: top
 # the verdict names such checks by their keys.
 OWN_SIGNOFF_CHECKS = flat-timing lane-clock-check slvt-check utilization-check channel-check ir-sum-check \
   floorplan-top clocked-check scan-shift reset-x rate-switch-netlist rate-switch-timed clock-gates \
-  $(FRAME_SWEEPS) $(OWN_SIGNOFF_EXTRA)
+  $(FRAME_SWEEPS) proofs $(OWN_SIGNOFF_EXTRA)
 
 # Own checks that the included makefiles define join here, or by OWN_SIGNOFF_EXTRA += TARGET in
 # their own makefile. A name that no makefile defines fails the own checks.
