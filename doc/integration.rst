@@ -348,13 +348,13 @@ The sign-off power run uses the bench's workload in mode A at TT.
 
 These figures are the top's sign-off in run rel1, and the top's own cells are
 the total less the lanes and memories (runs/release.rst).
-The memories count only with the power that their models state, so the
-figures are estimates.
-The split between lanes and memories was last taken from the power report's
-instance table at dee1b69 on the previous outline, 94.1 mW and 40.8 mW
-(runs/top_route.rst).
-The lane's own sign-off in run rel1, on its own bench's workload, gave
-14.9 mW a lane.
+The sign-off counts each lane with the 14.93 mW of the lane's own sign-off on
+its own bench's workload, 59.7 mW for the four.
+The other 75.8 mW are the eleven memories: 40.8 mW from their timing models
+(the report's instance table) and 35.0 mW that the sign-off limits state for
+them.
+The memories' figures are estimates, since their models give no measured
+power.
 
 Mode B and scan shift have not been measured.
 Mode B runs the lane clock at two thirds of mode A's rate on the same data
