@@ -341,13 +341,13 @@ $(FRAME_SWEEPS): reset-sweep-%: frame-sweep-bench
 # PROOFS BEHIND THE SURVIVING MUTANTS
 # Each task must end in PASS. A task that gives no status, or an undecided one, fails.
 PROOF_OUT = $(BUILD)/proof
-PROOF_TASKS = exchange_valid engine_engine engine_alpha engine_mac
+PROOF_TASKS = exchange_valid engine_engine engine_alpha engine_mac engine_held
 .PHONY: proofs
 proofs:
 	@rm -rf $(PROOF_OUT) && mkdir -p $(PROOF_OUT)
 	@$(call own_check,proofs, \
-	  sby -f -d $(PROOF_OUT)/exchange_valid tb/proof/exchange_valid.sby > $(PROOF_OUT)/exchange_valid.log 2>&1; \
-	  sby -f --prefix $(PROOF_OUT)/engine tb/proof/engine.sby > $(PROOF_OUT)/engine.log 2>&1; \
+	  sby -f -j $(THREADS) -d $(PROOF_OUT)/exchange_valid tb/proof/exchange_valid.sby > $(PROOF_OUT)/exchange_valid.log 2>&1; \
+	  sby -f -j $(THREADS) --prefix $(PROOF_OUT)/engine tb/proof/engine.sby > $(PROOF_OUT)/engine.log 2>&1; \
 	  failed=0; \
 	  for task in $(PROOF_TASKS); do \
 	    status=$$(cat $(PROOF_OUT)/$$task/status 2>/dev/null | head -n 1); \
