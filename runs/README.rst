@@ -287,6 +287,29 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0 after detailed route
      - 0 (router and deck)
      - 6,658 (top), 3,638 (lane)
+   * - release rel2, ``make signoff RELEASE=1`` from a clean checkout
+     - abde45b
+     - both
+     - GDS, SIGNOFF PASS at both levels under the release bars,
+       ``OWN CHECKS PASS``
+     - +27.1 / top, +19.5 / lane
+     - 0
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,658 (top), 3,638 (lane)
+   * - release rel3, release 1.0, ``make signoff RELEASE=1`` from a clean
+       checkout
+     - f7d7583
+     - both
+     - GDS, SIGNOFF PASS at both levels under the release bars,
+       ``OWN CHECKS PASS``
+     - +27.1 / top, +19.5 / lane
+     - 0
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,658 (top), 3,638 (lane)
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

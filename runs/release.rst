@@ -1,5 +1,5 @@
-Release attempt on the handshake RTL
-====================================
+Release 1.0 on the handshake RTL
+================================
 
 Run fin2 left three listed misses in signoff/pending: a fitted frame lost
 under ``rst_n`` alone, flat timing's hold at FF against a port reference of
@@ -167,11 +167,124 @@ At 838 and 840 a frame of set 84 was reported applied after both resets,
 and at 841 and 842 the model stopped on its own check of an apply too close
 to a reset.
 The bench takes the status events from its queue only once the resets are
-over, so a report issued as the resets fell may be counted after them; this
-was not analysed, and the design is not signed off.
-This was the first attempt at the miss.
+over, so a report issued as the resets fell may be counted after them.
+This was the first attempt at the miss, and the design was not signed off
+on rel1.
 
 Not checked in rel1: the bench commits that follow it (tb/README.rst,
 Mutants) ran only in the sign-off command's bench, coverage and mutant
-checks, and the fuller both-resets sweep among them fails in the same place,
-as signoff/pending lists.
+checks, and the fuller both-resets sweep among them failed in the same place.
+Runs rel2 and rel3 include them.
+
+Both-resets sweep, second attempt
+---------------------------------
+
+A trace of points 836 to 843 on the bench of 218702e showed the cause.
+Near point 840 the receiver applies the frame just before the resets, and
+its report reaches the status port one to four lane cycles before they fall.
+
+.. code-block:: text
+
+   cycle 359101: status word 80000150
+   cycle 359103: dac1_valid 1 rst_n 0 adp_rst_n 0 mute 0 rate_ack 0
+   BENCH FAIL cycle 359179: a frame reported applied after both resets at point 839
+   cycle 539472: status word 80000150
+   BENCH FAIL cycle 539474: bench put an apply in cycle 539473 too close to a reset
+
+Both failures were the bench's.
+A report that arrived in the cycle in which the bench starts the resets was
+taken from the queue only after them, and one that came a few cycles earlier
+tripped the model's guard against applies that the bench schedules close to
+a reset.
+The design did what the specification's Resets section gives: the frame was
+applied before the resets, and both resets then returned the lanes to the
+reset image with the fitted set in the coupling memory.
+d64e651 takes each report with the cycle in which it arrived, counts one
+from before the fall as the frame applied before the resets, and keeps a
+reported apply ahead of the reset in the model.
+A report after the fall, or a second report, still fails: on a scratch
+loader whose reset keeps its frame pending, points 600 and 601 fail with
+``a frame reported applied in cycle 89219, after both resets fell in cycle
+88315``.
+The whole sweep then passed, with 825 points keeping the written set and 75
+leaving the fitted one (step at point 825), and the pending row went.
+
+The SBY proofs behind the surviving mutants became ``make proofs``, an own
+check (abde45b), and f7d7583 adds the miter that proves the last step of
+survivor 104, which had been argued from the RTL (tb/README.rst, Proofs).
+
+Runs rel2 and rel3
+------------------
+
+Run rel2 was ``make signoff THREADS=8 RELEASE=1`` in a clean checkout of
+abde45b beside the locked limits, with ``make handoff handoff-check
+THREADS=8`` after it (87 minutes and 2.3 minutes).
+Run rel3 was the same on f7d7583, which adds the ``held`` proof (85 minutes
+and 1.6 minutes).
+Both levels' layouts came out equal to rel1's in every figure that the
+sign-off command reports, and only the bench's own figures moved with the
+later bench (``bench_fit_capture_start`` 33, ``bench_switch_edges_judged``
+40, mutants caught at the top 28 of 30 and 19 of 20).
+
+.. code-block:: text
+
+   SIGNOFF PASS hawfinch_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hawfinch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  record       46 of 46 items passed, 0 s
+   FIGURE both_frame_written 825
+   FIGURE both_frame_fitted 75
+   FIGURE both_frame_step 825
+   proof engine_held: PASS 0 89
+   pass  func_a FF hold        worst 5.6 ps, 0 failing endpoints
+   RATE SWITCH TIMED PASS (SS FF)
+   OWN CHECKS PASS
+   HANDOFF SDC PASS scan fast    (36 hand-off items pass, none fails)
+
+.. image:: release_top_route.png
+   :alt: routed top of run rel3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - fin2 (2eb94ca)
+     - rel1 (18e79e4)
+     - rel3 (f7d7583)
+   * - Verdicts
+     - PASS at both levels, three listed misses
+     - PASS at both levels under the release bars; own checks fail
+       ``reset-sweep-frame-both``
+     - PASS at both levels under the release bars; ``OWN CHECKS PASS``,
+       nothing pending
+   * - A: ``rst_n`` frame sweep, directed case at point 827
+     - frame lost, listed
+     - frame sent again and applied; ``test=frame_reset`` in every bench run
+     - as rel1
+   * - A: ``adp_rst_n`` sweep
+     - passes
+     - passes (826 dropped, 74 applied)
+     - as rel1
+   * - A: both-resets sweep
+     - not run
+     - fails at points 838 to 842 on the bench's own timing of reports
+     - passes (825 written, 75 fitted, step at 825)
+   * - B: flat timing, worst hold at FF
+     - -7.0 ps against its own mean, listed
+     - +5.6 ps against the published reference
+     - +5.6 ps
+   * - C: plain constraints
+     - worst setup below the project's, listed
+     - no easier than the project's and met in every mode at SS, TT and FF
+     - as rel1 (worst port setup 25.5 ps, ``scan_out[18]``)
+   * - Top setup, SS, ``func_a`` / ``func_b``; hold, FF
+     - +21.6 / +87.9 ps; +4.3 ps
+     - +27.1 / +36.8 ps; +9.5 ps
+     - +27.1 / +36.8 ps; +9.5 ps
+   * - Proofs behind the surviving mutants
+     - none
+     - run by hand, one step argued
+     - ``make proofs`` in make signoff, five tasks pass
+
+Not checked in rel3: the record was not written by the release run, since the
+sign-off command refuses ``--record`` with ``--release``; it stands as run
+rec and 72c7b8a wrote it, and rel3 passed ``record`` against it.
