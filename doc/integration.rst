@@ -11,12 +11,14 @@ Ports and formats are in the Hawfinch-DPD interface document, behaviour in the
 Hawfinch-DPD specification.
 
 Every layout figure below names its run.
-Run rel1 is the best layout, built by ``make signoff RELEASE=1`` in a clean
-checkout of 18e79e4, in which both levels passed the sign-off command under
-its release bars and one own check, the sweep of both resets over a frame
-transfer, failed (runs/release.rst).
+Release 1.0 is run rel3, built by ``make signoff RELEASE=1`` in a clean
+checkout of f7d7583, in which both levels passed the sign-off command under
+its release bars and every own check passed (runs/release.rst).
 Its hand-off views were written and checked from the same build.
-Its lane is the same layout as run fin2's, and its top was laid out again for
+Its layouts are those of run rel1 (18e79e4), with equal DEFs and equal
+layout figures in the sign-off reports, so the figures below that name rel1
+hold for the release.
+The lane is the same layout as run fin2's, and the top was laid out again for
 the loader's frame handshake at the same outline, floorplan and grid.
 The layout figures below are rel1's, with these exceptions:
 
@@ -24,8 +26,6 @@ The layout figures below are rel1's, with these exceptions:
 - The plain constraints' credit on the ``dacN`` outputs is run fin2's, since
   rel1's hand-off check does not report it port by port (see Plain
   constraints and models).
-- The split of power between the lanes and the memories is from an earlier
-  outline (see Power).
 - Port timing quotes one reference latency of run fin2, to show how far the
   new top layout moved it.
 
