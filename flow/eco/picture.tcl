@@ -1,0 +1,33 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# ECO CELLS
+# Every cell that the stage added is highlighted, and the second picture frames them.
+set block [ord::get_db_block]
+set file [open $::env(PICTURE_CELLS)]
+set names [lsearch -all -inline -not -exact [split [read $file] \n] ""]
+close $file
+set x0 1e12
+set y0 1e12
+set x1 -1e12
+set y1 -1e12
+foreach name $names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} { error "picture: no instance $name" }
+  select -type Inst -name "^[string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} [$inst getName]]\$" -highlight 0
+  set box [$inst getBBox]
+  set x0 [expr {min($x0, [$box xMin])}]
+  set y0 [expr {min($y0, [$box yMin])}]
+  set x1 [expr {max($x1, [$box xMax])}]
+  set y1 [expr {max($y1, [$box yMax])}]
+}
+
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set margin 5.0
+set area [list [expr {$x0 / $dbu - $margin}] [expr {$y0 / $dbu - $margin}] [expr {$x1 / $dbu + $margin}] [expr {$y1 / $dbu + $margin}]]
+save_image -resolution 0.39 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)
+save_image -area $area -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  [file rootname $::env(PICTURE_PNG)]_zoom.png
