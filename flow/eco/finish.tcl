@@ -78,6 +78,14 @@ dict for {name entry} $frozen_instances {
 }
 eco_write_list $out/cells.txt [lsort $rows]
 
+# The exceptions that a [frozen] check of this layout needs, named as the check prints them, which
+# is without the database's escapes.
+set exceptions {}
+foreach row $rows {
+  lappend exceptions [string map {\\ {}} [lindex $row 1]]
+}
+eco_write_list $out/frozen_except.txt [lsort -unique $exceptions]
+
 # FIGURES
 set frozen_wires [eco_frozen wires]
 set final_wires [eco_wires]

@@ -16,7 +16,7 @@ set y1 -1e12
 foreach name $names {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} { error "picture: no instance $name" }
-  select -type Inst -name "^[string map {\\ \\\\ [ \\[ ] \\] $ \\$ . \\.} [$inst getName]]\$" -highlight 0
+  gui::highlight_inst [$inst getName] 0
   set box [$inst getBBox]
   set x0 [expr {min($x0, [$box xMin])}]
   set y0 [expr {min($y0, [$box yMin])}]
@@ -27,7 +27,9 @@ foreach name $names {
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set margin 5.0
 set area [list [expr {$x0 / $dbu - $margin}] [expr {$y0 / $dbu - $margin}] [expr {$x1 / $dbu + $margin}] [expr {$y1 / $dbu + $margin}]]
-save_image -resolution 0.39 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set die [$block getDieArea]
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(PICTURE_PNG)
-save_image -area $area -resolution 0.05 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  [file rootname $::env(PICTURE_PNG)]_zoom.png
+save_image -area $area -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} [file rootname $::env(PICTURE_PNG)]_zoom.png
+exit
