@@ -79,10 +79,13 @@ dict for {name entry} $frozen_instances {
 eco_write_list $out/cells.txt [lsort $rows]
 
 # The exceptions that a [frozen] check of this layout needs, named as the check prints them, which
-# is without the database's escapes.
+# is without the database's escapes. An added cell is a change only where it joins the clock tree,
+# and the check refuses a name that matches no change.
 set exceptions {}
 foreach row $rows {
-  lappend exceptions [string map {\\ {}} [lindex $row 1]]
+  lassign $row kind name master
+  if {$kind eq "added" && ![regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]} continue
+  lappend exceptions [string map {\\ {}} $name]
 }
 eco_write_list $out/frozen_except.txt [lsort -unique $exceptions]
 
@@ -104,4 +107,3 @@ foreach {label value} [list \
   puts $figures [format "%-22s %d" $label $value]
 }
 close $figures
-eco_timing $out/6_final.odb $out/timing_final.txt

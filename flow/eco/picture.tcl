@@ -6,9 +6,14 @@ read_def $::env(PICTURE_DEF)
 # ECO CELLS
 # Every cell that the stage added is highlighted, and the second picture frames them.
 set block [ord::get_db_block]
-set file [open $::env(PICTURE_CELLS)]
-set names [lsearch -all -inline -not -exact [split [read $file] \n] ""]
-close $file
+set names {}
+foreach path $::env(PICTURE_CELLS) {
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    if {$line ne "" && [lindex $line end] ne "removed by repair"} { lappend names [lindex $line 0] }
+  }
+  close $file
+}
 set x0 1e12
 set y0 1e12
 set x1 -1e12

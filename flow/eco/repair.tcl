@@ -81,12 +81,7 @@ foreach name $touched {
     odb::dbWire_destroy $wire
   }
 }
-eco_write_list $out/nets_touched.txt [lsort -unique [concat [eco_read_list $out/nets_touched.txt] $touched]]
-set added [eco_read_list $out/cells_added.txt]
-foreach change $changes {
-  if {[lindex $change 2] eq "added by repair"} { lappend added [lindex $change 0] }
-}
-eco_write_list $out/cells_added.txt $added
+eco_write_list $out/nets_repair.txt $touched
 if {[llength $touched]} {
   global_route -congestion_report_file $out/congestion_repair.rpt -verbose
   detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1

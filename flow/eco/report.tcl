@@ -16,11 +16,14 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_
 # Over the whole design, and through the outputs of the cells that the stage added.
 set out [open $::env(ECO_REPORT_OUT) a]
 set new_cells {}
-set names [open $::env(ECO_REPORT_CELLS)]
-foreach name [split [read $names] \n] {
-  if {$name ne ""} { lappend new_cells {*}[get_cells -quiet $name] }
+foreach path $::env(ECO_REPORT_CELLS) {
+  if {![file exists $path]} continue
+  set names [open $path]
+  foreach line [split [read $names] \n] {
+    if {$line ne ""} { lappend new_cells {*}[get_cells -quiet [lindex $line 0]] }
+  }
+  close $names
 }
-close $names
 set new_outputs [get_pins -quiet -of_objects $new_cells -filter "direction == output"]
 foreach corner {slow fast} {
   foreach {check delay} {setup max hold min} {
