@@ -10,7 +10,8 @@ set names {}
 foreach path $::env(PICTURE_CELLS) {
   set file [open $path]
   foreach line [split [read $file] \n] {
-    if {$line ne "" && [lindex $line end] ne "removed by repair"} { lappend names [lindex $line 0] }
+    # Names keep the database's escapes, so the first word is taken as it stands.
+    if {$line ne "" && ![string match "*removed by repair*" $line]} { lappend names [lindex [split $line] 0] }
   }
   close $file
 }

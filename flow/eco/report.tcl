@@ -20,7 +20,8 @@ foreach path $::env(ECO_REPORT_CELLS) {
   if {![file exists $path]} continue
   set names [open $path]
   foreach line [split [read $names] \n] {
-    if {$line ne ""} { lappend new_cells {*}[get_cells -quiet [lindex $line 0]] }
+    # Names keep the database's escapes, so the first word is taken as it stands.
+    if {$line ne ""} { lappend new_cells {*}[get_cells -quiet [lindex [split $line] 0]] }
   }
   close $names
 }
