@@ -76,7 +76,7 @@ dict for {name entry} $frozen_instances {
   set why [expr {[dict exists $reasons $name] ? [join [dict get $reasons $name] "; "] : "no reason recorded"}]
   lappend rows [format "%-9s %-45s %-26s %s" removed $name $master $why]
 }
-eco_write_list $out/cells.txt [lsort $rows]
+eco_write_list $out/cells.txt [linsert [lsort $rows] 0 [format "%-9s %-45s %-26s %s" change instance master reason]]
 
 # The exceptions that a [frozen] check of this layout needs, named as the check prints them, which
 # is without the database's escapes. An added cell is a change only where it joins the clock tree,

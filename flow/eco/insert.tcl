@@ -89,7 +89,7 @@ global_connect
 # Each point leaves the net of its old driver and takes the cone's output.
 foreach entry $eco_points {
   lassign $entry kind inst pin reference
-  if {$kind eq "port"} { error "eco: output ports are not handled yet" }
+  if {$kind eq "port"} { error "eco: $pin is a changed output port, which the stage does not handle" }
   set instance [$block findInst $inst]
   set iterm [$instance findITerm $pin]
   set old [$iterm getNet]
