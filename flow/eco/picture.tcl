@@ -4,7 +4,8 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 
 # ECO CELLS
-# Every cell that the stage added is highlighted, and the second picture frames them.
+# Every cell that the stage added is highlighted, and the second picture frames them. Highlights
+# exist only in the GUI, so the script runs under -gui with an offscreen display and exits itself.
 set block [ord::get_db_block]
 set names {}
 foreach path $::env(PICTURE_CELLS) {

@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 # Every net whose pins differ from the frozen database, or that touches a cell that was added,
 # resized or moved, loses its wire and is routed again. The router keeps all other wires.
 set touched [eco_changed_nets [eco_frozen connectivity] [eco_connectivity] [eco_frozen instances] [eco_instances]]
-set routed 0
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -12,7 +11,6 @@ foreach name $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr routed
 }
 eco_write_list $out/nets_touched.txt $touched
 
