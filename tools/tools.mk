@@ -98,11 +98,12 @@ equivalence = mkdir -p $(4)/in && \
 # $(call eco_compare,GOLDEN,CANDIDATE,OUT_DIR,LIBS)
 # Two synthesized netlists compared register by register in one sweep over every point, so that
 # report.json names each point that differs or stays undecided. The exit status goes to
-# OUT_DIR/status, since a difference is the expected answer here.
+# OUT_DIR/status, since a difference is the expected answer here. The checker runs in OUT_DIR, so
+# the libraries are named by absolute paths.
 eco_compare = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v && \
   { echo "input_paths: [in/golden.v, in/candidate.v]"; \
     echo "verilog_design1_top: hawfinch"; echo "verilog_design2_top: hawfinch"; \
-    echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(4)))]"; \
+    echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(abspath $(4))))]"; \
     echo "registers: paired"; echo "search: points"; echo "max_reported_differences: 100000"; \
     echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS_hawfinch))]"; \
     echo "constants: {scan_en: 0}"; echo "control_rule: off"; \
