@@ -199,11 +199,14 @@ floorplan-lane: lane-place
 	  grep -E '^(FAIL|FLOORPLAN)' $(LANE_WORK)/floorplan_check.log; test $$status -eq 0)
 
 # The top's chains are held to the longest chain of the lane's placed netlist.
-floorplan-top: top-place
-	@$(call own_check,floorplan_top, \
+# The ECO's own checks give its final database and no prerequisite.
+FLOORPLAN_TOP_NEEDS ?= top-place
+FLOORPLAN_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
+floorplan-top: $(FLOORPLAN_TOP_NEEDS)
+	@mkdir -p $(TOP_WORK) && $(call own_check,floorplan_top, \
 	  lane_longest=$$($(PYTHON) tests/netlist/scan_chains.py --lane $(LANE_RESULTS)/3_place.v --package $(TOP_WORK)/lane_chains.sv | \
 	    awk '/^chain lane / { if ($$4 > longest) longest = $$4 } END { print longest + 0 }'); \
-	  FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(TOP_RESULTS)/3_place.odb FLOORPLAN_CONFIG=flow/top/config.mk FLOORPLAN_LANE_LONGEST=$$lane_longest \
+	  FLOORPLAN_LEVEL=top FLOORPLAN_DB=$(FLOORPLAN_TOP_DB) FLOORPLAN_CONFIG=flow/top/config.mk FLOORPLAN_LANE_LONGEST=$$lane_longest \
 	  $(call pnr_script,checks/floorplan_check.tcl,$(TOP_WORK)/floorplan_check.log); status=$$?; \
 	  grep -E '^(FAIL|info  scan|FLOORPLAN)' $(TOP_WORK)/floorplan_check.log || tail -5 $(TOP_WORK)/floorplan_check.log; test $$status -eq 0)
 
@@ -222,7 +225,8 @@ CHECK_CLOCK_func_b = clk_b
 CLOCKED_CHECKS = $(addprefix clocked-,func_a func_b)
 .PHONY: $(CLOCKED_CHECKS)
 clocked-check: $(CLOCKED_CHECKS)
-$(CLOCKED_CHECKS): clocked-%: top-synth lane-early-views
+CLOCKED_NEEDS ?= top-synth lane-early-views
+$(CLOCKED_CHECKS): clocked-%: $(CLOCKED_NEEDS)
 	@mkdir -p $(TOP_WORK) && $(call own_check,clocked_registers, \
 	  CHECK_TOP=hawfinch CHECK_NETLIST=$(TOP_SYNTH)/hawfinch.v CHECK_LEFS="$(CHECK_LEFS)" CHECK_LIBS="$(CHECK_LIBS)" \
 	  CHECK_SDC="$(CHECK_SDC) constraints/hawfinch/$*.sdc" CHECK_MODE=$* CHECK_CLOCK=$(CHECK_CLOCK_$*) \
@@ -239,6 +243,7 @@ include checks/timing.mk
 include checks/physical.mk
 include tests/netlist/netlist.mk
 include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 
 # The placed lane's netlist against its RTL. Only a proof passes.
 equivalence: lane-place
@@ -387,32 +392,38 @@ early-top-synth: top-synth lane-early-views
 early-top: top-place
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-top
 
-early: early-lane early-top-synth
+early: early-lane early-top-synth early-eco-synth
 
-# Everything that CI runs. It places the lane and routes nothing. The top's bench run, the longest
-# part, goes beside the others with half the threads, because a level's bench run keeps fewer
-# threads busy than it is given (about 1.6 of 2 at the top). Its output follows the others'.
+# Everything that CI runs. It places the lane and routes nothing. The top's bench run is the ECO's,
+# on the patched RTL and bench; release 1.0's top bench is frozen and make signoff still runs it.
+# It is the longest part and goes beside the others with half the threads, because a level's bench
+# run keeps fewer threads busy than it is given (about 1.6 of 2 at the top). Its output follows the
+# others'.
 # The two sides are separate makes, since the layout flow's own makefile fails when run in parallel.
 CI_PARTS = bench-lane model units reset-random flow-check equivalence early floorplan-lane clocked-check
 CI_OUT = $(BUILD)/ci
+# Both sides read the patched copy, so it is written once before they start.
 test:
+	@$(MAKE) --no-print-directory eco-source
 	@mkdir -p $(CI_OUT); side=$$(( $(THREADS) / 2 )); [ $$side -ge 1 ] || side=1; \
-	  { $(MAKE) --no-print-directory bench-top THREADS=$$side > $(CI_OUT)/bench-top.log 2>&1; \
-	    echo $$? > $(CI_OUT)/bench-top.status; } & \
+	  { $(MAKE) --no-print-directory bench-eco THREADS=$$side > $(CI_OUT)/bench-eco.log 2>&1; \
+	    echo $$? > $(CI_OUT)/bench-eco.status; } & \
 	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$(( $(THREADS) - side > 0 ? $(THREADS) - side : 1 )); parts=$$?; \
-	  wait; cat $(CI_OUT)/bench-top.log; \
-	  test $$parts -eq 0 && test "$$(cat $(CI_OUT)/bench-top.status)" = 0
+	  wait; cat $(CI_OUT)/bench-eco.log; \
+	  test $$parts -eq 0 && test "$$(cat $(CI_OUT)/bench-eco.status)" = 0
 
-# Both levels to GDS, the whole sign-off of each, then the project's own checks on what the
-# sign-off runs leave. The top's levels check reads the lane's run, so the lane goes first. The top
-# and the own checks run whatever the verdicts before them, so that one run shows all. The last two
-# lines give the levels' verdicts and the own checks' verdict, and the target fails if either level
-# or any own check fails.
-# RELEASE=1 holds both levels to the release bars, under which nothing may stay open. RECORD=1 has
+# Both levels of release 1.0 to GDS, the ECO of release 1.1 on release 1.0's routed top, the
+# whole sign-off of each, then the project's own checks on what the sign-off runs leave, once for
+# release 1.0 and once for the ECO. The levels check of the top and the ECO reads the lane's run,
+# so the lane goes first. Every part runs whatever the verdicts before it, so that one run shows
+# all. The last lines give each level's verdict and each release's own-check verdict, and the
+# target fails if any of them fails.
+# RELEASE=1 holds every level to the release bars, under which nothing may stay open. RECORD=1 has
 # each level's run write its figures to runs/signoff.csv, which is then committed for the record
 # check of later runs.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 LEVELS_OUT = $(SIGNOFF_OUT)/levels
+SIGNOFF_LEVELS = lane top eco
 FINAL_NETLISTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v \
   LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
 
@@ -421,18 +432,21 @@ signoff:
 	  $(call defined_target,$$check) || echo "own check $$check: no makefile defines it, so make signoff will fail"; \
 	done
 	@mkdir -p $(LEVELS_OUT); \
-	  for level in lane top; do \
+	  for level in $(SIGNOFF_LEVELS); do \
 	    { $(MAKE) --no-print-directory signoff-$$level 2>&1; echo $$? > $(LEVELS_OUT)/$$level.status; } | tee $(LEVELS_OUT)/$$level.log; \
 	  done; \
 	  $(MAKE) --no-print-directory own-checks $(FINAL_NETLISTS); own=$$?; \
+	  $(MAKE) --no-print-directory own-checks-eco; own_eco=$$?; \
 	  levels=0; verdicts=""; \
-	  for level in lane top; do \
+	  for level in $(SIGNOFF_LEVELS); do \
 	    test "$$(cat $(LEVELS_OUT)/$$level.status)" = 0 || levels=1; \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(LEVELS_OUT)/$$level.log | tail -n 1); \
 	    verdicts="$$verdicts$${verdicts:+, }$${verdict:-signoff-$$level gave no verdict}"; \
 	  done; \
-	  echo "LEVELS: $$verdicts"; cat $(OWN_CHECKS_OUT)/verdict; \
-	  test $$levels -eq 0 && test $$own -eq 0
+	  echo "LEVELS: $$verdicts"; \
+	  echo "RELEASE 1.0 $$(cat $(OWN_CHECKS_OUT)/verdict 2>/dev/null || echo 'OWN CHECKS FAIL: no verdict')"; \
+	  echo "RELEASE 1.1 ECO $$(cat $(ECO_CHECKS_OUT)/verdict 2>/dev/null || echo 'OWN CHECKS FAIL: no verdict')"; \
+	  test $$levels -eq 0 && test $$own -eq 0 && test $$own_eco -eq 0
 
 signoff-lane: lane
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(SIGNOFF_FLAGS)

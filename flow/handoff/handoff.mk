@@ -40,8 +40,8 @@ handoff_lane = HANDOFF_LIBS="$(call cell_libs,$(CORNER_$(1)))" \
 # $(call handoff_session,TITLE,SETTINGS,SCRIPT,LOG)
 handoff_session = echo "hand-off: $(1)" && { $(2) $(call pnr_script,$(3),$(4)) || { tail -5 $(4); false; }; }
 
-.PHONY: handoff handoff-sdc handoff-lib handoff-lef handoff-gds handoff-netlist handoff-spef
-handoff: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
+.PHONY: handoff-views handoff-sdc handoff-lib handoff-lef handoff-gds handoff-netlist handoff-spef
+handoff-views: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
 
 # CONSTRAINTS
 # One plain file a mode and corner, since the neighbours' clock latency
@@ -108,8 +108,8 @@ handoff-spef: $(HANDOFF_LAYOUTS)
 # CHECKS
 # Each view read back once. They judge the files in $(HANDOFF) as they
 # stand, so a view written by hand can be checked without a rebuild.
-.PHONY: handoff-check handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc
-handoff-check:
+.PHONY: handoff-views-check handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc
+handoff-views-check:
 	@$(MAKE) --no-print-directory -k handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc
 
 HANDOFF_PYTHON ?= $(PYTHON)

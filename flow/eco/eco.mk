@@ -1,0 +1,148 @@
+# RELEASE 1.1: THE FIRST FUNCTIONAL ECO
+# Release 1.0's RTL and scripts stay as they are, so the targets above still
+# build its database. The ECO's RTL and test changes are the patch series in
+# eco/, applied in the order of eco/series to a copy of the tree in
+# $(ECO_SRC). The stage then changes release 1.0's routed top, and the
+# lanes stay release 1.0's.
+ECO = $(BUILD)/eco
+ECO_SRC = $(ECO)/src
+ECO_SYNTH = $(ECO)/synth
+ECO_RESULTS = $(ECO)/results
+ECO_SERIES = $(addprefix eco/,$(shell cat eco/series))
+ECO_TREE = Makefile design.json $(shell find checks constraints doc eco flow model rtl signoff sim tb tests tools \
+  -type f ! -path '*/__pycache__/*' | LC_ALL=C sort)
+ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/hawfinch_eco1
+
+# PATCHED SOURCE
+# A hunk that does not apply exactly fails the build. The sign-off command
+# reads the patched design from a copy of design.json whose paths lead into
+# $(ECO_SRC).
+ECO_SOURCE_INPUTS = $(ECO_TREE) eco/series $(ECO_SERIES)
+.PHONY: eco-source
+eco-source:
+	@$(call unchanged,eco-source,$(ECO_SOURCE_INPUTS),$(ECO)/design.json) || { \
+	  echo "eco: release 1.0 with $(words $(ECO_SERIES)) patches" && rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && \
+	  tar -cf - $(ECO_TREE) | tar -xf - -C $(ECO_SRC) && \
+	  for patch in $(ECO_SERIES); do \
+	    echo "  $$patch"; patch -d $(ECO_SRC) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$patch || \
+	      { echo "eco: $$patch does not apply"; exit 1; }; \
+	  done && \
+	  $(PYTHON) flow/eco/design_paths.py design.json $(ECO_SRC)/design.json $(ECO_SRC) > $(ECO)/design.json && \
+	  $(call record,eco-source,$(ECO_SOURCE_INPUTS)); }
+
+# SYNTHESIS
+# The patched RTL with release 1.0's script, settings and constraints.
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+ECO_SYNTH_INPUTS = $(RULES) $(STAMPS)/eco-source $(TOP_SDC)
+.PHONY: eco-synth
+eco-synth: eco-source
+	@$(call unchanged,eco-synth,$(ECO_SYNTH_INPUTS),$(ECO_SYNTH)/hawfinch.v) || { \
+	  echo "synthesis: hawfinch with the ECO" && \
+	  $(call synthesize,hawfinch,$(ECO_SYNTH),$(ECO_RTL),$(TOP_SDC),$(TOP_BOXES),$(MACRO_LIBS)) && \
+	  $(call record,eco-synth,$(ECO_SYNTH_INPUTS)); }
+
+# CHANGED POINTS
+# Release 1.0's synthesized netlist and the patched one, compared point by point: register inputs,
+# macro and lane pins and output ports. The frozen side gets the new registers as free inputs
+# first, so that they are compared as well. Every point that differs or stays undecided is
+# changed.
+ECO_POINTS = $(ECO)/points
+ECO_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
+ECO_POINTS_INPUTS = $(RULES) $(STAMPS)/eco-synth $(STAMPS)/top-synth $(STAMPS)/lane-views flow/eco/points.py flow/eco/netlist.py
+.PHONY: eco-points
+eco-points: eco-synth top-synth lane-views
+	@$(call unchanged,eco-points,$(ECO_POINTS_INPUTS),$(ECO_POINTS)/changed_points.txt) || { \
+	  echo "eco: changed points" && mkdir -p $(ECO_POINTS) && \
+	  $(PYTHON) flow/eco/points.py golden --frozen $(TOP_SYNTH)/hawfinch.v --patched $(ECO_SYNTH)/hawfinch.v \
+	    --lef $(ECO_LEFS) --new-registers $(ECO_POINTS)/new_registers.txt --out $(ECO_POINTS)/golden.v && \
+	  $(call eco_compare,$(ECO_POINTS)/golden.v,$(ECO_SYNTH)/hawfinch.v,$(ECO_POINTS)/compare,\
+	    $(SYNTH_LIBS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib) && \
+	  $(PYTHON) flow/eco/points.py collect --patched $(ECO_SYNTH)/hawfinch.v --lef $(ECO_LEFS) \
+	    --new-registers $(ECO_POINTS)/new_registers.txt --report $(ECO_POINTS)/compare/report.json \
+	    --status $(ECO_POINTS)/compare/status --out $(ECO_POINTS)/changed_points.txt && \
+	  $(call record,eco-points,$(ECO_POINTS_INPUTS)); }
+
+# THE STAGE
+# Release 1.0's routed top takes the changed points' cones, then placement of the new cells
+# alone, route of the touched nets, repair, fill and GDS (flow/eco/eco.tcl), with a database
+# saved after each step. ECO_START names a step to start again from.
+ECO_FILL_CELLS = $(foreach tag,L R SL,$(addsuffix _ASAP7_75t_$(tag),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
+ECO_GDS_FILES = $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
+  $(LANE_RESULTS)/6_final.gds
+ECO_STAGE_INPUTS = $(RULES) $(STAMPS)/top-route $(STAMPS)/eco-points $(wildcard flow/eco/*.tcl flow/eco/*.py) \
+  flow/common/parasitics.tcl
+.PHONY: eco-stage
+eco-stage: top-route eco-points
+	@$(call unchanged,eco-stage,$(ECO_STAGE_INPUTS),$(ECO_RESULTS)/6_final.gds) || { \
+	  echo "eco: stage on release 1.0's routed top" && mkdir -p $(ECO_RESULTS) && \
+	  ECO_FROZEN_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
+	  ECO_FROZEN_NETLIST=$(TOP_SYNTH)/hawfinch.v ECO_PATCHED_NETLIST=$(ECO_SYNTH)/hawfinch.v \
+	  ECO_POINTS=$(ECO_POINTS)/changed_points.txt ECO_OUT=$(ECO_RESULTS) ECO_PYTHON=$(PYTHON) \
+	  ECO_SLOW_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib" \
+	  ECO_FAST_LIBS="$(call cell_libs,FF) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_fast.lib" \
+	  ECO_LEFS="$(ECO_LEFS)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_GDS_FILES="$(ECO_GDS_FILES)" \
+	  ECO_KLAYOUT_TECH=$(TOP_WORK)/objects/asap7/hawfinch/base/klayout.lyt \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(if $(ECO_START),ECO_START=$(ECO_START)) \
+	  $(call pnr_script,flow/eco/eco.tcl,$(ECO).log) && \
+	  cat $(ECO_RESULTS)/figures.txt && \
+	  $(call record,eco-stage,$(ECO_STAGE_INPUTS)); } || { tail -20 $(ECO).log; exit 1; }
+
+# The open OpenROAD draws the picture from the DEF, with the ECO's cells marked. It needs its
+# GUI for the marks, offscreen.
+.PHONY: eco-picture
+eco-picture: eco-stage
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO)/hawfinch_eco.png \
+	  PICTURE_CELLS="$(ECO_RESULTS)/cells_added.txt $(ECO_RESULTS)/cells_repair.txt" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads $(THREADS) -exit flow/eco/picture.tcl > $(ECO)/picture.log 2>&1
+
+# SIGN-OFF
+# The ECO's configuration judges the patched design, the ECO's layout and
+# the [frozen] comparison with release 1.0's routed top.
+.PHONY: signoff-eco bench-eco
+signoff-eco: eco-stage
+	$(SIGNOFF_RUN) signoff/hawfinch_eco1.toml --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+bench-eco: eco-source
+	$(SIGNOFF_RUN) signoff/hawfinch_eco1.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_OUT)/bench-eco
+
+# CI judges the ECO's constraints on its synthesized netlist, as it does the
+# top's, with the placed lane's views.
+.PHONY: early-eco-synth
+early-eco-synth: eco-synth lane-early-views
+	$(SIGNOFF_RUN) signoff/hawfinch_eco1.toml -D lane_views=$(LANE_EARLY_VIEWS) --early $(ECO_SYNTH)/hawfinch.v \
+	  --out $(SIGNOFF_OUT)/early-eco-synth
+
+# OWN CHECKS ON THE ECO
+# Every own check of release 1.0 runs again in the patched copy, on the
+# ECO's layout and sign-off outputs with release 1.0's lanes. Paths are
+# absolute, since the checks run from $(ECO_SRC).
+ECO_CHECKS_OUT = $(SIGNOFF_OUT)/own_checks_eco
+ECO_LEVEL_VARS = TOP_RESULTS=$(abspath $(ECO_RESULTS)) TOP_SYNTH=$(abspath $(ECO_SYNTH)) \
+  TOP_SIGNOFF_OUT=$(abspath $(ECO_SIGNOFF_OUT)) LANE_SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT))/hawfinch_lane \
+  TOP_FINAL_NETLIST=$(abspath $(ECO_SIGNOFF_OUT))/layout/final.v \
+  LANE_FINAL_NETLIST=$(abspath $(SIGNOFF_OUT))/hawfinch_lane/layout/final.v \
+  TOP_FINAL_DB=$(abspath $(ECO_RESULTS))/6_final.odb TOP_FINAL_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
+  LANE_RESULTS=$(abspath $(LANE_RESULTS)) LANE_WORK=$(abspath $(LANE_WORK)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+  LANE_EARLY_VIEWS=$(abspath $(LANE_EARLY_VIEWS)) TOP_WORK=$(abspath $(ECO))/top \
+  FLOORPLAN_TOP_DB=$(abspath $(ECO_RESULTS))/6_final.odb FLOORPLAN_TOP_NEEDS= CLOCKED_NEEDS= HANDOFF_LAYOUTS=
+.PHONY: own-checks-eco
+own-checks-eco:
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) own-checks BUILD=$(abspath $(ECO))/checks \
+	  SIGNOFF_OUT=$(abspath $(ECO))/checks/signoff OWN_CHECKS_OUT=$(abspath $(ECO_CHECKS_OUT)) $(ECO_LEVEL_VARS)
+
+# HAND-OFF
+# make handoff gives release 1.1's views, from the ECO's layout and sign-off
+# run. Release 1.0's stay buildable as handoff-1.0.
+HANDOFF_1_0 = $(BUILD)/handoff-1.0
+.PHONY: handoff handoff-check handoff-1.0 handoff-1.0-check
+handoff: eco-stage
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF) $(ECO_LEVEL_VARS)
+
+handoff-check:
+	@$(MAKE) --no-print-directory handoff-views-check HANDOFF=$(HANDOFF) $(ECO_LEVEL_VARS)
+
+handoff-1.0:
+	@$(MAKE) --no-print-directory handoff-views HANDOFF=$(HANDOFF_1_0)
+
+handoff-1.0-check:
+	@$(MAKE) --no-print-directory handoff-views-check HANDOFF=$(HANDOFF_1_0)
