@@ -267,3 +267,69 @@ found a fault after release 1.0, and the RTL was reopened for it.
      - ``make reset-sweep-frame`` and ``make reset-sweep-frame-adapt``
        (900 points each); the receiver's unit bench (the answer);
        ``test=reset_sample`` (``rst_n`` during a frame)
+
+Review of the first ECO
+-----------------------
+
+Release 1.1 changes release 1.0's routed top by a functional ECO: a fitted
+frame is checked for its rate until its pair is written, and the packet word
+gap is 64 lane clocks in place of 16.
+The ECO's plan was reviewed on the requirements, the plan and release 1.0 as
+it stood, by working cases through the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - In mode A the receiver takes a frame's last coefficient at the rate in
+       use and waits for ``fit_write_ready``, which coupling control withholds
+       while a ``WRITE_SET`` is collected (8 words 16 lane clocks apart, 8 x 64
+       after the gap change). A mute and a switch to B complete inside the
+       wait, and the receiver then writes the pair and issues
+       ``cfg_apply_tables`` in mode B.
+     - high
+     - The tag is checked again where the pair is written. A frame of the old
+       rate is discarded, reported (``0x7``) and answered to the loader as at
+       its last coefficient. The gap change ships only with this fix.
+     - ECO_E1_TESTS
+   * - E2
+     - Widening the gap counter leaves release 1.0's ``gap == 16`` decode
+       driving nothing, so the sweep removes it, and the ``[frozen]``
+       placement check counts a removed cell. Repair may also resize and move
+       frozen drivers.
+     - high
+     - ``except`` lists the cones' new cells, the swept cells and the cells
+       that repair resized or legalization moved, each with its reason in the
+       run record. Goals bound the cells added, removed and moved.
+     - ECO_E2_RUN
+   * - E3
+     - ``make test`` already runs two sides of about 21 minutes each, one of
+       them the top's bench with coverage and mutants. A second top bench on
+       the patched RTL adds 11 to 21 minutes.
+     - high
+     - In CI the ECO configuration's bench, coverage and mutants take the
+       place of release 1.0's top bench run, which ``make signoff`` still runs.
+     - ECO_E3_RUN
+   * - E4
+     - ``truncated`` reaches the decoder's state, report and report valid, so
+       about 42 registers change, not 7. The router moves neighbours, and
+       repair adds hold and antenna cells that no cone contains, so the cells
+       resized and the nets rerouted cannot be fixed before the run.
+     - medium
+     - Ceilings only on cells added, removed and moved, with a stated
+       allowance. Cells resized and nets rerouted are recorded without a
+       bound.
+     - ECO_E4_RUN
+   * - E5
+     - Two new flops change the length of one inverted lane-clock chain, so
+       the integration notes' chain table changes with the ECO.
+     - low
+     - The integration notes give release 1.1's chain lengths and
+       inversions.
+     - ECO_E5_RUN

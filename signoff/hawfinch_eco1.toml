@@ -25,6 +25,7 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # cells are no change to the kept views, and the check refuses a name that
 # matches none. Each cell's reason is in the stage's cells.txt and in the run
 # record.
+reason = "cells that the ECO stage swept because they drove nothing after the change, and the two new scan flops of the widened gap counter on the lane clock's tree"
 except = [
   "_33361_", "_33364_", "_33366_", "_33367_", "_33368_", "_33369_", "_33372_", "_33373_",
   "_33375_", "_33377_", "_33378_", "_33387_", "_33388_", "_33395_", "_33396_", "_33403_",
