@@ -289,6 +289,7 @@ result macro_legality [expr {[llength $illegal] == 0}] "[llength $macros] macros
 # SCAN CHAINS
 # Each chain is followed from its scan_in port, flop to flop through the SI
 # pins (and through a lane where it enters one), to its scan_out port.
+# A routed database holds hold buffers on some links, up to 16 deep.
 # A net and the nets behind the buffers that it drives.
 proc buffered_nets {net depth} {
   set nets [list $net]
@@ -312,7 +313,7 @@ proc follow_chain {start} {
   set net [[$::block findBTerm $start] getNet]
   set flops {}
   for {set step 0} {$step < 100000} {incr step} {
-    set nets [buffered_nets $net 4]
+    set nets [buffered_nets $net 16]
     foreach candidate $nets {
       foreach bterm [$candidate getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
