@@ -33,7 +33,7 @@ eco-source:
 # SYNTHESIS
 # The patched RTL with release 1.0's script, settings and constraints.
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
-ECO_SYNTH_INPUTS = $(RULES) $(STAMPS)/eco-source $(TOP_SDC)
+ECO_SYNTH_INPUTS = $(RULES) flow/eco/eco.mk $(STAMPS)/eco-source $(TOP_SDC)
 .PHONY: eco-synth
 eco-synth: eco-source
 	@$(call unchanged,eco-synth,$(ECO_SYNTH_INPUTS),$(ECO_SYNTH)/hawfinch.v) || { \
@@ -48,7 +48,7 @@ eco-synth: eco-source
 # changed.
 ECO_POINTS = $(ECO)/points
 ECO_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
-ECO_POINTS_INPUTS = $(RULES) $(STAMPS)/eco-synth $(STAMPS)/top-synth $(STAMPS)/lane-views flow/eco/points.py flow/eco/netlist.py
+ECO_POINTS_INPUTS = $(RULES) flow/eco/eco.mk $(STAMPS)/eco-synth $(STAMPS)/top-synth $(STAMPS)/lane-views flow/eco/points.py flow/eco/netlist.py
 .PHONY: eco-points
 eco-points: eco-synth top-synth lane-views
 	@$(call unchanged,eco-points,$(ECO_POINTS_INPUTS),$(ECO_POINTS)/changed_points.txt) || { \
@@ -65,23 +65,27 @@ eco-points: eco-synth top-synth lane-views
 # THE STAGE
 # Release 1.0's routed top takes the changed points' cones, then placement of the new cells
 # alone, route of the touched nets, repair, fill and GDS (flow/eco/eco.tcl), with a database
-# saved after each step. ECO_START names a step to start again from.
+# saved after each step. ECO_START names a step to start again from. The GDS merge reads a
+# technology file whose LEF paths are relative to the ECO's DEF, written by the flow's own
+# generator.
 ECO_FILL_CELLS = $(foreach tag,L R SL,$(addsuffix _ASAP7_75t_$(tag),FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10))
 ECO_GDS_FILES = $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds) \
   $(LANE_RESULTS)/6_final.gds
-ECO_STAGE_INPUTS = $(RULES) $(STAMPS)/top-route $(STAMPS)/eco-points $(wildcard flow/eco/*.tcl flow/eco/*.py) \
+ECO_STAGE_INPUTS = $(RULES) flow/eco/eco.mk $(STAMPS)/top-route $(STAMPS)/eco-points $(wildcard flow/eco/*.tcl flow/eco/*.py) \
   flow/common/parasitics.tcl
 .PHONY: eco-stage
 eco-stage: top-route eco-points
 	@$(call unchanged,eco-stage,$(ECO_STAGE_INPUTS),$(ECO_RESULTS)/6_final.gds) || { \
 	  echo "eco: stage on release 1.0's routed top" && mkdir -p $(ECO_RESULTS) && \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    --output $(ECO_RESULTS)/klayout.lyt --lef-files $(ECO_LEFS) --reference-dir $(ECO_RESULTS) > $(ECO)_lyt.log && \
 	  ECO_FROZEN_DB=$(TOP_RESULTS)/6_final.odb ECO_SDC=$(TOP_RESULTS)/6_final.sdc \
 	  ECO_FROZEN_NETLIST=$(TOP_SYNTH)/hawfinch.v ECO_PATCHED_NETLIST=$(ECO_SYNTH)/hawfinch.v \
 	  ECO_POINTS=$(ECO_POINTS)/changed_points.txt ECO_OUT=$(ECO_RESULTS) ECO_PYTHON=$(PYTHON) \
 	  ECO_SLOW_LIBS="$(call cell_libs,SS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib" \
 	  ECO_FAST_LIBS="$(call cell_libs,FF) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_fast.lib" \
 	  ECO_LEFS="$(ECO_LEFS)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_GDS_FILES="$(ECO_GDS_FILES)" \
-	  ECO_KLAYOUT_TECH=$(TOP_WORK)/objects/asap7/hawfinch/base/klayout.lyt \
+	  ECO_KLAYOUT_TECH=$(ECO_RESULTS)/klayout.lyt \
 	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(if $(ECO_START),ECO_START=$(ECO_START)) \
 	  $(call pnr_script,flow/eco/eco.tcl,$(ECO).log) && \
 	  cat $(ECO_RESULTS)/figures.txt && \
