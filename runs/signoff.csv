@@ -43,6 +43,54 @@ hawfinch,setup_slack_ns,0.027088
 hawfinch,synth_cells,31322
 hawfinch,timed_endpoints,46174
 hawfinch,wire_length_um,449881
+hawfinch_eco1,bench_capture_report_clocks,292
+hawfinch_eco1,bench_capture_sweep_step_0,-17
+hawfinch_eco1,bench_capture_sweep_step_1,-11
+hawfinch_eco1,bench_capture_sweep_step_2,-11
+hawfinch_eco1,bench_commit_frame_clocks_A,839
+hawfinch_eco1,bench_commit_frame_clocks_B,562
+hawfinch_eco1,bench_commit_switch_gap_A,15
+hawfinch_eco1,bench_commit_switch_gap_B,12
+hawfinch_eco1,bench_cycles,5235
+hawfinch_eco1,bench_first_sample_both_clocks,36
+hawfinch_eco1,bench_first_sample_sample_a_clocks,37
+hawfinch_eco1,bench_first_sample_sample_b_clocks,35
+hawfinch_eco1,bench_fit_candidates_matched,1
+hawfinch_eco1,bench_fit_capture_start,-6
+hawfinch_eco1,bench_frame_reset_applied,1
+hawfinch_eco1,bench_frame_reset_discarded,0
+hawfinch_eco1,bench_frame_reset_point,827
+hawfinch_eco1,bench_judged_samples,20183
+hawfinch_eco1,bench_latency_clocks,14
+hawfinch_eco1,bench_relock_clocks,8
+hawfinch_eco1,bench_relock_first_edges_open,0
+hawfinch_eco1,bench_relock_from_select_clocks,15
+hawfinch_eco1,bench_relock_from_select_least_clocks,12
+hawfinch_eco1,bench_relock_least_clocks,5
+hawfinch_eco1,bench_reset_release_clocks,36
+hawfinch_eco1,bench_samples_per_clock,4
+hawfinch_eco1,bench_status_order_alone,22
+hawfinch_eco1,bench_status_order_reports,42
+hawfinch_eco1,bench_status_order_together,26
+hawfinch_eco1,bench_switch_edges_judged,40
+hawfinch_eco1,bench_switch_sweep_points,144
+hawfinch_eco1,bench_switch_sweep_words_discarded,1
+hawfinch_eco1,bench_update_cycles,246
+hawfinch_eco1,bench_workload_end_ns,4664.9
+hawfinch_eco1,bench_workload_start_ns,2843.8
+hawfinch_eco1,cell_area_um2,6678.24
+hawfinch_eco1,core_area_um2,50463.1
+hawfinch_eco1,die_area_um2,50463.1
+hawfinch_eco1,excepted_endpoints,3118
+hawfinch_eco1,exceptions,18
+hawfinch_eco1,hold_slack_ns,0.009393
+hawfinch_eco1,max_delays_ns,0.9
+hawfinch_eco1,period_ns,0.9042
+hawfinch_eco1,power_mw,92.6929
+hawfinch_eco1,setup_slack_ns,0.027062
+hawfinch_eco1,synth_cells,31121
+hawfinch_eco1,timed_endpoints,46186
+hawfinch_eco1,wire_length_um,454349
 hawfinch_lane,bench_cycles,5235
 hawfinch_lane,bench_fit_candidates_matched,1
 hawfinch_lane,bench_fit_capture_start,33
