@@ -297,7 +297,10 @@ it stood, by working cases through the change.
      - The tag is checked again where the pair is written. A frame of the old
        rate is discarded, reported (``0x7``) and answered to the loader as at
        its last coefficient. The gap change ships only with this fix.
-     - ECO_E1_TESTS
+     - ``test=adapt`` (the commit-wait case, A to B and B to A: a
+       ``0x7`` word and no apply, the loader free for the next fit), which
+       fails on release 1.0's RTL (``80000170`` where ``70000172`` is due);
+       the receiver's unit bench (switched pair)
    * - E2
      - Widening the gap counter leaves release 1.0's ``gap == 16`` decode
        driving nothing, so the sweep removes it, and the ``[frozen]``
@@ -307,7 +310,11 @@ it stood, by working cases through the change.
      - ``except`` lists the cones' new cells, the swept cells and the cells
        that repair resized or legalization moved, each with its reason in the
        run record. Goals bound the cells added, removed and moved.
-     - ECO_E2_RUN
+     - sign-off ``frozen`` of ``hawfinch_eco1`` (runs/eco1.rst). The check
+       refuses an exception that matches no change, and a new cell outside
+       the clock tree is none, so ``except`` holds the 204 swept cells and
+       the two new flops; every new cell's reason is in the stage's cell
+       list
    * - E3
      - ``make test`` already runs two sides of about 21 minutes each, one of
        them the top's bench with coverage and mutants. A second top bench on
@@ -315,7 +322,8 @@ it stood, by working cases through the change.
      - high
      - In CI the ECO configuration's bench, coverage and mutants take the
        place of release 1.0's top bench run, which ``make signoff`` still runs.
-     - ECO_E3_RUN
+     - ``make test`` from an empty build folder (README, Where each run
+       goes)
    * - E4
      - ``truncated`` reaches the decoder's state, report and report valid, so
        about 42 registers change, not 7. The router moves neighbours, and
@@ -325,11 +333,18 @@ it stood, by working cases through the change.
      - Ceilings only on cells added, removed and moved, with a stated
        allowance. Cells resized and nets rerouted are recorded without a
        bound.
-     - ECO_E4_RUN
+     - sign-off ``goals`` of ``hawfinch_eco1``: 370 cells added (ceiling
+       392), 204 removed (224), none moved (0); 0 resized and 1,232 nets
+       rerouted, recorded
    * - E5
      - Two new flops change the length of one inverted lane-clock chain, so
        the integration notes' chain table changes with the ECO.
      - low
      - The integration notes give release 1.1's chain lengths and
        inversions.
-     - ECO_E5_RUN
+     - top floorplan and scan check and scan shift simulation on the ECO
+       (chain 17 at 753 flops, inverted)
+
+The stage found more than E4 expected: 84 register inputs and ten pins of the
+coupling memory change, because the receiver's report, state and answer and
+coupling control's pair registers follow the new rate check as well.
