@@ -86,7 +86,7 @@ hawfinch_eco1,exceptions,18
 hawfinch_eco1,hold_slack_ns,0.009393
 hawfinch_eco1,max_delays_ns,0.9
 hawfinch_eco1,period_ns,0.9042
-hawfinch_eco1,power_mw,92.6929
+hawfinch_eco1,power_mw,152.419
 hawfinch_eco1,setup_slack_ns,0.027062
 hawfinch_eco1,synth_cells,31121
 hawfinch_eco1,timed_endpoints,46186
