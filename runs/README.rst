@@ -310,6 +310,59 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0 after detailed route
      - 0 (router and deck)
      - 6,658 (top), 3,638 (lane)
+   * - eco1, the ECO stage on rel3's routed top (eco1)
+     - 3f1d1e3
+     - top (ECO)
+     - GDS; ``frozen`` and ``equiv`` pass
+     - +20.4 (stage's timer)
+     - 0
+     - +9.4 (FF, stage's timer)
+     - 0 after detailed route
+     - 0 (router)
+     - 370 cells added, 204 removed
+   * - eco-rec, ``make signoff-eco RECORD=1`` (eco1)
+     - 80a8b67
+     - top (ECO)
+     - GDS, 29 sign-off checks pass; ``levels`` fails on a lane rebuilt
+       after its own run, and ``power_mw`` leaves the lanes out
+     - +27.1
+     - 0
+     - +9.4 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,678 (top)
+   * - eco-rec2, ``--only levels,power,ir --record`` (eco1)
+     - 0d1779d
+     - top (ECO)
+     - ``levels``, ``power`` (152.42 mW) and ``ir`` pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release rel11, release 1.1, ``make signoff RELEASE=1`` from a clean
+       checkout (release_1_1)
+     - a8a295c
+     - lane, top, ECO
+     - GDS, SIGNOFF PASS at all three levels under the release bars,
+       ``OWN CHECKS PASS`` for release 1.0 and for the ECO
+     - +27.1 / top and ECO, +19.5 / lane
+     - 0
+     - +9.5 (top), +9.4 (ECO) (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,658 (top), 6,678 (ECO), 3,638 (lane)
+   * - ci11, ``.ci/run`` from a clean checkout
+     - 0d1779d
+     - lane placed, ECO bench
+     - passes in 28.0 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

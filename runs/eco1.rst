@@ -239,7 +239,47 @@ What failed on the way
 Before and after
 ----------------
 
-BEFORE_AFTER
+Sign-off figures of release 1.0's top in run rel3 and of the ECO in run
+rel11 (whose ECO DEF equals eco-rec's), with 5% derate and the clocks'
+uncertainty; flat timing from the own checks of each release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel3 (release 1.0)
+     - rel11 (ECO)
+   * - Setup at SS, ``func_a`` / ``func_b`` / ``scan`` (ps)
+     - +27.1 / +36.8 / +226.0
+     - +27.1 / +36.8 / +226.0
+   * - Setup at FF, ``func_a`` / ``func_b`` / ``scan`` (ps)
+     - +189.6 / +334.1 / +554.2
+     - +189.4 / +334.1 / +554.2
+   * - Hold at SS and at FF, every mode (ps)
+     - +26.3 and +9.5
+     - +26.3 and +9.4
+   * - Flat timing over the top and four lanes, setup at SS and hold at FF
+       (ps)
+     - +19.3 and +5.6
+     - +19.3 and +5.6
+   * - DRC (router; sign-off deck)
+     - 0; pass
+     - 0; pass
+   * - Static IR drop of the top, VDD and VSS
+     - 1.79% and 1.48%
+     - 1.79% and 1.48%
+   * - Power, ``test=workload`` at TT
+     - 152.4 mW
+     - 152.4 mW
+   * - Cell area of the top
+     - 6,658.1 um2
+     - 6,678.2 um2 (+20.1)
+   * - Wire length of the top
+     - 449,881 um
+     - 454,349 um (+1.0%)
+   * - Top chains on the lane clock; on ``clk_adp``
+     - 751, 751, 751; 4 of 1,112
+     - 751, 753, 751; 4 of 1,112
 
 Not checked
 -----------
