@@ -80,3 +80,28 @@ proc eco_read_list {path} {
 proc eco_dbu {microns} {
   return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+# The named nets lose their wires and are routed again, and the router keeps every other wire.
+# Antenna violations are repaired; the count left is returned.
+proc eco_route_nets {nets congestion_report} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  if {[llength $nets]} {
+    global_route -congestion_report_file $congestion_report -verbose
+    detailed_route -output_drc $::out/route_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  set antennas [check_antennas -report_file $::out/antennas.rpt]
+  if {$antennas > 0} {
+    repair_antennas -ratio_margin 0
+    detailed_route -output_drc $::out/route_drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $::out/antennas.rpt]
+  }
+  return $antennas
+}

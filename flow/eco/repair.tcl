@@ -73,23 +73,6 @@ eco_write_list $out/cells_repair.txt $changes
 
 # ROUTE AGAIN
 set touched [eco_changed_nets $before_connectivity [eco_connectivity] $before_instances $after_instances]
-foreach name $touched {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 eco_write_list $out/nets_repair.txt $touched
-if {[llength $touched]} {
-  global_route -congestion_report_file $out/congestion_repair.rpt -verbose
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-set antennas [check_antennas -report_file $out/antennas.rpt]
-if {$antennas > 0} {
-  repair_antennas -ratio_margin 0
-  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 -verbose 1
-  set antennas [check_antennas -report_file $out/antennas.rpt]
-}
+set antennas [eco_route_nets $touched $out/congestion_repair.rpt]
 eco_log "repair: [llength $changes] cell changes, [llength $touched] nets routed again, antenna violations $antennas"
