@@ -1,5 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
-index 7160776..56ba145 100644
+index 7160776..39edb50 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -21,12 +21,14 @@ Every run starts with both resets at the specification's minimum length of 16
@@ -127,29 +127,26 @@ index 7160776..56ba145 100644
  First access after each reset
  -----------------------------
  
-@@ -478,6 +580,48 @@ top 28 of 30 and 19 of 20, lane 29 of 30 and 20 of 20 (bench at 9764b1a,
+@@ -478,6 +580,43 @@ top 28 of 30 and 19 of 20, lane 29 of 30 and 20 of 20 (bench at 9764b1a,
       - 19 of 20
       - 20 of 20
  
-+For the first ECO we ran ``signoff run signoff/hawfinch.toml -j 4 -D
-+build=build --only lock,design,bench,coverage,mutants`` on the patched RTL
-+with the bench at 2091a01.
-+In the branch as it stands, the lock check passes and 17 of the 18 bench
-+items pass, but ``test=coupling`` fails on its vector (``vector line 424
-+expected valid 1 data 0cb8eb82, actual valid 1 data 1980e186``), which the
-+reference model wrote with the release's word gap of 16.
-+The coverage and mutant checks stop on that run, since they need every run to
-+pass with no mutant on.
-+The bench's own model agrees with the RTL there, and the run passes once the
-+reference model takes the gap of 64 and the vectors are written again (in a
-+scratch copy), where all four checks pass:
++For the first ECO the sign-off command's bench, coverage and mutant checks
++run on the patched RTL and bench as ``make bench-eco``.
++An early run, with the coupling vector still written by the reference model
++at the release's word gap of 16, failed ``test=coupling`` at vector line 424
++(``expected valid 1 data 0cb8eb82, actual valid 1 data 1980e186``), and the
++coverage and mutant checks stopped on it.
++With the vectors written again at the gap of 64, which the patch series
++carries, every check passes; the figures below are release run rel11's, and
++CI run ci11 gave the same:
 +
 +.. list-table::
 +   :header-rows: 1
 +
 +   * - Figure
 +     - Release run rel3
-+     - ECO, bench at 2091a01, vectors at gap 64
++     - ECO, release run rel11
 +   * - mutants, all (26 of 30 needed)
 +     - 28 of 30
 +     - 28 of 30
@@ -170,13 +167,11 @@ index 7160776..56ba145 100644
 +release 1.0 reached.
 +The survivors are those of release 1.0 (0, 18 and 104), each with the proof
 +below.
-+Both runs, repeated with the bench at 73ca01f, gave the same outcome, figures
-+and mutant verdicts.
 +
  Each survivor of the first runs has a test or a proof:
  
  .. list-table::
-@@ -676,3 +820,26 @@ Seen to fail
+@@ -676,3 +815,26 @@ Seen to fail
    mutant 95 (the frame after a cut one) and ``test=reset_sample`` with lane
    mutant 106, and all three runs pass with no mutant on.
  - ``test=frame_reset`` fails on the RTL at 3d29ba0, as its section gives.
