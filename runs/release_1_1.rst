@@ -73,3 +73,7 @@ Not checked
   own checks, and passed all 36 items in 1.9 minutes: worst port setup 25.7 ps
   (``scan_out[18]``, ``func_a`` at SS), worst port hold 10.7 ps (``scan`` at
   FF).
+- After rel11, a22ac57 moved the stage's reroute of touched nets into one
+  procedure shared by its route and repair steps; the stage run again on the
+  same inputs gave the same DEF and netlist, but the whole sign-off was not
+  repeated on it. 98629ef changes only the bench notes in the patch series.
