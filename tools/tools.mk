@@ -95,16 +95,19 @@ equivalence = mkdir -p $(4)/in && \
     echo "report_json: report.json"; echo "log_file: eqcheck.log"; } > $(4)/job.yaml && \
   cd "$$(realpath $(4))" && $(EQUIV) --config job.yaml > run.log 2>&1
 
-# $(call eco_compare,GOLDEN,CANDIDATE,OUT_DIR,LIBS)
-# Two synthesized netlists compared register by register in one sweep over every point, so that
-# report.json names each point that differs or stays undecided. The exit status goes to
-# OUT_DIR/status, since a difference is the expected answer here. The checker runs in OUT_DIR, so
-# the libraries are named by absolute paths.
+# $(call eco_compare,GOLDEN,CANDIDATE,OUT_DIR,LIBS,SEARCH)
+# Two synthesized netlists compared register by register. With SEARCH = points the checker makes
+# one sweep over every point, and report.json names the points that it shows to differ; it may
+# leave others undecided, and how many it leaves was seen to change from one machine to another
+# with the same job and inputs. With SEARCH = all it compares every point and ends with a proof
+# (exit 0) or names every point that differs (exit 1). The exit status goes to OUT_DIR/status,
+# since a difference is an expected answer here. The checker runs in OUT_DIR, so the libraries
+# are named by absolute paths.
 eco_compare = rm -rf $(3) && mkdir -p $(3)/in && cp $(1) $(3)/in/golden.v && cp $(2) $(3)/in/candidate.v && \
   { echo "input_paths: [in/golden.v, in/candidate.v]"; \
     echo "verilog_design1_top: hawfinch"; echo "verilog_design2_top: hawfinch"; \
     echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(abspath $(4))))]"; \
-    echo "registers: paired"; echo "search: points"; echo "max_reported_differences: 100000"; \
+    echo "registers: paired"; echo "search: $(5)"; echo "max_reported_differences: 100000"; \
     echo "clock: [$(subst $(eval) ,$(comma) ,$(EQUIV_CLOCKS_hawfinch))]"; \
     echo "constants: {scan_en: 0}"; echo "control_rule: off"; \
     echo "budget_wall_s: $(EQUIV_WALL_S)"; echo "threads: $(THREADS)"; \
