@@ -44,23 +44,81 @@ eco-synth: eco-source
 # CHANGED POINTS
 # Release 1.0's synthesized netlist and the patched one, compared point by point: register inputs,
 # macro and lane pins and output ports. The frozen side gets the new registers as free inputs
-# first, so that they are compared as well. Every point that differs or stays undecided is
-# changed.
+# first, so that they are compared as well. A sweep over every point names the points that
+# differ, and may leave others undecided. Each point that it shows to differ is then cut from its
+# logic in copies of both netlists and driven from a new input that both share, and the copies are
+# compared in full: a proof that they are equal decides every other point as unchanged. Where the
+# comparison shows more points to differ, they are cut as well and it runs again, up to
+# ECO_PROOF_ROUNDS times. An undecided point stops the step; it is never taken as unchanged.
 ECO_POINTS = $(ECO)/points
+ECO_PROOF_ROUNDS = 3
 ECO_LEFS = $(SYNTH_LEFS) $(MACRO_LEFS) $(LANE_VIEWS)/hawfinch_lane.lef
+ECO_COMPARE_LIBS = $(SYNTH_LIBS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib
+ECO_POINTS_ARGS = --patched $(ECO_SYNTH)/hawfinch.v --lef $(ECO_LEFS) --new-registers $(ECO_POINTS)/new_registers.txt
 ECO_POINTS_INPUTS = $(RULES) flow/eco/eco.mk $(STAMPS)/eco-synth $(STAMPS)/top-synth $(STAMPS)/lane-views flow/eco/points.py flow/eco/netlist.py
+# $(call eco_point_rounds,DIR)
+# The rounds of cut and proof from DIR/differ_0.txt, ending in DIR/changed_points.txt.
+eco_point_rounds = round=0; while :; do \
+    [ $$round -lt $(ECO_PROOF_ROUNDS) ] || { echo "points: no proof after $(ECO_PROOF_ROUNDS) rounds"; exit 1; }; \
+    $(PYTHON) flow/eco/points.py cut --frozen $(ECO_POINTS)/golden.v $(ECO_POINTS_ARGS) --differ $(1)/differ_$$round.txt \
+      --out-golden $(1)/cut_$$round.golden.v --out-patched $(1)/cut_$$round.patched.v || exit 1; \
+    $(call eco_compare,$(1)/cut_$$round.golden.v,$(1)/cut_$$round.patched.v,$(1)/proof_$$round,$(ECO_COMPARE_LIBS),all) || exit 1; \
+    $(PYTHON) flow/eco/points.py proof $(ECO_POINTS_ARGS) --differ $(1)/differ_$$round.txt \
+      --report $(1)/proof_$$round/report.json --status $(1)/proof_$$round/status \
+      --out $(1)/differ_$$((round + 1)).txt; answer=$$?; \
+    round=$$((round + 1)); [ $$answer -eq 3 ] || break; \
+  done; [ $$answer -eq 0 ] && \
+  $(PYTHON) flow/eco/points.py collect $(ECO_POINTS_ARGS) --differ $(1)/differ_$$round.txt --out $(1)/changed_points.txt
+
 .PHONY: eco-points
 eco-points: eco-synth top-synth lane-views
 	@$(call unchanged,eco-points,$(ECO_POINTS_INPUTS),$(ECO_POINTS)/changed_points.txt) || { \
-	  echo "eco: changed points" && mkdir -p $(ECO_POINTS) && \
-	  $(PYTHON) flow/eco/points.py golden --frozen $(TOP_SYNTH)/hawfinch.v --patched $(ECO_SYNTH)/hawfinch.v \
-	    --lef $(ECO_LEFS) --new-registers $(ECO_POINTS)/new_registers.txt --out $(ECO_POINTS)/golden.v && \
-	  $(call eco_compare,$(ECO_POINTS)/golden.v,$(ECO_SYNTH)/hawfinch.v,$(ECO_POINTS)/compare,\
-	    $(SYNTH_LIBS) $(MACRO_LIBS) $(LANE_VIEWS)/hawfinch_lane_slow.lib) && \
-	  $(PYTHON) flow/eco/points.py collect --patched $(ECO_SYNTH)/hawfinch.v --lef $(ECO_LEFS) \
-	    --new-registers $(ECO_POINTS)/new_registers.txt --report $(ECO_POINTS)/compare/report.json \
-	    --status $(ECO_POINTS)/compare/status --out $(ECO_POINTS)/changed_points.txt && \
+	  echo "eco: changed points" && rm -rf $(ECO_POINTS) && mkdir -p $(ECO_POINTS) && \
+	  $(PYTHON) flow/eco/points.py golden --frozen $(TOP_SYNTH)/hawfinch.v $(ECO_POINTS_ARGS) --out $(ECO_POINTS)/golden.v && \
+	  $(call eco_compare,$(ECO_POINTS)/golden.v,$(ECO_SYNTH)/hawfinch.v,$(ECO_POINTS)/compare,$(ECO_COMPARE_LIBS),points) && \
+	  $(PYTHON) flow/eco/points.py sweep $(ECO_POINTS_ARGS) --report $(ECO_POINTS)/compare/report.json \
+	    --status $(ECO_POINTS)/compare/status --out $(ECO_POINTS)/differ_0.txt && \
+	  { $(call eco_point_rounds,$(ECO_POINTS)); } && \
 	  $(call record,eco-points,$(ECO_POINTS_INPUTS)); }
+
+# The step on bad inputs, in $(ECO_POINTS_FAULTS), from the sweep that eco-points made:
+#   undecided  its report says 15,355 points are undecided, as on the machine where the step
+#              first stopped; the same points have to come out
+#   missed     two points that differ are left out of the sweep's list; a second round has to
+#              find them, and the same points come out
+#   none       the sweep names no point; the proof has to find all of them
+#   budget     the proof gets one second, too little to decide; the step has to stop
+ECO_POINTS_FAULTS = $(ECO)/points_faults
+.PHONY: eco-points-faults
+eco-points-faults: eco-points
+	@rm -rf $(ECO_POINTS_FAULTS) && mkdir -p $(ECO_POINTS_FAULTS) && failed="" && \
+	  for case in undecided missed none budget; do \
+	    dir=$(ECO_POINTS_FAULTS)/$$case; mkdir -p $$dir; \
+	    case $$case in \
+	      undecided) $(PYTHON) -c 'import json, sys; r = json.load(open(sys.argv[1])); r["diagnosis"]["undecided"] = 15355; \
+	        json.dump(r, open(sys.argv[2], "w"))' $(ECO_POINTS)/compare/report.json $$dir/sweep.json && \
+	        $(PYTHON) flow/eco/points.py sweep $(ECO_POINTS_ARGS) --report $$dir/sweep.json \
+	          --status $(ECO_POINTS)/compare/status --out $$dir/differ_0.txt > $$dir/log 2>&1 ;; \
+	      missed) grep -v -e 'frame_done' -e 'addr_in\[6\]' $(ECO_POINTS)/differ_0.txt > $$dir/differ_0.txt ;; \
+	      none) : > $$dir/differ_0.txt ;; \
+	      budget) cp $(ECO_POINTS)/differ_0.txt $$dir/differ_0.txt ;; \
+	    esac; \
+	    $(MAKE) --no-print-directory eco-point-rounds ECO_ROUNDS_DIR=$$dir \
+	      $$([ $$case = budget ] && echo EQUIV_WALL_S=1) >> $$dir/log 2>&1; answer=$$?; \
+	    if [ $$case = budget ]; then \
+	      if [ $$answer -ne 0 ] && grep -q 'undecided, which stops the stage' $$dir/log; then result="stopped, as it should"; \
+	      else result="FAILED: the step did not stop"; failed="$$failed $$case"; fi; \
+	    elif [ $$answer -eq 0 ] && cmp -s $$dir/changed_points.txt $(ECO_POINTS)/changed_points.txt; then \
+	      result="the same $$(wc -l < $$dir/changed_points.txt) points, proof rounds: $$(ls -d $$dir/proof_* | wc -l)"; \
+	    else result="FAILED: not the same points"; failed="$$failed $$case"; fi; \
+	    echo "points fault $$case: $$result"; \
+	  done; \
+	  if [ -z "$$failed" ]; then echo "ECO POINTS FAULTS PASS"; else echo "ECO POINTS FAULTS FAIL:$$failed"; exit 1; fi
+
+# One round set on its own, for the faults above.
+.PHONY: eco-point-rounds
+eco-point-rounds:
+	@$(call eco_point_rounds,$(ECO_ROUNDS_DIR))
 
 # THE STAGE
 # Release 1.0's routed top takes the changed points' cones, then placement of the new cells
@@ -129,10 +187,20 @@ ECO_LEVEL_VARS = TOP_RESULTS=$(abspath $(ECO_RESULTS)) TOP_SYNTH=$(abspath $(ECO
   LANE_RESULTS=$(abspath $(LANE_RESULTS)) LANE_WORK=$(abspath $(LANE_WORK)) LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
   LANE_EARLY_VIEWS=$(abspath $(LANE_EARLY_VIEWS)) TOP_WORK=$(abspath $(ECO))/top \
   FLOORPLAN_TOP_DB=$(abspath $(ECO_RESULTS))/6_final.odb FLOORPLAN_TOP_NEEDS= CLOCKED_NEEDS= HANDOFF_LAYOUTS=
+# The changed-points step on its bad inputs runs first, in this tree, and a failure of it joins
+# the verdict.
 .PHONY: own-checks-eco
 own-checks-eco:
-	@$(MAKE) --no-print-directory -C $(ECO_SRC) own-checks BUILD=$(abspath $(ECO))/checks \
-	  SIGNOFF_OUT=$(abspath $(ECO))/checks/signoff OWN_CHECKS_OUT=$(abspath $(ECO_CHECKS_OUT)) $(ECO_LEVEL_VARS)
+	@$(MAKE) --no-print-directory eco-points-faults > $(ECO)/points_faults.log 2>&1; faults=$$?; \
+	  cat $(ECO)/points_faults.log; \
+	  $(MAKE) --no-print-directory -C $(ECO_SRC) own-checks BUILD=$(abspath $(ECO))/checks \
+	  SIGNOFF_OUT=$(abspath $(ECO))/checks/signoff OWN_CHECKS_OUT=$(abspath $(ECO_CHECKS_OUT)) $(ECO_LEVEL_VARS); own=$$?; \
+	  if [ $$faults -ne 0 ]; then \
+	    verdict=$$(cat $(ECO_CHECKS_OUT)/verdict 2>/dev/null); \
+	    case "$$verdict" in "OWN CHECKS FAIL:"*) verdict="$$verdict eco-points-faults" ;; \
+	      *) verdict="OWN CHECKS FAIL: eco-points-faults" ;; esac; \
+	    mkdir -p $(ECO_CHECKS_OUT) && echo "$$verdict" | tee $(ECO_CHECKS_OUT)/verdict; \
+	  fi; test $$faults -eq 0 && test $$own -eq 0
 
 # HAND-OFF
 # make handoff gives release 1.1's views, from the ECO's layout and sign-off
