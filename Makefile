@@ -396,21 +396,28 @@ early: early-lane early-top-synth early-eco-synth
 
 # Everything that CI runs. It places the lane and routes nothing. The top's bench run is the ECO's,
 # on the patched RTL and bench; release 1.0's top bench is frozen and make signoff still runs it.
-# It is the longest part and goes beside the others with half the threads, because a level's bench
-# run keeps fewer threads busy than it is given (about 1.6 of 2 at the top). Its output follows the
-# others'.
-# The two sides are separate makes, since the layout flow's own makefile fails when run in parallel.
-CI_PARTS = bench-lane model units reset-random flow-check equivalence early floorplan-lane clocked-check
+# The two bench runs are the longest parts. Each is held up by the compile of the bench's main
+# process, one C++ file that takes one core for about five minutes, once for the bench, once for
+# coverage and once for the mutants, so more threads shorten them little. They go beside each other
+# and beside the rest, each side with a third of the threads, and their output follows the rest's.
+# The rest is one make, since the layout flow's own makefile fails when run in parallel.
+CI_BENCHES = bench-eco bench-lane
+CI_PARTS = model units reset-random flow-check equivalence early floorplan-lane clocked-check
 CI_OUT = $(BUILD)/ci
-# Both sides read the patched copy, so it is written once before they start.
+# Every side reads the patched copy, so it is written once before they start.
 test:
 	@$(MAKE) --no-print-directory eco-source
-	@mkdir -p $(CI_OUT); side=$$(( $(THREADS) / 2 )); [ $$side -ge 1 ] || side=1; \
-	  { $(MAKE) --no-print-directory bench-eco THREADS=$$side > $(CI_OUT)/bench-eco.log 2>&1; \
-	    echo $$? > $(CI_OUT)/bench-eco.status; } & \
-	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$(( $(THREADS) - side > 0 ? $(THREADS) - side : 1 )); parts=$$?; \
-	  wait; cat $(CI_OUT)/bench-eco.log; \
-	  test $$parts -eq 0 && test "$$(cat $(CI_OUT)/bench-eco.status)" = 0
+	@mkdir -p $(CI_OUT); side=$$(( $(THREADS) / 3 )); [ $$side -ge 1 ] || side=1; \
+	  for bench in $(CI_BENCHES); do \
+	    { $(MAKE) --no-print-directory $$bench THREADS=$$side > $(CI_OUT)/$$bench.log 2>&1; \
+	      echo $$? > $(CI_OUT)/$$bench.status; } & \
+	  done; \
+	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$(( $(THREADS) - 2 * side > 0 ? $(THREADS) - 2 * side : 1 )); parts=$$?; \
+	  wait; benches=0; \
+	  for bench in $(CI_BENCHES); do \
+	    cat $(CI_OUT)/$$bench.log; test "$$(cat $(CI_OUT)/$$bench.status 2>/dev/null)" = 0 || benches=1; \
+	  done; \
+	  test $$parts -eq 0 && test $$benches -eq 0
 
 # Both levels of release 1.0 to GDS, the ECO of release 1.1 on release 1.0's routed top, the
 # whole sign-off of each, then the project's own checks on what the sign-off runs leave, once for
