@@ -396,25 +396,29 @@ early: early-lane early-top-synth early-eco-synth
 
 # Everything that CI runs. It places the lane and routes nothing. The top's bench run is the ECO's,
 # on the patched RTL and bench; release 1.0's top bench is frozen and make signoff still runs it.
-# The two bench runs are the longest parts. Each is held up by the compile of the bench's main
-# process, one C++ file that takes one core for about five minutes, once for the bench, once for
-# coverage and once for the mutants, so more threads shorten them little. They go beside each other
-# and beside the rest, each side with a third of the threads, and their output follows the rest's.
+# The two bench runs are the longest parts. The sign-off command runs each as jobs in as many
+# slots as it has threads: three compiles of the bench of about five minutes each (for the bench,
+# coverage and the mutants), then short jobs and the mutant runs. With four slots the third compile
+# and every job after it waited for a slot, and the ECO's bench run took 19.1 minutes (run ci20);
+# with six it took 13.1 beside a release run (run r20-bench6). So the ECO's bench run, the longer,
+# gets half the threads, the lane's a quarter and the rest the others, and the three go side by
+# side. Their output follows the rest's.
 # The rest is one make, since the layout flow's own makefile fails when run in parallel.
-CI_BENCHES = bench-eco bench-lane
 CI_PARTS = model units reset-random flow-check equivalence early floorplan-lane clocked-check
 CI_OUT = $(BUILD)/ci
 # Every side reads the patched copy, so it is written once before they start.
 test:
 	@$(MAKE) --no-print-directory eco-source
-	@mkdir -p $(CI_OUT); side=$$(( $(THREADS) / 3 )); [ $$side -ge 1 ] || side=1; \
-	  for bench in $(CI_BENCHES); do \
-	    { $(MAKE) --no-print-directory $$bench THREADS=$$side > $(CI_OUT)/$$bench.log 2>&1; \
+	@mkdir -p $(CI_OUT); eco=$$(( $(THREADS) / 2 )); lane=$$(( $(THREADS) / 4 )); \
+	  [ $$eco -ge 1 ] || eco=1; [ $$lane -ge 1 ] || lane=1; \
+	  rest=$$(( $(THREADS) - eco - lane )); [ $$rest -ge 1 ] || rest=1; \
+	  for side in bench-eco:$$eco bench-lane:$$lane; do \
+	    bench=$${side%:*}; { $(MAKE) --no-print-directory $$bench THREADS=$${side#*:} > $(CI_OUT)/$$bench.log 2>&1; \
 	      echo $$? > $(CI_OUT)/$$bench.status; } & \
 	  done; \
-	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$(( $(THREADS) - 2 * side > 0 ? $(THREADS) - 2 * side : 1 )); parts=$$?; \
+	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$rest; parts=$$?; \
 	  wait; benches=0; \
-	  for bench in $(CI_BENCHES); do \
+	  for bench in bench-eco bench-lane; do \
 	    cat $(CI_OUT)/$$bench.log; test "$$(cat $(CI_OUT)/$$bench.status 2>/dev/null)" = 0 || benches=1; \
 	  done; \
 	  test $$parts -eq 0 && test $$benches -eq 0
