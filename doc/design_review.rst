@@ -348,3 +348,33 @@ it stood, by working cases through the change.
 The stage found more than E4 expected: 84 register inputs and ten pins of the
 coupling memory change, because the receiver's report, state and answer and
 coupling control's pair registers follow the new rate check as well.
+
+Faults found after release 1.1
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A clean ``make signoff THREADS=8 RELEASE=1`` of bd2e18c on another
+       machine stopped at the ECO's changed points: the equivalence sweep named
+       the 94 points that differ and left the other 15,355 undecided, so
+       release 1.1 could not be rebuilt. The sweep's count of decided points
+       changes from run to run with the same job and inputs; rel11's
+       "none undecided" was one outcome (runs/eco_points.rst).
+     - high
+     - The sweep only names the points that differ. Those points are cut
+       from their logic in copies of both netlists, and a full comparison of
+       the copies has to prove every other point equal; further points that
+       it shows to differ are cut in another round, and an undecided
+       comparison stops the step.
+     - ``make eco-points-faults`` (a sweep with 15,355 undecided, two points
+       missed, none named, a comparison with too little time), part of the
+       ECO's own checks; release run rel20 from a clean checkout with a build
+       folder that is not a link (runs/eco_points.rst)

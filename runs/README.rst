@@ -363,6 +363,78 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      -
      -
      -
+   * - r20, ``make eco-points THREADS=8`` in a clean clone with a build
+       folder that is not a link and an empty HOME (eco_points)
+     - bd2e18c, then 67e3534
+     - top (ECO), changed points
+     - the same inputs and 94 points as rel11; with the fix, the proof of
+       all 15,449 points and ``make eco-points-faults`` passing
+     -
+     -
+     -
+     -
+     -
+     -
+   * - i20, rel11's changed-points job run again on rel11's inputs, one key
+       changed at a time (eco_points)
+     - bd2e18c
+     - top (ECO), changed points
+     - the sweep leaves 0 to 2,388 points undecided, changing from run to
+       run at one thread
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci20, ``.ci/run`` from a clean checkout with ``THREADS=8``
+     - bd2e18c
+     - lane placed, ECO bench
+     - passes in 19.2 min (ECO bench side 19.1 min, the rest 17.7); the
+       last 8 min beside run rel20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r20-bench6, ``make bench-eco THREADS=6`` (eco_points)
+     - 1f0e48b's recipe
+     - ECO bench
+     - passes in 13.1 min, beside run rel20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release rel20, release 1.1 rebuilt, ``make signoff THREADS=8
+       RELEASE=1`` from a clean clone with a build folder that is not a link
+       and an empty HOME (eco_points)
+     - e00dbcf
+     - lane, top, ECO
+     - GDS, SIGNOFF PASS at all three levels under the release bars;
+       ``OWN CHECKS PASS`` for release 1.0 and for the ECO, with
+       ``eco-points-faults``; lane, top and ECO DEFs and the ECO netlist equal
+       rel11's; 150 min
+     - +27.1 / top and ECO, +19.5 / lane
+     - 0
+     - +9.5 (top), +9.4 (ECO) (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,658 (top), 6,678 (ECO), 3,638 (lane)
+   * - ci21, ``.ci/run`` from a clean checkout, twelve threads, nothing
+       else running (eco_points)
+     - 1f0e48b
+     - lane placed, ECO bench
+     - passes in 14.7 min (ECO bench side 14.6, lane bench 12.0, the rest
+       9.2)
+     -
+     -
+     -
+     -
+     -
+     -
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

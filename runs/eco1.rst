@@ -32,11 +32,18 @@ How the stage works
 -------------------
 
 - The frozen and the patched synthesized netlists are compared register by
-  register in one sweep over every point (``make eco-points``).
+  register (``make eco-points``).
   The two new registers get a holding flop of the same name in a copy of the
   frozen netlist, so that registers pair one to one and every point that
   reads them is compared in full.
-  A point that differs or stays undecided counts as changed.
+  In run eco1 one sweep over every point gave the changed points, and a
+  point that differed or stayed undecided counted as changed.
+  Since the sweep was seen to leave 15,355 points undecided on another
+  machine (runs/eco_points.rst), the sweep only names the points that
+  differ; each of them is cut from its logic in copies of both netlists, and
+  a full comparison of the copies has to prove every other point equal, or
+  names further points that differ for another round. An undecided point
+  stops the step.
 - The fan-in cone of each changed point is taken from the patched netlist
   back to register outputs, ports and block outputs.
   A cone net whose structure matches the output of a frozen gate that is
@@ -284,8 +291,10 @@ uncertainty; flat timing from the own checks of each release.
 Not checked
 -----------
 
-- The changed points rest on the equivalence checker's sweep alone; no second
-  miter confirmed them. The sign-off ``equiv`` and ``rtl`` checks of the ECO's
+- In run eco1 and rel11 the changed points rested on the equivalence
+  checker's sweep alone. Since the fix of runs/eco_points.rst, a full
+  comparison of the cut netlists proves every other point equal (run rel20:
+  the same 94 points). The sign-off ``equiv`` and ``rtl`` checks of the ECO's
   netlist against the patched RTL pass.
 - A cone net is reused from a frozen gate by structure and function; the
   sign-off ``equiv`` check is what confirms each reuse.

@@ -77,3 +77,16 @@ Not checked
   procedure shared by its route and repair steps; the stage run again on the
   same inputs gave the same DEF and netlist, but the whole sign-off was not
   repeated on it. 98629ef changes only the bench notes in the patch series.
+
+Rebuilt from a clean checkout
+-----------------------------
+
+A clean rebuild of bd2e18c on another machine stopped at the ECO's changed
+points, because the equivalence sweep left points undecided there.
+After the fix, run rel20 (``make signoff THREADS=8 RELEASE=1`` of e00dbcf in
+a clean clone with a build folder that is not a link and an empty HOME, 150
+minutes) rebuilt release 1.1 with the same verdicts as rel11, the same 94
+changed points, and lane, top and ECO DEFs and the ECO netlist equal to
+rel11's; the hand-off on its build passed all 36 items
+(runs/eco_points.rst).
+a8a295c stays the commit that was signed off first.
