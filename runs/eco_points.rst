@@ -206,6 +206,10 @@ Not checked
 - The cut handles register data pins and single-bit macro or lane pins
   written bit by bit, the kinds this change has; any other kind stops the
   step.
+- The fault case ``missed`` leaves out two points by name
+  (``frame_done`` and ``addr_in[6]``); on another change without them it
+  would leave nothing out and pass in one round, which its line would show
+  (``proof rounds: 1``) but not fail on.
 - CI is near its aim only with twelve threads; the ECO's bench side is still
   its longest part, and how the sign-off command orders its jobs is not the
   project's to change.
