@@ -55,8 +55,8 @@ The fix (abac242, 67e3534)
   in the same form as before, so the stage reads them as it did.
 
 On rel11's inputs (run r20) the sweep named 94 points, the comparison of the
-cut copies proved all 15,449 points with the 94 cut in one round, in about
-3.5 seconds, and ``changed_points.txt`` equals rel11's.
+cut copies proved all 15,449 points with the 94 cut in one round (about
+3.5 seconds for the same job in run i20), and ``changed_points.txt`` equals rel11's.
 
 The step on bad inputs
 ----------------------
@@ -146,8 +146,8 @@ The sign-off command runs a bench's jobs in as many slots as it is given
 threads.
 Each bench run has three compiles of the bench, of about five minutes each
 (for the bench, coverage and the mutants), and the compile of the bench's
-main process is one C++ file, 10.0 MB for the patched bench against 8.7 MB
-for release 1.0's.
+main process is one C++ file: 10.0 MB for the patched bench in ci20, where an
+earlier CI run of release 1.0's top bench, not in the runs table, had 8.7 MB.
 In ci20 (four threads for the ECO's bench) the job logs show the wait: the
 first two compiles ended 4.5 minutes after their commands were written, the
 third 9 minutes after; each test job took 0.01 to 3 seconds to run but
