@@ -199,7 +199,6 @@ floorplan-lane: lane-place
 	  grep -E '^(FAIL|FLOORPLAN)' $(LANE_WORK)/floorplan_check.log; test $$status -eq 0)
 
 # The top's chains are held to the longest chain of the lane's placed netlist.
-# The ECO's own checks give its final database and no prerequisite.
 FLOORPLAN_TOP_NEEDS ?= top-place
 FLOORPLAN_TOP_DB ?= $(TOP_RESULTS)/3_place.odb
 floorplan-top: $(FLOORPLAN_TOP_NEEDS)
@@ -243,7 +242,11 @@ include checks/timing.mk
 include checks/physical.mk
 include tests/netlist/netlist.mk
 include flow/handoff/handoff.mk
-include flow/eco/eco.mk
+
+# Release 1.1's functional ECO on release 1.0's routed top (flow/eco/ and
+# its patch series in eco/) runs at commit e00dbcf. Its changes are part of
+# the tree since release 1.2, which lays the top out anew, so the ECO's stage
+# is outside the build and CI.
 
 # The placed lane's netlist against its RTL. Only a proof passes.
 equivalence: lane-place
@@ -392,49 +395,43 @@ early-top-synth: top-synth lane-early-views
 early-top: top-place
 	$(SIGNOFF_RUN) signoff/hawfinch.toml --early $(TOP_RESULTS)/3_place.def --out $(SIGNOFF_OUT)/early-top
 
-early: early-lane early-top-synth early-eco-synth
+early: early-lane early-top-synth
 
-# Everything that CI runs. It places the lane and routes nothing. The top's bench run is the ECO's,
-# on the patched RTL and bench; release 1.0's top bench is frozen and make signoff still runs it.
-# The two bench runs are the longest parts. The sign-off command runs each as jobs in as many
-# slots as it has threads: three compiles of the bench of about five minutes each (for the bench,
-# coverage and the mutants), then short jobs and the mutant runs. With four slots the third compile
-# and every job after it waited for a slot, and the ECO's bench run took 19.1 minutes (run ci20);
-# with six it took 13.1 beside a release run (run r20-bench6). So the ECO's bench run, the longer,
-# gets half the threads, the lane's a quarter and the rest the others, and the three go side by
-# side. Their output follows the rest's.
+# Everything that CI runs. It places the lane and routes nothing. The two bench runs are the longest
+# parts. The sign-off command runs each as jobs in as many slots as it has threads: three compiles of
+# the bench of about five minutes each (for the bench, coverage and the mutants), then short jobs and
+# the mutant runs. With four slots the third compile and every job after it waited for a slot
+# (run ci20). So the top's bench run, the longer, gets half the threads, the lane's a quarter and
+# the rest the others, and the three go side by side. Their output follows the rest's.
 # The rest is one make, since the layout flow's own makefile fails when run in parallel.
 CI_PARTS = model units reset-random flow-check equivalence early floorplan-lane clocked-check
 CI_OUT = $(BUILD)/ci
-# Every side reads the patched copy, so it is written once before they start.
+CI_BENCHES = bench-top bench-lane
 test:
-	@$(MAKE) --no-print-directory eco-source
-	@mkdir -p $(CI_OUT); eco=$$(( $(THREADS) / 2 )); lane=$$(( $(THREADS) / 4 )); \
-	  [ $$eco -ge 1 ] || eco=1; [ $$lane -ge 1 ] || lane=1; \
-	  rest=$$(( $(THREADS) - eco - lane )); [ $$rest -ge 1 ] || rest=1; \
-	  for side in bench-eco:$$eco bench-lane:$$lane; do \
+	@mkdir -p $(CI_OUT); top=$$(( $(THREADS) / 2 )); lane=$$(( $(THREADS) / 4 )); \
+	  [ $$top -ge 1 ] || top=1; [ $$lane -ge 1 ] || lane=1; \
+	  rest=$$(( $(THREADS) - top - lane )); [ $$rest -ge 1 ] || rest=1; \
+	  for side in bench-top:$$top bench-lane:$$lane; do \
 	    bench=$${side%:*}; { $(MAKE) --no-print-directory $$bench THREADS=$${side#*:} > $(CI_OUT)/$$bench.log 2>&1; \
 	      echo $$? > $(CI_OUT)/$$bench.status; } & \
 	  done; \
 	  $(MAKE) --no-print-directory $(CI_PARTS) THREADS=$$rest; parts=$$?; \
 	  wait; benches=0; \
-	  for bench in bench-eco bench-lane; do \
+	  for bench in $(CI_BENCHES); do \
 	    cat $(CI_OUT)/$$bench.log; test "$$(cat $(CI_OUT)/$$bench.status 2>/dev/null)" = 0 || benches=1; \
 	  done; \
 	  test $$parts -eq 0 && test $$benches -eq 0
 
-# Both levels of release 1.0 to GDS, the ECO of release 1.1 on release 1.0's routed top, the
-# whole sign-off of each, then the project's own checks on what the sign-off runs leave, once for
-# release 1.0 and once for the ECO. The levels check of the top and the ECO reads the lane's run,
-# so the lane goes first. Every part runs whatever the verdicts before it, so that one run shows
-# all. The last lines give each level's verdict and each release's own-check verdict, and the
-# target fails if any of them fails.
+# Both levels to GDS, the whole sign-off of each, then the project's own checks on what the
+# sign-off runs leave. The levels check of the top reads the lane's run, so the lane goes first. Every part runs whatever the verdicts before it, so that one run shows
+# all. The last lines give each level's verdict and the own-check verdict, and the target fails if
+# any of them fails.
 # RELEASE=1 holds every level to the release bars, under which nothing may stay open. RECORD=1 has
 # each level's run write its figures to runs/signoff.csv, which is then committed for the record
 # check of later runs.
 SIGNOFF_FLAGS = $(if $(filter 1,$(RELEASE)),--release) $(if $(filter 1,$(RECORD)),--record)
 LEVELS_OUT = $(SIGNOFF_OUT)/levels
-SIGNOFF_LEVELS = lane top eco
+SIGNOFF_LEVELS = lane top
 FINAL_NETLISTS = TOP_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch/layout/final.v \
   LANE_FINAL_NETLIST=$(SIGNOFF_OUT)/hawfinch_lane/layout/final.v
 
@@ -447,7 +444,6 @@ signoff:
 	    { $(MAKE) --no-print-directory signoff-$$level 2>&1; echo $$? > $(LEVELS_OUT)/$$level.status; } | tee $(LEVELS_OUT)/$$level.log; \
 	  done; \
 	  $(MAKE) --no-print-directory own-checks $(FINAL_NETLISTS); own=$$?; \
-	  $(MAKE) --no-print-directory own-checks-eco; own_eco=$$?; \
 	  levels=0; verdicts=""; \
 	  for level in $(SIGNOFF_LEVELS); do \
 	    test "$$(cat $(LEVELS_OUT)/$$level.status)" = 0 || levels=1; \
@@ -455,9 +451,8 @@ signoff:
 	    verdicts="$$verdicts$${verdicts:+, }$${verdict:-signoff-$$level gave no verdict}"; \
 	  done; \
 	  echo "LEVELS: $$verdicts"; \
-	  echo "RELEASE 1.0 $$(cat $(OWN_CHECKS_OUT)/verdict 2>/dev/null || echo 'OWN CHECKS FAIL: no verdict')"; \
-	  echo "RELEASE 1.1 ECO $$(cat $(ECO_CHECKS_OUT)/verdict 2>/dev/null || echo 'OWN CHECKS FAIL: no verdict')"; \
-	  test $$levels -eq 0 && test $$own -eq 0 && test $$own_eco -eq 0
+	  echo "$$(cat $(OWN_CHECKS_OUT)/verdict 2>/dev/null || echo 'OWN CHECKS FAIL: no verdict')"; \
+	  test $$levels -eq 0 && test $$own -eq 0
 
 signoff-lane: lane
 	$(SIGNOFF_RUN) signoff/hawfinch_lane.toml --out $(SIGNOFF_OUT)/hawfinch_lane $(SIGNOFF_FLAGS)

@@ -32,6 +32,32 @@ The layout figures below are rel1's, with these exceptions:
 ``make handoff`` and ``make handoff-check`` write the figures again for a
 later layout (see Hand-off views).
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is a functional ECO of release 1.0 with two changes that a host
+sees:
+
+- The payload words of a packet may be up to 64 lane clocks apart, in place of
+  16, in both modes (Configuration).
+  A host that kept to 16 needs no change.
+  A host that relied on a pause of 17 to 64 lane clocks to end a truncated or
+  malformed packet must now pause for more than 64, or its next word is taken
+  into the old packet.
+- A fitted frame is applied only if the rate in use still equals its rate tag
+  when its coupling pair is written.
+  Release 1.0 wrote the pair and applied the tables in the new mode when the
+  radio was muted and switched while the pair waited for a ``WRITE_SET``.
+  Such a frame is now discarded and reported (``0x7``), and its table words
+  can be left in the shadow tables (Rate switching, Configuration).
+
+Opcodes, payload lengths, status words, the set-change count of 7, the busy
+rule, the table buffer and the reset lengths are unchanged.
+The ECO adds two flops to the top's lane-clock chain 17, which grows from 751
+to 753 flops and stays inverted (Scan).
+The other layout figures in these notes are those of release 1.0, whose
+lanes, pins, outline and clock tree the ECO keeps.
+
 Clocks
 ------
 
@@ -102,6 +128,13 @@ A switch that has started completes whatever ``mute`` or ``rst_n`` do.
 A capture is held off while muted and for 64 lane clocks after each switch,
 and a capture that a mute or a switch overtakes is aborted and reported on the
 status stream.
+
+A fit that is under way at the switch still sends its frame, and the block
+discards it for its rate (``0x7``) unless its pair was written before the
+switch.
+Until that report the frame can still write table words into the shadow
+tables, so load the tables for the new rate only after the frame report
+(``0x7`` or ``0x8``) of every fit done (``0x5``) reported so far.
 
 Resets
 ------
@@ -321,12 +354,18 @@ at the fixed latency.
   ``APPLY_TABLES``.
 - Coupling sets are written with ``WRITE_SET`` and made live on all paths at
   once with ``SELECT_SET``, from the slot of the packet's last word.
+- The payload words of a packet must follow within 64 lane clocks of the word
+  before, or the packet is truncated and reported.
 - To adapt a path, send ``ADAPT`` and then ``CAPTURE`` with the loop delay from
   the DAC port to the observation receiver in lane clocks, measured for the
   rate in use.
   The observation receiver must be scaled to unit small-signal gain of the
   amplifier.
 - Every packet and every adaptation event is reported on the status stream.
+- After a frame-discarded word (``0x7``), write every table for the rate in
+  use with ``WRITE_TABLE`` before the next ``APPLY_TABLES``, or adapt again.
+  The discarded frame's table words may be in the shadow tables, and an
+  ``APPLY_TABLES`` would make them live.
 
 Power
 -----
@@ -437,7 +476,7 @@ There are 23 chains, all shifted on ``scan_clk``.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (run rel1)
+   * - Chains (runs rel1 and eco1)
      - Ports
      - Clock tree
      - Flops each
@@ -447,10 +486,15 @@ There are 23 chains, all shifted on ``scan_clk``.
      - lane clock
      - 1,049
      - inverted
-   * - 3
-     - ``scan_in[18:16]``
+   * - 2
+     - ``scan_in[16]``, ``scan_in[18]``
      - lane clock
      - 751
+     - inverted
+   * - 1
+     - ``scan_in[17]``
+     - lane clock
+     - 753 (751 in release 1.0)
      - inverted
    * - 4
      - ``scan_in[22:19]``

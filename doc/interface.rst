@@ -189,6 +189,9 @@ Packets
 
 Configuration words arrive on ``cfr0_data`` in cycles with ``cfr0_valid`` and
 ``cfr0_cfg`` high.
+The payload words of a packet need not be in consecutive cycles, but each must
+follow the word before within the gap that the specification gives (Packet
+decoder), or the packet is truncated.
 
 Header word:
 
@@ -293,7 +296,8 @@ Bits not named below are reserved and read as zero.
      - 27:24 reason (1 capture aborted, 2 buffers lost), 1:0 path
      - 23:2
    * - ``0x7``
-     - frame discarded
+     - frame discarded, for its rate, at its last coefficient or while its
+       pair waited
      - 8:2 set, 1 rate in use, 0 frame rate
      - 27:9
    * - ``0x8``
@@ -437,6 +441,10 @@ Requests that meet
        apply count stays 7.
    * - ``SELECT_SET`` against a pair write into the coupling memory
      - A begun pair ends first, and the read follows within the fixed count.
+   * - Fitted pair against a ``WRITE_SET`` being received
+     - The packet's own pair goes first. The fitted pair waits while the
+       packet's words arrive, about 512 lane clocks at most for one packet,
+       and for the whole of a run of ``WRITE_SET`` packets.
    * - ``WRITE_SET`` or a fitted set to the set that a ``SELECT_SET`` reads
      - The read sees the whole old or the whole new set.
    * - ``SELECT_SET`` less than 8 cycles after another
@@ -449,8 +457,17 @@ Requests that meet
      - Aborted and reported. The engine skips the fit for it.
    * - ``ADAPT`` with no capture
      - The engine waits for the next capture hand-over.
-   * - Fitted frame whose rate differs from the rate in use
-     - Discarded and reported. Neither tables nor coefficients change.
+   * - Fitted frame whose rate differs from the rate in use at its header or
+       its last coefficient
+     - Discarded and reported (``0x7``), and the loader is answered. The
+       active tables and the coupling sets do not change. If the rate matched
+       at the header, the frame's table words are in the shadow tables.
+   * - Rate switch while a fitted pair waits for its write
+     - The pair is not written and no apply follows. The frame is discarded
+       in the first lane cycle that sees the new rate, reported (``0x7``, bit
+       1 the new rate) and answered to the loader. The frame's table words
+       stay in the shadow tables, and the next apply makes them live unless
+       they are written again first.
    * - Status words offered in the same ``clk_adp`` cycle
      - Queued in the order given under Status stream. Each that finds the
        queue full is dropped and counted.

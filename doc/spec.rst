@@ -216,7 +216,7 @@ Packet decoder
 A packet is a header word followed by the number of payload words that the
 header gives.
 The formats and opcodes are in the interface document.
-Payload words must follow within 16 lane clocks of the word before, or the
+Payload words must follow within 64 lane clocks of the word before, or the
 packet is truncated: it is reported, and the next configuration word is taken
 as a new header.
 A truncated packet has no effect, except that the words of a truncated
@@ -224,7 +224,7 @@ A truncated packet has no effect, except that the words of a truncated
 tables change only with an apply).
 A header with an unknown opcode or a length that does not match its opcode is
 malformed: it is reported when it arrives, and it and the words its length
-gives are discarded (a gap of more than 16 lane clocks ends the discard
+gives are discarded (a gap of more than 64 lane clocks ends the discard
 quietly).
 The decoder acts on a packet in the cycle after its last word, which is called
 the packet's end cycle e below (for a packet of one word, the cycle after the
@@ -345,16 +345,31 @@ the set.
 On the lane clock side the receiver:
 
 - writes each table word into its lane's shadow table when coupling control
-  leaves the lane's configuration bus free;
+  leaves the lane's configuration bus free, if the tag matched at the header;
 - holds the eight coefficients in registers until the frame is complete;
 - on a complete frame that began after the receiver's last clear, and whose
-  rate tag equals the rate in use, writes the set into the coupling memory as
-  one pair and issues ``cfg_apply_tables`` to all lanes;
-- on a rate mismatch discards the frame (no pair, no apply) and reports it;
-  the tag is checked at the header too, so no table word of such a frame
-  reaches a lane;
+  tag matched at the header and at the last coefficient, waits until coupling
+  control takes the pair, then writes the set into the coupling memory as one
+  pair and issues ``cfg_apply_tables`` to all lanes;
+- discards the frame (no pair, no apply) when the tag differs from the rate
+  in use at the header, at the last coefficient or in any cycle of the wait
+  for the pair write, and reports it as frame discarded, at the last
+  coefficient for the first two and otherwise in the first cycle of the wait
+  that sees the new rate;
 - takes a first mark in the middle of a frame as the start of a new frame,
   dropping the old one without a report.
+
+A discarded frame leaves the active tables and the coupling memory as they
+were, but not always the shadow tables.
+A frame whose tag differed at its header writes no table word.
+A frame that matched at its header and is discarded later, because the rate
+changed while its words arrived or while its pair waited, has already written
+all of its table words into the shadow tables, and they stay there.
+They go live with the next apply, so an ``APPLY_TABLES`` would then put the fit
+of the old rate into use.
+A host that receives a frame-discarded word should therefore load every table
+for the rate in use with ``WRITE_TABLE`` before its next ``APPLY_TABLES``, or
+fit again, since an applied frame rewrites every shadow entry before its apply.
 
 The frame stays open in the loader until the receiver answers it, in a
 four-phase handshake of two levels that cross through two-stage
@@ -362,8 +377,9 @@ synchronizers:
 
 1. The loader raises its request and sends the frame.
 2. The receiver raises its answer once it has written the pair and issued
-   ``cfg_apply_tables``, or has discarded the frame for its rate. It gives no
-   answer for a frame that a clear cuts or a misplaced mark drops.
+   ``cfg_apply_tables``, or has discarded the frame for its rate, at the last
+   coefficient or during the wait for the pair write. It gives no answer for
+   a frame that a clear cuts or a misplaced mark drops.
 3. The loader lowers its request and is free.
 4. The receiver lowers its answer.
 
@@ -371,8 +387,12 @@ The loader raises a request only while the answer is low, so an answer is
 never taken for another frame.
 
 A fitted pair waits while a ``WRITE_SET`` is being received, so the packet's
-own pair is never held off; a long run of ``WRITE_SET`` packets therefore
-stalls the update FIFO.
+own pair is never held off.
+One ``WRITE_SET`` whose words come at the largest gap holds the pair for about
+512 lane clocks (eight words, 64 clocks apart), and a run of ``WRITE_SET``
+packets holds it, and so stalls the update FIFO, for as long as the run lasts.
+A mute and a whole rate switch fit inside such a wait, which is why the tag is
+checked again until the pair is written.
 
 A fitted coupling set goes live only with the next ``SELECT_SET`` of that set.
 
@@ -553,7 +573,8 @@ Let ``enable_b`` change at rising edge k of ``clk_b``.
   gives the rate in use one edge sooner.
   A capture that starts at that edge records the new rate and is not
   aborted, where it would otherwise be aborted one edge later, and a frame
-  that completes at that edge is judged against the new rate.
+  that completes, or waits for its pair write, at that edge is judged against
+  the new rate.
   Both outcomes are those that the capture and the update receiver give a
   rate change at any other edge.
 
@@ -1138,6 +1159,14 @@ because the loader counted the frame as sent there while the receiver dropped
 the words in flight.
 Commit a62d9ec keeps the frame open until the receiver answers it and sends it
 again when a clear comes first (Loader and update FIFO, Resets).
+The first ECO (release 1.1) reopened it for a review's failing case.
+In mode A a fitted frame whose pair waited for coupling control during a
+``WRITE_SET`` was still written and applied in mode B when a mute and a switch
+completed inside the wait.
+The receiver now checks the tag until the pair is written (Loader and update
+FIFO).
+The same ECO sets the packet word gap to 64 lane clocks (Packet decoder),
+which lengthens that wait from about 128 lane clocks to about 512.
 
 The lane's outline is sized at freeze from the routed lane, since the 58%
 target is for the routed lane: its 3,669 um2 of cells and taps (first full

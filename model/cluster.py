@@ -5,7 +5,7 @@ LANES = 4
 COUPLING_SETS = 128
 CAPTURE_SAMPLES = 256
 SWITCH_SETTLE = 64
-PAYLOAD_GAP = 16                # lane clocks allowed from one packet word to the next
+PAYLOAD_GAP = 64                # lane clocks allowed from one packet word to the next
 APPLY_TABLES_DELAY = 3
 APPLY_COUPLING_DELAY = 7
 SELECT_SPACING = 8
@@ -113,7 +113,7 @@ class Cluster:
         word = self.config_word
         packet = self.packet
 
-        # A word presented 16 clocks after the one before still belongs to the packet, and 17
+        # A word presented 64 clocks after the one before still belongs to the packet, and 65
         # truncate it. A malformed packet whose skipped words stop is reported once, as malformed.
         if packet is not None and self.cycle - packet["last"] > PAYLOAD_GAP:
             if packet["error"]:

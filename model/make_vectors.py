@@ -4,7 +4,7 @@ from pathlib import Path
 
 from . import MEM_TAPS, LATENCY
 from .lane import SAMPLE_MIN, SAMPLE_MAX, UNITY, pack_entry, pack_sample
-from .cluster import (Cluster, header, WRITE_SET, SELECT_SET, WRITE_TABLE, APPLY_TABLES, LANES)
+from .cluster import (Cluster, header, WRITE_SET, SELECT_SET, WRITE_TABLE, APPLY_TABLES, LANES, PAYLOAD_GAP)
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -209,7 +209,7 @@ def coupling(rng):
 
     # truncated WRITE_SET, then the set is selected with its old content
     stimulus.packet(write_set(5, random_set(rng))[:4], 2)
-    stimulus.samples(24)
+    stimulus.samples(PAYLOAD_GAP + 8)
     stimulus.packet([header(SELECT_SET, 5)])
     stimulus.samples(30)
 

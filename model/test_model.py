@@ -374,14 +374,14 @@ def test_truncated_packet_is_discarded():
     driver = Driver()
     first = coefficient_words([((100, 0), (0, 100))] * 4)
     second = coefficient_words([((200, 0), (0, 200))] * 4)
-    # 16 lane clocks from word to word is still one packet
-    driver.packet([header(WRITE_SET, 4)] + first, gap=15)
+    # 64 lane clocks from word to word is still one packet
+    driver.packet([header(WRITE_SET, 4)] + first, gap=63)
     driver.idle(1)
     assert driver.cluster.reports[-1][1] == accepted_word(header(WRITE_SET, 4))
     driver.packet([header(WRITE_SET, 4)] + second[:3])
-    driver.idle(16)
+    driver.idle(64)
     assert driver.cluster.reports[-1][1] == accepted_word(header(WRITE_SET, 4))
-    # 17 clocks truncate it, and the late word is taken as a new header
+    # 65 clocks truncate it, and the late word is taken as a new header
     driver.packet([header(SELECT_SET, 4)])
     driver.idle(10)
     assert [word for _, word in driver.cluster.reports[-2:]] == [
@@ -400,6 +400,26 @@ def test_malformed_packets_skip_their_length():
     assert driver.cluster.reports[-1][1] == error_word(ERROR_LENGTH, SELECT_SET)
     driver.idle(10)
     assert driver.cluster.lanes[0].active_coupling == [(0, 0), (0, 0)]
+
+
+def test_malformed_discard_ends_after_the_gap():
+    driver = Driver()
+    driver.packet([header(WRITE_SET, 4)] + coefficient_words([((100, 0), (0, 100))] * 4))
+    driver.idle(2)
+    reports = driver.cluster.reports
+    # a word 64 clocks after the one before is still skipped
+    mark = len(reports)
+    driver.packet([header(0x9, 0, length=2), header(SELECT_SET, 4), header(SELECT_SET, 4)], gap=63)
+    driver.idle(10)
+    assert [word for _, word in reports[mark:]] == [error_word(ERROR_OPCODE, 0x9)]
+    assert driver.cluster.lanes[0].active_coupling == [(0, 0), (0, 0)]
+    # after 65 clocks the discard has ended quietly, and the next word is a header
+    mark = len(reports)
+    driver.packet([header(0x9, 0, length=2), header(SELECT_SET, 4)], gap=64)
+    driver.idle(10)
+    assert [word for _, word in reports[mark:]] == [
+        error_word(ERROR_OPCODE, 0x9), accepted_word(header(SELECT_SET, 4))]
+    assert driver.cluster.lanes[0].active_coupling == [(100, 0), (0, 100)]
 
 
 def test_engine_commands_are_passed_on():

@@ -451,13 +451,28 @@ module hawfinch_tb;
     end
   endfunction
 
-  task automatic write_set(int number, int gap);
-    logic [31:0] words [$];
+  function automatic void set_packet(int number, ref logic [31:0] words [$]);
     random_set();
+    words.delete();
     words.push_back(header(OP_WRITE_SET, 8, 24'(number)));
     for (int k = 0; k < 8; k++)
       words.push_back(bench_set[k]);
+  endfunction
+
+  task automatic write_set(int number, int gap);
+    logic [31:0] words [$];
+    set_packet(number, words);
     send(words, gap);
+  endtask
+
+  // Word k follows word k - 1 after exactly spacing[k] lane clocks (1 for the next cycle).
+  task automatic send_spaced(logic [31:0] words [$], int spacing [$]);
+    foreach (words[index]) begin
+      cfg_queue.push_back(words[index]);
+      cfg_gap.push_back(index == 0 ? 0 : spacing[index] - 1);
+    end
+    while (cfg_queue.size() > 0)
+      tick();
   endtask
 
   // FITTED FRAMES
@@ -548,12 +563,13 @@ module hawfinch_tb;
       fail($sformatf("cycle %0d: no fit done status word for set %0d on path %0d", cycle, set_number, path));
   endtask
 
-  task automatic await_frame_applied(int set_number);
+  task automatic await_frame_applied(int set_number, bit rate = 0);
     int which;
     logic [31:0] seen;
-    await_event('{{EV_FRAME_APPLIED, 19'h0, 7'(set_number), 2'd0}}, '{32'hf000_01fd}, 20000, which, seen);
+    await_event('{{EV_FRAME_APPLIED, 19'h0, 7'(set_number), 1'b0, rate}}, '{32'hf000_01fd}, 20000, which, seen);
     if (which < 0)
-      fail($sformatf("cycle %0d: no frame applied status word for set %0d", cycle, set_number));
+      fail($sformatf("cycle %0d: no frame applied status word for set %0d in mode %s", cycle, set_number,
+                     rate ? "B" : "A"));
     else
       model.frame_applied(cycle, set_number);
   endtask
@@ -1159,8 +1175,11 @@ module hawfinch_tb;
   endtask
 
   // VECTORS
+  // The cases are read from the tree that holds this file, so that a patched
+  // copy of the tree reads its own.
   task automatic load_vector(string name);
-    string folder = {"tests/cases/", name, "/"};
+    string bench = `__FILE__;
+    string folder = {bench.substr(0, bench.len() - 18), "tests/cases/", name, "/"};
     $readmemh({folder, "input.hex"}, vector_input);
     $readmemh({folder, "expected.hex"}, vector_expected);
     $readmemh({folder, "status.hex"}, vector_status);
@@ -1269,6 +1288,7 @@ module hawfinch_tb;
   task automatic test_packets();
     logic [31:0] words [$];
     int last;
+    int relock;
     ready_percent = 60;
     stimulus = 2;
     new_tables(3);
@@ -1302,33 +1322,12 @@ module hawfinch_tb;
     send('{header(OP_APPLY_TABLES, 3, 24'h0), 32'h0, 32'h0, 32'h0}, 1);
     ticks(20);
 
-    // payload words 16 cycles apart still belong to the packet, 17 truncate it
-    random_tables();
-    words = '{header(OP_WRITE_TABLE, 8, 24'h11)};
-    for (int k = 0; k < 8; k++)
-      words.push_back({8'h0, bench_table[1][0][8 + k]});
-    cfg_queue.push_back(words[0]);
-    cfg_gap.push_back(0);
-    for (int k = 1; k <= 8; k++) begin
-      cfg_queue.push_back(words[k]);
-      cfg_gap.push_back(k == 4 ? 15 : 0);
+    // the word gap in both modes
+    for (int rate = 0; rate < 2; rate++) begin
+      gap_cases();
+      switch_rate(!rate[0], relock);
+      expect_rate_word(!rate[0]);
     end
-    while (cfg_queue.size() > 0)
-      tick();
-    words = '{header(OP_WRITE_TABLE, 8, 24'h02), 32'h0, 32'h0, 32'h0};
-    send(words, 0);
-    ticks(16);
-    words = '{header(OP_WRITE_TABLE, 8, 24'h02)};
-    for (int k = 0; k < 8; k++)
-      words.push_back({8'h0, bench_table[2][0][k]});
-    send(words, 0);
-    words = '{header(OP_WRITE_SET, 8, 24'd3), 32'h1111_1111, 32'h2222_2222, 32'h3333_3333};
-    send(words, 0);
-    ticks(30);
-    send_header(OP_APPLY_TABLES, 0);
-    ticks(10);
-    send_header(OP_SELECT_SET, 24'd77);
-    ticks(10);
     send_header(OP_SELECT_SET, 24'd3);
     ticks(30);
 
@@ -1371,6 +1370,70 @@ module hawfinch_tb;
     model.check_reports_done(cycle);
     ready_percent = 70;
     ticks(40);
+  endtask
+
+  // PACKET WORD GAP
+  // A payload word 64 lane clocks after the word before belongs to its packet. At 65 the packet
+  // is truncated, reported and has no effect, except that a truncated WRITE_TABLE leaves the
+  // words that came in the shadow, and the late word is a new header. A malformed packet's
+  // discard ends quietly at the same gap. rst_n in a long gap closes the open packet unreported.
+  task automatic gap_cases();
+    logic [31:0] words [$];
+    int first;
+    random_tables();
+    write_set(120, 0);
+    write_set(121, 0);
+    write_set(122, 0);
+    ticks(4);
+
+    // table words at the limit and one past it
+    if (trace)
+      $display("cycle %0d: word gap, table words at the limit and one past it", cycle);
+    words = '{header(OP_WRITE_TABLE, 8, 24'h11)};
+    for (int k = 0; k < 8; k++)
+      words.push_back({8'h0, bench_table[1][0][8 + k]});
+    send_spaced(words, '{1, 1, 1, 1, PAYLOAD_GAP, 1, 1, 1, 1});
+    words = '{header(OP_WRITE_TABLE, 8, 24'h06)};
+    for (int k = 0; k < 3; k++)
+      words.push_back({8'h0, bench_table[2][1][k]});
+    words.push_back(header(OP_APPLY_TABLES, 0, 24'h0));
+    send_spaced(words, '{1, 1, 1, 1, PAYLOAD_GAP + 1});
+    ticks(30);
+
+    // a set written across a gap of 64, and one cut at 65 that keeps its old words
+    if (trace)
+      $display("cycle %0d: word gap, a set across a gap of 64 and one cut at 65", cycle);
+    set_packet(120, words);
+    words.push_back(header(OP_SELECT_SET, 0, 24'd120));
+    send_spaced(words, '{1, 1, 1, PAYLOAD_GAP, 1, 1, 1, 1, 1, 1});
+    ticks(30);
+    set_packet(121, words);
+    repeat (4)
+      void'(words.pop_back());
+    words.push_back(header(OP_SELECT_SET, 0, 24'd121));
+    send_spaced(words, '{1, 1, 1, 1, 1, PAYLOAD_GAP + 1});
+    ticks(30);
+
+    // malformed headers: words 64 apart are still discarded, a word 65 after is a header
+    if (trace)
+      $display("cycle %0d: word gap, malformed headers", cycle);
+    send_spaced('{header(4'h9, 2, 24'h0), header(OP_SELECT_SET, 0, 24'd120), header(OP_SELECT_SET, 0, 24'd121),
+                  header(OP_SELECT_SET, 0, 24'd122)}, '{1, PAYLOAD_GAP, PAYLOAD_GAP, 1});
+    ticks(30);
+    send_spaced('{header(OP_SELECT_SET, 2, 24'd120), header(OP_SELECT_SET, 0, 24'd121)}, '{1, PAYLOAD_GAP + 1});
+    ticks(30);
+
+    // rst_n halfway through a gap
+    if (trace)
+      $display("cycle %0d: word gap, rst_n in a gap", cycle);
+    set_packet(122, words);
+    repeat (5)
+      void'(words.pop_back());
+    send(words, 0);
+    ticks(PAYLOAD_GAP / 2);
+    sample_reset(32, 40, -1, first);
+    send_header(OP_SELECT_SET, 24'd122);
+    ticks(30);
   endtask
 
   task automatic test_coupling();
@@ -1546,6 +1609,147 @@ module hawfinch_tb;
     await_frame_applied(24);
     select_fit(24);
     ticks(40);
+
+    // frames meeting a switch in their commit wait
+    new_tables(1);
+    send_header(OP_SELECT_SET, 24'd8);
+    ticks(40);
+    commit_switch_cases();
+  endtask
+
+  // FRAME IN THE COMMIT WAIT
+  // A fitted frame that has taken its last coefficient at the rate in use waits for its pair
+  // write while the decoder collects a WRITE_SET. Packets back to back from the fit-done word hold
+  // it there, and a mute and a switch fall inside the last of them, whose last word follows the
+  // switch. The frame must be discarded and reported as a rate mismatch, with no pair and no
+  // apply, its table words left in the shadows, and the loader free for the next fit.
+  int commit_run = 1100;                // lane clocks of WRITE_SET packets after the fit-done word
+  localparam int COMMIT_SETS = 100;     // sets 100 to 107 take the run, 110 and 111 the last packet
+  int frame_clocks [2] = '{-1, -1};     // fit-done word to frame-applied word, in A and in B
+
+  task automatic commit_switch(bit frame_rate, int path, int delay, int set_number, int next_path, int next_delay,
+                               int next_set);
+    bit target = !frame_rate;
+    string mode = frame_rate ? "B" : "A";
+    logic [31:0] words [$];
+    logic [31:0] seen;
+    bit done;
+    int which;
+    int fit_done;
+    int last_before;
+    int spanning = COMMIT_SETS + 10 + frame_rate;
+
+    write_set(set_number, 0);
+    ticks(4);
+    request_fit(path, delay, set_number, frame_rate);
+    fit_capture(path, delay, 1);
+    await_fit(path, set_number, done, seen);
+    if (!done)
+      return;
+    fit_done = cycle;
+    model.shadows_unknown();
+
+    for (int count = 0; cycle < fit_done + commit_run; count++) begin
+      set_packet(COMMIT_SETS + count % 8, words);
+      send(words, 0);
+    end
+
+    // header and seven words before rate_sel moves, the last word once the bench follows
+    set_packet(spanning, words);
+    mute = 1;
+    void_now = 1;
+    for (int index = 0; index < 8; index++) begin
+      cfg_queue.push_back(words[index]);
+      cfg_gap.push_back(0);
+    end
+    ticks(8);
+    last_before = last_cfg_cycle;
+    rate_sel = target;
+    for (int count = 0; count < 400 && rate_ack !== target; count++)
+      tick();
+    if (rate_ack !== target) begin
+      fail($sformatf("cycle %0d: rate_ack stays %b after rate_sel went to %0d", cycle, rate_ack, target));
+      return;
+    end
+    bench_rate = target;
+    tick();
+    cfg_queue.push_back(words[8]);
+    cfg_gap.push_back(0);
+    tick();
+    $display("FIGURE commit_switch_gap_%0s %0d", mode, last_cfg_cycle - last_before);
+    // The new source may be the faster one, so the lane clocks in the gap can outnumber the
+    // bench cycles by a few.
+    if (last_cfg_cycle - last_before > PAYLOAD_GAP - 16)
+      fail($sformatf("cycle %0d: the WRITE_SET across the switch waited %0d cycles for its last word",
+                     cycle, last_cfg_cycle - last_before));
+    tick();
+    void_now = 0;
+    mute = 0;
+    expect_rate_word(target);
+
+    await_event('{{EV_FRAME_DISCARDED, 19'h0, 7'(set_number), target, frame_rate},
+                  {EV_FRAME_APPLIED, 19'h0, 7'(set_number), 2'd0}}, '{32'hf000_01ff, 32'hf000_01fc}, 2000, which, seen);
+    if (which < 0)
+      fail($sformatf("cycle %0d: frame of set %0d in its commit wait across a switch from %s: no status word within 2000 cycles, expected discarded %08h",
+                     cycle, set_number, mode, {EV_FRAME_DISCARDED, 19'h0, 7'(set_number), target, frame_rate}));
+    else if (which != 0)
+      fail($sformatf("cycle %0d: frame of set %0d in its commit wait across a switch from %s: status %08h, expected discarded %08h",
+                     cycle, set_number, mode, seen, {EV_FRAME_DISCARDED, 19'h0, 7'(set_number), target, frame_rate}));
+    ticks(100);
+    if (take_event({EV_FRAME_APPLIED, 19'h0, 7'(set_number), 2'd0}, 32'hf000_01fc))
+      fail($sformatf("cycle %0d: frame of set %0d applied after its discard", cycle, set_number));
+
+    // the fit's set keeps its written words, and the packet across the switch has its own
+    send_header(OP_SELECT_SET, 24'(set_number));
+    ticks(40);
+    send_header(OP_SELECT_SET, 24'(spanning));
+    ticks(40);
+
+    // the frame's table words are still in the shadows
+    model.shadows_from_fit();
+    send_header(OP_APPLY_TABLES, 0);
+    ticks(80);
+    keep_fit();
+
+    // the loader is free, and the next fit, at the new rate, is applied
+    new_tables(1);
+    ticks(40);
+    request_fit(next_path, next_delay, next_set, target);
+    fit_capture(next_path, next_delay, 1);
+    await_fit(next_path, next_set, done, seen);
+    if (!done)
+      return;
+    fit_done = cycle;
+    model.frame_coming();
+    model.set_unknown(next_set);
+    await_frame_applied(next_set, target);
+    frame_clocks[target] = cycle - fit_done;
+    select_fit(next_set);
+    new_tables(1);
+    send_header(OP_SELECT_SET, 24'(spanning));
+    ticks(40);
+  endtask
+
+  // A frame from A switched to B, then one from B switched to A. The run must outlast the time
+  // from the fit-done word to the applied word of a frame that nothing holds, measured on the
+  // next fits.
+  task automatic commit_switch_cases();
+    int path [2] = '{1, 3};
+    int delay [2] = '{5, 2};
+    int set_number [2] = '{92, 94};
+    int next_path [2] = '{2, 0};
+    int next_delay [2] = '{3, 4};
+    int next_set [2] = '{93, 95};
+    void'($value$plusargs("commit_run=%d", commit_run));
+    for (int round = 0; round < 2; round++)
+      commit_switch(round[0], path[round], delay[round], set_number[round], next_path[round], next_delay[round],
+                    next_set[round]);
+    foreach (frame_clocks[rate]) begin
+      $display("FIGURE commit_frame_clocks_%0s %0d", rate ? "B" : "A", frame_clocks[rate]);
+      if (frame_clocks[rate] < 0 || frame_clocks[rate] + 100 > commit_run)
+        fail($sformatf("the WRITE_SET run of %0d lane clocks does not outlast a frame in mode %s (%0d lane clocks from fit done to applied)",
+                       commit_run, rate ? "B" : "A", frame_clocks[rate]));
+    end
   endtask
 
   task automatic test_rate();
@@ -2760,6 +2964,7 @@ module hawfinch_tb;
     engine = new();
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("show_failures=%d", model.failures_shown));
     if (test_name inside {"adapt", "reset_sample", "reset_adapt", "sweep_capture", "sweep_switch", "first_access", "sweep_frame",
                                 "frame_reset"})
       watchdog_ns = 900000.0;

@@ -7,7 +7,7 @@ package hawfinch_tb_pkg;
   localparam int LATENCY = 14;
   localparam int HISTORY = 1024;
   localparam int SLOTS = 64;
-  localparam int PAYLOAD_GAP = 16;
+  localparam int PAYLOAD_GAP = 64;
   localparam int SELECT_SPACING = 8;
   localparam int MAX_FAILURES = 40;
   localparam int CANDIDATES = 64;
@@ -460,6 +460,7 @@ package hawfinch_tb_pkg;
     // shadow tables as the decoder leaves them
     logic [23:0] table_shadow [LANES][TAPS][16];
     bit shadow_known [LANES][TAPS][16];
+    bit shadow_fitted;                    // every shadow entry holds a discarded frame's word
 
     // coupling memory
     logic [31:0] set_coef [128][8];
@@ -537,6 +538,7 @@ package hawfinch_tb_pkg;
     int judged_cycle;
     bit verified;                         // every path of the cycle valid, known and correct
     int failures;
+    int failures_shown = MAX_FAILURES;    // +show_failures=N prints more
     int full_checks;
     int last_cycle;
 
@@ -597,7 +599,7 @@ package hawfinch_tb_pkg;
 
     function void fail(string text);
       failures++;
-      if (failures <= MAX_FAILURES)
+      if (failures <= failures_shown)
         $display("BENCH FAIL %s", text);
     endfunction
 
@@ -608,6 +610,7 @@ package hawfinch_tb_pkg;
     endfunction
 
     function void reset_shadows();
+      shadow_fitted = 0;
       for (int lane = 0; lane < LANES; lane++)
         for (int tap = 0; tap < TAPS; tap++)
           for (int entry = 0; entry < 16; entry++) begin
@@ -737,6 +740,13 @@ package hawfinch_tb_pkg;
       shadows_unknown();
     endfunction
 
+    // A frame discarded at its pair write leaves all of its table words in the shadows, so the
+    // next APPLY_TABLES puts the candidates' tables in use.
+    function void shadows_from_fit();
+      shadows_unknown();
+      shadow_fitted = 1;
+    endfunction
+
     // The frame was applied before its status word came, so samples from 'first' on use it.
     function void frame_applied(int first, int number);
       void'(new_event(first, FIT_TABLES));
@@ -860,6 +870,7 @@ package hawfinch_tb_pkg;
       int lane = packet_header[1:0];
       int tap = packet_header[3:2];
       int half = packet_header[4];
+      shadow_fitted = 0;
       if (tap < TAPS)
         foreach (packet_payload[k]) begin
           table_shadow[lane][tap][8 * half + k] = packet_payload[k][23:0];
@@ -889,7 +900,8 @@ package hawfinch_tb_pkg;
         OP_WRITE_TABLE:
           write_table_words();
         OP_APPLY_TABLES: begin
-          int slot = new_event(finish + 1, APPLY_TABLES);
+          int slot = new_event(finish + 1, shadow_fitted ? FIT_TABLES : APPLY_TABLES);
+          shadow_fitted = 0;
           if (slot >= 0)
             for (int lane = 0; lane < LANES; lane++)
               for (int tap = 0; tap < TAPS; tap++)

@@ -40,7 +40,8 @@ handoff_lane = HANDOFF_LIBS="$(call cell_libs,$(CORNER_$(1)))" \
 # $(call handoff_session,TITLE,SETTINGS,SCRIPT,LOG)
 handoff_session = echo "hand-off: $(1)" && { $(2) $(call pnr_script,$(3),$(4)) || { tail -5 $(4); false; }; }
 
-.PHONY: handoff-views handoff-sdc handoff-lib handoff-lef handoff-gds handoff-netlist handoff-spef
+.PHONY: handoff handoff-check handoff-views handoff-sdc handoff-lib handoff-lef handoff-gds handoff-netlist handoff-spef
+handoff: handoff-views
 handoff-views: handoff-gds handoff-lef handoff-lib handoff-netlist handoff-spef handoff-sdc
 
 # CONSTRAINTS
@@ -109,6 +110,7 @@ handoff-spef: $(HANDOFF_LAYOUTS)
 # Each view read back once. They judge the files in $(HANDOFF) as they
 # stand, so a view written by hand can be checked without a rebuild.
 .PHONY: handoff-views-check handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc
+handoff-check: handoff-views-check
 handoff-views-check:
 	@$(MAKE) --no-print-directory -k handoff-check-gds handoff-check-lef handoff-check-lib handoff-check-sdc
 

@@ -525,18 +525,18 @@ module control_tb;
     expect_error(1, 0, "opcode 0");
     expect_accept(header(4'h3, 4'd0, 24'h1FF), "after malformed");
 
-    // Truncation: a gap of 16 is accepted, 17 truncates
+    // Truncation: a gap of 64 is accepted, 65 truncates
     put(header(4'h1, 4'd8, 24'd6));
     for (int index = 0; index < 8; index++) begin
-      idle(15);
+      idle(63);
       put(coefficient(6, index, 3));
     end
     idle(2);
-    expect_accept(header(4'h1, 4'd8, 24'd6), "gap of 16");
+    expect_accept(header(4'h1, 4'd8, 24'd6), "gap of 64");
     put(header(4'h1, 4'd8, 24'd6));
     put(coefficient(6, 0, 4));
     put(coefficient(6, 1, 4));
-    idle(16);
+    idle(64);
     put(header(4'h2, 4'd0, 24'd6));
     e = last_word_cycle;
     idle(10);
@@ -544,6 +544,22 @@ module control_tb;
     expect_accept(header(4'h2, 4'd0, 24'd6), "select after truncation");
     expect_set(6, 3);
     check_select(e, 6, "truncated set left unwritten");
+
+    // Malformed discard: a word 64 clocks after the one before is skipped, 65 end it quietly
+    captures.delete();
+    entries.delete();
+    put(header(4'h9, 4'd2, 24'd0));
+    idle(63);
+    put(header(4'h3, 4'd0, 24'h0AA));
+    idle(64);
+    put(header(4'h3, 4'd0, 24'h155));
+    idle(4);
+    check(captures.size() == 1 && captures[0] == 10'h155, $sformatf("discard end: %0d captures", captures.size()));
+    captures.delete();
+    expect_error(1, 9, "slow malformed packet");
+    expect_accept(header(4'h3, 4'd0, 24'h155), "header after the discard");
+    check(entries.size() == 0, $sformatf("discard end: %0d entries left", entries.size()));
+    entries.delete();
 
     // Drops while the command FIFO is full
     fifo_ready = 1'b0;

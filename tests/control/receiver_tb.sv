@@ -46,6 +46,7 @@ module receiver_tb;
   logic             table_ready;
   logic             frame_request;
   logic             frame_done;
+  logic             set_collecting;   // stands for the decoder collecting a WRITE_SET
 
   hawfinch_update_receiver u_update_receiver (
     .clk             (clk),
@@ -81,7 +82,7 @@ module receiver_tb;
     .set_write_low     (128'd0),
     .set_write_high    (128'd0),
     .set_write_ready   (),
-    .set_collecting    (1'b0),
+    .set_collecting    (set_collecting),
     .fit_write_valid   (fit_write_valid),
     .fit_write_set     (fit_write_set),
     .fit_write_low     (fit_write_low),
@@ -134,6 +135,8 @@ module receiver_tb;
   int          table_applies;
   int          coupling_applies;
   int          lane_writes;
+  int          pair_writes;
+  int          valid_low;
   logic [31:0] reports [$];
   logic [31:0] shadow [4][256];
   logic [31:0] active [4][256];
@@ -163,6 +166,9 @@ module receiver_tb;
       end
       if (report_valid) begin
         reports.push_back(report);
+      end
+      if (memory_enable && memory_write && !memory_address[0]) begin
+        pair_writes++;
       end
     end
     cycle = cycle + 1;
@@ -240,6 +246,23 @@ module receiver_tb;
     check(mismatches == 0, $sformatf("%s: %0d table entries differ from version %0d", message, mismatches, version));
   endtask
 
+  task automatic check_shadow(input int version, input string message);
+    int index;
+    int mismatches;
+    mismatches = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int tap = 0; tap < MEM_TAPS; tap++) begin
+        for (int entry = 0; entry < 16; entry++) begin
+          index = (lane * MEM_TAPS + tap) * 16 + entry;
+          if (shadow[lane][tap * 16 + entry] !== entry_word(version, index)) begin
+            mismatches++;
+          end
+        end
+      end
+    end
+    check(mismatches == 0, $sformatf("%s: %0d shadow entries differ from version %0d", message, mismatches, version));
+  endtask
+
   task automatic select(input int set);
     select_valid = 1'b1;
     select_set = 7'(set);
@@ -286,6 +309,7 @@ module receiver_tb;
     select_valid = 1'b0;
     select_set = '0;
     frame_request = 1'b1;
+    set_collecting = 1'b0;
     cycle = 0;
     errors = 0;
     table_applies = 0;
@@ -369,11 +393,59 @@ module receiver_tb;
     idle(2);
     check(frame_done === 1'b0, "no request: answered late");
 
+    // Pair held for a whole WRITE_SET at the largest word gap, rate kept
+    set_collecting = 1'b1;
+    pair_writes = 0;
+    valid_low = 0;
+    send_frame(14, 1'b0, 10, -1, 1'b0);
+    repeat (8 * 64) begin
+      @(negedge clk);
+      if (!fit_write_valid) begin
+        valid_low++;
+      end
+      step();
+    end
+    check(valid_low == 0, $sformatf("held pair: fit_write_valid low in %0d cycles of the wait", valid_low));
+    check(table_applies == 4 && pair_writes == 0 && reports.size() == 0, "held pair: written during the wait");
+    check(frame_done === 1'b0, "held pair: answered during the wait");
+    set_collecting = 1'b0;
+    idle(6);
+    check(table_applies == 5, "held pair: apply after the wait");
+    check(pair_writes == 1, $sformatf("held pair: %0d pair writes", pair_writes));
+    check_tables(10, "held pair");
+    expect_report({4'h8, 19'd0, 7'd14, 1'b0, 1'b0}, "held pair applied");
+    answer("held pair");
+    select(14);
+    check_coupling(10, "held pair set");
+
+    // Rate switched to B while the pair waits: discarded at the pair write
+    set_collecting = 1'b1;
+    pair_writes = 0;
+    send_frame(14, 1'b0, 11, -1, 1'b0);
+    idle(100);
+    check(fit_write_valid === 1'b1 && reports.size() == 0, "switched pair: not waiting in commit");
+    rate_lane = 1'b1;
+    @(negedge clk);
+    check(fit_write_valid === 1'b0, "switched pair: fit_write_valid held after the switch");
+    step();
+    idle(6);
+    expect_report({4'h7, 19'd0, 7'd14, 1'b1, 1'b0}, "switched pair discarded");
+    check(reports.size() == 0, $sformatf("switched pair: %0d more reports", reports.size()));
+    answer("switched pair");
+    set_collecting = 1'b0;
+    idle(20);
+    check(table_applies == 5, "switched pair: tables applied");
+    check(pair_writes == 0, $sformatf("switched pair: %0d pair writes", pair_writes));
+    check_tables(10, "switched pair, active");
+    check_shadow(11, "switched pair, shadow");
+    select(14);
+    check_coupling(10, "switched pair set");
+
     // Rate B in use
     rate_lane = 1'b1;
     send_frame(12, 1'b1, 8, -1, 1'b0);
     idle(6);
-    check(table_applies == 5, "rate B: apply");
+    check(table_applies == 6, "rate B: apply");
     check_tables(8, "rate B");
     expect_report({4'h8, 19'd0, 7'd12, 1'b0, 1'b1}, "rate B applied");
     answer("rate B");
