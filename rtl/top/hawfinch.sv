@@ -470,6 +470,7 @@ module hawfinch (
 
   hawfinch_report_mux u_report_mux (
     .clk                   (lane_clk),
+    .reset                 (!smp_rst_n),
     .clear                 (smp_clear),
     .command_valid         (command_valid),
     .command               (command),

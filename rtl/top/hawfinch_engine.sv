@@ -737,6 +737,7 @@ module hawfinch_engine
   logic [3:0]         covariance_shift;       // sp, for the operands of the next pass
   logic [3:0]         used_shift;             // sp that the g accumulators were formed with
   logic [31:0]        written_bits;
+  logic [3:0]         written_shift;          // sp that the last pass formed
   logic [3:0]         path_shift [4];
   logic signed [7:0]  weight_scale;           // s_w
   logic signed [7:0]  update_scale;           // s_u
@@ -1068,7 +1069,7 @@ module hawfinch_engine
       covariance_shift <= path_shift[fit_path];
     end else if ((state == STEP && cycle == 9'd0) || (state == FINISH && cycle == 9'd0)) begin
       used_shift       <= covariance_shift;
-      covariance_shift <= (top_bit({16'd0, written_bits}) > 6'd15) ? 4'(top_bit({16'd0, written_bits}) - 6'd15) : 4'd0;
+      covariance_shift <= written_shift;
       gain_shift       <= (gain_top > 6'd16) ? 5'(gain_top - 6'd16) : 5'd0;
     end
     if (state == STEP && cycle == 9'(PASS_START)) begin
@@ -1174,6 +1175,16 @@ module hawfinch_engine
   end
 
   // Covariance exponent of each path
+  // A fit stopped by lost buffers keeps the sp of its last pass, taken in the
+  // cycle after the step as FINISH takes it.
+  logic stopped;
+
+  assign written_shift = (top_bit({16'd0, written_bits}) > 6'd15) ? 4'(top_bit({16'd0, written_bits}) - 6'd15) : 4'd0;
+
+  always_ff @(posedge adp_clk) begin
+    stopped <= step_end && lost;
+  end
+
   always_ff @(posedge adp_clk) begin
     if (state == INIT) begin
       for (int path = 0; path < 4; path++) begin
@@ -1183,6 +1194,8 @@ module hawfinch_engine
       path_shift[fit_path] <= initial_shift(fit_exponent);
     end else if (state == FINISH && cycle == 9'd1) begin
       path_shift[fit_path] <= covariance_shift;
+    end else if (stopped) begin
+      path_shift[fit_path] <= written_shift;
     end
   end
 

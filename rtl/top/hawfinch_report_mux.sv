@@ -1,6 +1,7 @@
 // Merge of the lane-side commands and reports into the command FIFO.
 module hawfinch_report_mux (
   input  logic        clk,
+  input  logic        reset,         // sample-domain reset
   input  logic        clear,
 
   input  logic        command_valid,
@@ -19,7 +20,9 @@ module hawfinch_report_mux (
   localparam logic [3:0] KIND_STATUS  = 4'd1;
 
   // An ADAPT or SET_PARAM gives two entries in one cycle, so the entries wait in a
-  // short queue that takes up to three a cycle.
+  // short queue that takes up to three a cycle. A clear without the reset comes
+  // from the adaptation side alone, and the entries that it discards are counted
+  // as dropped. The reset discards the queue and the count without a report.
   logic [35:0] queue [4];
   logic [1:0]  head;
   logic [2:0]  count;
@@ -29,9 +32,11 @@ module hawfinch_report_mux (
   logic send_drops;
   logic pop;
 
-  assign send_drops = fifo_ready && (drop_count != 16'd0);
-  assign pop = fifo_ready && (drop_count == 16'd0) && (count != 3'd0);
-  assign fifo_valid = (drop_count != 16'd0) || (count != 3'd0);
+  // Nothing is offered while the FIFO's write side is cleared, so the drop
+  // count goes out once the clear has ended.
+  assign send_drops = fifo_ready && !clear && (drop_count != 16'd0);
+  assign pop = fifo_ready && !clear && (drop_count == 16'd0) && (count != 3'd0);
+  assign fifo_valid = !clear && ((drop_count != 16'd0) || (count != 3'd0));
   assign fifo_data = (drop_count != 16'd0) ? {KIND_STATUS, 4'hA, 4'd1, 8'h00, drop_count} : queue[head];
 
   // INPUT
@@ -47,7 +52,7 @@ module hawfinch_report_mux (
   assign arriving_entry[0] = {KIND_COMMAND, command};
   assign arriving_entry[1] = {KIND_STATUS, decoder_report};
   assign arriving_entry[2] = {KIND_STATUS, receiver_report};
-  assign free = 3'd4 - count + {2'b00, pop};
+  assign free = clear ? 3'd0 : 3'd4 - count + {2'b00, pop};
 
   always_comb begin
     taken = 3'd0;
@@ -73,7 +78,7 @@ module hawfinch_report_mux (
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset || clear) begin
       head <= 2'd0;
       count <= 3'd0;
     end else begin
@@ -84,12 +89,14 @@ module hawfinch_report_mux (
 
   // DROP COUNT
   // The count saturates at all ones.
+  logic [2:0]  discarded;
   logic [16:0] drop_total;
 
-  assign drop_total = (send_drops ? 17'd0 : {1'b0, drop_count}) + {15'd0, dropped};
+  assign discarded = (clear ? count : 3'd0) + {1'b0, dropped};
+  assign drop_total = (send_drops ? 17'd0 : {1'b0, drop_count}) + {14'd0, discarded};
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (reset) begin
       drop_count <= 16'd0;
     end else begin
       drop_count <= drop_total[15:0] | {16{drop_total[16]}};

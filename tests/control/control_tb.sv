@@ -145,6 +145,7 @@ module control_tb;
 
   hawfinch_report_mux u_report_mux (
     .clk                   (clk),
+    .reset                 (!rst_n),
     .clear                 (!rst_n),
     .command_valid         (command_valid),
     .command               (command),
