@@ -97,6 +97,17 @@ from = ["u_engine.u_loader.frame_request", "u_update_receiver.frame_done"]
 reason = "fitted frame's request and the receiver's answer, levels, four-phase; a request is raised only once the last answer has fallen"
 
 [[crossing]]
+scheme = "other"
+from = ["u_clock_mux.rate_lane"]
+modes = ["scan"]
+reason = "in scan mode the lane-clock registers run on scan_clk and shift through their scan inputs, and the mode times the chains alone; the flag on clk_b reaches only their data inputs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clock_mux.rate_lane"]
+reason = "the rate in the lane domain, held data: it follows enable_b at the falling edge of clk_b, and the A gate, whose enable follows from enable_b through the A side's synchroniser, passes its first edge only after the flag has fallen, and closes before the flag rises"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_update_fifo.storage", "u_command_fifo.storage"]
 reason = "FIFO words, read only once the synchronized write pointer has passed them"

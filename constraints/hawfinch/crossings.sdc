@@ -15,8 +15,6 @@ set_false_path -hold -from $asynchronous
 # Every level that crosses between clocks enters the first stage of a hawfinch_sync instance,
 # whose instances all end in _sync: the reset requests and clears, the clock mux's target and
 # enables, the FIFOs' Gray pointers and clears, and the capture's ownership and release levels.
-# In func_b the path from enable_b into the clock mux's lane-clock synchronizer lies inside clk_b;
-# the specification (Clocking, Hold into the rate synchronizer) shows why its hold may be dropped.
 set first_stages [get_pins {*_sync.stage[0]*/D}]
 set_max_delay 900 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
@@ -38,3 +36,14 @@ set_false_path -hold -from $command_words -to [get_clocks clk_adp]
 set capture_status [get_cells {u_capture.aborted* u_capture.reason* u_capture.active_path* u_capture.active_delay* u_capture.active_rate*}]
 set_max_delay 900 -ignore_clock_latency -from $capture_status -to [get_clocks clk_adp]
 set_false_path -hold -from $capture_status -to [get_clocks clk_adp]
+
+# RATE IN THE LANE DOMAIN
+# u_clock_mux.rate_lane takes enable_b at the falling edge of clk_b and feeds lane-clock registers
+# with no synchronizer. In func_b it is timed as it stands, a half-period path inside clk_b. In
+# func_a it crosses into clk_a, and it is steady whenever the A gate passes an edge: it falls half
+# a clk_b period after enable_b, and the A gate passes its first edge three clk_a edges after the A
+# side has first seen enable_b low (2.7 ns), while it rises only after the B side has seen the A
+# gate closed. The bound keeps its arrival well inside that margin.
+set rate_flag [get_cells {u_clock_mux.rate_lane*}]
+set_max_delay 900 -ignore_clock_latency -from $rate_flag -to [get_clocks clk_a]
+set_false_path -hold -from $rate_flag -to [get_clocks clk_a]

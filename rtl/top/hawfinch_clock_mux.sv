@@ -108,10 +108,13 @@ module hawfinch_clock_mux (
   );
 
   // RATE IN THE LANE DOMAIN
-  hawfinch_sync u_lane_sync (
-    .clk (lane_clk),
-    .d   (enable_b),
-    .q   (rate_lane)
-  );
+  // The B gate's latch takes enable_b while clk_b is low, and this register
+  // takes it at the same falling edge, so it names the source of the next
+  // lane-clock edge. It changes half a clk_b period away from every B edge,
+  // and the A gate opens only after the A side has seen enable_b low, so it
+  // is steady around every lane-clock edge and needs no synchronizer.
+  always_ff @(negedge clk_b) begin
+    rate_lane <= enable_b;
+  end
 
 endmodule
