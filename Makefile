@@ -272,11 +272,11 @@ unit-lane:
 	grep -v '^-' $(UNIT_OUT)/lane.log | tail -n 1 | grep -qE '^[1-9][0-9]* passed, 0 failed$$'
 
 unit-clocking:
-	sh tests/clocking/run.sh 1 > /dev/null
+	sh tests/clocking/run.sh 1 $(BUILD) > /dev/null
 
 unit-control:
 	@mkdir -p $(UNIT_OUT)
-	$(foreach bench,control_tb receiver_tb,\
+	$(foreach bench,control_tb receiver_tb switch_tb,\
 	  $(VERILATE) --top-module $(bench) -f tests/control/$(bench).f --Mdir $(UNIT_OUT)/$(bench) -o $(bench) > $(UNIT_OUT)/$(bench).build.log 2>&1 && \
 	  $(UNIT_OUT)/$(bench)/$(bench) > $(UNIT_OUT)/$(bench).log && \
 	  grep -v '^-' $(UNIT_OUT)/$(bench).log | tail -n 1 | grep -qx 'BENCH PASS' &&) true
@@ -291,7 +291,7 @@ unit-engine:
 	grep -v '^-' $(UNIT_OUT)/engine.log | tail -n 1 | grep -qx 'BENCH PASS'
 
 rate-switch:
-	sh tests/rate_switch/run.sh > /dev/null
+	BUILD_DIR=$(BUILD) sh tests/rate_switch/run.sh > /dev/null
 
 units: unit-lane unit-clocking unit-control unit-engine rate-switch
 

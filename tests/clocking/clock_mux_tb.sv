@@ -231,13 +231,11 @@ module clock_mux_tb;
     end
   end
 
-  // RATE SYNCHRONIZER HOLD
-  // The hold check from enable_b into the lane-clock rate synchronizer is
-  // dropped, and lies inside clk_b in func_b. That stands only while the B
-  // gate passes a clk_b edge just when enable_b was high before it: a rise of
-  // enable_b then never comes with a lane-clock edge from clk_b, and after a
-  // fall no further one comes until enable_b is high again. enable_b is read
-  // here before the edge's own update lands.
+  // B GATE
+  // rate_lane takes enable_b at the falling edge of clk_b, as the B gate's
+  // latch does, so it names the source of the next lane-clock edge only while
+  // the gate passes a clk_b edge just when enable_b was high before it.
+  // enable_b is read here before the edge's own update lands.
   int b_edges = 0;
 
   always @(posedge u_clock_mux.gated_b) begin
@@ -248,6 +246,60 @@ module clock_mux_tb;
         errors++;
       end
       b_edges++;
+    end
+  end
+
+  // RATE AT THE LANE EDGE
+  // rate_lane feeds lane-clock registers with no synchronizer, so at every lane-clock edge it must
+  // name the gate that passed the edge (1 for B) and stay steady around the edge. Around an edge
+  // from clk_b the window covers the lane clock's insertion delay behind the gate (about 500 ps)
+  // on the hold side. Around an edge from clk_a, where rate_lane crosses from clk_b with no hold
+  // check, it is wider than a clk_a period.
+  localparam realtime STEADY_A = 1000.0;
+  localparam realtime STEADY_B = 600.0;
+
+  bit      rate_judged = 1'b0;
+  realtime rate_changed = -1.0e9;
+  realtime lane_edge = -1.0e9;
+  bit      lane_edge_b = 1'b0;
+  realtime closest[2] = '{1.0e9, 1.0e9};
+  int      rate_edges = 0;
+
+  always @(rate_lane) begin
+    if (rate_judged) begin
+      if ($realtime - lane_edge < (lane_edge_b ? STEADY_B : STEADY_A)) begin
+        $display("ERROR %0t: rate_lane changed to %b %0.1f ps after a lane-clock edge from clk_%s", $realtime,
+                 rate_lane, $realtime - lane_edge, lane_edge_b ? "b" : "a");
+        errors++;
+      end
+      if ($realtime - lane_edge < closest[lane_edge_b]) begin
+        closest[lane_edge_b] = $realtime - lane_edge;
+      end
+    end
+    rate_changed = $realtime;
+  end
+
+  always @(posedge lane_clk) begin
+    lane_edge = $realtime;
+    lane_edge_b = u_clock_mux.gated_b;
+    if (rate_judged) begin
+      if (u_clock_mux.gated_a === u_clock_mux.gated_b) begin
+        $display("ERROR %0t: lane-clock edge from both gates or neither", $realtime);
+        errors++;
+      end else if (rate_lane !== lane_edge_b) begin
+        $display("ERROR %0t: rate_lane %b at a lane-clock edge from clk_%s", $realtime, rate_lane,
+                 lane_edge_b ? "b" : "a");
+        errors++;
+      end
+      if ($realtime - rate_changed < (lane_edge_b ? STEADY_B : STEADY_A)) begin
+        $display("ERROR %0t: rate_lane changed %0.1f ps before a lane-clock edge from clk_%s", $realtime,
+                 $realtime - rate_changed, lane_edge_b ? "b" : "a");
+        errors++;
+      end
+      if ($realtime - rate_changed < closest[lane_edge_b]) begin
+        closest[lane_edge_b] = $realtime - rate_changed;
+      end
+      rate_edges++;
     end
   end
 
@@ -299,6 +351,7 @@ module clock_mux_tb;
       errors++;
     end
     longest_low = 0;
+    rate_judged = 1'b1;
 
     for (int i = 0; i < SWITCHES; i++) begin
       logic next_rate;
@@ -352,6 +405,8 @@ module clock_mux_tb;
     $display("lane clock high %0.1f to %0.1f ps, longest break in a switch %0.1f ps (%0.2f clk_b periods)",
              shortest_high, longest_high, longest_low, longest_low / (2 * HALF_B));
     $display("B gate edges judged against enable_b %0d", b_edges);
+    $display("rate_lane judged at %0d lane-clock edges, nearest change %0.1f ps from an edge from clk_a, %0.1f ps from clk_b",
+             rate_edges, closest[0], closest[1]);
     $display("whole pulses judged %0d from %0.1f ps, start with both gates open %0d", whole_pulses,
              b_first + WHOLE_FROM, start_both_open);
     if (errors == 0) begin

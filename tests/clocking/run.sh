@@ -1,8 +1,8 @@
 #!/bin/sh
-# Run from the repository root: sh tests/clocking/run.sh [seed]
+# Run from the repository root: sh tests/clocking/run.sh [seed] [build folder]
 set -e
 seed=${1:-1}
-out=build/clocking
+out=${2:-build}/clocking
 mkdir -p $out
 
 run() {

@@ -3,7 +3,7 @@
 # With no arguments the RTL of design.json is simulated; a netlist run passes the netlist and
 # the cell and macro models instead.
 set -e
-build=build/bench/rate_switch
+build=${BUILD_DIR:-build}/bench/rate_switch
 mkdir -p "$build"
 pins=tests/rate_switch/hawfinch_netlist_pins.sv
 if [ $# -eq 0 ]; then
