@@ -112,8 +112,9 @@ Rate switching
 
 The switch runs only while the radio is muted:
 
-1. Raise ``mute``. Once it has passed its synchronizer, each path sends
-   ``dacN_valid`` low with zero data.
+1. Raise ``mute``. From the 3rd lane-clock edge after it rises, each path
+   sends ``dacN_valid`` low with zero data (interface document, Top level
+   ports).
 2. Set ``rate_sel`` (0 for A, 1 for B).
 3. Wait until ``rate_ack`` equals ``rate_sel``. ``rate_ack`` changes once
    the new gate is open.

@@ -91,6 +91,11 @@ Bits 18:16 are the top's chains on the lane clock and bits 22:19 its chains on
 ``obs_valid`` low marks an observation sample as absent; it is captured as
 zero.
 
+``mute`` acts on all four paths at the same lane-clock edge.
+``dacN_valid`` is low with ``dacN_data`` zero from the 3rd lane-clock edge
+after ``mute`` rises, and samples leave again from the 3rd lane-clock edge
+after it falls, with edges counted as under Resets at the ports.
+
 Lane partition ports
 --------------------
 
@@ -400,7 +405,8 @@ and configuration words on ``cfrN_*``, the observation on ``obs_*`` and
    * - ``adp_rst_n`` alone
      - ``dacN_valid``, ``dacN_data``
      - Samples go on. Entries offered to the command FIFO while its lane side
-       is held are dropped and counted (``0xA``, source 1, after the reset).
+       is held, and entries that still wait at its input when the hold
+       begins, are dropped and counted (``0xA``, source 1, after the reset).
      - As before the reset. The tables and coefficients in use do not change.
    * - ``adp_rst_n`` alone
      - ``rate_ack``
@@ -446,7 +452,9 @@ Requests that meet
        packet's words arrive, about 512 lane clocks at most for one packet,
        and for the whole of a run of ``WRITE_SET`` packets.
    * - ``WRITE_SET`` or a fitted set to the set that a ``SELECT_SET`` reads
-     - The read sees the whole old or the whole new set.
+     - The read sees the whole old or the whole new set. A ``SELECT_SET``
+       whose header follows the last word of a ``WRITE_SET`` reads the set as
+       that ``WRITE_SET`` wrote it.
    * - ``SELECT_SET`` less than 8 cycles after another
      - Rejected and reported (error kind 4). The earlier one applies.
    * - ``CAPTURE`` while the engine owns the buffers
@@ -464,8 +472,8 @@ Requests that meet
        at the header, the frame's table words are in the shadow tables.
    * - Rate switch while a fitted pair waits for its write
      - The pair is not written and no apply follows. The frame is discarded
-       in the first lane cycle that sees the new rate, reported (``0x7``, bit
-       1 the new rate) and answered to the loader. The frame's table words
+       in the first lane cycle from the new source, reported (``0x7``, bit 1
+       the new rate) and answered to the loader. The frame's table words
        stay in the shadow tables, and the next apply makes them live unless
        they are written again first.
    * - Status words offered in the same ``clk_adp`` cycle
@@ -490,8 +498,16 @@ Requests that meet
      - The fit is lost with the engine. The receiver drops the partial frame,
        and no apply and no report follow.
    * - Either reset during a capture or its read
-     - The buffers return to free, a started capture is aborted and the
-       engine skips the fit.
+     - The buffers return to free, a capture that is writing stops and the
+       engine skips a fit that reads them. ``rst_n`` alone while a capture
+       writes gives no status word for it, and an ``ADAPT`` that waits stays
+       armed for the next capture of its path. The capture unit enters reset
+       at the same edge as the lanes (the 4th lane-clock edge after the 3rd
+       ``clk_adp`` edge after ``rst_n`` falls). A capture that completed
+       before that edge is reported complete, except that one completed in
+       the last 6 lane clocks before it (5 in mode B) may also give no word,
+       as may one whose hand-over still waits for the engine to finish the
+       images of the fit before.
    * - ``rst_n`` alone during a rate switch
      - The switch completes, and the sample domain leaves reset on the new
        source.

@@ -235,7 +235,7 @@ header).
 the first sample to use the new tables is the one presented two cycles after
 the packet's last word.
 An ``APPLY_TABLES`` takes every ``WRITE_TABLE`` whose last word came before its
-own header.
+own header, and no word of a later packet.
 Table words wait in a buffer of four words while coupling control holds a
 lane's configuration bus, and every word of an earlier ``WRITE_TABLE`` has
 reached its lane's shadow before the strobe.
@@ -270,6 +270,8 @@ The count of 7 holds in every case:
 A ``WRITE_SET`` to the set that a ``SELECT_SET`` is reading either completes
 before the read (the read then sees the new set) or starts after it (the read
 sees the old set); a set is never applied half old and half new.
+A ``SELECT_SET`` whose header follows the last word of a ``WRITE_SET`` reads the
+set as that ``WRITE_SET`` wrote it.
 
 Neighbour exchange
 ~~~~~~~~~~~~~~~~~~
@@ -304,18 +306,25 @@ The capture writes 256 samples into five two-clock memories, two samples a word
    * - memory p + 2 (modulo 4)
      - y_(p+2)(n0 + j)
    * - capture 4
-     - the observation sample received D lane clocks after y_p(n0 + j) left
-       the DAC port
+     - the ``obs_data`` sample of the lane cycle D after the one in which
+       y_p(n0 + j) is on the ``dacN_data`` port of path p (the same cycle for
+       D = 0)
 
 Each address so holds an output, the neighbour terms that went into it, and the
 response to that same output.
 n0 is the sample whose neighbour terms are in the link registers in the first
 cycle of the capture, so y_p(n0) leaves the DAC port six lane clocks later and
 no delay line is needed for the neighbour terms.
+With nothing holding it, the capture's first cycle is e + 2, where e is the
+``CAPTURE`` packet's end cycle, so n0 is the sample presented in cycle e - 6.
 
 A capture starts only when the buffers are free, ``mute`` is low and at least
 64 lane clocks have passed since the lane clock last changed source.
 A request that cannot start waits; a second request while one waits replaces it.
+The first cycle of a request that waited is the lane cycle after the edge at
+which the last condition holding it clears: the 2nd lane-clock edge after
+``mute`` falls, the 65th lane-clock edge from the new source after a switch,
+or the 3rd lane-clock edge after the engine's ``capture_release`` falls.
 A mute or a change of source while the capture writes aborts it.
 The engine fits a capture only when an ``ADAPT`` waits for it, so a host sends
 ``ADAPT`` before ``CAPTURE``; a capture handed over with no ``ADAPT`` waiting is
@@ -339,9 +348,10 @@ Loader and update FIFO
 ~~~~~~~~~~~~~~~~~~~~~~
 
 When a fit ends, the loader reads the table memory and sends one frame through
-the update FIFO: a header word (coupling set, rate tag, word count), the table
-words of all four lanes (lane, tap, entry order) and the eight coefficients of
-the set.
+the update FIFO: a header word with the coupling set, the rate tag (the rate
+in use when the fit's capture was taken, bit 4 of its ``0x4`` word) and the
+word count, then the table words of all four lanes (lane, tap, entry order)
+and the eight coefficients of the set.
 On the lane clock side the receiver:
 
 - writes each table word into its lane's shadow table when coupling control
@@ -550,39 +560,49 @@ The same limit holds in the netlist simulation with routed delays at SS and
 FF, where the simulator's own width checks judge every register and memory
 clock pin against the library.
 
-Hold into the rate synchronizer
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Rate in the lane domain
+~~~~~~~~~~~~~~~~~~~~~~~
 
-``enable_b`` is also synchronized into the lane clock (``rate_lane``).
-The constraints drop the hold check into every synchronizer's first stage, and
-in ``func_b`` this one path lies inside ``clk_b``, since the lane clock is then
-``clk_b`` through the B gate.
-A hold miss there is harmless, for these reasons.
+The capture and the update receiver take the rate in use from ``rate_lane``,
+a register on the falling edge of ``clk_b`` that takes ``enable_b``.
+The B gate's latch takes ``enable_b`` in the same low phase, so at every
+lane-clock edge ``rate_lane`` names the gate that passed that edge, from the
+first edge of a new source on.
+It reaches the lane-clock registers with no synchronizer, because it is
+steady around every lane-clock edge.
 Let ``enable_b`` change at rising edge k of ``clk_b``.
 
-- When it rises, the B gate's latch held its enable at 0 through the low phase
-  before k, so edge k never reaches the lane clock, and the first stage cannot
-  take the new value at k.
-- When it falls, edge k reaches the lane clock, and a hold miss lets the first
-  stage take 0 at k in place of 1.
-  The latch takes the enable at 0 in the low phase after k, so edge k is the
-  last lane-clock edge from ``clk_b`` and the next is the A gate's first.
-  ``rate_lane`` then falls at the first lane-clock edge after the restart in
-  place of the second.
-- At that edge the lane clock already runs from ``clk_a``, so ``rate_lane``
-  gives the rate in use one edge sooner.
-  A capture that starts at that edge records the new rate and is not
-  aborted, where it would otherwise be aborted one edge later, and a frame
-  that completes, or waits for its pair write, at that edge is judged against
-  the new rate.
-  Both outcomes are those that the capture and the update receiver give a
-  rate change at any other edge.
+- When it rises, edge k is held off by the B gate, ``rate_lane`` rises half
+  a period later, and edge k + 1 is the first lane-clock edge from ``clk_b``.
+  The A gate has closed before, since ``enable_b`` rises only once the B side
+  has seen the A gate's enable low through its synchronizer.
+- When it falls, edge k is the last lane-clock edge from ``clk_b``, and
+  ``rate_lane`` falls half a period later.
+  The A gate opens only once the A side has seen ``enable_b`` low through its
+  two-stage synchronizer, so its first edge comes at least three ``clk_a``
+  periods (2.7 ns) after edge k.
+- The power-up reset closes the B gate through ``enable_b`` as well, so the
+  same holds from the first falling edge of ``clk_b`` after the B gate has
+  closed, while the whole design is still in reset.
 
-The first two points rest on the B gate passing a ``clk_b`` edge only when
-``enable_b`` was high before it.
-The clock mux's unit bench asserts that at every edge that the gate passes
-over its 40 switches (1,809 edges at seed 1), and the assertion fails with
-the gate's test enable tied high.
+A frame or a capture is therefore judged against the new rate from the first
+lane cycle of the new source.
+``rate_lane`` moves at the falling edge at which the B gate's latch turns
+transparent, so the flag asks no more of ``clk_b`` than the gate does.
+
+In ``func_b`` the path lies inside ``clk_b`` and is timed as it stands.
+The flag changes half a period (678 ps) after a rising edge, and the lane
+registers take that edge later by the lane clock's insertion delay behind the
+B gate (about 460 ps at SS), so hold is met, and setup has the other half
+period and that delay.
+In ``func_a`` it crosses into ``clk_a``, with a 900 ps bound and no hold
+check, and the first A edge comes about 2 ns after the flag has fallen.
+In scan mode the lane clock is ``scan_clk`` and the flag stays on ``clk_b``,
+like the other registers of the mux.
+The clock mux's unit bench asserts at every lane-clock edge that
+``rate_lane`` is 1 exactly when the edge came through the B gate, and that it
+does not change within 600 ps either side of the edge.
+The closest change comes half a ``clk_b`` period from an edge from ``clk_b``.
 
 Port timing reference
 ~~~~~~~~~~~~~~~~~~~~~
@@ -876,8 +896,8 @@ uses the reciprocal's latency for the error and the next regressor.
 Scaling by 1 + 2^-L stands for the division by lambda = 1 - 2^-L, and is within
 2^-2L of it.
 
-Forgetting is off for a pass when L = 0 and also whenever sp > E + 1, with the
-E of the fit.
+Forgetting is off for a pass when L = 0 and also whenever the sp that the pass
+uses for Po is above E + 1, with the E of the fit.
 This stops the covariance from winding up in directions that the signal does
 not excite (the higher orders of a quiet signal), which would otherwise grow
 without bound over many fits and saturate.
@@ -1065,8 +1085,10 @@ images are written.
 ``capture_release`` then stays high until ``capture_owned`` falls.
 If ``capture_owned`` falls during a fit, the engine stops at the end of the
 step in which it fell, reports fit skipped with reason 2 and writes no image.
-P and the weights then keep the steps that completed, so the next fit of that
-path should restart it.
+P, the weights and sp then keep the steps that completed, so the next fit of
+that path should restart it.
+As at the end of a fit, the pass of the last of these steps has applied its
+gain and error to the weights.
 
 The loader starts only on a fit's images, and only while it is free.
 The engine waits until the loader is free before it writes the table memory,
