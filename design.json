@@ -94,7 +94,8 @@
       "+test=sweep_switch",
       "+test=first_access",
       "+test=status_order",
-      "+test=frame_reset"
+      "+test=frame_reset",
+      "+test=reset_drops"
     ]
   },
   "spec": "doc/spec.rst",

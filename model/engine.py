@@ -180,11 +180,11 @@ class Engine:
             self.forgetting = min(word & 0xF, FORGETTING_MAX)
             self.exponent = min((word >> 8) & 0xF, EXPONENT_MAX)
 
-    def handover(self, status, memories, lost=False):
+    def handover(self, status, memories, stop=None):
         """A capture is handed over; returns the events and, after a fit, the frame.
 
-        With lost set, the buffers are taken away during the fit, which leaves the path's state
-        unknown until a restart.
+        With stop set, the buffers are taken away during the step of that sample. The fit ends
+        with the step, and the path keeps P, w and sp as that step left them.
         """
         aborted = (status >> 13) & 1
         reason = (status >> 11) & 3
@@ -205,8 +205,8 @@ class Engine:
             return events, None
         if restart:
             self.paths[path] = PathState(self.mem_taps, self.exponent)
-        if lost:
-            self.paths[path] = None
+        if stop is not None:
+            self.fit(path, memories, stop)
             events.append((EVENT_SKIPPED << 28) | (SKIP_LOST << 24) | path)
             return events, None
         self.fit(path, memories)
@@ -268,7 +268,7 @@ class Engine:
         state.shift = max(0, top_bit(bits) - 15)
         return accumulators, used
 
-    def fit(self, path, memories):
+    def fit(self, path, memories, stop=None):
         state = self.paths[path]
         size = self.size
         forgetting = self.forgetting
@@ -276,6 +276,7 @@ class Engine:
                                                          if forgetting else 0)
         desired, left, right, observed = self.samples(memories, path)
         first = self.mem_taps - 1
+        assert stop is None or first <= stop < SAMPLES
 
         # Priming
         taps = [observation_terms(observed[first - tap]) for tap in range(self.mem_taps)]
@@ -333,8 +334,10 @@ class Engine:
             active = forgetting if state.shift <= self.exponent + 1 else 0
             accumulators, pass_shift = self.covariance_pass(state, gain_vector, gain, update_shift,
                                                             regressor, active)
+            if n == stop:
+                break
 
-        # Last weight step
+        # Last weight step, in the pass of the last step that completed
         for i in range(size):
             product = multiply(previous_gain[i], previous_error)
             step = (clamp(scale(product[0], weight_shift), 34),

@@ -11,6 +11,7 @@ COMMAND = "// python3 -m model.make_engine_vectors"
 SEED = 800
 FLAG_LOST = 1 << 31
 FLAG_CLEAR = 1 << 30
+STOP_SHIFT = 16                 # sample of the lost step in bits 23:16 of the status field
 
 # Amplifier: third-order compression at the input of the observation, and reflected waves
 # from the two neighbours added ahead of it.
@@ -57,6 +58,11 @@ def set_param(forgetting, exponent):
     return (0x5 << 28) | (exponent << 8) | forgetting
 
 
+def lost_at(sample):
+    """Flags that take the buffers away during the step of that sample."""
+    return FLAG_LOST | (sample << STOP_SHIFT)
+
+
 # Each fit: commands sent before the hand-over, the capture status and flags.
 SEQUENCE = [
     (0, adapt(1, 5, restart=True), status_word(1), 0),
@@ -66,7 +72,11 @@ SEQUENCE = [
     (set_param(6, 6), adapt(3, 127, restart=True), status_word(3), 0),
     (0, 0, status_word(3, aborted=True, reason=3, rate=1), 0),
     (0, adapt(2, 64), status_word(1), 0),
-    (0, adapt(0, 2), status_word(0), FLAG_LOST),
+    (0, adapt(0, 2, restart=True), status_word(0), lost_at(60)),
+    (0, adapt(1, 6), status_word(1), 0),
+    (0, adapt(0, 7), status_word(0), 0),
+    (0, adapt(2, 8), status_word(2), lost_at(MEM_TAPS - 1)),
+    (0, adapt(2, 10), status_word(2), 0),
     (set_param(0, 15), adapt(0, 3, restart=True), status_word(0), 0),
 ]
 
@@ -86,7 +96,8 @@ def generate(mem_taps=MEM_TAPS):
             engine.command(parameters)
         if adapt_word:
             engine.command(adapt_word)
-        events, frame = engine.handover(status, memories, lost=bool(flags & FLAG_LOST))
+        stop = (flags >> STOP_SHIFT) & 0xFF if flags & FLAG_LOST else None
+        events, frame = engine.handover(status, memories, stop)
         record = [parameters, adapt_word, status | flags, len(events)]
         record += events + [0] * (3 - len(events))
         record += [int(frame is not None)]

@@ -614,6 +614,8 @@ module hawfinch_tb;
   bit rate_heard = 0;
   int rate_words = 0;
   int capture_words = 0;
+  int fifo_drops_heard = 0;             // sum of the counts of words-dropped words of source 1
+  logic [23:0] apply_heard [$];         // arguments of every APPLY_TABLES report
 
   // The clk_adp edge, counted from the last fall of adp_rst_n that a sweep made, at which rate_ack
   // last changed.
@@ -649,6 +651,10 @@ module hawfinch_tb;
       end
       if (sts_data[31:28] == EV_CAPTURE_COMPLETE)
         capture_words++;
+      if (sts_data[31:24] == {EV_DROPPED, 4'd1})
+        fifo_drops_heard += int'(sts_data[15:0]);
+      if (sts_data[31:24] == {EV_ACCEPTED, OP_APPLY_TABLES})
+        apply_heard.push_back(sts_data[23:0]);
     end
     sts_ready = ready;
     status_held = sts_valid && !ready;
@@ -2052,6 +2058,73 @@ module hawfinch_tb;
     end
   endtask
 
+  // COMMAND FIFO DROPS IN AN ADAPTATION RESET
+  // adp_rst_n alone is held for 40 ns, and APPLY_TABLES packets go in at the given lane clocks after
+  // the fall. Each packet must be reported or counted in a words-dropped word of source 1.
+  localparam real DROP_HOLD_NS = 40.0;
+  localparam int DROP_SETTLE = 200;     // lane clocks from the rise or the last packet to the verdict
+
+  task automatic drop_point(string name, int offsets [$], int first_argument, output int counted);
+    int fall;
+    int heard_from;
+    int drops_from;
+    int reported;
+
+    heard_from = apply_heard.size();
+    drops_from = fifo_drops_heard;
+    model.reports_optional = 1;
+    fall = cycle + 1;
+    foreach (offsets[index]) begin
+      cfg_at_cycle.push_back(fall + offsets[index]);
+      cfg_at_word.push_back(header(OP_APPLY_TABLES, 0, 24'(first_argument + index)));
+    end
+    tick();
+    adp_rst_n = 0;
+    adp_fall_ns = $realtime;
+    engine.reset();
+    fork
+      begin
+        #(DROP_HOLD_NS);
+        adp_rst_n = 1;
+      end
+    join_none
+    while (!adp_rst_n || cycle < fall + offsets[$])
+      tick();
+    ticks(DROP_SETTLE);
+    model.reports_optional = 0;
+
+    reported = 0;
+    for (int index = heard_from; index < apply_heard.size(); index++)
+      if (apply_heard[index] >= 24'(first_argument) && apply_heard[index] < 24'(first_argument + offsets.size()))
+        reported++;
+    counted = fifo_drops_heard - drops_from;
+    if (reported + counted != offsets.size())
+      fail($sformatf("cycle %0d: %s: %0d of %0d APPLY_TABLES packets reported and %0d counted as dropped by the command FIFO",
+                     cycle, name, reported, offsets.size(), counted));
+    while (take_event({EV_DROPPED, 4'd1, 24'h0}, 32'hff00_0000))
+      ;
+  endtask
+
+  task automatic test_reset_drops();
+    int counted;
+    int counted_points = 0;
+    int points = 0;
+    start_traffic(100, '{70}, 40);
+
+    // the two packets 20 and 23 ns after the fall
+    drop_point("packets 20 and 23 ns after the fall", '{22, 25}, 24'h000123, counted);
+    $display("FIGURE reset_drops_pair_counted %0d", counted);
+
+    // one packet a point, from 8 lane clocks after the fall to 36 after the rise
+    for (int offset = 8; offset <= 80; offset += 2) begin
+      drop_point($sformatf("packet %0d lane clocks after the fall", offset), '{offset}, 24'h800000 | 24'(offset << 4),
+                 counted);
+      counted_points += counted;
+      points++;
+    end
+    $display("FIGURE reset_drops_points_counted %0d of %0d", counted_points, points);
+  endtask
+
   // FIRST ACCESS AFTER EACH RESET
   // The counts of the interface document, in edges of the named clock after the reset input
   // changes. The bench drives its inputs on falling edges, so a value seen at the falling edge
@@ -2997,6 +3070,7 @@ module hawfinch_tb;
       "sweep_frame": test_sweep_frame();
       "frame_reset": test_frame_reset();
       "status_order": test_status_order();
+      "reset_drops": test_reset_drops();
       "sweep_frame_adapt": test_sweep_frame_adapt();
       "sweep_frame_both": test_sweep_frame_both();
       default: fail($sformatf("unknown test %s", test_name));

@@ -84,6 +84,15 @@ module hawfinch_engine_tb;
     end
   end
 
+  // The read of sample n + 1 starts the step of sample n.
+  int reads = 0;
+
+  always @(posedge adp_clk) begin
+    if (capture_read_enable) begin
+      reads++;
+    end
+  end
+
   // EVENTS
   logic [31:0] events [$];
 
@@ -147,6 +156,7 @@ module hawfinch_engine_tb;
     int          expected_events;
     logic [31:0] flags;
     logic [31:0] status_word;
+    int          stop_sample;
 
     repeat (20) @(posedge adp_clk);
     @(negedge adp_clk);
@@ -167,18 +177,32 @@ module hawfinch_engine_tb;
 
       @(negedge adp_clk);
       status_word    = field(2);
+      stop_sample    = int'(status_word[23:16]);
       capture_status = status_word[13:0];
       capture_owned  = 1'b1;
+      reads          = 0;
 
+      // Lost buffers fall 60 cycles into the step of the stop sample, well inside every step.
       wait_cycles = 0;
-      while (!capture_release && wait_cycles < 150000) begin
-        @(posedge adp_clk);
-        wait_cycles++;
-        if ((flags & FLAG_LOST) != 0 && wait_cycles == 5000) begin
-          capture_owned = 1'b0;
+      if ((flags & FLAG_LOST) != 0) begin
+        while (reads < stop_sample + 2 && wait_cycles < 150000) begin
+          @(posedge adp_clk);
+          wait_cycles++;
         end
-        if ((flags & FLAG_LOST) != 0 && wait_cycles == 6000) begin
-          break;
+        repeat (60) @(negedge adp_clk);
+        capture_owned = 1'b0;
+        while (events.size() < 2 && wait_cycles < 150000) begin
+          @(posedge adp_clk);
+          wait_cycles++;
+        end
+        if (reads != stop_sample + 2) begin
+          fail($sformatf("the fit read %0d samples after the buffers were lost in the step of sample %0d",
+                         reads, stop_sample));
+        end
+      end else begin
+        while (!capture_release && wait_cycles < 150000) begin
+          @(posedge adp_clk);
+          wait_cycles++;
         end
       end
       if (wait_cycles >= 150000) begin

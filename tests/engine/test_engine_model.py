@@ -2,8 +2,8 @@ import random
 
 from model import MEM_TAPS
 from model.engine import Engine
-from model.make_engine_vectors import (CASES, COMPRESSION, LEFT_COUPLING, RIGHT_COUPLING, adapt,
-                                       capture, generate, main, status_word)
+from model.make_engine_vectors import (CASES, COMPRESSION, FLAG_LOST, LEFT_COUPLING, RIGHT_COUPLING, SEED,
+                                       SEQUENCE, STOP_SHIFT, adapt, capture, generate, main, status_word)
 
 PATH = 1
 FITS = 6
@@ -71,3 +71,50 @@ def test_update_cycles_in_fit_done():
     records, _, _ = generate()
     done = [event for record in records for event in record[4:4 + record[3]] if event >> 28 == 0x5]
     assert done and all((event >> 12) & 0xFFFF == {1: 81, 2: 150, 3: 246}[MEM_TAPS] for event in done)
+
+
+def stopped_and_continued(stop, keep_exponent=True):
+    rng = random.Random(22)
+    engine = Engine(MEM_TAPS)
+    engine.command(adapt(PATH, 5, restart=True))
+    start = engine.paths[PATH].shift
+    events, frame = engine.handover(status_word(PATH), capture(rng, PATH), stop)
+    if not keep_exponent:
+        engine.paths[PATH].shift = start
+    engine.command(adapt(PATH, 6))
+    return events, frame, engine.handover(status_word(PATH), capture(rng, PATH))[1]
+
+
+def test_stop_at_the_last_step_keeps_the_whole_fit():
+    rng = random.Random(23)
+    memories = capture(rng, PATH)
+    whole, stopped = Engine(MEM_TAPS), Engine(MEM_TAPS)
+    whole.command(adapt(PATH, 5))
+    whole.handover(status_word(PATH), memories)
+    stopped.command(adapt(PATH, 5))
+    events, frame = stopped.handover(status_word(PATH), memories, stop=255)
+    assert frame is None and events[-1] == 0x62000000 | PATH
+    assert vars(stopped.paths[PATH]) == vars(whole.paths[PATH])
+
+
+def test_next_fit_takes_the_exponent_of_the_last_pass():
+    events, frame, continued = stopped_and_continued(80)
+    assert frame is None and events[-1] >> 24 == 0x62
+    assert continued != stopped_and_continued(80, keep_exponent=False)[2]
+
+
+def test_committed_stop_changes_the_exponent():
+    rng = random.Random(SEED)
+    engine = Engine(MEM_TAPS)
+    changed = 0
+    for parameters, adapt_word, status, flags in SEQUENCE:
+        memories = capture(rng, (status >> 9) & 3)
+        for word in (parameters, adapt_word):
+            if word:
+                engine.command(word)
+        path = (status >> 9) & 3
+        start = engine.paths[path].shift
+        stop = (flags >> STOP_SHIFT) & 0xFF if flags & FLAG_LOST else None
+        engine.handover(status, memories, stop)
+        changed += stop is not None and engine.paths[path].shift != start
+    assert changed
