@@ -591,14 +591,16 @@ lane cycle of the new source.
 transparent, so the flag asks no more of ``clk_b`` than the gate does.
 
 In ``func_b`` the path lies inside ``clk_b`` and is timed as it stands.
-The flag changes half a period (678 ps) after a rising edge, and the lane
-registers take that edge later by the lane clock's insertion delay behind the
-B gate (about 460 ps at SS), so hold is met, and setup has the other half
-period and that delay.
-In ``func_a`` it crosses into ``clk_a``, with a 900 ps bound and no hold
-check, and the first A edge comes about 2 ns after the flag has fallen.
+The flag changes half a period (678 ps) after a rising edge, and its branch of
+the ``clk_b`` tree is balanced with the lane clock behind the B gate, so hold
+is met by that half period and setup has the other half.
+In ``func_a`` it crosses into ``clk_a``, with no hold check and a 450 ps bound
+on the flag's own delay.
+The layout is built in ``func_a``, so that bound stands in for the half period
+of ``func_b``, less the uncertainty, a memory's setup time and up to 150 ps of
+skew between the flag's clock and the capture's.
 In scan mode the lane clock is ``scan_clk`` and the flag stays on ``clk_b``,
-like the other registers of the mux.
+like the other registers of the mux, with its paths to ``scan_clk`` false.
 The clock mux's unit bench asserts at every lane-clock edge that
 ``rate_lane`` is 1 exactly when the edge came through the B gate, and that it
 does not change within 600 ps either side of the edge.

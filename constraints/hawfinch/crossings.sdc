@@ -39,11 +39,13 @@ set_false_path -hold -from $capture_status -to [get_clocks clk_adp]
 
 # RATE IN THE LANE DOMAIN
 # u_clock_mux.rate_lane takes enable_b at the falling edge of clk_b and feeds lane-clock registers
-# with no synchronizer. In func_b it is timed as it stands, a half-period path inside clk_b. In
-# func_a it crosses into clk_a, and it is steady whenever the A gate passes an edge: it falls half
-# a clk_b period after enable_b, and the A gate passes its first edge three clk_a edges after the A
-# side has first seen enable_b low (2.7 ns), while it rises only after the B side has seen the A
-# gate closed. The bound keeps its arrival well inside that margin.
+# with no synchronizer. In func_a it crosses into clk_a, and it is steady whenever the A gate passes
+# an edge: it falls half a clk_b period after enable_b, and the A gate passes its first edge three
+# clk_a edges after the A side has first seen enable_b low (2.7 ns), while it rises only after the B
+# side has seen the A gate closed, so its hold is not checked. In func_b it is a half-period path
+# inside clk_b, which the layout, built in func_a, would not see, so the func_a bound stands in for
+# it: 678 ps less the uncertainty, a memory's 50 ps setup and up to 150 ps by which the flag's
+# branch of the clk_b tree can come later than the lane clock at the capture.
 set rate_flag [get_cells {u_clock_mux.rate_lane*}]
-set_max_delay 900 -ignore_clock_latency -from $rate_flag -to [get_clocks clk_a]
+set_max_delay 450 -ignore_clock_latency -from $rate_flag -to [get_clocks clk_a]
 set_false_path -hold -from $rate_flag -to [get_clocks clk_a]

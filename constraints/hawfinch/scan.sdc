@@ -3,6 +3,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 200 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
+# The rate flag stays on clk_b, which scan_clk never reaches, and the lane-clock registers that it
+# feeds shift through their scan inputs in this mode; only the coupling memory's inputs see it.
+set_false_path -from [get_cells {u_clock_mux.rate_lane*}] -to [get_clocks scan_clk]
+
 # SHIFT
 # test_mode puts scan_clk on the roots of the lane-clock and clk_adp trees, and scan_en holds every
 # scan flop on its shift input, so this mode times the chains alone.
