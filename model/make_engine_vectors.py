@@ -63,22 +63,28 @@ def lost_at(sample):
     return FLAG_LOST | (sample << STOP_SHIFT)
 
 
-# Each fit: commands sent before the hand-over, the capture status and flags.
-SEQUENCE = [
-    (0, adapt(1, 5, restart=True), status_word(1), 0),
-    (0, adapt(1, 5), status_word(1, rate=1), FLAG_CLEAR),
-    (0, 0, status_word(2, delay=200), 0),
-    (0, adapt(0, 9), status_word(0, aborted=True, reason=1), 0),
-    (set_param(6, 6), adapt(3, 127, restart=True), status_word(3), 0),
-    (0, 0, status_word(3, aborted=True, reason=3, rate=1), 0),
-    (0, adapt(2, 64), status_word(1), 0),
-    (0, adapt(0, 2, restart=True), status_word(0), lost_at(60)),
-    (0, adapt(1, 6), status_word(1), 0),
-    (0, adapt(0, 7), status_word(0), 0),
-    (0, adapt(2, 8), status_word(2), lost_at(MEM_TAPS - 1)),
-    (0, adapt(2, 10), status_word(2), 0),
-    (set_param(0, 15), adapt(0, 3, restart=True), status_word(0), 0),
-]
+# Fit 7 restarts path 0 with E = 6, so sp starts at 7. The pass of sample 62 forms sp 8
+# at two and at three taps, which a path that keeps the sp of the fit's start misses.
+LOST_STEP = 62
+
+
+def sequence(mem_taps):
+    """Each fit: commands sent before the hand-over, the capture status and flags."""
+    return [
+        (0, adapt(1, 5, restart=True), status_word(1), 0),
+        (0, adapt(1, 5), status_word(1, rate=1), FLAG_CLEAR),
+        (0, 0, status_word(2, delay=200), 0),
+        (0, adapt(0, 9), status_word(0, aborted=True, reason=1), 0),
+        (set_param(6, 6), adapt(3, 127, restart=True), status_word(3), 0),
+        (0, 0, status_word(3, aborted=True, reason=3, rate=1), 0),
+        (0, adapt(2, 64), status_word(1), 0),
+        (0, adapt(0, 2, restart=True), status_word(0), lost_at(LOST_STEP)),
+        (0, adapt(1, 6), status_word(1), 0),
+        (0, adapt(0, 7), status_word(0), 0),
+        (0, adapt(2, 8), status_word(2), lost_at(mem_taps - 1)),
+        (0, adapt(2, 10), status_word(2), 0),
+        (set_param(0, 15), adapt(0, 3, restart=True), status_word(0), 0),
+    ]
 
 
 def frame_length(mem_taps):
@@ -90,7 +96,7 @@ def generate(mem_taps=MEM_TAPS):
     engine = Engine(mem_taps)
     records = []
     words = []
-    for parameters, adapt_word, status, flags in SEQUENCE:
+    for parameters, adapt_word, status, flags in sequence(mem_taps):
         memories = capture(rng, (status >> 9) & 3)
         if parameters:
             engine.command(parameters)

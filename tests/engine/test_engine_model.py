@@ -1,9 +1,11 @@
 import random
 
+import pytest
+
 from model import MEM_TAPS
-from model.engine import Engine
+from model.engine import Engine, PathState
 from model.make_engine_vectors import (CASES, COMPRESSION, FLAG_LOST, LEFT_COUPLING, RIGHT_COUPLING, SEED,
-                                       SEQUENCE, STOP_SHIFT, adapt, capture, generate, main, status_word)
+                                       STOP_SHIFT, adapt, capture, generate, main, sequence, status_word)
 
 PATH = 1
 FITS = 6
@@ -103,18 +105,29 @@ def test_next_fit_takes_the_exponent_of_the_last_pass():
     assert continued != stopped_and_continued(80, keep_exponent=False)[2]
 
 
-def test_committed_stop_changes_the_exponent():
+def committed_frames(mem_taps, keep_start=False):
+    """Frames of the vectors' sequence; with keep_start a stopped path keeps the sp of the fit's start."""
     rng = random.Random(SEED)
-    engine = Engine(MEM_TAPS)
-    changed = 0
-    for parameters, adapt_word, status, flags in SEQUENCE:
+    engine = Engine(mem_taps)
+    frames = []
+    for parameters, adapt_word, status, flags in sequence(mem_taps):
         memories = capture(rng, (status >> 9) & 3)
         for word in (parameters, adapt_word):
             if word:
                 engine.command(word)
         path = (status >> 9) & 3
-        start = engine.paths[path].shift
         stop = (flags >> STOP_SHIFT) & 0xFF if flags & FLAG_LOST else None
-        engine.handover(status, memories, stop)
-        changed += stop is not None and engine.paths[path].shift != start
-    assert changed
+        restart = engine.adapt is not None and engine.adapt[0] == path and engine.adapt[2]
+        start = PathState(mem_taps, engine.exponent).shift if restart else engine.paths[path].shift
+        frames.append(engine.handover(status, memories, stop)[1])
+        if stop is not None and keep_start:
+            engine.paths[path].shift = start
+    return frames
+
+
+@pytest.mark.parametrize("mem_taps", [2, 3])
+def test_vectors_fail_a_stop_that_keeps_the_start_exponent(mem_taps):
+    records, _, _ = generate(mem_taps)
+    frames = committed_frames(mem_taps)
+    assert frames == [record[8:] if record[7] else None for record in records]
+    assert committed_frames(mem_taps, keep_start=True) != frames
