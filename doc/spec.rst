@@ -600,7 +600,8 @@ The layout is built in ``func_a``, so that bound stands in for the half period
 of ``func_b``, less the uncertainty, a memory's setup time and up to 150 ps of
 skew between the flag's clock and the capture's.
 In scan mode the lane clock is ``scan_clk`` and the flag stays on ``clk_b``,
-like the other registers of the mux, with its paths to ``scan_clk`` false.
+like the other registers of the mux, and its paths to ``scan_clk`` are
+bounded like the other crossings.
 The clock mux's unit bench asserts at every lane-clock edge that
 ``rate_lane`` is 1 exactly when the edge came through the B gate, and that it
 does not change within 600 ps either side of the edge.

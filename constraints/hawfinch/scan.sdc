@@ -4,8 +4,10 @@ set_clock_uncertainty -setup 200 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # The rate flag stays on clk_b, which scan_clk never reaches, and the lane-clock registers that it
-# feeds shift through their scan inputs in this mode; only the coupling memory's inputs see it.
-set_false_path -from [get_cells {u_clock_mux.rate_lane*}] -to [get_clocks scan_clk]
+# feeds shift through their scan inputs in this mode. Its paths get the bound of the other crossings.
+set rate_flag [get_cells {u_clock_mux.rate_lane*}]
+set_max_delay 900 -ignore_clock_latency -from $rate_flag -to [get_clocks scan_clk]
+set_false_path -hold -from $rate_flag -to [get_clocks scan_clk]
 
 # SHIFT
 # test_mode puts scan_clk on the roots of the lane-clock and clk_adp trees, and scan_en holds every
