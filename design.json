@@ -94,8 +94,7 @@
       "+test=sweep_switch",
       "+test=first_access",
       "+test=status_order",
-      "+test=frame_reset",
-      "+test=reset_drops"
+      "+test=frame_reset"
     ]
   },
   "spec": "doc/spec.rst",

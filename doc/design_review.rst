@@ -378,3 +378,38 @@ Faults found after release 1.1
        missed, none named, a comparison with too little time), part of the
        ECO's own checks; release run rel20 from a clean checkout with a build
        folder that is not a link (runs/eco_points.rst)
+   * - R2
+     - ``adp_rst_n`` alone with traffic on every path: entries offered to the
+       command FIFO while its lane side was held (an ``APPLY_TABLES`` 20 ns
+       after the fall, say) were neither reported nor counted, so an
+       ``ADAPT`` sent there was lost with no sign.
+     - high
+     - The report mux counts every entry that arrives, or still waits in its
+       queue, while its clear is high, keeps the count through a clear from
+       the adaptation side alone and sends the ``0xA`` word once the clear
+       ends; ``rst_n`` still drops queue and count uncounted.
+     - top bench ``test=reset_drops`` (fails on the RTL before the mend)
+   * - R3
+     - A fit stopped by lost buffers left the path's covariance exponent sp
+       at its value from before the fit, so the next fit of the path started
+       from P and the weights of the completed steps with the wrong sp, far
+       from the fit that continues them.
+     - high
+     - The engine writes the exponent that the stopped fit's last pass
+       formed, in the cycle after the step, as at the end of a fit.
+     - engine bench, fits 7 to 11 with a stopped fit, at both tap counts;
+       not judged at the ports (tb/README.rst)
+   * - R4
+     - A muted switch with an old-rate frame at its last coefficient, or
+       waiting for its pair, at the break: the receiver judged the tag
+       against ``rate_lane`` two lane edges late, so the pair was written
+       and the tables applied at the second edge from the new source, and
+       reported applied.
+     - high
+     - ``rate_lane`` is a register that takes ``enable_b`` at the falling
+       edge of ``clk_b``, right at every lane-clock edge, in place of a
+       synchronizer on the lane clock (specification, Rate in the lane
+       domain).
+     - unit bench ``switch_tb`` (both directions, the last coefficient and
+       coupling control freed around the break), and the clock mux bench's
+       check of ``rate_lane`` at every lane-clock edge

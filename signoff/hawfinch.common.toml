@@ -99,13 +99,7 @@ reason = "fitted frame's request and the receiver's answer, levels, four-phase; 
 [[crossing]]
 scheme = "other"
 from = ["u_clock_mux.rate_lane"]
-modes = ["scan"]
-reason = "in scan mode the lane-clock registers run on scan_clk and shift through their scan inputs, and the mode times the chains alone; the flag on clk_b reaches only their data inputs"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_clock_mux.rate_lane"]
-reason = "the rate in the lane domain, held data: it follows enable_b at the falling edge of clk_b, and the A gate, whose enable follows from enable_b through the A side's synchroniser, passes its first edge only after the flag has fallen, and closes before the flag rises"
+reason = "the rate in the lane domain: it follows enable_b at the falling edge of clk_b, and the A gate, whose enable follows from enable_b through the A side's synchroniser, passes its first edge only after the flag has fallen and closes before it rises, so the flag is steady at every lane-clock edge; in scan mode the lane registers shift through their scan inputs. The clock mux's unit bench asserts the steadiness at every lane-clock edge"
 
 [[crossing]]
 scheme = "qualified"

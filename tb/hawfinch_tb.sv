@@ -3063,7 +3063,10 @@ module hawfinch_tb;
       "adapt": test_adapt();
       "rate": test_rate();
       "reset_sample": test_reset_sample();
-      "reset_adapt": test_reset_adapt();
+      "reset_adapt": begin
+        test_reset_adapt();
+        test_reset_drops();
+      end
       "sweep_capture": test_sweep_capture();
       "sweep_switch": test_sweep_switch();
       "first_access": test_first_access();
