@@ -828,11 +828,14 @@ module hawfinch_tb;
     model.reports_optional = 0;
   endtask
 
-  // Counted drops from the command FIFO never exceed the reports that went missing.
+  // Counted drops from the command FIFO never exceed the reports that went missing. Once the
+  // stream has drained, an optional report that has not come is missing, even with no later
+  // report to show it.
   task automatic settle_drops();
     int counted = 0;
     drain_reports(300);
     ticks(40);
+    model.optional_reports_lost();
     foreach (event_word[index])
       if (event_word[index][31:24] == {EV_DROPPED, 4'd1})
         counted += event_word[index][15:0];

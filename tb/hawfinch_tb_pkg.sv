@@ -969,6 +969,17 @@ package hawfinch_tb_pkg;
       return count;
     endfunction
 
+    function void optional_reports_lost();
+      for (int index = report_word.size() - 1; index >= 0; index--)
+        if (report_optional[index]) begin
+          reports_lost++;
+          report_word.delete(index);
+          report_mask.delete(index);
+          report_optional.delete(index);
+          report_cycle.delete(index);
+        end
+    endfunction
+
     function void reports_lost_from(int cycle);
       foreach (report_cycle[index])
         if (report_cycle[index] >= cycle)
