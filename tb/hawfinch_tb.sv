@@ -478,14 +478,26 @@ module hawfinch_tb;
   // FITTED FRAMES
   // The capture's first sample is not fixed to the cycle, so every start in a window around the
   // CAPTURE packet is rebuilt from the scoreboard's outputs and neighbour terms and the
-  // observation that the bench drove, and fitted as the engine would.
+  // observation that the bench drove, and fitted as the engine would. The starts are tried
+  // outward from that of a capture that nothing holds (n0 presented in cycle e - 6), so that of
+  // trials the outputs cannot tell apart the engine keeps the nearest.
+  localparam int START_NOMINAL = -6;
+
   task automatic fit_capture(int path, int delay, bit restart);
     int packet_end = model.capture_end;
+    int offsets [$];
     while (cycle <= packet_end + START_LATEST + CAPTURE_SAMPLES + LATENCY + delay)
       tick();
     model.clear_candidates();
     trials.delete();
-    for (int offset = START_EARLIEST; offset <= START_LATEST; offset++) begin
+    for (int distance = 0; offsets.size() < START_LATEST - START_EARLIEST + 1; distance++) begin
+      if (START_NOMINAL - distance >= START_EARLIEST)
+        offsets.push_back(START_NOMINAL - distance);
+      if (distance > 0 && START_NOMINAL + distance <= START_LATEST)
+        offsets.push_back(START_NOMINAL + distance);
+    end
+    foreach (offsets[position]) begin
+      int offset = offsets[position];
       logic [31:0] desired [CAPTURE_SAMPLES];
       logic [31:0] left [CAPTURE_SAMPLES];
       logic [31:0] right [CAPTURE_SAMPLES];
@@ -534,15 +546,22 @@ module hawfinch_tb;
         end
   endtask
 
-  // The engine continues from the trial whose images the outputs confirmed.
-  function automatic void keep_fit();
-    int chosen = model.first_candidate();
+  // The engine continues from the trial whose images the outputs confirmed. Trials that the
+  // outputs have not told apart yet are judged on more traffic first, since a wrong choice shows
+  // only when a later frame carries the images again.
+  localparam int FIT_SIFT_CLOCKS = 2000;
+
+  task automatic keep_fit();
+    int chosen;
+    for (int count = 0; count < FIT_SIFT_CLOCKS && model.candidates_left() > 1; count++)
+      tick();
+    chosen = model.first_candidate();
     $display("FIGURE fit_candidates_matched %0d", model.candidates_left());
     if (chosen < 0)
       return;
     $display("FIGURE fit_capture_start %0d", model.fit_offset[chosen]);
     engine = trials[chosen];
-  endfunction
+  endtask
 
   // An ADAPT of 'path' into set 'set_number' from the initial state, and a capture with the
   // observation 'delay' lane clocks behind the path, reported complete at 'rate'.
@@ -2125,7 +2144,8 @@ module hawfinch_tb;
       counted_points += counted;
       points++;
     end
-    $display("FIGURE reset_drops_points_counted %0d of %0d", counted_points, points);
+    $display("FIGURE reset_drops_points %0d", points);
+    $display("FIGURE reset_drops_points_counted %0d", counted_points);
   endtask
 
   // FIRST ACCESS AFTER EACH RESET
