@@ -32,6 +32,37 @@ The layout figures below are rel1's, with these exceptions:
 ``make handoff`` and ``make handoff-check`` write the figures again for a
 later layout (see Hand-off views).
 
+Changes in release 1.2
+----------------------
+
+Release 1.2 mends three faults of release 1.1, each a departure from the
+interface document with legal input, and lays the top out again:
+
+- Entries offered to the command FIFO while ``adp_rst_n`` alone holds its lane
+  side, and those still waiting at its input when the hold begins, are now
+  counted in a ``0xA`` word (source 1) after the reset.
+  Release 1.1 dropped them without a word, so an ``ADAPT`` sent there was
+  lost with no sign.
+- A fit stopped because the buffers were lost (``0x6``, reason 2) now leaves
+  the path's covariance exponent with P and the weights of its completed
+  steps, as the specification says.
+  In release 1.1 a next fit of that path without a restart took P and the
+  weights with the exponent of the fit before, and could saturate; a restart,
+  which the specification advises after such a stop, was not affected.
+- A frame of the old rate whose last coefficient or pair write meets a muted
+  switch is now discarded in the first lane cycle from the new source and
+  reported (``0x7``).
+  Release 1.1 could still write its pair and apply its tables at the second
+  lane edge from the new source, and report it applied (``0x8``).
+
+Opcodes, status words, reset lengths and the documented counts are
+unchanged.
+A capture held by a switch now starts two lane clocks sooner, still after the
+64 lane clocks that the specification asks for.
+The lanes are release 1.0's layout; the top keeps its outline, pins,
+floorplan and grid, but its cells, clock tree and routing are new, so its
+reference latencies and port figures are published again below.
+
 Changes in release 1.1
 ----------------------
 
@@ -223,32 +254,33 @@ derates, lie either side.
 .. list-table::
    :header-rows: 1
 
-   * - Clock, mode (run rc1)
+   * - Clock, mode (run p12)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk_a``, mode A
-     - 432.6
-     - 314.6
-     - 246.6
+     - 418.3
+     - 299.4
+     - 231.9
    * - ``clk_b``, mode B
-     - 436.8
-     - 317.2
-     - 248.4
+     - 421.1
+     - 301.6
+     - 233.9
    * - ``clk_adp``, both modes
-     - 253.0
-     - 184.2
-     - 145.2
+     - 236.7
+     - 170.4
+     - 132.6
    * - ``scan_clk``, scan
-     - 384.2
-     - 277.0
-     - 215.8
+     - 368.8
+     - 263.0
+     - 202.7
 
 The figures are those of the hand-off constraints written from the top's
-sign-off extraction in run rc1, and flat timing, which links the lanes as
-modules, finds its reference at the published figure to 0.1 ps there.
-The layout of the handshake RTL (a62d9ec) moved them from run fin2's
-(409.1 ps for ``clk_a`` at SS), so each new layout must publish its own.
+sign-off extraction of run p12's layout (a0378fb), which the release run
+rebuilt, and flat timing, which links the lanes as modules, finds its
+reference at the published figure.
+Release 1.2's new top layout moved them from release 1.0's (432.6 ps for
+``clk_a`` at SS), so each new layout must publish its own.
 Flat timing fails where the two differ by more than 1 ps.
 The port registers behind ``cfrN`` and ``dacN`` sit in the lanes, a few ps
 before that reference, and every port check includes that offset.

@@ -435,6 +435,41 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      -
      -
      -
+   * - l11, ``make top THREADS=8`` of release 1.1's folded RTL, sign-off
+       timing groups (release_1_2)
+     - 2b370f2
+     - top
+     - GDS; ``slack`` fails at ``obs_data`` into the capture's input
+       registers (17 endpoints)
+     - -6.8 (``func_a``), +70.3 (``func_b``)
+     - -65.4
+     - +12.1 (FF)
+     - 0 after detailed route
+     - 0 (router)
+     -
+   * - l12a, the same of the three mends (release_1_2)
+     - 6bb164e
+     - top
+     - GDS; ``slack`` fails in ``func_b`` and scan from the rate flag into
+       the coupling memory
+     - +24.2 (``func_a``), -133.7 (``func_b``), -1,010.8 (scan)
+     - -969.3 (``func_b``)
+     - +9.5 (FF)
+     - 0 after detailed route
+     - 0 (router)
+     -
+   * - l12b, the rate flag bounded at 450 ps in ``func_a``
+       (release_1_2)
+     - 2a59d58
+     - top
+     - GDS; 54 of 54 slack items; ``constrained`` fails in scan,
+       ``crossings`` on the flag
+     - +16.6 (``func_a``), +85.9 (``func_b``), +244.4 (scan)
+     - 0
+     - +0.9 (FF)
+     - 0 after detailed route
+     - 0 (router)
+     -
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

@@ -1,0 +1,109 @@
+Release 1.2: three RTL faults mended, the top laid out anew
+===========================================================
+
+Release 1.2 is release 1.1's function with three faults of its RTL mended.
+We folded release 1.1's patch series into the tree (2b370f2), mended the
+three faults in the RTL, and laid the top out again from that RTL with the
+flow of release 1.0.
+The lanes' RTL did not change, and their layout is release 1.0's.
+Release 1.1's ECO stage stays in the tree, outside the build and CI, and runs
+at commit e00dbcf.
+
+The faults
+----------
+
+Each fault broke a rule of the specification or the interface document with
+legal input.
+Each test below was seen to fail on the RTL before the mend and to pass after
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 25 25
+
+   * - Fault
+     - Cause and mend
+     - Test
+     - Before / after
+   * - Entries offered to the command FIFO during ``adp_rst_n`` alone were
+       dropped uncounted
+     - The report mux took ``smp_clear``, which also rises for
+       ``adp_rst_n`` alone, as its only clear: an arriving entry was queued
+       and thrown away with the count. The mux now also takes the sample
+       reset; in a clear without it every arrival and every queued entry is
+       counted, the count is kept, and the ``0xA`` word goes out after the
+       clear (3c75d35).
+     - top bench, the drop sweep at the end of ``test=reset_adapt`` (also
+       ``test=reset_drops``)
+     - ``0 of 2 APPLY_TABLES packets reported and 0 counted``, 29 of 37
+       points failing / ``BENCH PASS``
+   * - A fit stopped by lost buffers kept the path's old covariance exponent
+     - ``path_shift`` was written only at RESTART and FINISH. The cycle after
+       a lost step now writes the exponent that the step's pass formed
+       (3c75d35).
+     - engine bench, a restarted path-0 fit stopped at sample 62, a path-1
+       fit, then path 0 again, compared bit for bit with the model
+       (018d774)
+     - three taps: ``fit 9: frame word 6 is 00045b000, expected 00045c000``;
+       two taps: ``fit 9: frame word 4 is 000435000, expected 000434000`` /
+       ``BENCH PASS`` in both
+   * - A frame of the old rate was written and applied at the second lane
+       edge after a switch
+     - ``rate_lane`` was a two-stage synchronizer of ``enable_b`` on the
+       lane clock, which stops during the break, so it named the new source
+       only from the second edge. It is now a register that takes
+       ``enable_b`` at the falling edge of ``clk_b``, where the B gate's latch
+       takes it, so it names the gate of every lane-clock edge (6bb164e).
+     - unit bench ``switch_tb`` (144 muted switches, both directions), and
+       the clock mux bench's check of ``rate_lane`` at every lane-clock edge
+     - ``pair of a frame tagged A written at lane edge 4 after the target
+       change (clk_b)``, 240 errors; clock mux bench 140 errors /
+       ``BENCH PASS``, nearest change of ``rate_lane`` 678.2 ps from an edge
+       over 60 seeds
+
+The top bench does not judge the second fault at the ports: the ports do not
+show the step in which a fit stopped, and the bench does not compare fitted
+tables with the model (tb/README.rst).
+
+Layouts
+-------
+
+Each trial is ``make top THREADS=8`` and the sign-off command's timing groups
+(``--only timing``, and later ``constrained`` and ``crossings``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, commit
+     - Result
+     - Cause and what followed
+   * - l11, 2b370f2 (release 1.1's RTL, folded)
+     - setup ``func_a`` -6.8 ps at SS, 17 endpoints, all ``obs_data`` into
+       ``u_capture.obs_sample``
+     - Hold repair put six buffers on each input (39 ps of hold slack left
+       at FF), and sign-off refers the budget to ``u_decoder.report[3]`` at
+       425 ps where the flow's constraints had named a register at 406.6 ps.
+       The RTL changed before any fix of the flow; the later layouts met
+       these paths.
+   * - l12a, 6bb164e
+     - ``func_a`` met; ``func_b`` -133.7 ps at SS (22 endpoints) and scan
+       -1,010.8 ps (71 endpoints), from ``u_clock_mux.rate_lane`` into the
+       coupling memory's address
+     - A half-period path in ``func_b`` whose launch branch is balanced with
+       the lane tree (437 ps against the memory clock's 349 ps), while the
+       layout, built in ``func_a``, saw only the 900 ps crossing bound and
+       left 644 ps of logic unrepaired. The ``func_a`` bound became 450 ps
+       (2a59d58), and the flag's paths to ``scan_clk`` a crossing.
+   * - l12b, 2a59d58
+     - 54 of 54 slack items; setup +16.6 ps (``func_a``), +85.9 ps
+       (``func_b``), +244.4 ps (scan) at SS, hold +0.9 ps at FF;
+       ``constrained`` failed in scan mode, ``crossings`` on the flag
+     - A false path gives the crossing no bound, so the scan paths take the
+       crossings' 900 ps bound (661f446). The crossing check found no
+       synchroniser-driven select, enable or gate for the flag's loads and
+       does not take it as qualified, so it is of the scheme other, with its
+       reason and the clock mux bench's assertion (a0378fb).
+
+The sign-off bench run of 661f446 (ci26) failed the design check on 13 bench
+runs against the command's 12, so the drop sweep moved into
+``test=reset_adapt`` (a0378fb).
