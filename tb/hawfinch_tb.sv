@@ -2756,6 +2756,10 @@ module hawfinch_tb;
       adaptation_reset();
       for (int count = 0; count < 1500; count++)
         frame_tick(84);
+      // The frame's applied word, offered while adp_rst_n holds the command FIFO's lane side, is
+      // dropped and counted.
+      if (model.fit_shown && frame_words_applied == 0)
+        drops_allowed++;
     end
     settle_drops();
     applied = frame_words_applied > 0 || model.fit_shown;
