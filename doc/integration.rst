@@ -11,23 +11,15 @@ Ports and formats are in the Hawfinch-DPD interface document, behaviour in the
 Hawfinch-DPD specification.
 
 Every layout figure below names its run.
-Release 1.0 is run rel3, built by ``make signoff RELEASE=1`` in a clean
-checkout of f7d7583, in which both levels passed the sign-off command under
-its release bars and every own check passed (runs/release.rst).
-Its hand-off views were written and checked from the same build.
-Its layouts are those of run rel1 (18e79e4), with equal DEFs and equal
-layout figures in the sign-off reports, so the figures below that name rel1
-hold for the release.
-The lane is the same layout as run fin2's, and the top was laid out again for
-the loader's frame handshake at the same outline, floorplan and grid.
-The layout figures below are rel1's, with these exceptions:
-
-- The reference latencies are run rc1's, which rel1 gave again.
-- The plain constraints' credit on the ``dacN`` outputs is run fin2's, since
-  rel1's hand-off check does not report it port by port (see Plain
-  constraints and models).
-- Port timing quotes one reference latency of run fin2, to show how far the
-  new top layout moved it.
+Release 1.2's lanes are release 1.0's layout, and its top was laid out anew
+at the same outline, floorplan, pins and grid.
+Runs p12 (a0378fb) and rel12 (fb4fd42) built the same top, DEF for DEF, and
+the reference latencies, port timing, scan chains, IR drop and power below
+are those of that top (runs/release_1_2.rst).
+Release 1.2 has not yet passed one whole release run; the README says which
+checks passed in which run.
+Figures that name run rel1, rc1 or fin2 are of release 1.0's top and were
+not measured again; they describe the same floorplan and grid.
 
 ``make handoff`` and ``make handoff-check`` write the figures again for a
 later layout (see Hand-off views).
@@ -84,10 +76,8 @@ sees:
 
 Opcodes, payload lengths, status words, the set-change count of 7, the busy
 rule, the table buffer and the reset lengths are unchanged.
-The ECO adds two flops to the top's lane-clock chain 17, which grows from 751
-to 753 flops and stays inverted (Scan).
-The other layout figures in these notes are those of release 1.0, whose
-lanes, pins, outline and clock tree the ECO keeps.
+The ECO added two flops to the top's lane-clock chain 17, which grew from 751
+to 753 flops; release 1.2's chains are stitched anew (Scan).
 
 Clocks
 ------
@@ -291,9 +281,10 @@ The layout was repaired with the tolerance timed both ways.
 Against this reference every port meets setup and hold in every mode at SS,
 TT and FF in sign-off and with the plain constraints, and at SS and FF in
 flat timing (runs rc1 and rel1).
-With the plain constraints the closest port hold at FF is 10.6 ps beyond the
-tolerance on ``scan_in[20]`` in scan mode and 12.4 ps on ``cfr3_valid`` in
-mode A, and the closest port setup at SS 25.5 ps on ``scan_out[18]``.
+With the plain constraints the closest port hold at FF is 1.0 ps beyond the
+tolerance on ``cfr0_data[31]`` in mode A (1.8 ps in mode B, 4.1 ps on
+``scan_in[22]`` in scan mode), and the closest port setup at SS 23.1 ps on
+``obs_data[8]`` in mode A (hand-off timing on the build of run rel12).
 A neighbour that clocks its registers earlier than the latency above by more
 than the tolerance is not covered.
 The port slacks of each mode and corner are recorded in
@@ -412,14 +403,14 @@ The sign-off power run uses the bench's workload in mode A at TT.
    * - Part
      - Mode A, workload, TT
    * - The block, all parts
-     - 152.4 mW
+     - 152.1 mW
    * - Four lanes and eleven memories
      - 135.5 mW
    * - The top's own cells
-     - 16.9 mW
+     - 16.6 mW
 
-These figures are the top's sign-off in run rel1, and the top's own cells are
-the total less the lanes and memories (runs/release.rst).
+These figures are the top's sign-off in run p12, and the top's own cells are
+the total less the lanes and memories (runs/release_1_2.rst).
 The sign-off counts each lane with the 14.93 mW of the lane's own sign-off on
 its own bench's workload, 59.7 mW for the four.
 The other 75.8 mW are the eleven memories: 40.8 mW from their timing models
@@ -434,10 +425,9 @@ path, so we expect it below mode A's figure.
 
 The IR-drop limit of 3% per rail is shared as 2.3% at the top and 0.6% in a
 lane, and the two levels' drops add.
-In run rel1 the top dropped 1.79% of VDD and 1.48% of VSS, worst at
-``u_lane3``, with the lanes' current drawn through the top's grid
-(runs/top_ir.rst), and the lane 0.32% and 0.33%, so the sums are 2.11% on
-VDD and 1.81% on VSS.
+In run p12 the top dropped 1.79% of VDD and 1.49% of VSS, with the lanes'
+current drawn through the top's grid (runs/top_ir.rst), and the lane 0.32%
+and 0.33%, so the sums are 2.11% on VDD and 1.81% on VSS.
 
 The chip's grid must feed the block at these points on M9, in um from the
 block's lower-left corner.
@@ -509,7 +499,7 @@ There are 23 chains, all shifted on ``scan_clk``.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (runs rel1 and eco1)
+   * - Chains (run rel12's build)
      - Ports
      - Clock tree
      - Flops each
@@ -519,20 +509,15 @@ There are 23 chains, all shifted on ``scan_clk``.
      - lane clock
      - 1,049
      - inverted
-   * - 2
-     - ``scan_in[16]``, ``scan_in[18]``
+   * - 3
+     - ``scan_in[18:16]``
      - lane clock
      - 751
-     - inverted
-   * - 1
-     - ``scan_in[17]``
-     - lane clock
-     - 753 (751 in release 1.0)
      - inverted
    * - 4
      - ``scan_in[22:19]``
      - ``clk_adp``
-     - 1,112
+     - 1,109, 1,109, 1,109 and 1,107
      - true
 
 The kit's scan flop has only an inverted output, so a chain inverts where it
@@ -544,7 +529,7 @@ To shift and capture:
 
 1. Hold ``test_mode`` high for the whole test. It puts ``scan_clk`` on the
    roots of the lane-clock and ``clk_adp`` trees.
-2. Raise ``scan_en`` and clock 1,112 ``scan_clk`` cycles, so the longest
+2. Raise ``scan_en`` and clock 1,109 ``scan_clk`` cycles, so the longest
    chain is loaded. A shorter chain takes its pattern in its last cycles.
 3. Lower ``scan_en`` for the capture pulses, then raise it and shift out
    while the next pattern shifts in.

@@ -470,6 +470,52 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0 after detailed route
      - 0 (router)
      -
+   * - p12, ``make signoff THREADS=8 RECORD=1`` (release_1_2)
+     - a0378fb
+     - lane, top
+     - GDS; every physical check passes at both levels; the bench, its
+       coverage and mutants and the gate-level runs fail on faults of the
+       bench; record written
+     - +16.6 / top, +19.5 / lane
+     - 0
+     - +0.9 (top), +5.6 (lane) (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,411 (top), 3,638 (lane)
+   * - rec and rec2, ``signoff run --only lock,design,bench --record`` of
+       each level (release_1_2)
+     - f09b50d
+     - lane, top (bench)
+     - bench passes; the bench rows of the record
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci27, ``.ci/run`` from a clean checkout, twelve threads, beside two
+       release runs (release_1_2)
+     - fb4fd42
+     - lane placed, top bench
+     - passes in 37.1 min (top bench side 24.7, lane bench 36.9)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release rel12, ``make signoff THREADS=8 RELEASE=1`` from a clean
+       checkout, stopped in the top's sign-off (release_1_2)
+     - fb4fd42
+     - lane, top
+     - ``SIGNOFF PASS hawfinch_lane: 28 passed``; stopped once the
+       ``adp_rst_n`` frame sweep was seen to fail on its bench
+     - +19.5 / lane
+     - 0
+     - +5.6 (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 3,638 (lane)
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

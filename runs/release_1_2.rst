@@ -107,3 +107,62 @@ Each trial is ``make top THREADS=8`` and the sign-off command's timing groups
 The sign-off bench run of 661f446 (ci26) failed the design check on 13 bench
 runs against the command's 12, so the drop sweep moved into
 ``test=reset_adapt`` (a0378fb).
+
+Record and release runs
+-----------------------
+
+Run p12 (``make signoff THREADS=8 RECORD=1`` of a0378fb) built both levels and
+judged them with ``--record``.
+Its top equals l12b's layout in every slack figure (setup +16.6 ps, hold
++0.9 ps), and its sign-off passed every physical check at both levels: slack
+54 of 54, LVS, DRC, routing, grid, IR (top 1.78%, lane 0.33%), power
+(152.07 mW), equivalence and RTL comparison, crossings, macros.
+Its bench stopped on two faults of the bench itself: a figure line that the
+command does not read (``FIGURE reset_drops_points_counted 29 of 37``), and
+``test=first_access`` failing on the counted drop of a packet taken in the
+first lane cycle after ``adp_rst_n`` rises, which the bench took as no
+report missing.
+Its gate-level runs of ``test=adapt`` failed from seed 3, where two trials
+of a discarded frame's fit gave the same outputs and the bench kept the
+wrong one (a9d6222 and f09b50d mend the three; runs/README.rst).
+The committed record takes p12's layout rows and the bench rows of
+``signoff run --only lock,design,bench --record`` at f09b50d (runs rec and
+rec2).
+
+Run rel12 (``make signoff THREADS=8 RELEASE=1`` of fb4fd42 in a clean
+checkout, HOME empty) gave ``SIGNOFF PASS hawfinch_lane: 28 passed`` with the
+record's 37 items.
+Before its top's sign-off ended, a run of the three frame sweeps on the same
+bench showed the ``adp_rst_n`` sweep failing where the receiver's applied
+word is dropped and counted in the reset (``1 command entries counted as
+dropped, but only 0 reports are missing``), so we stopped rel12, mended the
+sweep's accounting (eb88ff8) and started rel12b.
+On eb88ff8 the ``adp_rst_n`` sweep passes with 826 points dropped and 74
+applied, and the sweep of both resets with 825 written and 75 fitted, as in
+release 1.1.
+The own checks that read the layout ran by hand on rel12's build, which is
+the same layout: flat timing passes in every mode and corner with the
+published reference latencies (setup +16.6 ps, hold +1.0 ps at FF in
+``func_a``), the lane clock skew is 25.8 ps and its insertion 426.3 ps at SS,
+and the SLVT, utilization, channel and floorplan checks pass.
+
+Run rel12b (``make signoff THREADS=8 RELEASE=1`` of eb88ff8 in a clean
+checkout, HOME empty) built the same lane DEF as rel12 and gave
+``SIGNOFF PASS hawfinch_lane: 28 passed``; its top's sign-off and its own
+checks did not finish within the session, so release 1.2 has no whole
+release run yet.
+``make handoff handoff-check`` on rel12's build wrote release 1.2's views and
+passed all 36 items, with the closest port setup 23.1 ps on ``obs_data[8]``
+at SS and the closest port hold 1.0 ps on ``cfr0_data[31]`` at FF.
+
+Not checked
+-----------
+
+- No single release run covers release 1.2; the checks above ran in the runs
+  named, on the same layout.
+- The top's hold slack is +0.9 ps at FF (the closest port, ``cfr0_data[31]``,
+  +1.0 ps with the plain constraints); the 450 ps bound on the rate flag in
+  ``func_a`` took 8.6 ps of hold from the layout of l12a.
+- The stopped fit at the ports, and the two-tap engine bench in CI
+  (tests/engine/README.rst).
+- CI was not timed with nothing else running.
