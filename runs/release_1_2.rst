@@ -161,8 +161,8 @@ Not checked
 - No single release run covers release 1.2; the checks above ran in the runs
   named, on the same layout.
 - The top's hold slack is +0.9 ps at FF (the closest port, ``cfr0_data[31]``,
-  +1.0 ps with the plain constraints); the 450 ps bound on the rate flag in
-  ``func_a`` took 8.6 ps of hold from the layout of l12a.
+  +1.0 ps with the plain constraints), 8.6 ps less than l12a's layout before
+  the 450 ps bound on the rate flag; the cause was not looked into.
 - The stopped fit at the ports, and the two-tap engine bench in CI
   (tests/engine/README.rst).
 - CI was not timed with nothing else running.
