@@ -16,8 +16,9 @@ at the same outline, floorplan, pins and grid.
 Runs p12 (a0378fb) and rel12 (fb4fd42) built the same top, DEF for DEF, and
 the reference latencies, port timing, scan chains, IR drop and power below
 are those of that top (runs/release_1_2.rst).
-Release 1.2 has not yet passed one whole release run; the README says which
-checks passed in which run.
+Both levels passed the sign-off command under its release bars in run rel12b
+(eb88ff8), and the own checks passed on builds of the same layout; the README
+says which checks passed in which run.
 Figures that name run rel1, rc1 or fin2 are of release 1.0's top and were
 not measured again; they describe the same floorplan and grid.
 

@@ -147,8 +147,18 @@ published reference latencies (setup +16.6 ps, hold +1.0 ps at FF in
 and the SLVT, utilization, channel and floorplan checks pass.
 
 Run rel12b (``make signoff THREADS=8 RELEASE=1`` of eb88ff8 in a clean
-checkout, HOME empty) built the same lane DEF as rel12 and gave
-``SIGNOFF PASS hawfinch_lane: 28 passed``; its top's sign-off and its own
+checkout, HOME empty) built the same lane DEF as rel12 and the same top DEF
+as p12 and rel12, and gave, under the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS hawfinch_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hawfinch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's record check passed all 53 items against the committed record,
+its bench 18 of 18 and its gate-level runs 24 of 24 (``test=adapt`` from
+seed 3 among them).
+The two levels took 118 minutes on eight threads beside other runs; its own
 checks did not finish within the session, so release 1.2 has no whole
 release run yet.
 ``make handoff handoff-check`` on rel12's build wrote release 1.2's views and
@@ -158,8 +168,8 @@ at SS and the closest port hold 1.0 ps on ``cfr0_data[31]`` at FF.
 Not checked
 -----------
 
-- No single release run covers release 1.2; the checks above ran in the runs
-  named, on the same layout.
+- No single release run covers release 1.2: rel12b passed both levels, and
+  the own checks ran in the runs named, on the same layout.
 - The top's hold slack is +0.9 ps at FF (the closest port, ``cfr0_data[31]``,
   +1.0 ps with the plain constraints), 8.6 ps less than l12a's layout before
   the 450 ps bound on the rate flag; the cause was not looked into.
