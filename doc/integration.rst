@@ -13,12 +13,12 @@ Hawfinch-DPD specification.
 Every layout figure below names its run.
 Release 1.2's lanes are release 1.0's layout, and its top was laid out anew
 at the same outline, floorplan, pins and grid.
-Runs p12 (a0378fb) and rel12 (fb4fd42) built the same top, DEF for DEF, and
-the reference latencies, port timing, scan chains, IR drop and power below
-are those of that top (runs/release_1_2.rst).
-Both levels passed the sign-off command under its release bars in run rel12b
-(eb88ff8), and the own checks passed on builds of the same layout; the README
-says which checks passed in which run.
+Run rel13 (235f7ae), the release run, signed release 1.2 off: both levels
+passed the sign-off command under its release bars, and every own check
+passed in the same run.
+The reference latencies, port timing, scan chains, IR drop and power below
+are those of its top, which runs p12, rel12 and rel12b built DEF for DEF
+before it (runs/release_1_2.rst).
 Figures that name run rel1, rc1 or fin2 are of release 1.0's top and were
 not measured again; they describe the same floorplan and grid.
 
@@ -245,7 +245,7 @@ derates, lie either side.
 .. list-table::
    :header-rows: 1
 
-   * - Clock, mode (run p12)
+   * - Clock, mode (run rel13)
      - SS (ps)
      - TT (ps)
      - FF (ps)
@@ -267,8 +267,8 @@ derates, lie either side.
      - 202.7
 
 The figures are those of the hand-off constraints written from the top's
-sign-off extraction of run p12's layout (a0378fb), which the release run
-rebuilt, and flat timing, which links the lanes as modules, finds its
+sign-off extraction of run rel13's layout (235f7ae), the release run, and
+flat timing, which links the lanes as modules, finds its
 reference at the published figure.
 Release 1.2's new top layout moved them from release 1.0's (432.6 ps for
 ``clk_a`` at SS), so each new layout must publish its own.
@@ -285,7 +285,7 @@ flat timing (runs rc1 and rel1).
 With the plain constraints the closest port hold at FF is 1.0 ps beyond the
 tolerance on ``cfr0_data[31]`` in mode A (1.8 ps in mode B, 4.1 ps on
 ``scan_in[22]`` in scan mode), and the closest port setup at SS 23.1 ps on
-``obs_data[8]`` in mode A (hand-off timing on the build of run rel12).
+``obs_data[8]`` in mode A (hand-off timing in run rel13's own checks).
 A neighbour that clocks its registers earlier than the latency above by more
 than the tolerance is not covered.
 The port slacks of each mode and corner are recorded in
@@ -410,7 +410,7 @@ The sign-off power run uses the bench's workload in mode A at TT.
    * - The top's own cells
      - 16.6 mW
 
-These figures are the top's sign-off in run p12, and the top's own cells are
+These figures are the top's sign-off in run rel13, and the top's own cells are
 the total less the lanes and memories (runs/release_1_2.rst).
 The sign-off counts each lane with the 14.93 mW of the lane's own sign-off on
 its own bench's workload, 59.7 mW for the four.
@@ -426,7 +426,7 @@ path, so we expect it below mode A's figure.
 
 The IR-drop limit of 3% per rail is shared as 2.3% at the top and 0.6% in a
 lane, and the two levels' drops add.
-In run p12 the top dropped 1.79% of VDD and 1.49% of VSS, with the lanes'
+In run rel13 the top dropped 1.79% of VDD and 1.49% of VSS, with the lanes'
 current drawn through the top's grid (runs/top_ir.rst), and the lane 0.32%
 and 0.33%, so the sums are 2.11% on VDD and 1.81% on VSS.
 
@@ -500,7 +500,7 @@ There are 23 chains, all shifted on ``scan_clk``.
 .. list-table::
    :header-rows: 1
 
-   * - Chains (run rel12's build)
+   * - Chains (run rel13)
      - Ports
      - Clock tree
      - Flops each

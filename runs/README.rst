@@ -528,6 +528,19 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      - 0 after detailed route
      - 0 (router and deck)
      - 6,411 (top), 3,638 (lane)
+   * - release rel13, ``make signoff THREADS=8 RELEASE=1`` from a clean
+       checkout, HOME empty, nothing else running (release_1_2)
+     - 235f7ae
+     - lane, top
+     - GDS, SIGNOFF PASS at both levels under the release bars, record 37
+       and 53 items, OWN CHECKS PASS, in 166 min; then ``make handoff
+       handoff-check``: 36 of 36 items
+     - +16.6 / top, +19.5 / lane
+     - 0
+     - +0.9 (top), +5.6 (lane) (FF)
+     - 0 after detailed route
+     - 0 (router and deck)
+     - 6,411 (top), 3,638 (lane)
 
 Rows from the routed levels give sign-off figures, with hold at the fast
 corner; the top's WNS gives the lane clock and ``clk_adp``.

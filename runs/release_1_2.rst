@@ -159,17 +159,47 @@ The top's record check passed all 53 items against the committed record,
 its bench 18 of 18 and its gate-level runs 24 of 24 (``test=adapt`` from
 seed 3 among them).
 The two levels took 118 minutes on eight threads beside other runs; its own
-checks did not finish within the session, so release 1.2 has no whole
-release run yet.
+checks were stopped unfinished by the end of that session.
 ``make handoff handoff-check`` on rel12's build wrote release 1.2's views and
 passed all 36 items, with the closest port setup 23.1 ps on ``obs_data[8]``
 at SS and the closest port hold 1.0 ps on ``cfr0_data[31]`` at FF.
 
+The release run
+---------------
+
+Run rel13, ``make signoff THREADS=8 RELEASE=1`` of 235f7ae in a clean
+checkout with an empty HOME and an empty build folder, is release 1.2's
+release run.
+It built the same lane DEF as rel12 and rel12b and the same top DEF as p12,
+rel12 and rel12b, and gave:
+
+.. code-block:: text
+
+   LEVELS: SIGNOFF PASS hawfinch_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, SIGNOFF PASS hawfinch: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   OWN CHECKS PASS
+
+The lane took 48 minutes from synthesis to its verdict, the top 68 from
+synthesis to its verdict and the own checks 50, 166 minutes in all on eight
+threads with nothing else running.
+The record check passed 37 and 53 items, the top's bench 18 of 18 and its
+gate-level runs 24 of 24; coverage is 98.6% of lines and 96.7% of branches
+at the top and 100% of both in the lane, and the same five mutants survive
+(top 0, 18 and 104, lane 6 and 20).
+Its figures equal those above: setup +16.6 ps (``func_a``), +85.9 ps
+(``func_b``) and +244.4 ps (scan) at SS, hold +0.9 ps at FF, flat timing
++16.6 ps and +1.0 ps, lane-clock skew 25.8 ps and insertion 426.3 ps at SS,
+IR sums 2.11% (VDD) and 1.81% (VSS), 152.07 mW, and the frame sweeps 826
+dropped and 74 applied, 825 written and 75 fitted.
+``make handoff handoff-check THREADS=8`` on its build wrote release 1.2's
+views and passed all 36 items in 3 minutes, with the
+closest port setup 23.1 ps on ``obs_data[8]`` at SS and the closest port hold
+1.0 ps on ``cfr0_data[31]`` at FF, and the same reference latencies as
+before.
+Excerpts of its check lines are in runs/release_1_2_signoff.txt.
+
 Not checked
 -----------
 
-- No single release run covers release 1.2: rel12b passed both levels, and
-  the own checks ran in the runs named, on the same layout.
 - The top's hold slack is +0.9 ps at FF (the closest port, ``cfr0_data[31]``,
   +1.0 ps with the plain constraints), 8.6 ps less than l12a's layout before
   the 450 ps bound on the rate flag; the cause was not looked into.
