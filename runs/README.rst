@@ -504,6 +504,17 @@ tree. Figures at placement come from the flow's own timer, not from sign-off.
      -
      -
      -
+   * - ci29, ``.ci/run`` from a clean checkout, HOME empty, twelve threads,
+       nothing else running (release_1_2)
+     - 774deeb
+     - lane placed, top bench
+     - passes in 39.8 min (top bench side 31.8, lane bench 39.7)
+     -
+     -
+     -
+     -
+     -
+     -
    * - release rel12, ``make signoff THREADS=8 RELEASE=1`` from a clean
        checkout, stopped in the top's sign-off (release_1_2)
      - fb4fd42

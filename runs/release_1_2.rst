@@ -205,4 +205,7 @@ Not checked
   the 450 ps bound on the rate flag; the cause was not looked into.
 - The stopped fit at the ports, and the two-tap engine bench in CI
   (tests/engine/README.rst).
-- CI was not timed with nothing else running.
+- CI (run ci29, 774deeb) took 39.8 minutes with nothing else running, well
+  over release 1.1's 14.7; the lane's bench side on three threads is the
+  longest, and its split over the sign-off command's jobs was not looked
+  into.
